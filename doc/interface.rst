@@ -1,0 +1,358 @@
+Interface
+=========
+
+This is the behaviour seen at the ports and registers of ``drumfish_chan`` (the channel partition) and ``drumfish_top`` (the shared top with eight partitions). It is written to be verified from. Cycle numbers count ``phy_clk`` rising edges unless a port is on another clock. A value "in cycle n" is the value that a register samples at the edge that ends cycle n.
+
+Partition ports
+---------------
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ======= ==========================================================
+port           dir   clock   description
+============== ===== ======= ==========================================================
+phy_clk        in            1066.7 MHz (0.9375 ns)
+phy_rst_n      in            active low, asserted asynchronously, released through a reset synchronizer
+rclk0, rclk1   in            read clock of lane 0 and lane 1 from the strobe slice, same rate as ``phy_clk``, unknown fixed phase
+scan_en        in            1 shifts the scan chains
+scan_mode      in            1 in the shift mode, 0 in the functional mode
+scan_in[3:0]   in    (chain) one input a chain
+scan_out[3:0]  out   (chain) one output a chain
+============== ===== ======= ==========================================================
+
+Chain 0 holds the ``rclk0`` flops, a lock-up latch, then ``phy_clk`` flops. Chain 1 does the same for ``rclk1``. Chains 2 and 3 hold ``phy_clk`` flops only. Until the chains are stitched, ``scan_out`` is 0.
+
+DFI (north edge, phy_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DFI runs at 1:1 to CK. One cycle carries eight beats (unit intervals) for each of the 16 DQ and 2 DMI pins of the channel. Bit ``16*b + 8*L + i`` of ``dfi_wrdata`` and ``dfi_rddata`` is beat ``b`` of DQ ``i`` of lane ``L``. Bit ``2*b + L`` of ``dfi_wrdata_mask`` and ``dfi_rddata_dbi`` is beat ``b`` of the DMI pin of lane ``L``.
+
+======================== ===== =========================================================
+port                     dir   description
+======================== ===== =========================================================
+dfi_address[13:0]        in    CA bits of one CK: [6:0] first half, [13:7] second half
+dfi_cs[3:0]              in    chip selects: [1:0] rank 0 halves, [3:2] rank 1 halves
+dfi_reset_n              in    DRAM reset, passed to ``ca_reset_n``
+dfi_dram_clk_disable     in    1 stops CK (``ca_ck_en`` = 0)
+dfi_wrdata_en            in    write data valid in this cycle
+dfi_wrdata[127:0]        in    write data
+dfi_wrdata_mask[15:0]    in    write mask, one bit a byte and beat (1 masks)
+dfi_rddata_en            in    a read burst is due back from the DRAM
+dfi_rddata[127:0]        out   read data, DBI decoded when enabled
+dfi_rddata_dbi[15:0]     out   DMI bits as received with the data
+dfi_rddata_valid         out   ``dfi_rddata`` holds one beat group
+dfi_init_start           in    request of initialization
+dfi_init_complete        out   the PHY is initialized and idle
+dfi_ctrlupd_req          in    controller update request
+dfi_ctrlupd_ack          out   controller update acknowledge
+dfi_phyupd_req           out   PHY update request (delay-code update from the bus)
+dfi_phyupd_type[1:0]     out   always 0
+dfi_phyupd_ack           in    update window granted
+dfi_phymstr_req          out   PHY master request (training, lane not ready)
+dfi_phymstr_cs_state[1:0] out  always 0
+dfi_phymstr_type[1:0]    out   always 0
+dfi_phymstr_ack          in    PHY master window granted
+dfi_lp_ctrl_req          in    low-power request, command path
+dfi_lp_data_req          in    low-power request, data path
+dfi_lp_wakeup[3:0]       in    wake-up time, not used by the partition
+dfi_lp_ack               out   low-power acknowledge
+dfi_error                out   one-cycle pulse when an error bit of ``ERR`` sets
+======================== ===== =========================================================
+
+Broadcast and collect bus (north edge, phy_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ===================================================================
+port           dir   description
+============== ===== ===================================================================
+bc_sel         in    this partition is addressed in this cycle
+bc_write       in    1 write, 0 read
+bc_addr[11:0]  in    register word address
+bc_wdata[31:0] in    write data
+cl_ack         out   one-cycle acknowledge
+cl_rdata[31:0] out   read data in the cycle of ``cl_ack`` for a read, 0 at every other time
+cl_status[7:0] out   partition status, registered, see ``STATUS``
+============== ===== ===================================================================
+
+A request is one cycle with ``bc_sel`` = 1. If the request is in cycle n, ``cl_ack`` is 1 in cycle n+3 and only then, and ``cl_rdata`` holds the read value in that cycle. The partition accepts a request in every cycle, so requests may follow each other back to back; the top never sends more than one in four cycles. A write takes effect in cycle n+2, so a read of the same register sent in cycle n+1 or later returns the written value. While ``phy_rst_n`` is asserted and in the first cycle after it is released, ``bc_sel`` is ignored and ``cl_ack``, ``cl_rdata`` and ``cl_status`` are 0.
+
+Byte and CA slices (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``L`` (0 or 1) owns DQ ``8L`` to ``8L+7`` and DMI ``L``. Bit ``8*b + i`` of ``rxL_dq`` and ``txL_dq`` is beat ``b`` of the lane's DQ ``i``; bit ``b`` of ``rxL_dmi`` and ``txL_dmi`` is beat ``b`` of its DMI.
+
+============== ===== ======== ===========================================================
+port           dir   clock    description
+============== ===== ======== ===========================================================
+rxL_dq[63:0]   in    rclkL    read data as sampled by the slices
+rxL_dmi[7:0]   in    rclkL    read DMI (DBI flags)
+rxL_valid      in    rclkL    this rclk cycle carries one read burst of the lane
+txL_dq[63:0]   out   phy_clk  write data
+txL_dmi[7:0]   out   phy_clk  write DMI: DBI flags, write mask or 0
+txL_oe[7:0]    out   phy_clk  drive enable of DQ and DMI, one bit a beat
+txL_wck[7:0]   out   phy_clk  WCK level of each beat: ``8'b0101_0101`` while WCK runs, else 0
+txL_rden[7:0]  out   phy_clk  read gate of each beat
+ca_ca[13:0]    out   phy_clk  CA bits of one CK, as ``dfi_address``
+ca_cs[3:0]     out   phy_clk  chip selects, as ``dfi_cs``
+ca_ck_en       out   phy_clk  CK runs
+ca_reset_n     out   phy_clk  DRAM reset
+dly_rdL[89:0]  out   phy_clk  active read codes, bits ``10p+9:10p`` for pin ``p`` (0 to 7 DQ, 8 DMI)
+dly_wrL[89:0]  out   phy_clk  active write taps, same layout
+dly_dqsL[49:0] out   phy_clk  active strobe codes: 0 RDQS_t, 1 RDQS_c, 2 WCK_t, 3 WCK_c, 4 read gate
+dly_ca[99:0]   out   phy_clk  active CA codes: 0 to 6 CA0 to CA6, 7 CS0, 8 CS1, 9 CK
+dly_upd[2:0]   out   phy_clk  one-cycle update strobe of a slice group: 0 lane 0, 1 CA, 2 lane 1
+============== ===== ======== ===========================================================
+
+South pins stand in slice order from west to east: lane 0 (DQ0 to DQ7, DMI0, the strobe slice with ``rclk0``), the CA slice, lane 1 (DQ8 to DQ15, DMI1, the strobe slice with ``rclk1``). Each DQ or DMI slice carries its own bits of ``rxL_dq``/``rxL_dmi``, ``txL_dq``/``txL_dmi`` and its codes in ``dly_rdL`` and ``dly_wrL``. The strobe slice carries ``rxL_valid``, ``txL_oe``, ``txL_wck``, ``txL_rden`` and ``dly_dqsL``. The CA slice carries ``ca_*``, ``dly_ca`` and ``dly_upd``. ``flow/pins_chan.tcl`` holds the exact order, and it freezes at RTL freeze.
+
+Write path
+----------
+
+Write data that is valid with ``dfi_wrdata_en`` in cycle n appears on ``txL_dq`` in cycle n+3+c, where c (0 to 3) is the pin's cycle alignment from its write line register. DQ and DMI pins are aligned one by one. ``txL_oe`` is ``8'hFF`` in every cycle in which any pin of the lane drives write data, and 0 otherwise; ``txL_dq`` and ``txL_dmi`` are 0 in cycles without write data.
+
+With ``CTRL.wr_dbi_en`` = 1, each beat's byte of a lane is inverted when it holds more than four ones, and its DMI bit is then 1, else 0. The mask is then not sent. With ``CTRL.wr_dbi_en`` = 0 and ``CTRL.wr_dm_en`` = 1, DMI carries ``dfi_wrdata_mask``. With both 0, DMI is 0.
+
+WCK runs (``txL_wck`` = ``8'b0101_0101``) while ``CTRL.wck_on`` is 1, in the 16 cycles after any cycle with ``dfi_wrdata_en`` or ``dfi_rddata_en`` at 1, and while a training step sends commands.
+
+Read path
+---------
+
+Each lane has a capture FIFO of ``RD_FIFO_DEPTH`` entries of 73 bits (valid, DMI, DQ). The write pointer advances on every ``rclkL`` edge, and the entry takes ``rxL_valid``, ``rxL_dmi`` and ``rxL_dq`` as they are. The read pointer advances on every ``phy_clk`` edge. The offset ``k`` of a lane is the number of ``phy_clk`` edges from the ``rclkL`` edge that writes an entry to the edge that loads it into the read register. After a restart ``k`` is ``RD_OFFSET`` or ``RD_OFFSET``\+1, which depends on the clock phase and on the synchronizer, and it is fixed from then on. ``RD_OFFSET`` ranges from 2 to ``RD_FIFO_DEPTH``\-1.
+
+After the read register come DBI decode, the alignment stage and the DFI output register, one cycle each, plus ``RD_ALIGN`` extra cycles (0 to 3) in the alignment stage. A burst on ``rxL_*`` at ``rclkL`` edge 0 therefore reaches ``dfi_rddata`` at ``phy_clk`` edge k+3+``RD_ALIGN``. At the minimum ``RD_OFFSET`` of 2 with ``RD_ALIGN`` of 0 this is at most 6 cycles.
+
+With ``CTRL.rd_dbi_en`` = 1, each beat's byte is inverted when its DMI bit is 1. ``dfi_rddata_dbi`` carries the received DMI bits either way. ``dfi_rddata_valid`` is 1 when both lanes' valid bits are 1 at the output. When only one lane's valid bit is 1, ``dfi_rddata_valid`` stays 0 and ``ERR.lane_mismatch`` sets. A lane that is in capture reset or untrained contributes a valid bit of 0.
+
+Restart. When a lane leaves capture reset (or ``phy_rst_n``), its write pointer starts at entry 0, and the write of entry 0 toggles a marker that crosses to ``phy_clk`` through a two-flop synchronizer. The read pointer starts when the marker arrives, so that entry 0 is read ``RD_OFFSET``\-2 cycles after the arrival. Until the marker arrives the lane's output valid bit is 0. ``STATUS.restart_doneL`` shows that the marker has arrived.
+
+CA path
+-------
+
+``dfi_address`` and ``dfi_cs`` in cycle n appear on ``ca_ca`` and ``ca_cs`` in cycle n+2. While the partition holds the PHY master window (``dfi_phymstr_req`` and ``dfi_phymstr_ack`` both 1), the CA slice is driven by the training command generator and DFI commands are dropped. ``ca_ck_en`` is the inverse of ``dfi_dram_clk_disable`` and ``ca_reset_n`` equals ``dfi_reset_n``, each two cycles later.
+
+DFI control
+-----------
+
+``dfi_phymstr_req`` is 1 while a training step runs, and while either lane is in capture reset, has no restart yet, or is untrained. The controller must then stop commands and answer with ``dfi_phymstr_ack``. A training step sends its first command only once ``dfi_phymstr_ack`` is 1. The request drops in the cycle after the step ends, provided both lanes are trained.
+
+A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A lane that enters capture reset while reads are outstanding (read enables not yet matched by output valid bits) sets ``ERR.rd_dropL`` too, and its outstanding count is cleared.
+
+``dfi_ctrlupd_ack`` follows ``dfi_ctrlupd_req`` one cycle later while no training step runs; during a step it stays 0. ``dfi_lp_ack`` likewise follows ``dfi_lp_ctrl_req`` or ``dfi_lp_data_req``. ``dfi_init_complete`` is 0 in reset and while ``dfi_init_start`` is 1, and is 1 from the second cycle after ``dfi_init_start`` falls (or after reset release).
+
+``dfi_phyupd_req`` rises in the cycle after a bus write of ``DLY_UPDATE``. When ``dfi_phyupd_ack`` is 1 the named groups' active codes load from their shadows, the group's ``dly_upd`` bit pulses in the same cycle as the new codes appear, and the request falls in the next cycle.
+
+Delay codes
+-----------
+
+Every delay line has a shadow register, written from the bus, and an active register, which drives ``dly_*``. Codes are 10 bits, 1024 taps over one CK period, so 128 codes are one unit interval. A write line holds a 12-bit position: ``[11:10]`` the pin's cycle alignment and ``[9:0]`` its tap, and a carry out of the tap moves the cycle. Cycle 1 or 2 is the normal setting, so one spare cycle remains at each end. Read, strobe and CA codes saturate at 0 and 1023.
+
+Three writers reach the shadows: the bus, a training step and drift tracking. Training and drift tracking are steps of one FSM, so they never meet. A bus write of a shadow register, or of ``DLY_UPDATE``, while a step runs is dropped and sets ``ERR.bus_collision``. A read of a shadow during a step returns its current value.
+
+During a read or write sweep the active codes of the swept lines are the sweep codes, and the shadows keep their values. At the end of the step each reachable centre is written to its shadow, and then all active codes of both lanes load from the shadows, with ``dly_upd[0]`` and ``dly_upd[2]`` pulsing. A pin whose centre cannot be reached keeps its shadow and sets its ``UNREACH`` bit.
+
+Training
+--------
+
+The partition has one training FSM. It steps both lanes together because they share the channel's commands. A step is started by a write of ``TRAIN_CMD``; a write while a step runs is dropped and sets ``ERR.bus_collision``. ``STATUS.busy`` is 1 from the cycle after the write until the step ends.
+
+Training command table
+~~~~~~~~~~~~~~~~~~~~~~
+
+The training command generator drives the CA slice only in the PHY master window. A command is one cycle with ``ca_cs`` = ``4'b0011`` (rank 0), opcode in ``ca_ca[6:0]`` and operand in ``ca_ca[13:7]``. Between commands ``ca_cs`` and ``ca_ca`` are 0. Commands are at least 8 cycles apart.
+
+====== ======= ========================== ==========================================================
+opcode name    operand ``ca_ca[13:7]``    DRAM response
+====== ======= ========================== ==========================================================
+0x01   MRW     mode register address      the next cycle carries the data in ``ca_ca[7:0]`` with ``ca_cs`` = 0
+0x02   MRR     mode register address      one burst on both lanes: every beat of DQ ``i`` carries bit ``i`` of the register; DMI 0
+0x03   RDC     0                          one burst of the read calibration pattern
+0x04   WFF     0                          stores the write burst that the PHY sends ``TRAIN_WL`` cycles after the command
+0x05   RFF     0                          returns the oldest stored burst
+0x06   OSCS    0                          starts the WCK-to-DQ oscillator
+0x07   OSCE    0                          stops it; MRR of 35 and 36 then gives each lane's count (low, high byte)
+====== ======= ========================== ==========================================================
+
+Mode registers used: 32 (read calibration pattern, one bit a beat), 15 (lane 0 invert mask: bits 0 to 7 for DQ0 to DQ7), 20 (lane 1 invert mask), 35 and 36 (oscillator count). Beat ``b`` of a read calibration burst on DQ ``i`` of lane ``L`` is ``MR32[b] ^ invert_L[i]``, and on DMI it is ``MR32[b]``. The write FIFO holds 8 bursts. Read data from RDC, RFF and MRR comes back on ``rxL_*`` with ``rxL_valid`` after the DRAM's read latency, which training measures.
+
+Each step that sends commands first sets the read gate: ``txL_rden`` is ``8'hFF`` in the cycles from 2 after a read command until the data arrives or the time-out of 64 cycles ends. A read that returns nothing within 64 cycles sets ``ERR.timeout`` and ends the step, with no code or offset written.
+
+Steps
+~~~~~
+
+========= ===== ==========================================================================================
+step      code  action
+========= ===== ==========================================================================================
+offset    1     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sends one RDC; measures for each lane the cycles ``A_L`` from the command to the first valid burst at the read register with both offsets at 2; sets ``RD_OFFSET`` of lane L to 2 + max(A_0, A_1) - A_L, or leaves it and sets ``ERR.timeout`` on a time-out. An offset beyond ``RD_FIFO_DEPTH``\-1 is not written and sets ``UNREACH`` bit 31. The lanes are marked trained.
+read eye  2     sweeps the read codes of all 18 read lines over 128 codes from ``RD_BASE`` (saturating), ``TRAIN_CFG.passes`` times; at each code sends 2^``TRAIN_CFG.bursts`` RDC commands and counts the wrong beats of each pin
+write eye 3     sweeps the write positions of all 18 write lines over 128 codes from ``WR_BASE`` (carrying into the cycle); at each code sends 2^``TRAIN_CFG.bursts`` WFF commands with data, then as many RFF, and counts the wrong beats of each pin against the data sent
+drift     4     runs the oscillator for ``OSC_TIME`` cycles, reads each lane's count and moves each lane's write positions, see below
+osc ref   5     runs the oscillator as for drift and loads ``DRIFT_REFL`` with each lane's count, moving no code
+full      6     offset, read eye, write eye and osc ref in that order, stopping at the first step that times out
+========= ===== ==========================================================================================
+
+Write data for the write eye comes from a PRBS15 generator (x^15 + x^14 + 1) of each lane, seeded from ``PRBS_SEED`` at each code step, when ``TRAIN_CFG.pattern`` is 0. Its output bit ``j`` of a burst goes to beat ``j / 9``, pin ``j % 9``, and it advances 72 bits a burst. With ``TRAIN_CFG.pattern`` = 1, burst ``n`` of a code step is word ``n`` of the lane's pattern memory: bit ``8b+i`` is beat ``b`` of DQ ``i``, and the DMI beat ``b`` is the inverse of bit ``8b``.
+
+Error accumulation. Each code step adds its count of wrong beats for each pin, up to 127, to the pin's field of the error word of that code: word c for read code c, word 128+c for write code c. Field ``p`` of a word is bits ``7p+6:7p`` (p = 8 is DMI); bit 63 is 0. The first pass of a sweep writes each word without reading it; later passes read the word, add with saturation at 127, and write it back two cycles after the read. Code steps are at least 8 cycles apart.
+
+Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow.
+
+Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and loaded into the active registers at once. ``STATUS.drift_alarm`` sets when any move was limited.
+
+Registers of the partition
+--------------------------
+
+Word addresses on ``bc_addr``. Reads of an address not listed return 0 and set ``ERR.bad_addr``; writes to it are dropped and set it too. Fields not listed read 0.
+
+====== ============= ==== ============ ==========================================================
+addr   name          type reset        fields
+====== ============= ==== ============ ==========================================================
+0x000  ID            RO   0x4446_0100  identification
+0x001  CTRL          RW   0            [0] rd_dbi_en [1] wr_dbi_en [2] wr_dm_en [3] cap_rst0 [4] cap_rst1 [5] wck_on
+0x002  STATUS        RO   --           [7:0] as ``cl_status`` [8] restart_done0 [9] restart_done1 [15:12] step running
+0x003  ERR           W1C  0            [0] rd_drop0 [1] rd_drop1 [2] lane_mismatch [3] bus_collision [4] timeout [5] unreachable [6] drift_limit [7] bad_addr
+0x004  TRAIN_CMD     WO   --           [2:0] step code; reads 0
+0x005  TRAIN_CFG     RW   0x0000_8005  [1:0] passes-1 [3:2] bursts (log2) [10:4] threshold [17:11] min_window [18] pattern
+0x006  RD_BASE       RW   0x1C0        [9:0] first read code of a sweep
+0x007  WR_BASE       RW   0x5C0        [11:0] first write position of a sweep
+0x008  RDC_PATTERN   RW   0x0000_0055  [7:0] MR32 pattern [15:8] lane 0 invert [23:16] lane 1 invert
+0x009  PRBS_SEED     RW   0x0000_7FFF  [14:0] seed, 0 reads as 1
+0x00A  RD_OFFSET     RW   0x22         [3:0] lane 0 [7:4] lane 1, 2 to depth-1, other values are limited
+0x00B  RD_ALIGN      RW   0            [1:0] lane 0 [3:2] lane 1
+0x00C  TRAIN_WL      RW   8            [5:0] cycles from WFF to its write burst on ``txL_dq`` (pin cycle 1)
+0x00D  OSC_TIME      RW   0x100        [15:0] oscillator run time in cycles
+0x00E  DRIFT_CFG     RW   0x0000_1002  [7:0] threshold [15:8] gain (4.4 fixed point)
+0x00F  DRIFT_REF0    RW   0            [15:0] lane 0 reference count [31:16] last count (RO)
+0x010  DRIFT_REF1    RW   0            lane 1, as above
+0x011  UNREACH       RO   0            [8:0] lane 0 pins [24:16] lane 1 pins, of the last step [31] offset out of range
+0x012  DLY_UPDATE    WO   --           [0] lane 0 [1] CA [2] lane 1: load active codes from shadows through a PHY update
+0x013  PAT_ADDR      RW   0            [7:0] word [8] lane
+0x014  PAT_DATA_LO   RW   --           [31:0] of the word
+0x015  PAT_DATA_HI   RW   --           [63:32] of the word
+0x016  ERR_ADDR      RW   0            [7:0] word [8] lane
+0x017  ERR_DATA_LO   RO   --           [31:0] of the error word
+0x018  ERR_DATA_HI   RO   --           [63:32] of the error word
+0x100+ SHADOW        RW   see below    shadow code of line i at 0x100+i
+0x300+ ACTIVE        RO   see below    active code of line i at 0x300+i
+====== ============= ==== ============ ==========================================================
+
+Memory access. A write of ``PAT_DATA_LO`` holds the low half; a write of ``PAT_DATA_HI`` writes the 64-bit word to the pattern memory at ``PAT_ADDR`` and then increments the word field. A read of ``PAT_DATA_LO`` reads the word at ``PAT_ADDR`` from the memory and returns its low half; a read of ``PAT_DATA_HI`` returns the high half of that same word and then increments the word field. ``ERR_ADDR``, ``ERR_DATA_LO`` and ``ERR_DATA_HI`` read the error memory in the same way. Memory accesses from the bus while a step runs are dropped and set ``ERR.bus_collision``; such reads return 0. The memories' contents are undefined after power-up and after any reset.
+
+Line index i of ``SHADOW`` and ``ACTIVE``:
+
+========== ============================= ==================
+i          line                          reset
+========== ============================= ==================
+0 to 8     lane 0 read, DQ0 to DQ7, DMI0  0x200
+16 to 24   lane 0 write position          0x400 (cycle 1, tap 0)
+32 to 36   lane 0 strobe 0 to 4           0x200
+64 to 72   lane 1 read                    0x200
+80 to 88   lane 1 write position          0x400
+96 to 100  lane 1 strobe 0 to 4           0x200
+128 to 137 CA0 to CA6, CS0, CS1, CK       0x200
+========== ============================= ==================
+
+Read, strobe and CA shadows are 10 bits; write shadows are 12 bits. The active registers reset to the same values. ``dly_wrL`` carries bits [9:0] of the active write positions, and bits [11:10] set the pin's cycle alignment in the write path.
+
+``STATUS`` and ``cl_status``:
+
+==== ================ ===============================================================
+bit  name             meaning
+==== ================ ===============================================================
+0    trained0         lane 0 has a trained offset since its last restart
+1    trained1         lane 1, likewise
+2    busy             a training step runs
+3    error            some ``ERR`` bit is set
+4    drift_alarm      the last drift step limited a move; clears at the next drift step
+5    init_complete    as ``dfi_init_complete``
+6    window           ``dfi_phymstr_req`` or ``dfi_phyupd_req`` is 1
+7    rd_drop          ``ERR.rd_drop0`` or ``ERR.rd_drop1`` is set
+==== ================ ===============================================================
+
+Resets of the partition
+-----------------------
+
+``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
+
+``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and FIFO entries (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
+
+Top ports
+---------
+
+Every partition port except ``phy_clk``, ``phy_rst_n``, the scan ports and the bus appears at the top behind ``ch<N>_`` (for example ``ch3_dfi_wrdata``, ``ch3_rx1_dq``, ``ch3_rclk1``). The top adds:
+
+================ ===== ======= =======================================================
+port             dir   clock   description
+================ ===== ======= =======================================================
+phy_clk          in            to every partition and the top's own logic
+phy_rst_n        in            phy_clk domain reset of the top and all partitions
+pclk             in            APB clock, 100 MHz, asynchronous
+presetn          in            APB reset
+apb_psel         in    pclk    APB3
+apb_penable      in    pclk
+apb_pwrite       in    pclk
+apb_paddr[17:0]  in    pclk    byte address
+apb_pwdata[31:0] in    pclk
+apb_prdata[31:0] out   pclk
+apb_pready       out   pclk
+apb_pslverr      out   pclk
+irq              out   pclk    level interrupt, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+scan_en          in
+scan_mode        in
+scan_in[33:0]    in            [4N+3:4N] chains of partition N, [32] top pclk chain, [33] top phy_clk chain
+scan_out[33:0]   out
+================ ===== ======= =======================================================
+
+APB address map
+---------------
+
+``apb_paddr[17:14]`` selects a window and ``apb_paddr[13:2]`` the register word; ``apb_paddr[1:0]`` is ignored.
+
+======== ================================================================================
+window   target
+======== ================================================================================
+0        top registers
+1 to 8   registers of partition 0 to 7
+9        write to every partition whose bit is set in ``BCAST_MASK``; a read ends with PSLVERR
+10 to 15 PSLVERR
+======== ================================================================================
+
+Every access takes at least one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for ``cl_ack`` before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, or when the ``phy_clk`` domain is in reset at any time while the access is pending.
+
+Top registers
+-------------
+
+====== ================ ==== =========== =========================================================
+addr   name             type reset       fields
+====== ================ ==== =========== =========================================================
+0x000  TOP_ID           RO   0x4446_5400 identification
+0x001  SEQ_MASK         RW   0xFF        [7:0] channels that the sequencer trains
+0x002  BCAST_MASK       RW   0xFF        [7:0] channels that a window 9 write reaches
+0x003  SEQ_CMD          WO   --          [2:0] step code, as ``TRAIN_CMD``; starts the sequencer
+0x004  SEQ_STATUS       RO   0           [0] busy [15:8] channels that ended without error [23:16] channels that ended with error
+0x005  TIMER_CTRL       RW   0           [7:0] drift timer enable [15:8] retrain timer enable
+0x006  IRQ_STATUS       W1C  0           [0] sequence done [1] sequence error [2] timer step error [3] stray access (PSLVERR)
+0x007  IRQ_ENABLE       RW   0           as IRQ_STATUS
+0x008  CHAN_STATUS_LO   RO   --          ``cl_status`` of channels 0 to 3, 8 bits each
+0x009  CHAN_STATUS_HI   RO   --          channels 4 to 7
+0x010+ DRIFT_INTERVAL   RW   0x0001_0000 channel N at 0x010+N: [23:0] cycles between drift steps
+0x018+ RETRAIN_INTERVAL RW   0x0100_0000 channel N at 0x018+N: [31:0] cycles between full retrains
+====== ================ ==== =========== =========================================================
+
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``; every other top register is on ``phy_clk``. Reads of an unlisted top address return 0; writes are dropped.
+
+Sequencer. A write of ``SEQ_CMD`` with a step code of 1 to 6 sets ``SEQ_STATUS.busy`` and clears bits [23:8]. The sequencer writes ``TRAIN_CMD`` with that code to every channel in ``SEQ_MASK`` in one broadcast bus request, then waits until every such channel's ``cl_status.busy`` has been 1 and is 0 again (or 8 cycles have passed without it rising), and records each channel in bit 8+N (no error) or 16+N (``cl_status.error`` set). It then clears busy and sets ``IRQ_STATUS.sequence_done``, and ``sequence_error`` when any channel had an error. A ``SEQ_CMD`` write while busy is dropped.
+
+Timers. Each channel has a drift timer and a retrain timer that count ``phy_clk`` cycles while enabled. At the end of an interval the timer asks for a drift step (code 4) or a full step (code 6) on its channel and starts again. A request waits while the sequencer is busy or the channel's ``cl_status.busy`` is 1, and a retrain waiting for a channel replaces a drift request for it. ``IRQ_STATUS.timer_error`` sets when such a step ends with the channel's ``cl_status.error`` set.
+
+Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. ``BCAST_MASK`` writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1.
+
+Resets of the top
+-----------------
+
+``phy_rst_n`` resets the top's ``phy_clk`` registers and every partition. ``presetn`` resets the APB slave's ``pclk`` side, ``IRQ_STATUS`` and ``IRQ_ENABLE``. Each reset may be asserted alone.
+
+- ``phy_rst_n`` alone: an APB access that is pending, or starts, while the ``phy_clk`` domain is in reset ends with PSLVERR. No access is replayed when the domain leaves reset, and the first access after the release completes normally with its own data.
+- ``presetn`` alone: an access in flight on the ``phy_clk`` side completes there, and its acknowledge is dropped. The first APB access after release completes normally with its own data, and nothing is replayed.
+
+Neither side accepts a transfer while its own logic is in reset: ``apb_pready`` is 0 while ``presetn`` is asserted, and the bus and DFI ports of the partitions follow the partition's reset rules.

@@ -1,0 +1,17 @@
+// Simulation models of the kit cells that the RTL instantiates by name.
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

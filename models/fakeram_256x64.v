@@ -1,0 +1,26 @@
+// Simulation model of the kit's fakeram_256x64 macro. A write replaces the
+// addressed word, as the macro's Liberty describes; the read port returns the
+// word as it was before a write to the same address. The read data is unknown
+// after a cycle without chip enable.
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input       [7:0]  addr_in,
+  input              we_in,
+  input       [63:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
