@@ -1,0 +1,24 @@
+module chan_gated_data #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule
