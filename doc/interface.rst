@@ -28,37 +28,37 @@ DFI (north edge, phy_clk)
 
 The DFI runs at 1:1 to CK. One cycle carries eight beats (unit intervals) for each of the 16 DQ and 2 DMI pins of the channel. Bit ``16*b + 8*L + i`` of ``dfi_wrdata`` and ``dfi_rddata`` is beat ``b`` of DQ ``i`` of lane ``L``. Bit ``2*b + L`` of ``dfi_wrdata_mask`` and ``dfi_rddata_dbi`` is beat ``b`` of the DMI pin of lane ``L``.
 
-======================== ===== =========================================================
-port                     dir   description
-======================== ===== =========================================================
-dfi_address[13:0]        in    CA bits of one CK: [6:0] first half, [13:7] second half
-dfi_cs[3:0]              in    chip selects: [1:0] rank 0 halves, [3:2] rank 1 halves
-dfi_reset_n              in    DRAM reset, passed to ``ca_reset_n``
-dfi_dram_clk_disable     in    1 stops CK (``ca_ck_en`` = 0)
-dfi_wrdata_en            in    write data valid in this cycle
-dfi_wrdata[127:0]        in    write data
-dfi_wrdata_mask[15:0]    in    write mask, one bit a byte and beat (1 masks)
-dfi_rddata_en            in    a read burst is due back from the DRAM
-dfi_rddata[127:0]        out   read data, DBI decoded when enabled
-dfi_rddata_dbi[15:0]     out   DMI bits as received with the data
-dfi_rddata_valid         out   ``dfi_rddata`` holds one beat group
-dfi_init_start           in    request of initialization
-dfi_init_complete        out   the PHY is initialized and idle
-dfi_ctrlupd_req          in    controller update request
-dfi_ctrlupd_ack          out   controller update acknowledge
-dfi_phyupd_req           out   PHY update request (delay-code update from the bus)
-dfi_phyupd_type[1:0]     out   always 0
-dfi_phyupd_ack           in    update window granted
-dfi_phymstr_req          out   PHY master request (training, lane not ready)
-dfi_phymstr_cs_state[1:0] out  always 0
-dfi_phymstr_type[1:0]    out   always 0
-dfi_phymstr_ack          in    PHY master window granted
-dfi_lp_ctrl_req          in    low-power request, command path
-dfi_lp_data_req          in    low-power request, data path
-dfi_lp_wakeup[3:0]       in    wake-up time, not used by the partition
-dfi_lp_ack               out   low-power acknowledge
-dfi_error                out   one-cycle pulse when an error bit of ``ERR`` sets
-======================== ===== =========================================================
+========================= ===== =========================================================
+port                      dir   description
+========================= ===== =========================================================
+dfi_address[13:0]         in    CA bits of one CK: [6:0] first half, [13:7] second half
+dfi_cs[3:0]               in    chip selects: [1:0] rank 0 halves, [3:2] rank 1 halves
+dfi_reset_n               in    DRAM reset, passed to ``ca_reset_n``
+dfi_dram_clk_disable      in    1 stops CK (``ca_ck_en`` = 0)
+dfi_wrdata_en             in    write data valid in this cycle
+dfi_wrdata[127:0]         in    write data
+dfi_wrdata_mask[15:0]     in    write mask, one bit a byte and beat (1 masks)
+dfi_rddata_en             in    a read burst is due back from the DRAM
+dfi_rddata[127:0]         out   read data, DBI decoded when enabled
+dfi_rddata_dbi[15:0]      out   DMI bits as received with the data
+dfi_rddata_valid          out   ``dfi_rddata`` holds one beat group
+dfi_init_start            in    request of initialization
+dfi_init_complete         out   the PHY is initialized and idle
+dfi_ctrlupd_req           in    controller update request
+dfi_ctrlupd_ack           out   controller update acknowledge
+dfi_phyupd_req            out   PHY update request (delay-code update from the bus)
+dfi_phyupd_type[1:0]      out   always 0
+dfi_phyupd_ack            in    update window granted
+dfi_phymstr_req           out   PHY master request (training, lane not ready)
+dfi_phymstr_cs_state[1:0] out   always 0
+dfi_phymstr_type[1:0]     out   always 0
+dfi_phymstr_ack           in    PHY master window granted
+dfi_lp_ctrl_req           in    low-power request, command path
+dfi_lp_data_req           in    low-power request, data path
+dfi_lp_wakeup[3:0]        in    wake-up time, not used by the partition
+dfi_lp_ack                out   low-power acknowledge
+dfi_error                 out   one-cycle pulse when an error bit of ``ERR`` sets
+========================= ===== =========================================================
 
 Broadcast and collect bus (north edge, phy_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,6 +113,8 @@ Write data that is valid with ``dfi_wrdata_en`` in cycle n appears on ``txL_dq``
 
 With ``CTRL.wr_dbi_en`` = 1, each beat's byte of a lane is inverted when it holds more than four ones, and its DMI bit is then 1, else 0. The mask is then not sent. With ``CTRL.wr_dbi_en`` = 0 and ``CTRL.wr_dm_en`` = 1, DMI carries ``dfi_wrdata_mask``. With both 0, DMI is 0.
 
+While ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_wrdata_en`` is ignored. Training write data takes the write path in place of DFI data in any cycle in which it is sent, with DBI and the mask off and its own DMI bits on ``txL_dmi``. Outside training, ``txL_rden`` is ``8'hFF`` in cycle n+2 for a ``dfi_rddata_en`` in cycle n.
+
 WCK runs (``txL_wck`` = ``8'b0101_0101``) while ``CTRL.wck_on`` is 1, in the 16 cycles after any cycle with ``dfi_wrdata_en`` or ``dfi_rddata_en`` at 1, and while a training step sends commands.
 
 Read path
@@ -124,7 +126,11 @@ After the read register come DBI decode, the alignment stage and the DFI output 
 
 With ``CTRL.rd_dbi_en`` = 1, each beat's byte is inverted when its DMI bit is 1. ``dfi_rddata_dbi`` carries the received DMI bits either way. ``dfi_rddata_valid`` is 1 when both lanes' valid bits are 1 at the output. When only one lane's valid bit is 1, ``dfi_rddata_valid`` stays 0 and ``ERR.lane_mismatch`` sets. A lane that is in capture reset or untrained contributes a valid bit of 0.
 
-Restart. When a lane leaves capture reset (or ``phy_rst_n``), its write pointer starts at entry 0, and the write of entry 0 toggles a marker that crosses to ``phy_clk`` through a two-flop synchronizer. The read pointer starts when the marker arrives, so that entry 0 is read ``RD_OFFSET``\-2 cycles after the arrival. Until the marker arrives the lane's output valid bit is 0. ``STATUS.restart_doneL`` shows that the marker has arrived.
+Restart. When a lane leaves capture reset (or ``phy_rst_n``), its write pointer starts at entry 0, and the write of entry 0 toggles a marker that crosses to ``phy_clk`` through a two-flop synchronizer. The read pointer starts when the marker arrives, so that entry 0 is read ``RD_OFFSET``\-2 cycles after the arrival. Until the marker arrives the lane's output valid bit is 0. ``STATUS.restart_doneL`` shows that the marker has arrived. The marker is set by the first write of entry 0 after the capture domain leaves reset and then stays set, so the read pointer restarts once a restart. A capture reset does not clear the FIFO entries, because no entry is read as valid before it has been written again.
+
+When ``RD_OFFSET`` of a lane changes, its read pointer moves by the difference two cycles after the new value takes effect, and bursts in the FIFO at that moment can be lost or repeated. A value outside 2 to ``RD_FIFO_DEPTH``\-1, from the bus or from an offset step, is stored as the nearest limit and reads back as stored.
+
+Read data that reaches the DBI stage while ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 belongs to training. Its valid bit is cleared there, so it raises neither ``dfi_rddata_valid`` nor ``ERR.lane_mismatch``.
 
 CA path
 -------
@@ -136,11 +142,11 @@ DFI control
 
 ``dfi_phymstr_req`` is 1 while a training step runs, and while either lane is in capture reset, has no restart yet, or is untrained. The controller must then stop commands and answer with ``dfi_phymstr_ack``. A training step sends its first command only once ``dfi_phymstr_ack`` is 1. The request drops in the cycle after the step ends, provided both lanes are trained.
 
-A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A lane that enters capture reset while reads are outstanding (read enables not yet matched by output valid bits) sets ``ERR.rd_dropL`` too, and its outstanding count is cleared.
+A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A lane that enters capture reset while reads are outstanding (read enables not yet matched by output valid bits) sets ``ERR.rd_dropL`` too, and its outstanding count is cleared. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register.
 
-``dfi_ctrlupd_ack`` follows ``dfi_ctrlupd_req`` one cycle later while no training step runs; during a step it stays 0. ``dfi_lp_ack`` likewise follows ``dfi_lp_ctrl_req`` or ``dfi_lp_data_req``. ``dfi_init_complete`` is 0 in reset and while ``dfi_init_start`` is 1, and is 1 from the second cycle after ``dfi_init_start`` falls (or after reset release).
+``dfi_ctrlupd_ack`` follows ``dfi_ctrlupd_req`` one cycle later while no training step runs; during a step it stays 0. ``dfi_lp_ack`` likewise follows ``dfi_lp_ctrl_req`` or ``dfi_lp_data_req``, and stays 0 while a step runs. ``dfi_init_complete`` is 0 in reset and while ``dfi_init_start`` is 1: it falls in the cycle after ``dfi_init_start`` rises, and is 1 from the second cycle after ``dfi_init_start`` falls (or after reset release). While the ``phy_clk`` domain is in reset, ``dfi_phymstr_req`` is 1 and ``ca_reset_n``, ``ca_ck_en``, ``ca_ca``, ``ca_cs`` and the other control outputs are 0.
 
-``dfi_phyupd_req`` rises in the cycle after a bus write of ``DLY_UPDATE``. When ``dfi_phyupd_ack`` is 1 the named groups' active codes load from their shadows, the group's ``dly_upd`` bit pulses in the same cycle as the new codes appear, and the request falls in the next cycle.
+``dfi_phyupd_req`` rises in cycle n+2 for a ``DLY_UPDATE`` request in cycle n. A ``DLY_UPDATE`` of 0 requests nothing, groups written while a request is pending join it, and ``dfi_phyupd_ack`` is ignored while ``dfi_phyupd_req`` is 0. When ``dfi_phyupd_ack`` is 1 the named groups' active codes load from their shadows, the group's ``dly_upd`` bit pulses in the same cycle as the new codes appear, and the request falls in the next cycle.
 
 Delay codes
 -----------
@@ -149,12 +155,12 @@ Every delay line has a shadow register, written from the bus, and an active regi
 
 Three writers reach the shadows: the bus, a training step and drift tracking. Training and drift tracking are steps of one FSM, so they never meet. A bus write of a shadow register, or of ``DLY_UPDATE``, while a step runs is dropped and sets ``ERR.bus_collision``. A read of a shadow during a step returns its current value.
 
-During a read or write sweep the active codes of the swept lines are the sweep codes, and the shadows keep their values. At the end of the step each reachable centre is written to its shadow, and then all active codes of both lanes load from the shadows, with ``dly_upd[0]`` and ``dly_upd[2]`` pulsing. A pin whose centre cannot be reached keeps its shadow and sets its ``UNREACH`` bit.
+During a read or write sweep the active codes of the swept lines are the sweep codes, and the shadows keep their values. At the end of the step each reachable centre is written to its shadow, and then all active codes of both lanes load from the shadows, with ``dly_upd[0]`` and ``dly_upd[2]`` pulsing. A pin whose centre cannot be reached keeps its shadow and sets its ``UNREACH`` bit. After a time-out in a sweep, the active codes of both lanes load again from the unchanged shadows, with ``dly_upd[0]`` and ``dly_upd[2]`` pulsing.
 
 Training
 --------
 
-The partition has one training FSM. It steps both lanes together because they share the channel's commands. A step is started by a write of ``TRAIN_CMD``; a write while a step runs is dropped and sets ``ERR.bus_collision``. ``STATUS.busy`` is 1 from the cycle after the write until the step ends.
+The partition has one training FSM. It steps both lanes together because they share the channel's commands. A step is started by a write of ``TRAIN_CMD``; a write while a step runs is dropped and sets ``ERR.bus_collision``. ``STATUS.busy`` is 1 from the cycle after the write until the step ends. A ``TRAIN_CMD`` write with step code 0 or 7 starts nothing, and ``STATUS.busy`` stays 0. During the full step, ``STATUS[15:12]`` shows 6.
 
 Training command table
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +181,7 @@ opcode name    operand ``ca_ca[13:7]``    DRAM response
 
 Mode registers used: 32 (read calibration pattern, one bit a beat), 15 (lane 0 invert mask: bits 0 to 7 for DQ0 to DQ7), 20 (lane 1 invert mask), 35 and 36 (oscillator count). Beat ``b`` of a read calibration burst on DQ ``i`` of lane ``L`` is ``MR32[b] ^ invert_L[i]``, and on DMI it is ``MR32[b]``. The write FIFO holds 8 bursts. Read data from RDC, RFF and MRR comes back on ``rxL_*`` with ``rxL_valid`` after the DRAM's read latency, which training measures.
 
-Each step that sends commands first sets the read gate: ``txL_rden`` is ``8'hFF`` in the cycles from 2 after a read command until the data arrives or the time-out of 64 cycles ends. A read that returns nothing within 64 cycles sets ``ERR.timeout`` and ends the step, with no code or offset written.
+Training sends one read command at a time and waits for both lanes' bursts, or the time-out, before the next command. ``txL_rden`` is ``8'hFF`` from the second cycle after the read command on ``ca_ca`` until the third cycle after both lanes' bursts have reached the read register, or until the time-out. A read times out when a lane's burst has not reached its FIFO read register 64 cycles after the command cycle on ``ca_ca``. A time-out sets ``ERR.timeout`` and ends the step, with no code or offset written.
 
 Steps
 ~~~~~
@@ -183,26 +189,28 @@ Steps
 ========= ===== ==========================================================================================
 step      code  action
 ========= ===== ==========================================================================================
-offset    1     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sends one RDC; measures for each lane the cycles ``A_L`` from the command to the first valid burst at the read register with both offsets at 2; sets ``RD_OFFSET`` of lane L to 2 + max(A_0, A_1) - A_L, or leaves it and sets ``ERR.timeout`` on a time-out. An offset beyond ``RD_FIFO_DEPTH``\-1 is not written and sets ``UNREACH`` bit 31. The lanes are marked trained.
-read eye  2     sweeps the read codes of all 18 read lines over 128 codes from ``RD_BASE`` (saturating), ``TRAIN_CFG.passes`` times; at each code sends 2^``TRAIN_CFG.bursts`` RDC commands and counts the wrong beats of each pin
+offset    1     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sets ``RD_OFFSET`` to 2 and 2, waits at least 16 cycles and until both ``STATUS.restart_doneL`` are 1 (a time-out after 80 cycles); sends one RDC; measures for each lane the cycles ``A_L`` from the command to the first valid burst of lane L at the read register; sets ``RD_OFFSET`` of lane L to 2 + max(A_0, A_1) - A_L and marks both lanes trained. After a time-out, or when an offset would exceed ``RD_FIFO_DEPTH``\-1 (which sets ``UNREACH`` bit 31), ``RD_OFFSET`` keeps 2 and 2 and the lanes are not marked trained.
+read eye  2     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sweeps the read codes of all 18 read lines over 128 codes from ``RD_BASE`` (saturating), ``TRAIN_CFG.passes`` times; at each code sends 2^``TRAIN_CFG.bursts`` RDC commands and counts the wrong beats of each pin
 write eye 3     sweeps the write positions of all 18 write lines over 128 codes from ``WR_BASE`` (carrying into the cycle); at each code sends 2^``TRAIN_CFG.bursts`` WFF commands with data, then as many RFF, and counts the wrong beats of each pin against the data sent
 drift     4     runs the oscillator for ``OSC_TIME`` cycles, reads each lane's count and moves each lane's write positions, see below
 osc ref   5     runs the oscillator as for drift and loads ``DRIFT_REFL`` with each lane's count, moving no code
 full      6     offset, read eye, write eye and osc ref in that order, stopping at the first step that times out
 ========= ===== ==========================================================================================
 
-Write data for the write eye comes from a PRBS15 generator (x^15 + x^14 + 1) of each lane, seeded from ``PRBS_SEED`` at each code step, when ``TRAIN_CFG.pattern`` is 0. Its output bit ``j`` of a burst goes to beat ``j / 9``, pin ``j % 9``, and it advances 72 bits a burst. With ``TRAIN_CFG.pattern`` = 1, burst ``n`` of a code step is word ``n`` of the lane's pattern memory: bit ``8b+i`` is beat ``b`` of DQ ``i``, and the DMI beat ``b`` is the inverse of bit ``8b``.
+A code step waits 8 cycles after the sweep code changes before its first command. In the write eye, the RFF commands of a code step follow its last write burst by at least 8 cycles, and a sweep position above 4095 is held at 4095. ``TRAIN_WL`` values below 4 act as 4.
+
+Write data for the write eye comes from a PRBS15 generator (x^15 + x^14 + 1) of each lane when ``TRAIN_CFG.pattern`` is 0. The generator holds a 15-bit state s, loaded from ``PRBS_SEED`` at each code step (0 loads 1). Each output bit is s[14], after which s becomes {s[13:0], s[14] ^ s[13]}. Bit j of burst n is output bit 72n+j of the code step and goes to beat ``j / 9``, pin ``j % 9``. The data returned by RFF is compared with the same sequence. With ``TRAIN_CFG.pattern`` = 1, burst ``n`` of a code step is word ``n`` of the lane's pattern memory: bit ``8b+i`` is beat ``b`` of DQ ``i``, and the DMI beat ``b`` is the inverse of bit ``8b``.
 
 Error accumulation. Each code step adds its count of wrong beats for each pin, up to 127, to the pin's field of the error word of that code: word c for read code c, word 128+c for write code c. Field ``p`` of a word is bits ``7p+6:7p`` (p = 8 is DMI); bit 63 is 0. The first pass of a sweep writes each word without reading it; later passes read the word, add with saturation at 127, and write it back two cycles after the read. Code steps are at least 8 cycles apart.
 
-Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow.
+Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``UNREACH`` is written at the end of every step with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
 
-Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and loaded into the active registers at once. ``STATUS.drift_alarm`` sets when any move was limited.
+Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and loaded into the active registers at once. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
 
 Registers of the partition
 --------------------------
 
-Word addresses on ``bc_addr``. Reads of an address not listed return 0 and set ``ERR.bad_addr``; writes to it are dropped and set it too. Fields not listed read 0.
+Word addresses on ``bc_addr``. Reads of an address not listed return 0 and set ``ERR.bad_addr``; writes to it are dropped and set it too. Fields not listed read 0. A write to ``ID``, ``STATUS``, ``UNREACH``, ``ERR_DATA_LO``, ``ERR_DATA_HI`` or ``ACTIVE`` is ignored and sets no error, and a read of ``TRAIN_CMD`` or ``DLY_UPDATE`` returns 0 and sets no error. A bus write of ``TRAIN_CFG``, ``RD_BASE``, ``WR_BASE``, ``RDC_PATTERN``, ``PRBS_SEED``, ``RD_OFFSET``, ``TRAIN_WL``, ``OSC_TIME``, ``DRIFT_CFG``, ``DRIFT_REF0`` or ``DRIFT_REF1`` while a step runs is dropped and sets ``ERR.bus_collision``. An error event in the cycle of a write that clears its bit leaves the bit set, and ``dfi_error`` pulses in the cycle in which an ``ERR`` bit changes from 0 to 1. ``STATUS[7:0]`` gives the bits as they are in cycle n+1, and ``cl_status`` shows them one cycle later. During a sweep, ``ACTIVE`` reads of the swept lines return the sweep code.
 
 ====== ============= ==== ============ ==========================================================
 addr   name          type reset        fields
@@ -236,7 +244,7 @@ addr   name          type reset        fields
 0x300+ ACTIVE        RO   see below    active code of line i at 0x300+i
 ====== ============= ==== ============ ==========================================================
 
-Memory access. A write of ``PAT_DATA_LO`` holds the low half; a write of ``PAT_DATA_HI`` writes the 64-bit word to the pattern memory at ``PAT_ADDR`` and then increments the word field. A read of ``PAT_DATA_LO`` reads the word at ``PAT_ADDR`` from the memory and returns its low half; a read of ``PAT_DATA_HI`` returns the high half of that same word and then increments the word field. ``ERR_ADDR``, ``ERR_DATA_LO`` and ``ERR_DATA_HI`` read the error memory in the same way. Memory accesses from the bus while a step runs are dropped and set ``ERR.bus_collision``; such reads return 0. The memories' contents are undefined after power-up and after any reset.
+Memory access. A write of ``PAT_DATA_LO`` holds the low half; a write of ``PAT_DATA_HI`` writes the 64-bit word to the pattern memory at ``PAT_ADDR`` and then increments the word field. A read of ``PAT_DATA_LO`` reads the word at ``PAT_ADDR`` from the memory and returns its low half; a read of ``PAT_DATA_HI`` returns the high half of that same word and then increments the word field. ``ERR_ADDR``, ``ERR_DATA_LO`` and ``ERR_DATA_HI`` read the error memory in the same way. Memory accesses from the bus while a step runs are dropped, leave ``PAT_ADDR`` and ``ERR_ADDR`` unchanged and set ``ERR.bus_collision``; such reads return 0. The word field wraps from 255 to 0 and keeps the lane bit. ``PAT_DATA_HI`` and ``ERR_DATA_HI`` each return the high half of the last word read through their own ``_LO`` register (0 after reset), also when sent in the next cycle. The memories' contents are undefined after power-up and after any reset.
 
 Line index i of ``SHADOW`` and ``ACTIVE``:
 
@@ -274,7 +282,7 @@ Resets of the partition
 
 ``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
 
-``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and FIFO entries (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
+``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
 
 Top ports
 ---------
