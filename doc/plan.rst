@@ -1,0 +1,447 @@
+Plan
+====
+
+drumfish-phy is the digital control and training part of a 128-bit LPDDR5X-8533 PHY on ASAP7. The interface has eight x16 channels. Each channel has one partition, ``drumfish_chan``, which is hardened once and placed eight times. The shared top, ``drumfish_top``, holds the eight partitions (``u_chan0`` to ``u_chan7``), the APB3 register slave, the training sequencer, the periodic-calibration timers and the broadcast and collect bus to the partitions. The analog byte and CA slices stand south of each partition, outside the top's die, and the memory controller stands north of it. The behaviour at the ports and registers is specified in the interface specification (``doc/interface.rst``). This document gives the structure, the floorplans, the clocking and the derivation of the sizes and margins.
+
+Figures marked as estimates rest on the plan's cell counts, on the SRAM's typical-only view or on the project's own slice views. The run named beside each one replaces it, and the run table in ``runs/`` keeps the measured figure.
+
+Levels
+------
+
+============== ========================================= ============ ======= =========== ==============
+level          content                                   cells (est.) SRAMs   layers      scan chains
+============== ========================================= ============ ======= =========== ==============
+drumfish_chan  one channel: read and write datapaths,    24,000       4       M1 to M6    4
+               delay-code registers, training datapath
+               and FSM, bus endpoint, DFI control
+drumfish_top   eight partitions, APB3 slave, register    13,000 own   32 in   M1 to M7,   2 own, 34 in
+               file, bus master, training sequencer,                  all     M8 and M9   all
+               timers, interrupt                                              for power
+============== ========================================= ============ ======= =========== ==============
+
+About 205,000 cells and 32 SRAM macros are placed in all. Each partition is one copy of the same layout. At the top it is timed by its own Liberty views and fed by its own LEF abstract, so the flat timing across both levels is checked by the project's own script.
+
+Function taken from the reference documents
+-------------------------------------------
+
+The training function follows three published descriptions of DDR PHY calibration.
+
+- Strobe centring. The read and write eyes are found by sweeping a delay line over a known pattern, finding the edges of the passing region and placing the strobe at its centre, as a step relative to the delay-locked tap grid, so that the delay line keeps its voltage and temperature tracking (*Overcoming DDR-2-interface challenges*, section "Phase-shifting techniques"). The partition sweeps 128 codes, counts errors per pin and code in SRAM, and takes the centre of the longest passing run.
+- Gate training. The strobe receiver is enabled only around the expected read data, and its position is found with reads of a deterministic pattern over the possible latencies (*The Love/Hate Relationship with DDR SDRAM Controllers*, section "Keep the DRAMs Simple, Put Complexity in the Controller"). The partition's offset step measures the latency of each lane directly from the first valid burst, so no sweep over latencies is needed, and the read gate (``txL_rden`` and strobe line 4) follows it.
+- Delay-line codes. A calibrated delay line is swept from its minimum to its maximum code, set to the middle of the passing region, and recalibrated periodically because it does not track voltage and temperature by itself (*The Love/Hate Relationship with DDR SDRAM Controllers*, section "The DDR PHY - More Than Just I/Os"). Here a code is a tap of a delay line locked to one CK period (1024 taps), and drift tracking from the DRAM's WCK-to-DQ oscillator count with a retrain timer at the top takes the place of that recalibration.
+
+The floorplans place the slice drivers in the order of the block's pins and bring the clock in at the middle of the top (*DDR IP Hardening - Overview & Advance Tips*, section "Floorplanning Guidelines"). A scan chain that crosses from one clock domain to another does so through a lock-up latch (*Practical Design and Implementation of a Configurable DDR2 PHY*, section "DFT").
+
+Partition
+---------
+
+Units
+~~~~~
+
+================================================ ============== ====================
+unit                                             clock          cells (estimate)
+================================================ ============== ====================
+read capture FIFO, per lane                      rclkL, phy_clk 2 x 1,400 at depth 8
+read DBI decode and latency alignment, per lane  phy_clk        2 x 700
+write path, per lane                             phy_clk        2 x 1,400
+CA path                                          phy_clk        500
+delay-code registers                             phy_clk        2,400
+training datapath, per lane                      phy_clk        2 x 3,000
+lane training FSM and training command generator phy_clk        1,500
+bus endpoint and register map                    phy_clk        2,300
+DFI control                                      phy_clk        800
+wrappers (SRAM, clock gate, synchronizers)       all            200
+================================================ ============== ====================
+
+The estimates add up to about 21,000 cells, against the 24,000 of the requirements. The first synthesis counts the cells, and ``RD_FIFO_DEPTH`` is then set between its least depth (see `Read FIFO depth`_) and 12, to come nearest 24,000. Nothing is added to reach a size. If the count is still short at depth 12 (about 22,200 at the estimates), the planned size is corrected instead.
+
+The command ordering and the DRAM protocol belong to the memory controller. The partition keeps the order of the DFI stream only.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+Read data is written into the FIFO at ``rclkL`` edge 0. The table counts ``phy_clk`` edges from that write at the minimum trained offset of 2 and ``RD_ALIGN`` of 0.
+
+==================== ========= =========================================
+register             clock     loads at
+==================== ========= =========================================
+FIFO entry           rclkL     rclk edge 0
+read register        phy_clk   edge k = 2
+DBI decode           phy_clk   edge 3
+alignment            phy_clk   edge 4 (plus ``RD_ALIGN``)
+DFI output           phy_clk   edge 5
+==================== ========= =========================================
+
+The DFI output register loads 5 ``phy_clk`` edges after edge 0, plus less than one cycle of phase between the two clocks. This meets the limit of 6 cycles from the partition's input to its DFI output with no spare stage, so no stage may be added on this path. After a restart in which the synchronizer takes one more edge, k is 3, but that only happens when the phase is within the synchronizer's window of a ``phy_clk`` edge, so the time from the write to the DFI output stays under 6 cycles.
+
+Error accumulation
+~~~~~~~~~~~~~~~~~~
+
+Each code step reads the error word of its code, registers it, adds the step's counts with saturation at 127 and writes the word back two cycles after the read. Code steps are at least 8 cycles apart and the FSM holds the SRAM for the write, so a step never reads a word whose write is still pending, and no bypass is built. The first pass of a sweep writes each word without reading it, because the SRAM's contents are undefined after power-up and after any reset.
+
+Read FIFO depth
+~~~~~~~~~~~~~~~
+
+The depth ``D`` sets the range of trained read offsets, and with it the spread of read timing that a lane tolerates. That spread is the difference between the lanes' arrival (tDQSCK and the WCK-to-DQ output timing over voltage and temperature, package and board skew) counted in whole ``phy_clk`` cycles. The throughput does not depend on the depth.
+
+An entry is written at ``rclkL`` edge 0 and written again at edge ``D``. The read register loads it at the k-th ``phy_clk`` edge after its write. The entries that one lane holds at that moment are counted as follows.
+
+======================== ======= ==================================================================
+term                     entries reason
+======================== ======= ==================================================================
+minimum offset           2       the read register loads at least one period after the write, which the crossing bound relies on
+spread S                 S       the earliest lane is read S cycles later than the latest, which has offset 2
+restart uncertainty      1       after a restart k is ``RD_OFFSET`` or ``RD_OFFSET`` + 1, set by the phase and the marker's synchronizer
+drift margin             1       the lane's read timing is taken to move by at most one period between two offset trainings
+spare entry              1       the entry that is being written while the oldest one is read
+======================== ======= ==================================================================
+
+The least depth is therefore ``D = S + 5``, and a depth tolerates a spread of ``S = D - 5`` cycles. The largest offset that training writes is ``D - 1``, which is the cap of ``RD_OFFSET``. An offset between ``D - 2`` and ``D - 1`` runs without the restart and drift allowances, and training refuses any larger one (``UNREACH`` bit 31).
+
+============= ================ ================== ================ ================================
+depth         offset cap       spread tolerated   spread (ns)      FIFO cells, both lanes (est.)
+============= ================ ================== ================ ================================
+6             5                1 cycle            0.94             2,200
+7             6                2 cycles           1.88             2,500
+8 (default)   7                3 cycles           2.81             2,800
+9             8                4 cycles           3.75             3,100
+10            9                5 cycles           4.69             3,400
+11            10               6 cycles           5.63             3,700
+12            11               7 cycles           6.56             4,000
+============= ================ ================== ================ ================================
+
+Each entry costs about 150 cells a lane (73 flops, their share of the clock gates and of the read multiplexer). The chosen depth follows the first synthesis, and 8 is the default until then. A spread of less than one cycle between the two lanes of one channel needs depth 6. The drift margin of one period is the plan's assumption, and the retrain interval must keep it true.
+
+The drift margin is counted above the trained offsets. Below them, the lane at the minimum offset of 2 has no whole-cycle allowance, because the 6-cycle limit leaves no spare stage. If that lane's read timing moves later by more than the 125 ps that the crossing bound keeps below one period (see `Clocks`_), its data is read before it has settled. The offset step therefore reruns at every full retrain, and ``RETRAIN_INTERVAL`` must be set short enough for the DRAM's rate of drift.
+
+Memories
+~~~~~~~~
+
+================== ================ ===============================================================
+instance           macro            use
+================== ================ ===============================================================
+``u_pat0, u_pat1`` fakeram_256x64   256 ``phy_clk`` cycles of DQ pattern for the lane
+``u_err0, u_err1`` fakeram_256x64   per-pin 7-bit error counts, words 0 to 127 for read codes and 128 to 255 for write codes
+================== ================ ===============================================================
+
+Each macro is reached only through ``sram_256x64``. The kit's simulation model ORs a write into the old word, so the project's own model (``models/fakeram_256x64.v``), in which a write replaces the word as the Liberty describes, is named as the macro's model at both levels. The macro ships a typical view only. Its timing therefore carries a 10% derate at every corner, and figures that rest on it are estimates. Its inputs need about 50 ps of hold at every corner, which costs hold buffers beside its pins. Power and IR drop count 3 mW for each macro.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+================================ ========= ========= =========================================================
+clock                            level     period    source
+================================ ========= ========= =========================================================
+``phy_clk``                      both      0.9375 ns CK (data rate / 8), at the top's north edge above the hub
+``rclk0``, ``rclk1``             partition 0.9375 ns each lane's strobe slice, unknown but fixed phase
+``ch<N>_rclk0``, ``ch<N>_rclk1`` top       0.9375 ns the same clocks at the top's south edge
+``pclk``                         top       10 ns     APB, asynchronous
+================================ ========= ========= =========================================================
+
+``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps) and the difference in insertion between ``rclkL`` at the entries and marker and ``phy_clk`` at the read register and synchronizer, taken as 100 ps until the clock tree run measures it. The bound is 812.5 ps, and the minimum offset of 2 relies on it.
+
+Resets
+~~~~~~
+
+==================== ========== ============================================================================
+reset                level      scope
+==================== ========== ============================================================================
+``phy_rst_n``        both       every ``phy_clk`` register of the top and all partitions, and both capture domains
+``presetn``          top        the APB slave's ``pclk`` side, ``IRQ_STATUS`` and ``IRQ_ENABLE``
+``CTRL.cap_rstL``    partition  lane L's capture domain alone
+==================== ========== ============================================================================
+
+Every reset is asserted asynchronously and released through a ``reset_sync`` in its own domain. The logic resets synchronously, because no ASAP7 scan flop has an asynchronous reset. What each reset does at the ports is given in the interface specification.
+
+Modes
+~~~~~
+
+======== ======================================================================================
+mode     conditions
+======== ======================================================================================
+func     ``scan_en`` = 0, ``scan_mode`` = 0, clocks as above
+shift    ``scan_en`` = 1, ``scan_mode`` = 1, every clock at 100 MHz from its own port
+======== ======================================================================================
+
+Every register bank that loads on an enable sits behind a ``clock_gate``, whose test enable is ``scan_en``. The FIFO entries are gated one entry a gate.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+The outline follows from the cell and macro area at a utilization of 52% and an aspect ratio of 2.6:1, long side east-west. This is the estimate that the first synthesis replaces.
+
+================================================= ==========
+item                                              area
+================================================= ==========
+6,000 scan flops (a quarter of 24,000) x 0.36 um2 2,160 um2
+18,000 other cells x about 0.10 um2               1,840 um2
+standard cells (0.167 um2 a cell on average)      4,000 um2
+4 SRAMs x 16.72 um x 42 um                        2,809 um2
+total                                             6,809 um2
+core at 52% (6,809 / 0.52)                        13,094 um2
+================================================= ==========
+
+The height is the square root of 13,094 / 2.6, which is 71.0 um, and the width 2.6 times that, 184.5 um. The core is 184 by 71 um (263 rows of 0.27 um, 13,064 um2, 52.1%). With the core margin of 1.08 um on each side the partition's outline is about 186.2 by 73.2 um.
+
+Regions
+~~~~~~~
+
+::
+
+   north: DFI over each lane's datapath, phy_clk, bus, scan
+   +------------------------------------------------------------------------------+
+   | edge find, drift  |  DFI registers, bus, registers, FSM  | edge find, drift  |  north third,
+   |...................|                                      |...................|  no partition M6
+   | [pat0][trn0][err0]| lane 0 datapath | CA |lane 1 datapath| [err1][trn1][pat1]|
+   |    SRAM group     |                 |    |               |    SRAM group     |
+   | FIFO, write output and active code registers, in slice order                 |
+   +------------------------------------------------------------------------------+
+   south: lane 0 slices (rclk0)        CA slice        lane 1 slices (rclk1)
+
+============================ ==================================================================================
+region                       content
+============================ ==================================================================================
+SRAM group, each lane        the lane's two SRAMs at its outer end, unrotated or mirrored about Y, pins facing each other across a channel of about 22 um
+SRAM channel                 the SRAM-side registers, the hold buffers on the SRAM inputs, compare and error accumulation
+above each SRAM group        edge find, centring and drift tracking
+south band, 15 um            FIFOs, write output registers and active code registers, each under its slice
+north band                   DFI registers
+centre                       the lanes' read, write and CA datapaths, registers, FSM and bus endpoint
+============================ ==================================================================================
+
+Of a lane's 3,000 training cells, about 1,800 (the SRAM-side registers, compare and accumulation) stand in the channel with about 740 hold buffers. That is about 350 um2 of cells on about 750 um2 of rows inside the macros' halos (19 by 39.4 um), or 47% at the estimate. The first placement checks by region that the channel stays under 65%. The north-south buses pass the SRAM groups on M5, which the macros leave free.
+
+Pins
+~~~~
+
+Signals and supplies of the partition use M1 to M6. Pins stand on M5 at a whole number of tracks (0.048 um), at least three tracks apart, one row on each edge.
+
+- South edge. The slice ports stand in slice order from west to east, each slice's bits in the order of the slice's LEF: lane 0 (DQ0 to DQ7, DMI0, strobe slice with ``rclk0``), the CA slice, lane 1 (DQ8 to DQ15, DMI1, strobe slice with ``rclk1``). This is 923 pins at a pitch of 0.192 um. ``flow/chan/pins.tcl`` holds the exact order, and it freezes at RTL freeze.
+- North edge. Each lane's DFI data stands above the lane, grouped by DQ pin as the slices are. Commands, handshakes, the bus, ``phy_clk``, ``phy_rst_n`` and scan take the middle.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The north third of the height (23.7 um) carries no partition M6, because the top routes its spine there, close to the north pins that it drops to. The partition's LEF abstract must show that band free of M6. The SRAMs stand mostly below it, so their supply reaches M6 straps within a few microns.
+
+M1 and M2 follow the rails. M5 straps run north-south, and M6 straps east-west in the south two thirds only. The M6 straps are the partition's supply pins. Cells in the north third draw through M5 alone, so the M5 straps are wide and close. The SRAM pins on M4 join M5 straps in a macro grid dense enough to carry 3 mW a macro within the partition's share of the IR drop.
+
+Top floorplan
+-------------
+
+Row and die
+~~~~~~~~~~~
+
+The eight partitions stand in one row, ``u_chan0`` to ``u_chan3`` west of the hub and ``u_chan4`` to ``u_chan7`` east of it, each in R0 with its slices below it. Plain channels of at most 12 um separate them. The hub holds the top's own logic at 52% of its synthesized area. Strips of 13 rows (3.5 um) along the north and south edges hold the top's port buffers.
+
+====================================================== ============================
+item                                                   size
+====================================================== ============================
+hub, 13,000 cells x 0.167 um2 / 0.52                   4,173 um2, about 59 by 71 um
+width, 8 partitions x 186.2 um                         1,490 um
+width, hub                                             59 um
+width, 8 channels x 10 um                              80 um
+die width                                              about 1,630 um
+die height, partition 73.2 um and two strips of 3.5 um about 80 um
+====================================================== ============================
+
+These sizes follow the partition's estimated outline and move with it. The channels may widen to 12 um if the partition comes out narrower.
+
+Spine band
+~~~~~~~~~~
+
+The broadcast bus, the collect returns and each partition's ``cl_status`` run east and west from the hub in the north third of the partitions on M6, and drop to each partition's north pins on M7. The band is 71 / 3 = 23.7 um tall, which holds 369 M6 tracks at a pitch of 0.064 um, or 277 after the router's 25% adjustment. APB, ``pclk``, ``presetn``, ``phy_rst_n``, ``scan_en`` and ``scan_mode`` run in the north strip, outside the band.
+
+Each segment of the band carries the broadcast bus (``bc_write``, ``bc_addr``, ``bc_wdata``, 45 wires), a ``bc_sel`` for each partition still ahead, one collect return ORed from the partitions on that side (``cl_ack`` and ``cl_rdata``, 33 wires) and 8 ``cl_status`` wires for each partition still ahead. The OR gates of the collect return stand in the channels. The east side is the mirror of the west.
+
+================== ========= ======== ======== =========== ======= ========== ===========
+segment over       broadcast selects  collect  cl_status   wires   usable     use
+================== ========= ======== ======== =========== ======= ========== ===========
+u_chan3, u_chan4   45        4        33       32          114     277        41%
+u_chan2, u_chan5   45        3        33       24          105     277        38%
+u_chan1, u_chan6   45        2        33       16          96      277        35%
+u_chan0, u_chan7   45        1        33       8           87      277        31%
+================== ========= ======== ======== =========== ======= ========== ===========
+
+The global route of the top counts every band segment against its capacity, and the CI floorplan check holds the partition's abstract free of M6 in the band.
+
+The bus is registered at the hub and at each partition. The farthest partition pins are about 714 um from the hub's bus registers: three and a half partitions (652 um), four channels (40 um) and about 22 um inside the hub.
+
+Top power
+~~~~~~~~~
+
+M8 and M9 form the top's mesh, fed from the bump grid of `IR drop`_. M7 stubs carry it down to the partitions' M6 straps, and the hub has its own M1, M2, M5 and M6 grid.
+
+Clock trees
+-----------
+
+phy_clk
+~~~~~~~
+
+``phy_clk`` enters at the middle of the north edge, above the hub. A balanced trunk reaches each partition's ``phy_clk`` pin and the root of the hub's own tree. The hub's tree is about 150 ps, so it is delayed by about 100 ps to match the partitions' insertion. The limits are 100 ps of skew over all registers of both levels and 595 ps of insertion from the top's port, at the slow corner. The shares below are estimates, which the clock tree runs of both levels replace.
+
+=============================================== ================ =============
+part                                            insertion        skew share
+=============================================== ================ =============
+trunk, top port to partition pins and hub root  about 250 ps     30 ps
+partition tree                                  about 250 ps     50 ps
+hub tree, delayed to match                      about 250 ps     within the partition's window
+spread between the levels over corners                           20 ps
+total                                           about 500 ps     100 ps
+limit                                           595 ps           100 ps
+=============================================== ================ =============
+
+The 95 ps left below the insertion limit covers the slow corner's growth of the trunk. The project's flat timing script measures skew and insertion over both levels together, since the top's own figures count only its own registers.
+
+rclk
+~~~~
+
+Each ``ch<N>_rclkL`` port stands on the south edge under its lane's strobe slice. It passes one port buffer (about 45 ps) to the partition's ``rclkL`` pin, and the partition's tree reaches the lane's FIFO entries, write pointer, restart marker and capture reset synchronizer in the south band (about 600 sinks at depth 8, gated one entry a gate, about 150 ps). The insertion is about 200 ps against the limit of 595 ps. The slices' minimum clock-to-output (200 ps, see `Slice views`_) must stay above this insertion less the delay of the read data's own port buffer, because the budgets take the read data as changing no earlier than the clock edge at the FIFO entries.
+
+Port budgets
+------------
+
+The top's budgets are those of the requirements and count from the mean clock arrival at the registers. A partition's budget is the top's budget plus the top's own delay between its port and the partition pin, a port buffer and a few microns of wire. That is about 30 ps for a BUFx4 at the slow corner with 3 fF, and 45 ps with derate and input slew. The minimum delays are 0 at both levels.
+
+============================== ================ ======================== ==================
+ports                          top budget       top's path to the pin    partition budget
+============================== ================ ======================== ==================
+``dfi_*`` in and out           375 ps           45 ps                    420 ps
+``rx0_*``, ``rx1_*`` in        470 ps on rclkL  45 ps                    515 ps
+``tx*``, ``ca_*``, ``dly_*``   420 ps out       45 ps                    465 ps
+``apb_*`` in and out           4.5 ns           (top only)
+============================== ================ ======================== ==================
+
+The bus ports have no top budget, because both ends are registers of the project. Their budgets come from the farthest partition.
+
+================ ==================================================================== ==================
+ports            terms                                                                partition budget
+================ ==================================================================== ==================
+``bc_*`` in      hub register clock-to-output 70 ps, 714 um of repeated wire 300 ps,  470 ps
+                 skew between hub and partition 100 ps
+``cl_*`` out     714 um of repeated wire 300 ps, OR gates of the collect return       480 ps
+                 60 ps, hub setup 20 ps, skew 100 ps
+================ ==================================================================== ==================
+
+Every figure in the two tables beside the requirements' budgets is an estimate. The top's placement and clock tree runs measure its port-to-pin delays and the bus wire, and the partition's configuration takes the measured figures from then on.
+
+Slice views
+-----------
+
+The byte and CA slices are black boxes of the chip, outside the top's die. The project's own views of them, ``views/slice_dq``, ``views/slice_strobe`` and ``views/slice_ca`` (LEF and Liberty), are estimates written by ``scripts/make_slice_views.py`` for integration and for the budgets. ``scripts/check_slice_views.py`` checks that the LEF and Liberty pins and directions agree with each other and with the partition's south ports. A DMI slice uses the DQ slice's macro.
+
+Size
+~~~~
+
+Pins face north on M5 (0.024 um wide, 0.24 um long), one every 0.192 um, in the order of the pin tables of the integration notes. The width is the pin count times the pitch. The height of 40 um is a placeholder for the slice layout, which sets it, and nothing in either level depends on it.
+
+============ =============================================== ===== =========== ============
+macro        pins                                            count size (um)   in a channel
+============ =============================================== ===== =========== ============
+slice_dq     36 signals, ``phy_clk``, ``rclk``               38    7.296 x 40  18
+slice_strobe 75 signals, ``rclk_out``, ``rclk``, ``phy_clk`` 78    14.976 x 40 2
+slice_ca     123 signals, ``phy_clk``                        124   23.808 x 40 1
+============ =============================================== ===== =========== ============
+
+One channel's row of 21 slices is 185.1 um wide. It stands under the partition, within the 196 um pitch of the partitions in the top's row.
+
+Beside the partition's south ports the slices have clock pins of their own. Every slice has ``phy_clk``, fed by the chip. The strobe slice drives ``rclk_out``, which is the lane's read clock and reaches the top's ``ch<N>_rclkL`` port, and every slice of the lane, the strobe slice included, takes that clock back at its ``rclk`` pin and launches its read data on it.
+
+Timing
+~~~~~~
+
+The views are for the slow corner (0.63 V, 100 C) in ps. They rest on the top's budgets less an allowance of 20 ps for the chip's wire between the top's port and the slice pin and for the difference between the slice's clock and the mean clock arrival at the port registers.
+
+========================================== ============================= ===========================
+arc                                        view                          top budget it rests on
+========================================== ============================= ===========================
+setup of every slice input to ``phy_clk``   400 ps                        420 ps output delay
+hold of every slice input to ``phy_clk``    -20 ps                        0 ps minimum output delay
+clock-to-output of read data from ``rclk``  450 ps                        470 ps input delay
+minimum clock-to-output of read data        200 ps (no view yet)          0 ps minimum input delay
+========================================== ============================= ===========================
+
+The views hold the slow figures only. A chip-level hold analysis needs a fast view with the minimum clock-to-output, which the slice designers' characterization gives.
+
+IR drop
+-------
+
+Static IR drop is at most 2% of the supply. The drops of the levels add, so the limit is shared out between them.
+
+========== ======= ========================= ===========================================================
+level      share   at 0.7 V (typical)        fed from
+========== ======= ========================= ===========================================================
+partition  0.5%    3.5 mV                    all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   the bump grid below, through M9, M8 and M7 to the partitions' straps
+total      2%      14 mV
+========== ======= ========================= ===========================================================
+
+A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid.
+
+The top's IR analysis assumes this bump grid, which chip integration must confirm:
+
+- each supply has bumps 40 um apart in both directions, in two rows at 20 um and 60 um from the die's south edge;
+- VDD bumps stand at x = 20 + 40i um and VSS bumps at x = 40 + 40i um, so the two supplies alternate every 20 um along a row;
+- M9 straps are 1.6 um wide and run north-south over every bump column of their supply, and each bump is one feed point on its strap.
+
+On the estimated die of 1,630 by 80 um this is 82 VDD and 80 VSS feed points. At about 1.6 W/mm2 (about 210 mW over 0.13 mm2, of which 96 mW is the 32 SRAMs) each VDD bump carries about 3.7 mA. The power and the drop are estimates, which the top's power and IR runs with these feed points replace.
+
+Timing targets and margins
+--------------------------
+
+========================================= ==============================================================================
+item                                      target
+========================================= ==============================================================================
+setup, SS 0.63 V 100 C                    0.9375 ns less 28 ps uncertainty, 5% OCV
+hold, SS and FF                           8 ps uncertainty, 5% OCV
+placed timing at the first milestone      within about 5% of the period at SS, with scan flops, clock gates, OCV and uncertainty
+Vt                                        LVT for flops, clock tree and most logic, SLVT at most 35% of cells
+RC correlation                            estimated slack of the worst 200 partition endpoints within 20 ps of the extracted figure
+stage margins                             WNS with margin at placement, CTS and global route no better than the signed-off WNS and within 30 ps of it
+========================================= ==============================================================================
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level. The first values are below, and the signed-off run's record corrects them. A stage's margin is then its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window.
+
+================ =============== ==============
+stage            setup margin    hold margin
+================ =============== ==============
+placement        30 ps           15 ps
+clock tree       20 ps           15 ps
+global route     20 ps           15 ps
+================ =============== ==============
+
+RC correlation
+~~~~~~~~~~~~~~
+
+The technology set-up writes the per-layer RC that the placement and global route estimates use. After the partition's global route, the estimated slack of the worst 200 endpoints at the slow corner is compared, endpoint by endpoint, with the slack from extracted parasitics on the routed layout. Every endpoint must land within 20 ps. The correlation record in ``runs/`` keeps the comparison and any change to the per-layer RC that followed.
+
+Vt mix
+~~~~~~
+
+Only the LVT and SLVT libraries are loaded. Synthesis maps to LVT, and timing repair may swap cells on failing paths to SLVT. Flops, clock gates and clock tree cells stay LVT. SLVT may reach 35% of the cells of each level. The project's own script counts the share on the final netlist.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage, and a synchronizer's first stage feeds only its second.
+
+========= ======= ========================================================== ====================
+level     chain   content                                                    flops (estimate)
+========= ======= ========================================================== ====================
+partition 0       ``rclk0`` flops, a lock-up latch, then ``phy_clk`` flops   about 1,500
+partition 1       ``rclk1`` flops, a lock-up latch, then ``phy_clk`` flops   about 1,500
+partition 2, 3    ``phy_clk`` flops only                                      about 1,500 each
+top       32      ``pclk`` flops                                              about 200
+top       33      ``phy_clk`` flops                                           about 3,000
+========= ======= ========================================================== ====================
+
+At depth 8 each lane has about 600 ``rclkL`` flops, and chains 0 and 1 are filled up with ``phy_clk`` flops to the length of the others. The lock-up latch (DLLx1) is clocked by the ``rclkL`` of the last capture flop and holds its bit through the low phase, so the first ``phy_clk`` flop behind it takes the bit whatever the two clocks' skew. The top's scan ports carry the partitions' chains as ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``. The longest chain shifts in about 30 us at 100 MHz.
