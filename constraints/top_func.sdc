@@ -1,0 +1,117 @@
+# times in ps, loads in fF
+
+# clocks
+set phy_period 937.5
+set apb_period 10000
+create_clock -name phy_clk -period $phy_period [get_ports phy_clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+foreach channel {0 1 2 3 4 5 6 7} {
+    foreach lane {0 1} {
+        create_clock -name ch${channel}_rclk${lane} -period $phy_period [get_ports ch${channel}_rclk${lane}]
+    }
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation; the partitions' views already carry the SRAM derate
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# scan controls
+# The layout flow sets SDC_SCAN_FREE and times both controls as inputs, so that shift paths get hold repair.
+if {![info exists ::env(SDC_SCAN_FREE)]} {
+    # functional mode: the chains never shift
+    set_case_analysis 0 [get_ports scan_en]
+    # functional mode: the reset synchronizers drive the resets
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set phy [at_mean_arrival phy_clk]
+set apb [at_mean_arrival pclk]
+
+# dfi, north edge
+set dfi_in [get_ports -filter "direction == input" ch*_dfi_*]
+set dfi_out [get_ports -filter "direction == output" ch*_dfi_*]
+set_input_delay {*}$phy -max 375 $dfi_in
+set_input_delay {*}$phy -min 0 $dfi_in
+set_output_delay {*}$phy -max 375 $dfi_out
+set_output_delay {*}$phy -min 0 $dfi_out
+
+# slice read data, each lane on its own rclk
+foreach channel {0 1 2 3 4 5 6 7} {
+    foreach lane {0 1} {
+        set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
+        set_input_delay {*}$lane_clock -max 470 [get_ports ch${channel}_rx${lane}_*]
+        set_input_delay {*}$lane_clock -min 0 [get_ports ch${channel}_rx${lane}_*]
+    }
+}
+
+# write data, strobe control, CA and delay codes to the slices
+set slice_out [get_ports {ch*_tx* ch*_ca_* ch*_dly_*}]
+set_output_delay {*}$phy -max 420 $slice_out
+set_output_delay {*}$phy -min 0 $slice_out
+
+# apb and the interrupt, west edge
+set apb_in [get_ports -filter "direction == input" apb_*]
+set apb_out [get_ports -filter "direction == output" {apb_* irq}]
+set_input_delay {*}$apb -max 4500 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 4500 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# scan ports: static controls, and chains that this mode never shifts, so each gets the whole period
+set_input_delay {*}$phy -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$phy -min 0 [get_ports {scan_en scan_mode}]
+foreach channel {0 1 2 3 4 5 6 7} {
+    foreach lane {0 1} {
+        set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
+        set chain [get_ports "scan_in\[[expr {4 * $channel + $lane}]\]"]
+        set_input_delay {*}$lane_clock -max 0 $chain
+        set_input_delay {*}$lane_clock -min 0 $chain
+    }
+    set chains [get_ports "scan_in\[[expr {4 * $channel + 2}]\] scan_in\[[expr {4 * $channel + 3}]\]"]
+    set_input_delay {*}$phy -max 0 $chains
+    set_input_delay {*}$phy -min 0 $chains
+}
+set_input_delay {*}$apb -max 0 [get_ports {scan_in[32]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[32]}]
+set_input_delay {*}$phy -max 0 [get_ports {scan_in[33]}]
+set_input_delay {*}$phy -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$apb -max 0 [get_ports {scan_out[32]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[32]}]
+set phy_chain_ends {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    if {$chain != 32} { lappend phy_chain_ends "scan_out\[$chain\]" }
+}
+set_output_delay {*}$phy -max 0 [get_ports $phy_chain_ends]
+set_output_delay {*}$phy -min 0 [get_ports $phy_chain_ends]
+
+# crossings
+# APB requests and answers cross through toggle synchronizers, and the data stays stable while a
+# toggle crosses. One phy_clk period keeps the data well ahead of its toggle.
+set apb_bound $phy_period
+
+# pclk into phy_clk: request toggle and held request
+set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks phy_clk]
+# pclk into phy_clk: the synchronizers take any arrival
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks phy_clk]
+# phy_clk into pclk: acknowledge toggle, held answer and interrupt events
+set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks pclk]
+# phy_clk into pclk: the synchronizers take any arrival
+set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks pclk]
+
+# phy_rst_n is asserted asynchronously and released through a reset synchronizer in each domain
+set_max_delay $phy_period -ignore_clock_latency -from [get_ports phy_rst_n]
+# phy_rst_n: the reset synchronizers take any arrival
+set_false_path -hold -from [get_ports phy_rst_n]
+# presetn is asserted asynchronously and released through the APB side's reset synchronizer
+set_max_delay $phy_period -ignore_clock_latency -from [get_ports presetn]
+# presetn: the reset synchronizer takes any arrival
+set_false_path -hold -from [get_ports presetn]

@@ -1,0 +1,82 @@
+# times in ps, loads in fF
+
+# clocks, each driven at 100 MHz from its own port and timed together
+set shift_period 10000
+create_clock -name phy_clk -period $shift_period [get_ports phy_clk]
+create_clock -name pclk -period $shift_period [get_ports pclk]
+foreach channel {0 1 2 3 4 5 6 7} {
+    foreach lane {0 1} {
+        create_clock -name ch${channel}_rclk${lane} -period $shift_period [get_ports ch${channel}_rclk${lane}]
+    }
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation; the partitions' views already carry the SRAM derate
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# scan controls
+# The layout flow sets SDC_SCAN_FREE and times both controls as inputs, so that shift paths get hold repair.
+if {![info exists ::env(SDC_SCAN_FREE)]} {
+    # shift mode: every flop loads from its scan input
+    set_case_analysis 1 [get_ports scan_en]
+    # shift mode: the reset ports drive the resets past the synchronizers
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set phy [at_mean_arrival phy_clk]
+set apb [at_mean_arrival pclk]
+
+# port budgets: 40% of the period on each side, for scan and for the functional ports alike
+set shift_budget [expr {0.4 * $shift_period}]
+
+# scan chains: [4N+3:4N] are partition N's, whose chains 0 and 1 start on its lane clocks
+foreach channel {0 1 2 3 4 5 6 7} {
+    foreach lane {0 1} {
+        set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
+        set chain [get_ports "scan_in\[[expr {4 * $channel + $lane}]\]"]
+        set_input_delay {*}$lane_clock -max $shift_budget $chain
+        set_input_delay {*}$lane_clock -min 0 $chain
+        set_input_delay {*}$lane_clock -max $shift_budget [get_ports ch${channel}_rx${lane}_*]
+        set_input_delay {*}$lane_clock -min 0 [get_ports ch${channel}_rx${lane}_*]
+    }
+    set chains [get_ports "scan_in\[[expr {4 * $channel + 2}]\] scan_in\[[expr {4 * $channel + 3}]\]"]
+    set_input_delay {*}$phy -max $shift_budget $chains
+    set_input_delay {*}$phy -min 0 $chains
+}
+
+# the top's own chains: 32 on pclk, 33 on phy_clk
+set_input_delay {*}$apb -max $shift_budget [get_ports {scan_in[32]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[32]}]
+set_input_delay {*}$phy -max $shift_budget [get_ports {scan_in[33]}]
+set_input_delay {*}$phy -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$apb -max $shift_budget [get_ports {scan_out[32]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[32]}]
+set phy_chain_ends {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    if {$chain != 32} { lappend phy_chain_ends "scan_out\[$chain\]" }
+}
+set_output_delay {*}$phy -max $shift_budget [get_ports $phy_chain_ends]
+set_output_delay {*}$phy -min 0 [get_ports $phy_chain_ends]
+
+# every other input and output
+set phy_inputs [get_ports -filter "direction == input" {scan_en scan_mode phy_rst_n ch*_dfi_*}]
+set_input_delay {*}$phy -max $shift_budget $phy_inputs
+set_input_delay {*}$phy -min 0 $phy_inputs
+set apb_inputs [get_ports -filter "direction == input" {presetn apb_*}]
+set_input_delay {*}$apb -max $shift_budget $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set phy_outputs [get_ports -filter "direction == output" {ch*_dfi_* ch*_tx* ch*_ca_* ch*_dly_*}]
+set_output_delay {*}$phy -max $shift_budget $phy_outputs
+set_output_delay {*}$phy -min 0 $phy_outputs
+set apb_outputs [get_ports -filter "direction == output" {apb_* irq}]
+set_output_delay {*}$apb -max $shift_budget $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
