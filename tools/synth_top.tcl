@@ -1,0 +1,49 @@
+# gatesyn tools/synth_top.tcl OUT_DIR PARTITION_VIEW|none SOURCES
+set root [file normalize [file join [file dirname [info script]] ..]]
+set out [file normalize [lindex $argv 0]]
+set partition_view [lindex $argv 1]
+set sources [lrange $argv 2 end]
+source $root/build/tech/tech.tcl
+source $root/tools/synth_common.tcl
+file mkdir $out
+set_thread_count 4
+
+# libraries at the slow corner, LVT first; the partition by its slow view once it is hardened
+set views [list $tech(sram_lib)]
+if {$partition_view ne "none"} { lappend views $partition_view }
+read_liberty -dont_use $tech(synth_dont_use) {*}$tech(slow_libs) {*}$views
+read_lef $tech(tech_lef) {*}$tech(cell_lefs) $tech(sram_lef)
+flow_source $tech(set_rc)
+set_tie_cells -high $tech(tie_high) -low $tech(tie_low)
+
+# registers keep their RTL names and polarity, so the sign-off checks can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# the RTL's own clock gates stay; enables without one get an ICGx1
+set_clock_gating -cells $tech(clock_gate) -not_behind_gates
+
+# design; the partition's source only gives the ports of the black box
+set partition_source [lsearch -all -inline -glob $sources */drumfish_chan.sv]
+set top_sources [lsearch -all -inline -glob -not $sources */drumfish_chan.sv]
+if {$partition_view eq "none"} {
+    read_rtl -top drumfish_top -blackbox drumfish_chan -empty_blackboxes {*}$top_sources {*}$partition_source
+} else {
+    read_rtl -top drumfish_top {*}$top_sources
+}
+read_sdc -read_dir /opt/signoff $root/constraints/top_func.sdc
+keep_reset_bypass
+
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist $out/synth.v
+
+# reports
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_estimate > $out/estimate.rpt
+report_checks -path_count 10 -format end > $out/worst_ends.rpt
+report_checks -path_count 3 > $out/worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.rpt
+write_vt_report $out/vt.rpt $tech(slvt_share_limit)

@@ -1,0 +1,101 @@
+# tool commands
+GATESYN := gatesyn
+EQCHECK := eqcheck
+POPPY := poppy
+VERILATOR := verilator
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version; $(POPPY) --version)
+
+# slow-corner libraries of the technology set-up, read when a recipe runs
+tech_list = $$(sed -n 's/^TECH_$(1) := //p' $(TECH_DIR)/tech.mk)
+
+# partition synthesis
+CHAN_SYNTH_DIR := $(BUILD)/chan/synth
+STAGE_INPUTS_synth-chan = $(CHAN_SOURCES) constraints/chan_func.sdc tools/synth_chan.tcl tools/synth_common.tcl \
+    $(TECH_FILES) /opt/signoff/sdc.tcl
+STAGE_SETTINGS_synth-chan = $(TOOL_VERSIONS)
+$(STAMPS)/synth-chan.sum: | $(TECH_DIR)/tech.tcl
+
+$(CHAN_SYNTH_NETLIST): $(STAMPS)/synth-chan.sum
+	@mkdir -p $(CHAN_SYNTH_DIR)
+	$(GATESYN) tools/synth_chan.tcl $(CHAN_SYNTH_DIR) $(CHAN_SOURCES) > $(CHAN_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(CHAN_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(CHAN_SYNTH_DIR)/synth.log
+	@cat $(CHAN_SYNTH_DIR)/vt.rpt
+
+# top synthesis: the partition is a black box until its slow-corner view is named by CHAN_SLOW_VIEW
+TOP_SYNTH_DIR := $(BUILD)/top/synth
+CHAN_SLOW_VIEW ?=
+STAGE_INPUTS_synth-top = $(TOP_SOURCES) rtl/chan/drumfish_chan.sv $(CHAN_SLOW_VIEW) constraints/top_func.sdc \
+    tools/synth_top.tcl tools/synth_common.tcl $(TECH_FILES) /opt/signoff/sdc.tcl
+STAGE_SETTINGS_synth-top = $(TOOL_VERSIONS)
+$(STAMPS)/synth-top.sum: | $(TECH_DIR)/tech.tcl
+
+$(TOP_SYNTH_NETLIST): $(STAMPS)/synth-top.sum
+	@mkdir -p $(TOP_SYNTH_DIR)
+	$(GATESYN) tools/synth_top.tcl $(TOP_SYNTH_DIR) $(or $(CHAN_SLOW_VIEW),none) $(TOP_SOURCES) rtl/chan/drumfish_chan.sv \
+	    > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(TOP_SYNTH_DIR)/synth.log
+	@cat $(TOP_SYNTH_DIR)/vt.rpt
+
+# partition equivalence: the flow's last netlist against the RTL, in functional mode with the scan outputs removed
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder on in/.
+CHAN_LAST_NETLIST ?= $(CHAN_SYNTH_NETLIST)
+CHAN_EQ_DIR := $(BUILD)/chan/equiv
+STAGE_INPUTS_equiv-chan = $(CHAN_LAST_NETLIST) $(CHAN_SOURCES) $(wildcard $(CHAN_SYNTH_DIR)/hints/*) \
+    tools/eqcheck_chan.yaml tools/remove_port.tcl $(TECH_FILES)
+STAGE_SETTINGS_equiv-chan = $(TOOL_VERSIONS)
+$(STAMPS)/equiv-chan.sum: | $(CHAN_LAST_NETLIST) $(CHAN_SYNTH_NETLIST)
+
+$(CHAN_EQ_DIR)/pass: $(STAMPS)/equiv-chan.sum
+	rm -rf $(CHAN_EQ_DIR)
+	mkdir -p $(CHAN_EQ_DIR)/in
+	libs="$(call tech_list,SLOW_LIBS) $(call tech_list,SRAM_LIB)"; \
+	    $(GATESYN) ref --top drumfish_chan $$(printf -- '--lib %s ' $$libs) --remove-port scan_out \
+	    -o $(CHAN_EQ_DIR)/in/ref.v $(CHAN_SOURCES) > $(CHAN_EQ_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(CHAN_EQ_DIR)/ref.log; exit 1; }; \
+	    sed "s#@LIBERTY_FILES@#$$(echo $$libs | sed 's/ /, /g')#" tools/eqcheck_chan.yaml > $(CHAN_EQ_DIR)/job.yaml
+	tclsh tools/remove_port.tcl scan_out $(CHAN_LAST_NETLIST) $(CHAN_EQ_DIR)/in/net.v
+	cp -r $(CHAN_SYNTH_DIR)/hints $(CHAN_EQ_DIR)/in/hints
+	cd "$$(realpath $(CHAN_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { grep -h "Verdict" run.log; exit 1; }
+	@grep -h "Verdict" $(CHAN_EQ_DIR)/run.log
+	touch $@
+
+# simulation: each bench lists its own files in tb/LEVEL/tb.f, and the RTL or netlist comes from here
+SEED ?= 1
+SIM_MODELS := models/asap7_cells_sim.v models/fakeram_256x64.v
+SIM_DIR := $(BUILD)/sim
+CHAN_BENCH_TOP ?= tb_chan
+TOP_BENCH_TOP ?= tb_top
+
+define bench_recipes
+sim-$(1):
+	@mkdir -p $(SIM_DIR)/$(1)
+	$(POPPY) sim -f tb/$(1)/tb.f $(SIM_MODELS) $(2) --top $(3) --seed $(SEED)
+
+sim-$(1)-verilator:
+	@mkdir -p $(SIM_DIR)/$(1)/verilator
+	$(VERILATOR) --binary --timing -j 4 -Mdir $(SIM_DIR)/$(1)/verilator -f tb/$(1)/tb.f $(SIM_MODELS) $(2) \
+	    --top-module $(3) -o bench
+	$(SIM_DIR)/$(1)/verilator/bench +verilator+seed+$(SEED)
+
+gatesim-$(1): $(4) $(SIM_DIR)/cells/asap7_cells.v
+	$(POPPY) sim -f tb/$(1)/tb.f $(SIM_DIR)/cells/asap7_cells.v models/fakeram_256x64.v $(4) \
+	    --top $(3) --seed $(SEED) -nospecify
+endef
+
+# The kit's cell models are RVT only; a run-time copy holds them under the LVT and SLVT names,
+# with each primitive once.
+KIT_CELL_MODELS = $(filter-out %/dff.v %/empty.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+define kit_cells
+cat $(KIT_CELL_MODELS) | awk -v drop=$(1) '/^[ \t]*primitive[ \t]/ { name = $$2; sub(/\(.*/, "", name); \
+    skip = drop || (name in seen); seen[name] = 1 } !skip { print } /^[ \t]*endprimitive/ { skip = 0 }' \
+    | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(2)/g'
+endef
+$(SIM_DIR)/cells/asap7_cells.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	{ $(call kit_cells,0,L); $(call kit_cells,1,SL); } > $@
+
+$(eval $(call bench_recipes,chan,$(CHAN_SOURCES),$(CHAN_BENCH_TOP),$(CHAN_LAST_NETLIST)))
+$(eval $(call bench_recipes,top,$(TOP_SOURCES) $(CHAN_SOURCES),$(TOP_BENCH_TOP),$(TOP_SYNTH_NETLIST) $(CHAN_LAST_NETLIST)))
+.PHONY: sim-chan sim-chan-verilator gatesim-chan sim-top sim-top-verilator gatesim-top
