@@ -325,7 +325,7 @@ window   target
 10 to 15 PSLVERR
 ======== ================================================================================
 
-Every access takes at least one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for ``cl_ack`` before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, or when the ``phy_clk`` domain is in reset at any time while the access is pending.
+Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for ``cl_ack`` before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, or when the ``phy_clk`` domain is in reset at any time while the access is pending.
 
 Top registers
 -------------
@@ -347,13 +347,13 @@ addr   name             type reset       fields
 0x018+ RETRAIN_INTERVAL RW   0x0100_0000 channel N at 0x018+N: [31:0] cycles between full retrains
 ====== ================ ==== =========== =========================================================
 
-``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``; every other top register is on ``phy_clk``. Reads of an unlisted top address return 0; writes are dropped.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``; every other top register is on ``phy_clk``. Reads of an unlisted top address return 0; writes are dropped. An interrupt event that occurs while either side is in reset or not yet ready is not recorded. An event and a write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave the bit set. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``pclk`` cycle later.
 
-Sequencer. A write of ``SEQ_CMD`` with a step code of 1 to 6 sets ``SEQ_STATUS.busy`` and clears bits [23:8]. The sequencer writes ``TRAIN_CMD`` with that code to every channel in ``SEQ_MASK`` in one broadcast bus request, then waits until every such channel's ``cl_status.busy`` has been 1 and is 0 again (or 8 cycles have passed without it rising), and records each channel in bit 8+N (no error) or 16+N (``cl_status.error`` set). It then clears busy and sets ``IRQ_STATUS.sequence_done``, and ``sequence_error`` when any channel had an error. A ``SEQ_CMD`` write while busy is dropped.
+Sequencer. A write of ``SEQ_CMD`` with a step code of 1 to 6 sets ``SEQ_STATUS.busy`` and clears bits [23:8]. The sequencer writes ``TRAIN_CMD`` with that code to every channel in ``SEQ_MASK`` in one broadcast bus request, then waits until every such channel's ``cl_status.busy`` has been 1 and is 0 again (or 8 cycles have passed without it rising), and records each channel in bit 8+N (no error) or 16+N (``cl_status.error`` set). It then clears busy and sets ``IRQ_STATUS.sequence_done``, and ``sequence_error`` when any channel had an error. A ``SEQ_CMD`` write while busy is dropped, and one with a code of 0 or 7 is ignored. The sequencer copies ``SEQ_MASK`` when it starts, and with ``SEQ_MASK`` at 0 it sends no request and ends at once with ``sequence_done``. The eight-cycle window starts in the cycle after the collect acknowledge reaches the hub. A channel's result is taken from ``cl_status.error``, as registered at the hub, two cycles after its busy bit is seen low. If a sequencer command reaches a channel whose timer step is still running, the partition drops it and sets ``ERR.bus_collision``, and the sequencer records that channel with an error when the running step ends.
 
-Timers. Each channel has a drift timer and a retrain timer that count ``phy_clk`` cycles while enabled. At the end of an interval the timer asks for a drift step (code 4) or a full step (code 6) on its channel and starts again. A request waits while the sequencer is busy or the channel's ``cl_status.busy`` is 1, and a retrain waiting for a channel replaces a drift request for it. ``IRQ_STATUS.timer_error`` sets when such a step ends with the channel's ``cl_status.error`` set.
+Timers. Each channel has a drift timer and a retrain timer that count ``phy_clk`` cycles while enabled. At the end of an interval the timer asks for a drift step (code 4) or a full step (code 6) on its channel and starts again. A request waits while the sequencer is busy or the channel's ``cl_status.busy`` is 1, and a retrain waiting for a channel replaces a drift request for it. ``IRQ_STATUS.timer_error`` sets when such a step ends with the channel's ``cl_status.error`` set. A timer loads its interval while its enable bit is 0 and counts down while it is 1. It requests a step every interval cycles, the first one interval after the enable is set, and an interval of 0 acts as 1. A new interval takes effect at the next reload. Clearing an enable bit drops that timer's waiting request. A timer request also waits while a step that the top sent to the channel has not yet been seen to end, and a drift request that comes while a retrain waits is dropped.
 
-Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. ``BCAST_MASK`` writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1.
+Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. Window 9 writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1. A window 9 write ends when every hub side with a selected partition has returned ``cl_ack``, and with ``BCAST_MASK`` at 0 it ends at once without a bus request. The top sends bus requests at least six cycles apart. ``TRAIN_CMD`` writes sent through APB windows 1 to 9 are not watched by the sequencer or the timers.
 
 Resets of the top
 -----------------
@@ -362,5 +362,9 @@ Resets of the top
 
 - ``phy_rst_n`` alone: an APB access that is pending, or starts, while the ``phy_clk`` domain is in reset ends with PSLVERR. No access is replayed when the domain leaves reset, and the first access after the release completes normally with its own data.
 - ``presetn`` alone: an access in flight on the ``phy_clk`` side completes there, and its acknowledge is dropped. The first APB access after release completes normally with its own data, and nothing is replayed.
+
+In detail, an access ends with PSLVERR when ``phy_rst_n`` is asserted after its request has been sent to the ``phy_clk`` side, which is at the earliest the ``pclk`` edge that ends the first cycle of its access phase, or when ``phy_rst_n`` is still seen asserted on three ``pclk`` edges in a row while the access waits to be sent. An access that starts within two ``pclk`` cycles after the release, or meets a shorter reset, waits until the ``phy_clk`` side is ready and completes normally. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
+
+When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. ``apb_pready`` falls at the first ``pclk`` edge after ``presetn`` is asserted, and an access after the release is held with wait states until the fifth ``pclk`` edge after it.
 
 Neither side accepts a transfer while its own logic is in reset: ``apb_pready`` is 0 while ``presetn`` is asserted, and the bus and DFI ports of the partitions follow the partition's reset rules.
