@@ -1,0 +1,95 @@
+# project checks that the sign-off command does not make
+CHECKS_DIR := $(BUILD)/checks
+CHECK_POPPY = $(POPPY) sim --threads 2 --build-threads 2 --seed $(SEED)
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# A run passes on exit 0 with its PASS line. Its verdict lines are shown either way.
+# $(1) command, $(2) log, $(3) prefix of the verdict lines
+define judged
+$(1) > $(2) 2>&1; status=$$?; grep -h "^$(3) \|^ERROR" $(2); \
+    if test $$status -ne 0 || grep -q "^$(3) \(FAIL\|ERROR\)" $(2) || ! grep -q "^$(3) PASS" $(2); then \
+    echo "failed with exit $$status, see $(2)"; tail -3 $(2); exit 1; fi
+endef
+
+# A run that must fail: non-zero exit and every expected line present.
+# $(1) command, $(2) log, $(3) prefix of the verdict lines, $(4) expected lines
+define must_fail
+$(1) > $(2) 2>&1; status=$$?; grep -h "^$(3) \|^ERROR" $(2); \
+    test $$status -ne 0 || { echo "expected a failure, the run passed"; exit 1; }; \
+    for line in $(4); do grep -q "$$line" $(2) || { echo "missing: $$line"; exit 1; }; done
+endef
+
+.PHONY: check-x-chan check-x-top check-x-fails check-vt check-vt-fails check-scan-chan check-scan-fails
+
+# four-state reset: RTL and netlist from unknown registers
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_CHAN_NETLIST ?= $(CHAN_SYNTH_NETLIST)
+XCHECK_TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
+XCHECK_RTL_MODELS := models/asap7_cells_sim.v models/fakeram_256x64.v
+XCHECK_NETLIST_MODELS := $(SIM_DIR)/cells/asap7_cells.v models/fakeram_256x64.v
+
+check-x-chan: $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
+	@mkdir -p $(XCHECK_DIR)
+	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_chan.sv $(XCHECK_RTL_MODELS) \
+	    $(CHAN_SOURCES) --top xcheck_chan +view=rtl,$(XCHECK_DIR)/chan_rtl.log,XCHECK)
+	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_chan.sv $(XCHECK_NETLIST_MODELS) \
+	    $(XCHECK_CHAN_NETLIST) --top xcheck_chan -nospecify +view=netlist,$(XCHECK_DIR)/chan_netlist.log,XCHECK)
+
+check-x-top: $(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
+	@mkdir -p $(XCHECK_DIR)
+	@$(call judged,$(CHECK_POPPY) tests/xcheck/xcheck_top.sv $(XCHECK_RTL_MODELS) $(TOP_SOURCES) \
+	    $(filter-out rtl/lib/%,$(CHAN_SOURCES)) --top xcheck_top +view=rtl,$(XCHECK_DIR)/top_rtl.log,XCHECK)
+	@$(call judged,$(CHECK_POPPY) tests/xcheck/xcheck_top.sv $(XCHECK_NETLIST_MODELS) $(XCHECK_TOP_NETLIST) \
+	    $(XCHECK_CHAN_NETLIST) --top xcheck_top -nospecify +view=netlist,$(XCHECK_DIR)/top_netlist.log,XCHECK)
+
+# the partition's RTL with the reset of the pending update groups taken out
+XCHECK_BAD_DIR := $(XCHECK_DIR)/lost_reset
+check-x-fails:
+	@rm -rf $(XCHECK_BAD_DIR)
+	@mkdir -p $(XCHECK_BAD_DIR)
+	@cp -r rtl $(XCHECK_BAD_DIR)/
+	patch -s -p1 -d $(XCHECK_BAD_DIR) < tests/cases/xcheck_lost_reset.patch
+	@$(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_chan.sv $(XCHECK_RTL_MODELS) \
+	    $(addprefix $(XCHECK_BAD_DIR)/,$(CHAN_SOURCES)) --top xcheck_chan +view=rtl \
+	    ,$(XCHECK_BAD_DIR)/run.log,XCHECK,"XCHECK FAIL drumfish_chan (rtl)" "XCHECK dfi_phyupd_req unknown")
+
+# threshold-voltage mix of each level, the top with its partitions set aside
+VT_CHAN_NETLIST ?= $(CHAN_LAST_NETLIST)
+VT_TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
+
+check-vt: $(VT_CHAN_NETLIST) $(VT_TOP_NETLIST)
+	$(PYTHON) scripts/check_vt_mix.py $(VT_CHAN_NETLIST)
+	$(PYTHON) scripts/check_vt_mix.py $(VT_TOP_NETLIST) --block drumfish_chan
+
+check-vt-fails:
+	@mkdir -p $(CHECKS_DIR)/vt
+	@$(call must_fail,$(PYTHON) scripts/check_vt_mix.py tests/cases/vt_over_limit.v \
+	    ,$(CHECKS_DIR)/vt/over.log,VT,"VT FAIL vt_over_limit: SLVT 40.0% of 10 cells")
+	@$(PYTHON) scripts/check_vt_mix.py tests/cases/vt_unknown_cell.v > $(CHECKS_DIR)/vt/unknown.log; \
+	    test $$? -eq 2 && grep "^VT ERROR" $(CHECKS_DIR)/vt/unknown.log
+
+# scan shift through every chain of the placed partition
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_CHAN_DEF ?= $(BUILD)/chan/placed.def
+SCAN_CHAN_CHAINS ?= $(BUILD)/chan/scan_chains.txt
+
+$(SCAN_DIR)/chan.v: $(SCAN_CHAN_DEF) scripts/def_to_verilog.tcl $(TECH_DIR)/tech.mk
+	@mkdir -p $(@D)
+	TECH_LEF="$(call tech_list,TECH_LEF)" CELL_LEFS="$(call tech_list,CELL_LEFS)" \
+	    MACRO_LEFS="$(call tech_list,SRAM_LEF)" DEF_FILE=$< VERILOG_FILE=$@ \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > $(SCAN_DIR)/chan_netlist.log 2>&1 \
+	    || { tail -20 $(SCAN_DIR)/chan_netlist.log; exit 1; }
+
+scan_args = $$($(PYTHON) scripts/scan_chain_args.py $(SCAN_CHAN_CHAINS) 4) || exit 1
+
+check-scan-chan: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_cells.v
+	@args=$(scan_args); $(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/scan/scan_chan.sv \
+	    $(XCHECK_NETLIST_MODELS) $< --top scan_chan -nospecify $$args,$(SCAN_DIR)/chan.log,SCAN)
+
+# the same netlist with the scan input of one flop in the middle of chain 2 left open
+check-scan-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_cells.v
+	$(PYTHON) tests/cases/scan_cut_link.py $< $(SCAN_CHAN_CHAINS) 2 $(SCAN_DIR)/chan_cut.v
+	@args=$(scan_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck tests/scan/scan_chan.sv \
+	    $(XCHECK_NETLIST_MODELS) $(SCAN_DIR)/chan_cut.v --top scan_chan -nospecify $$args \
+	    ,$(SCAN_DIR)/chan_cut.log,SCAN,"SCAN FAIL chain 2" "SCAN PASS chain 0" "SCAN PASS chain 1" "SCAN PASS chain 3")
