@@ -38,7 +38,9 @@ synth-top: $(TOP_SYNTH_NETLIST)
 equiv-chan: $(BUILD)/chan/equiv/pass
 
 -include tools/flow.mk
+-include tools/flow_top.mk
 include tools/tools.mk
+-include tools/checks.mk
 
 ifeq ($(wildcard tools/flow.mk),)
 floorplan-chan place-chan:
