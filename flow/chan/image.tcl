@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] .. .. build tech tech.tcl]
+read_lef $tech(tech_lef)
+foreach lef [concat $tech(cell_lefs) $tech(sram_lef)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Regions" visible true
+gui::set_display_controls "Blockages/*" visible true
+# an explicit area, because an offscreen window has no size of its own
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -resolution 0.1 -area [list 0 0 [expr {[$die dx] / double($dbu)}] \
+  [expr {[$die dy] / double($dbu)}]] $::env(IMAGE_FILE)
