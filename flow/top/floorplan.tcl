@@ -1,0 +1,119 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# A partition stands on a multiple of 0.432 um, which is whole sites and whole M5
+# tracks, so that its pins stay on the top's tracks.
+set partition_grid 0.432
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Plain flops are counted at their scan twin's size, because the swap follows the floorplan.
+proc cell_area {inst} {
+  upvar dbu dbu db db
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# partitions
+set partitions {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set cell [get_cells -filter "ref_name == drumfish_chan" u_chan$index]
+  if {[llength $cell] != 1} {
+    utl::error FLW 951 "expected one partition u_chan$index, found [llength $cell]"
+  }
+  lappend partitions [sta::sta_to_db_inst $cell]
+}
+if {[llength [get_cells -filter "ref_name == drumfish_chan" *]] != 8} {
+  utl::error FLW 952 "expected 8 partitions"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# hub
+# The top's own logic stands in the hub at its starting utilization, so the hub is as
+# wide as that area needs over the partitions' height.
+set hub_cells {}
+set hub_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend hub_cells $inst
+    set hub_area [expr {$hub_area + [cell_area $inst]}]
+  }
+}
+set hub_width [snap_up [expr {$hub_area / ($::env(TOP_HUB_UTILIZATION) / 100.0) / $partition_height}] \
+  $partition_grid]
+
+# row of partitions and hub, west to east
+# Channels stand between the blocks and at both ends. The west one carries APB to the
+# north strip.
+set margin $::env(CORE_MARGIN)
+set channel $::env(TOP_CHANNEL)
+set strip [expr {$::env(TOP_STRIP_ROWS) * $row_height}]
+set row_y [expr {$margin + $strip}]
+set x [expr {$margin + $channel}]
+set places {}
+foreach inst $partitions index {0 1 2 3 4 5 6 7} {
+  set x [snap_up $x $partition_grid]
+  dict set places $inst $x
+  set x [expr {$x + $partition_width + $channel}]
+  if {$index == 3} {
+    set hub_left [snap_up $x $partition_grid]
+    set x [expr {$hub_left + $hub_width + $channel}]
+  }
+}
+set die_width [snap_up [expr {$x + $margin}] $site_width]
+set die_height [expr {2 * $row_y + $partition_height}]
+set hub_right [expr {$hub_left + $hub_width}]
+
+set widest 0.0
+set previous [expr {$margin}]
+foreach inst $partitions index {0 1 2 3 4 5 6 7} {
+  set left [dict get $places $inst]
+  set widest [expr {max($widest, $left - $previous)}]
+  set previous [expr {$left + $partition_width}]
+  if {$index == 3} {
+    set widest [expr {max($widest, $hub_left - $previous)}]
+    set previous $hub_right
+  }
+}
+if {$widest > $::env(TOP_CHANNEL_LIMIT)} {
+  utl::error FLW 953 [format "a channel is %.2f um wide, over the %s um limit" $widest $::env(TOP_CHANNEL_LIMIT)]
+}
+puts [format "top: partition %.3f x %.3f um, hub cells %.0f um2, hub %.3f x %.3f um, widest channel %.2f um" \
+  $partition_width $partition_height $hub_area $hub_width $partition_height $widest]
+puts [format "top: die %.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(MAKE_TRACKS)
+
+# partitions in R0, slices to the south
+dict for {inst x} $places {
+  place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation R0 -exact
+}
+
+# hub fence
+# Only the top's own cells use it. Port buffers and repair buffers join no group and
+# stand in the strips and channels.
+set region [odb::dbRegion_create $block hub]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($hub_left * $dbu)}] [expr {round($row_y * $dbu)}] \
+  [expr {round($hub_right * $dbu)}] [expr {round(($row_y + $partition_height) * $dbu)}]
+set group [odb::dbGroup_create $region hub]
+foreach inst $hub_cells {
+  $group addInst $inst
+}
+puts [format "top: hub fence %.3f to %.3f um, %d cells" $hub_left $hub_right [llength $hub_cells]]
+
+# pins
+source [file join [file dirname [info script]] pins.tcl]

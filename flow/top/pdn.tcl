@@ -1,0 +1,120 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# partitions and their M6 straps, from the abstract
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "drumfish_chan"} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]}}}} \
+  $partitions]
+set master [[lindex $partitions 0] getMaster]
+set row_bottom [lindex [[lindex $partitions 0] getOrigin] 1]
+set partition_top [expr {($row_bottom + [$master getHeight]) / double($dbu)}]
+set straps {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list [expr {($row_bottom + [$box yMin]) / double($dbu)}] \
+          [expr {[$box dy] / double($dbu)}] [$mterm getSigType]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 $straps]
+lassign [lindex $straps 0] strap_bottom strap_width first_type
+lassign [lindex $straps 1] next_bottom
+set strap_pitch [expr {[lindex $straps 2 0] - $strap_bottom}]
+set strap_pairs [expr {[llength $straps] / 2}]
+set starts_with [expr {$first_type eq "GROUND" ? "GROUND" : "POWER"}]
+
+# columns of the hub and the channels
+# The top's M5 straps stand only between the partitions, because above and below them
+# the strips are full of the partitions' pin columns.
+set columns {}
+set left $core_left
+foreach inst $partitions {
+  set box [$inst getBBox]
+  lappend columns [list $left [expr {[$box xMin] / double($dbu)}]]
+  set left [expr {[$box xMax] / double($dbu)}]
+}
+lappend columns [list $left [expr {[$core xMax] / double($dbu)}]]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# hub and channel grid
+# As in the partition, the north third has no M6, so cells there draw through the
+# wide and close M5 straps.
+set m5_pitch 2.16
+foreach column $columns {
+  lassign $column left right
+  set count [expr {int(($right - $left - 1.4) / $m5_pitch)}]
+  if {$count < 1} {
+    continue
+  }
+  add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.864 -pitch $m5_pitch \
+    -offset [expr {$left - $core_left + 0.3}] -number_of_straps $count
+}
+add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing [expr {$next_bottom - $strap_bottom - $strap_width}] \
+  -pitch $strap_pitch -offset [expr {$strap_bottom + $strap_width / 2 - $core_bottom}] -number_of_straps $strap_pairs \
+  -starts_with $starts_with
+
+# mesh
+# M7 straps cross the partitions and the strips. M9 stands over the bump columns of
+# its supply, one pair every bump pitch. Offsets count to a strap's centre line.
+set bump_pitch $::env(TOP_BUMP_PITCH)
+set m9_width 1.6
+set vdd_bump $::env(TOP_VDD_BUMP_X)
+set vss_bump $::env(TOP_VSS_BUMP_X)
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$vss_bump - $vdd_bump - $m9_width}] \
+  -pitch $bump_pitch -offset [expr {$vdd_bump - $core_left}] -starts_with POWER
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# the deck wants V6 cuts further apart than the default arrays stand
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+# rails of the strips over the partitions, which have no M5 straps
+# The stacks would also stand in the hub and the channels, where their M6 pads in the
+# band's height would close the tracks that the spine crosses on. An M6 blockage there
+# keeps them out while the grid is built, and the step after it removes the blockage.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
+set band_bottom [expr {$row_bottom / double($dbu)}]
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set band_bottom [expr {max($band_bottom, ($row_bottom + [$box yMax]) / double($dbu))}]
+  }
+}
+foreach column $columns {
+  lassign $column left right
+  set blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+    [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($partition_top * $dbu)}]]
+}
+
+# partition straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells drumfish_chan -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
