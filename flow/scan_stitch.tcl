@@ -148,8 +148,9 @@ set phy2 [take phy_items [expr {[item_count $phy_items] / 2}]]
 set phy3 $phy_items
 
 # lock-up latches
-# A DLLx1 on the rclk of the last capture flop holds its bit through the low phase,
-# so the first phy_clk flop behind it takes the bit whatever the two clocks' skew.
+# A DLLx1 on the clock net of the last rclk flop is transparent while rclk is low and
+# holds while it is high. A bit launched at a rising rclk edge reaches the first
+# phy_clk flop half a shift cycle later, so either clock may lead by up to half a cycle.
 proc lockup {chain last} {
   upvar block block db db
   set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup$chain]
@@ -250,3 +251,5 @@ dict for {chain elements} $chains {
     [expr {$inversions % 2 ? "inverting" : "not inverting"}]]
 }
 close $record
+
+source [file join [file dirname [info script]] supplies.tcl]

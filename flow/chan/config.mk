@@ -50,7 +50,16 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(CHAN_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(CHAN_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(CHAN_FLOW)/place_slack.tcl
+
+# clock tree, routing and fill
+# Each stage that adds cells ends by joining their supply pins to the grid. A script
+# that takes over one of these hooks must source supplies.tcl at its end.
+export POST_CTS_TCL          = $(CHAN_FLOW)/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHAN_FLOW)/supplies.tcl
+export POST_DETAIL_ROUTE_TCL = $(CHAN_FLOW)/supplies.tcl
+export POST_FILLCELL_TCL     = $(CHAN_FLOW)/supplies.tcl
 
 # stage margins (ps)
 # Placement slack less CHAN_PLACE_SETUP_MARGIN stands against the signed-off slack; the

@@ -124,8 +124,11 @@ proc pin_span {ports} {
 # south band
 # The capture FIFOs and the output registers of each slice group stand along the south
 # edge under that group's pins. Members alone may use a region, so each region is only
-# as tall as its registers need at the placement density.
-foreach name {lane0 ca lane1} \
+# as tall as its registers need at the placement density. Exclusive regions that overlap
+# or leave the site grid fail the placement check, so neighbouring regions meet on a
+# site halfway between their groups' end pins.
+set names {lane0 ca lane1}
+foreach name $names \
   ports {{rx0_* tx0_* dly_rd0* dly_wr0* dly_dqs0* rclk0} {ca_* dly_ca* dly_upd*} {rx1_* tx1_* dly_rd1* dly_wr1* dly_dqs1* rclk1}} \
   clock {rclk0 {} rclk1} {
   set outputs [get_ports -quiet $ports -filter "direction == output"]
@@ -141,10 +144,29 @@ foreach name {lane0 ca lane1} \
       set area [expr {$area + [cell_area $inst]}]
     }
   }
-  lassign [pin_span $ports] left right
-  set left [expr {max($core_left, $left - 2.0)}]
-  set right [expr {min($core_right, $right + 2.0)}]
-  set height [expr {$area / $::env(PLACE_DENSITY) / ($right - $left)}]
+  dict set members $name $insts
+  dict set areas $name $area
+  dict set spans $name [pin_span $ports]
+}
+
+proc site_snap {x} {
+  upvar core_left core_left site_width site_width
+  return [expr {$core_left + [snap [expr {$x - $core_left}] $site_width]}]
+}
+
+set edges [list [site_snap [expr {max($core_left, [lindex [dict get $spans lane0] 0] - 2.0)}]]]
+foreach west [lrange $names 0 end-1] east [lrange $names 1 end] {
+  set west_end [lindex [dict get $spans $west] 1]
+  set east_end [lindex [dict get $spans $east] 0]
+  if {$west_end >= $east_end} {
+    utl::error FLW 903 "south pins of $west and $east interleave"
+  }
+  lappend edges [site_snap [expr {($west_end + $east_end) / 2.0}]]
+}
+lappend edges [site_snap [expr {min($core_right, [lindex [dict get $spans lane1] 1] + 2.0)}]]
+
+foreach name $names left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set height [expr {[dict get $areas $name] / $::env(PLACE_DENSITY) / ($right - $left)}]
   set height [expr {min($::env(CHAN_SOUTH_BAND), ceil($height / $row_height + 1) * $row_height)}]
-  make_region south_$name $insts [list $left $margin $right [expr {$margin + $height}]]
+  make_region south_$name [dict get $members $name] [list $left $margin $right [expr {$margin + $height}]]
 }
