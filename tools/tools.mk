@@ -42,24 +42,45 @@ $(TOP_SYNTH_NETLIST): $(STAMPS)/synth-top.sum
 CHAN_LAST_NETLIST ?= $(CHAN_SYNTH_NETLIST)
 CHAN_EQ_DIR := $(BUILD)/chan/equiv
 STAGE_INPUTS_equiv-chan = $(CHAN_LAST_NETLIST) $(CHAN_SOURCES) $(wildcard $(CHAN_SYNTH_DIR)/hints/*) \
-    tools/eqcheck_chan.yaml tools/remove_port.tcl $(TECH_FILES)
+    tools/eqcheck_chan.yaml tools/eqcheck_chan_x.txt tools/remove_port.tcl $(TECH_FILES)
 STAGE_SETTINGS_equiv-chan = $(TOOL_VERSIONS)
 $(STAMPS)/equiv-chan.sum: | $(CHAN_LAST_NETLIST) $(CHAN_SYNTH_NETLIST)
 
+# reference, job and hints in $(1)
+# The job lets any value pass where the reference holds x, so the x findings must stay those listed.
+define chan_equiv_setup
+rm -rf $(1)
+mkdir -p $(1)/in
+libs="$(call tech_list,SLOW_LIBS) $(call tech_list,SRAM_LIB)"; \
+    $(GATESYN) ref --top drumfish_chan $$(printf -- '--lib %s ' $$libs) --remove-port scan_out \
+    --findings $(1)/findings.txt -o $(1)/in/ref.v $(CHAN_SOURCES) > $(1)/ref.log 2>&1 \
+    || { tail -20 $(1)/ref.log; exit 1; }; \
+    sed "s#@LIBERTY_FILES@#$$(echo $$libs | sed 's/ /, /g')#" tools/eqcheck_chan.yaml > $(1)/job.yaml
+grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/findings.txt | LC_ALL=C sort \
+    | diff tools/eqcheck_chan_x.txt - || { echo "x findings of the reference changed"; exit 1; }
+cp -r $(CHAN_SYNTH_DIR)/hints $(1)/in/hints
+endef
+
 $(CHAN_EQ_DIR)/pass: $(STAMPS)/equiv-chan.sum
-	rm -rf $(CHAN_EQ_DIR)
-	mkdir -p $(CHAN_EQ_DIR)/in
-	libs="$(call tech_list,SLOW_LIBS) $(call tech_list,SRAM_LIB)"; \
-	    $(GATESYN) ref --top drumfish_chan $$(printf -- '--lib %s ' $$libs) --remove-port scan_out \
-	    -o $(CHAN_EQ_DIR)/in/ref.v $(CHAN_SOURCES) > $(CHAN_EQ_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(CHAN_EQ_DIR)/ref.log; exit 1; }; \
-	    sed "s#@LIBERTY_FILES@#$$(echo $$libs | sed 's/ /, /g')#" tools/eqcheck_chan.yaml > $(CHAN_EQ_DIR)/job.yaml
+	$(call chan_equiv_setup,$(CHAN_EQ_DIR))
 	tclsh tools/remove_port.tcl scan_out $(CHAN_LAST_NETLIST) $(CHAN_EQ_DIR)/in/net.v
-	cp -r $(CHAN_SYNTH_DIR)/hints $(CHAN_EQ_DIR)/in/hints
 	cd "$$(realpath $(CHAN_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	    || { grep -h "Verdict" run.log; exit 1; }
 	@grep -h "Verdict" $(CHAN_EQ_DIR)/run.log
 	touch $@
+
+# The check must find a difference in a copy of the last netlist with the gate before lane 0's
+# read-valid flop given another function.
+CHAN_EQ_BAD_DIR := $(BUILD)/chan/equiv_fails
+CHAN_EQ_BAD_FLOP := g_lane[0].u_rd_fifo.rd_valid$$_SDFF_PP0_
+
+equiv-chan-fails: | $(CHAN_LAST_NETLIST) $(CHAN_SYNTH_NETLIST)
+	$(call chan_equiv_setup,$(CHAN_EQ_BAD_DIR))
+	python3 tests/cases/equiv_bad_gate.py $(CHAN_LAST_NETLIST) '$(CHAN_EQ_BAD_FLOP)' $(CHAN_EQ_BAD_DIR)/bad.v
+	tclsh tools/remove_port.tcl scan_out $(CHAN_EQ_BAD_DIR)/bad.v $(CHAN_EQ_BAD_DIR)/in/net.v
+	cd "$$(realpath $(CHAN_EQ_BAD_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT" run.log
+.PHONY: equiv-chan-fails
 
 # simulation: each bench lists its own files in tb/LEVEL/tb.f, and the RTL or netlist comes from here
 SEED ?= 1
