@@ -570,6 +570,8 @@ module drumfish_top (
   logic [7:0][31:0]      cl_rdata;
   logic [7:0][7:0]       cl_status;
   logic [7:0][7:0]       chan_status;
+  logic [3:1][32:0]      west_collect;
+  logic [3:1][32:0]      east_collect;
 
   // resets
   reset_sync u_phy_reset_sync (
@@ -710,8 +712,8 @@ module drumfish_top (
     .bc_write      (bc_write),
     .bc_addr       (bc_addr),
     .bc_wdata      (bc_wdata),
-    .cl_ack        (cl_ack),
-    .cl_rdata      (cl_rdata),
+    .west_return   (west_collect[3]),
+    .east_return   (east_collect[3]),
     .cl_status     (cl_status),
     .chan_status   (chan_status)
   );
@@ -765,6 +767,46 @@ module drumfish_top (
   end
 
   assign timer_error_event = ((timer_end & end_error) != 8'd0);
+
+  // collect returns
+  // Each side's returns are ORed from its outermost partition inwards, one stage in each
+  // channel, so that a single return a side runs in the band. A partition's cl_rdata is 0
+  // unless it answers a read, so the OR gives exactly the answering partition's data.
+  top_collect_or u_collect_w1 (
+    .outer    ({cl_ack[0], cl_rdata[0]}),
+    .inner    ({cl_ack[1], cl_rdata[1]}),
+    .combined (west_collect[1])
+  );
+
+  top_collect_or u_collect_w2 (
+    .outer    (west_collect[1]),
+    .inner    ({cl_ack[2], cl_rdata[2]}),
+    .combined (west_collect[2])
+  );
+
+  top_collect_or u_collect_w3 (
+    .outer    (west_collect[2]),
+    .inner    ({cl_ack[3], cl_rdata[3]}),
+    .combined (west_collect[3])
+  );
+
+  top_collect_or u_collect_e1 (
+    .outer    ({cl_ack[7], cl_rdata[7]}),
+    .inner    ({cl_ack[6], cl_rdata[6]}),
+    .combined (east_collect[1])
+  );
+
+  top_collect_or u_collect_e2 (
+    .outer    (east_collect[1]),
+    .inner    ({cl_ack[5], cl_rdata[5]}),
+    .combined (east_collect[2])
+  );
+
+  top_collect_or u_collect_e3 (
+    .outer    (east_collect[2]),
+    .inner    ({cl_ack[4], cl_rdata[4]}),
+    .combined (east_collect[3])
+  );
 
   // the top's own chains are stitched after placement
   assign scan_out[33:32] = 2'b00;

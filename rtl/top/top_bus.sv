@@ -38,9 +38,9 @@ module top_bus (
   output logic [11:0]      bc_addr,
   output logic [31:0]      bc_wdata,
 
-  // collect returns and status from the partitions
-  input  logic [7:0]       cl_ack,
-  input  logic [7:0][31:0] cl_rdata,
+  // collect return of each side, {cl_ack, cl_rdata}, and status from the partitions
+  input  logic [32:0]      west_return,
+  input  logic [32:0]      east_return,
   input  logic [7:0][7:0]  cl_status,
   output logic [7:0][7:0]  chan_status
 );
@@ -190,14 +190,14 @@ module top_bus (
       west_ack <= 1'b0;
       east_ack <= 1'b0;
     end else begin
-      west_ack <= |cl_ack[3:0];
-      east_ack <= |cl_ack[7:4];
+      west_ack <= west_return[32];
+      east_ack <= east_return[32];
     end
   end
 
   always_ff @(posedge clk) begin
-    west_rdata <= cl_rdata[0] | cl_rdata[1] | cl_rdata[2] | cl_rdata[3];
-    east_rdata <= cl_rdata[4] | cl_rdata[5] | cl_rdata[6] | cl_rdata[7];
+    west_rdata <= west_return[31:0];
+    east_rdata <= east_return[31:0];
     chan_status <= cl_status;
   end
 
