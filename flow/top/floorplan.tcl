@@ -38,13 +38,34 @@ set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
+# collect stages
+# Each OR stage of a side's collect return joins the returns of the two partitions beside
+# its channel, from the outermost partition of the side inwards. Timing repair would
+# otherwise rebuild the chain of stages into trees whose gates stand anywhere, so the
+# stages' gates are kept as they are. Their nets still get repeaters.
+set collect_channels {w1 {0 1} w2 {1 2} w3 {2 3} e1 {6 7} e2 {5 6} e3 {4 5}}
+set collect_stages {}
+set collect_members {}
+dict for {stage pair} $collect_channels {
+  set cells [get_cells -quiet u_collect_$stage.*]
+  if {[llength $cells] == 0} {
+    utl::error FLW 954 "no cells of the collect stage u_collect_$stage"
+  }
+  set_dont_touch $cells
+  set insts [lmap cell $cells {sta::sta_to_db_inst $cell}]
+  dict set collect_stages $stage $insts
+  foreach inst $insts {
+    dict set collect_members $inst $stage
+  }
+}
+
 # hub
 # The top's own logic stands in the hub at its starting utilization, so the hub is as
 # wide as that area needs over the partitions' height.
 set hub_cells {}
 set hub_area 0.0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] && ![dict exists $collect_members $inst]} {
     lappend hub_cells $inst
     set hub_area [expr {$hub_area + [cell_area $inst]}]
   }
@@ -114,6 +135,34 @@ foreach inst $hub_cells {
   $group addInst $inst
 }
 puts [format "top: hub fence %.3f to %.3f um, %d cells" $hub_left $hub_right [llength $hub_cells]]
+
+# collect stage fences
+# Each stage stands at the north end of its channel, level with the band and the
+# partitions' bus pins, between the rows' halos. The fence has as many rows as the
+# stage needs at the hub's utilization.
+set halo $::env(MACRO_ROWS_HALO_X)
+set partition_top [expr {$row_y + $partition_height}]
+dict for {stage pair} $collect_channels {
+  lassign $pair west east
+  set left [expr {[dict get $places [lindex $partitions $west]] + $partition_width + $halo}]
+  set right [expr {[dict get $places [lindex $partitions $east]] - $halo}]
+  set area 0.0
+  foreach inst [dict get $collect_stages $stage] {
+    set area [expr {$area + [cell_area $inst]}]
+  }
+  set rows [expr {int(ceil($area / ($::env(TOP_HUB_UTILIZATION) / 100.0) / ($right - $left) / $row_height))}]
+  set bottom [expr {$partition_top - $rows * $row_height}]
+  set region [odb::dbRegion_create $block collect_$stage]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($partition_top * $dbu)}]
+  set group [odb::dbGroup_create $region collect_$stage]
+  foreach inst [dict get $collect_stages $stage] {
+    $group addInst $inst
+  }
+  puts [format "top: collect stage u_collect_%s fence %.3f to %.3f um, %d rows, %d cells" $stage $left $right \
+    $rows [llength [dict get $collect_stages $stage]]]
+}
 
 # pins
 source [file join [file dirname [info script]] pins.tcl]

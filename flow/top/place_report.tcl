@@ -205,10 +205,45 @@ foreach net {VDD VSS} bump [list $::env(TOP_VDD_BUMP_X) $::env(TOP_VSS_BUMP_X)] 
   }
 }
 
+# collect stages
+# Each OR stage of the collect return stands in its fence, in the channel between the
+# two partitions whose returns it joins.
+puts $report ""
+foreach group [$block getGroups] {
+  if {![string match collect_* [$group getName]]} {
+    continue
+  }
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  set west ""
+  set east ""
+  foreach inst $partitions {
+    if {[[$inst getBBox] xMax] <= [$fence xMin]} {
+      set west [$inst getName]
+    } elseif {$east eq "" && [[$inst getBBox] xMin] >= [$fence xMax]} {
+      set east [$inst getName]
+    }
+  }
+  set outside 0
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] \
+      || [$box yMax] > [$fence yMax]} {
+      incr outside
+    }
+  }
+  puts $report [format "%-12s %3d cells at %.3f to %.3f um, %.3f to %.3f um, between %s and %s" [$group getName] \
+    [llength [$group getInsts]] [microns [$fence xMin]] [microns [$fence xMax]] [microns [$fence yMin]] \
+    [microns [$fence yMax]] $west $east]
+  if {$outside > 0 || $west eq "" || $east eq "" || $row_top - [$fence yMax] > 0} {
+    lappend faults "collect stage [$group getName] is not at the north end of a channel between two partitions"
+  }
+}
+
 # spine band
 # Each bus wire, followed through buffers and inverters, is counted over every point of
 # a partition that its pins span, and the most at any point stands against the M6
-# tracks of the band there.
+# tracks of the band there. The wires of the collect return between its OR stages count
+# as bus wires too.
 set parent [dict create]
 proc find {net} {
   upvar parent parent
@@ -253,6 +288,9 @@ foreach net [$block getNets] {
     }
     if {[[$iterm getInst] getMaster] eq [[lindex $partitions 0] getMaster] \
       && [regexp {^(bc|cl)_} [[$iterm getMTerm] getName]]} {
+      dict set bus $root 1
+    }
+    if {[string match u_collect_* [[$iterm getInst] getName]]} {
       dict set bus $root 1
     }
   }
