@@ -24,6 +24,12 @@ set_design_rules -same_polarity
 # the RTL's own clock gates stay; enables without one get an ICGx1
 set_clock_gating -cells $tech(clock_gate) -not_behind_gates
 
+# collect stages
+# Each OR stage of the collect return stays a module of its own, and its cells are written
+# under its instance name, so that the floorplan finds each stage and places it in its
+# channel. Flattened freely, the six stages would merge into OR trees at the hub.
+set_keep_hierarchy top_collect_or
+
 # design; the partition's source only gives the ports of the black box
 set partition_source [lsearch -all -inline -glob $sources */drumfish_chan.sv]
 set top_sources [lsearch -all -inline -glob -not $sources */drumfish_chan.sv]
@@ -37,7 +43,7 @@ keep_reset_bypass
 
 synthesize -stages $out/stages
 write_hints $out/hints
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
 
 # reports
 report_results > $out/results.rpt
