@@ -75,7 +75,7 @@ cl_rdata[31:0] out   read data in the cycle of ``cl_ack`` for a read, 0 at every
 cl_status[7:0] out   partition status, registered, see ``STATUS``
 ============== ===== ===================================================================
 
-A request is one cycle with ``bc_sel`` = 1. If the request is in cycle n, ``cl_ack`` is 1 in cycle n+3 and only then, and ``cl_rdata`` holds the read value in that cycle. The partition accepts a request in every cycle, so requests may follow each other back to back; the top never sends more than one in four cycles. A write takes effect in cycle n+2, so a read of the same register sent in cycle n+1 or later returns the written value. While ``phy_rst_n`` is asserted and in the first cycle after it is released, ``bc_sel`` is ignored and ``cl_ack``, ``cl_rdata`` and ``cl_status`` are 0.
+A request is one cycle with ``bc_sel`` = 1. If the request is in cycle n, ``cl_ack`` is 1 in cycle n+3 and only then, and ``cl_rdata`` holds the read value in that cycle. The partition accepts a request in every cycle, so requests may follow each other back to back; the top never sends more than one in four cycles. A write takes effect in cycle n+2, so a read of the same register sent in cycle n+1 or later returns the written value. While ``phy_rst_n`` is asserted and in the first cycle after it is released, ``bc_sel`` is ignored and ``cl_ack``, ``cl_rdata`` and ``cl_status`` are 0. If ``phy_rst_n`` rises in cycle r, requests up to cycle r+1 are ignored and a request in cycle r+2 is answered in cycle r+5.
 
 Byte and CA slices (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained
 Delay codes
 -----------
 
-Every delay line has a shadow register, written from the bus, and an active register, which drives ``dly_*``. Codes are 10 bits, 1024 taps over one CK period, so 128 codes are one unit interval. A write line holds a 12-bit position: ``[11:10]`` the pin's cycle alignment and ``[9:0]`` its tap, and a carry out of the tap moves the cycle. Cycle 1 or 2 is the normal setting, so one spare cycle remains at each end. Read, strobe and CA codes saturate at 0 and 1023.
+Every delay line has a shadow register, written from the bus, and an active register, which drives ``dly_*``. Every change of ``dly_rdL``, ``dly_wrL``, ``dly_dqsL`` or ``dly_ca`` outside reset comes with its group's ``dly_upd`` bit in the same cycle, sweep steps included. Codes are 10 bits, 1024 taps over one CK period, so 128 codes are one unit interval. A write line holds a 12-bit position: ``[11:10]`` the pin's cycle alignment and ``[9:0]`` its tap, and a carry out of the tap moves the cycle. Cycle 1 or 2 is the normal setting, so one spare cycle remains at each end. Read, strobe and CA codes saturate at 0 and 1023.
 
 Three writers reach the shadows: the bus, a training step and drift tracking. Training and drift tracking are steps of one FSM, so they never meet. A bus write of a shadow register, or of ``DLY_UPDATE``, while a step runs is dropped and sets ``ERR.bus_collision``. A read of a shadow during a step returns its current value.
 
@@ -203,7 +203,7 @@ Write data for the write eye comes from a PRBS15 generator (x^15 + x^14 + 1) of 
 
 Error accumulation. Each code step adds its count of wrong beats for each pin, up to 127, to the pin's field of the error word of that code: word c for read code c, word 128+c for write code c. Field ``p`` of a word is bits ``7p+6:7p`` (p = 8 is DMI); bit 63 is 0. The first pass of a sweep writes each word without reading it; later passes read the word, add with saturation at 127, and write it back two cycles after the read. Code steps are at least 8 cycles apart.
 
-Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``UNREACH`` is written at the end of every step with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
+Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``ERR.unreachable`` sets in the cycle a step sets any ``UNREACH`` bit. ``UNREACH`` is written at the end of every step with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
 
 Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and loaded into the active registers at once. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
 
@@ -282,7 +282,7 @@ Resets of the partition
 
 ``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
 
-``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
+``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. For a ``CTRL`` write in cycle n that sets ``cap_rstL``, ``dfi_rddata_valid`` is 0 from cycle n+4 until the lane is trained again. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
 
 Top ports
 ---------
