@@ -19,7 +19,8 @@ module reset_sync (
     end
   end
 
-  // the reset port controls the logic directly while scan shifts
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // held released while scan shifts, so the reset port never reaches the
+  // logic around the synchronizer
+  assign rst_out_n = stage2 | scan_mode;
 
 endmodule
