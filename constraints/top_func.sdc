@@ -66,31 +66,34 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 4500 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# scan ports: static controls, and chains that this mode never shifts, so each gets the whole period
+# scan controls are static, so they get the whole period
 set_input_delay {*}$phy -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$phy -min 0 [get_ports {scan_en scan_mode}]
+
+# scan chains, which this mode never shifts: the dfi budget, as in the partitions
+set scan_budget 375
 foreach channel {0 1 2 3 4 5 6 7} {
     foreach lane {0 1} {
         set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
         set chain [get_ports "scan_in\[[expr {4 * $channel + $lane}]\]"]
-        set_input_delay {*}$lane_clock -max 0 $chain
+        set_input_delay {*}$lane_clock -max $scan_budget $chain
         set_input_delay {*}$lane_clock -min 0 $chain
     }
     set chains [get_ports "scan_in\[[expr {4 * $channel + 2}]\] scan_in\[[expr {4 * $channel + 3}]\]"]
-    set_input_delay {*}$phy -max 0 $chains
+    set_input_delay {*}$phy -max $scan_budget $chains
     set_input_delay {*}$phy -min 0 $chains
 }
-set_input_delay {*}$apb -max 0 [get_ports {scan_in[32]}]
+set_input_delay {*}$apb -max $scan_budget [get_ports {scan_in[32]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[32]}]
-set_input_delay {*}$phy -max 0 [get_ports {scan_in[33]}]
+set_input_delay {*}$phy -max $scan_budget [get_ports {scan_in[33]}]
 set_input_delay {*}$phy -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$apb -max 0 [get_ports {scan_out[32]}]
+set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[32]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[32]}]
 set phy_chain_ends {}
 for {set chain 0} {$chain < 34} {incr chain} {
     if {$chain != 32} { lappend phy_chain_ends "scan_out\[$chain\]" }
 }
-set_output_delay {*}$phy -max 0 [get_ports $phy_chain_ends]
+set_output_delay {*}$phy -max $scan_budget [get_ports $phy_chain_ends]
 set_output_delay {*}$phy -min 0 [get_ports $phy_chain_ends]
 
 # crossings

@@ -1,0 +1,101 @@
+include = "signoff/drumfish_top.limits.toml"
+design = "designs/drumfish_top.json"
+
+# The partition's views come from its routed database. An early run before they exist
+# passes -D chan_views= so that the block stands with its RTL ports and no arcs.
+[vars]
+chan_views = "build/chan/views"
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/final/final.def"
+gds = "build/top/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top_shift.sdc"]
+
+# the partition, hardened once and placed eight times
+[[macro]]
+name = "drumfish_chan"
+lef = "$chan_views/drumfish_chan.lef"
+gds = "build/chan/final/final.gds"
+lib = { slow = "$chan_views/drumfish_chan_slow.lib", typical = "$chan_views/drumfish_chan_typical.lib", fast = "$chan_views/drumfish_chan_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# drivers and loads; the functional budgets stand in the limits
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# the level interrupt leaves on pclk with the apb outputs
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan ports stand on the north edge with the dfi
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan shift at 100 MHz: 40% of the period on each side of every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# apb request, pclk to phy_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req_toggle", "u_apb_slave.settle[1]", "u_irq.event_ack"]
+reason = "request toggle, pclk side ready and interrupt event acknowledge, each through a two-flop synchronizer on phy_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write", "u_apb_slave.req_window*", "u_apb_slave.req_word*", "u_apb_slave.req_wdata*"]
+reason = "request fields are held while the request toggle crosses, and phy_clk loads them only on the synchronized toggle"
+
+# apb answer and interrupt events, phy_clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack_toggle", "u_apb_bridge.settle[1]", "u_apb_bridge.event_toggle"]
+reason = "answer toggle, phy_clk side ready and interrupt event toggle, each through a two-flop synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.ack_rdata*", "u_apb_bridge.event_data*"]
+reason = "read data and interrupt events are held while their toggle crosses, and pclk takes them only on the synchronized toggle"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["phy_rst_n", "presetn"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that sees it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped after the floorplan and stitched by location after global placement; its two scan outputs are tied low in the RTL"
+
+[power]
+workload = "test=workload"
