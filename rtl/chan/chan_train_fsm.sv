@@ -584,9 +584,11 @@ module chan_train_fsm #(
           end
         end
 
-        // sweep override ends in the cycle after the load
+        // the override ends with the load, or the active registers would take the sweep code again
         LOAD: begin
           load_active <= 1'b1;
+          sweep_rd_en <= 1'b0;
+          sweep_wr_en <= 1'b0;
           state <= PHASE_END;
         end
 
@@ -649,8 +651,6 @@ module chan_train_fsm #(
         end
 
         PHASE_END: begin
-          sweep_rd_en <= 1'b0;
-          sweep_wr_en <= 1'b0;
           if (aborting || step_code != STEP_FULL || phase == STEP_OSCREF) begin
             state <= STEP_END;
           end else begin
