@@ -53,20 +53,48 @@ export POST_GLOBAL_PLACE_TCL  = $(CHAN_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(CHAN_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(CHAN_FLOW)/place_slack.tcl
 
-# clock tree, routing and fill
-# Each stage that adds cells ends by joining their supply pins to the grid. A script
-# that takes over one of these hooks must source supplies.tcl at its end.
-export POST_CTS_TCL          = $(CHAN_FLOW)/supplies.tcl
-export POST_GLOBAL_ROUTE_TCL = $(CHAN_FLOW)/supplies.tcl
-export POST_DETAIL_ROUTE_TCL = $(CHAN_FLOW)/supplies.tcl
-export POST_FILLCELL_TCL     = $(CHAN_FLOW)/supplies.tcl
-
 # stage margins (ps)
-# Placement slack less CHAN_PLACE_SETUP_MARGIN stands against the signed-off slack; the
-# other two are repair targets from the tree onwards. First values, to be corrected from
-# the record of the first signed-off run.
+# Placement slack less CHAN_PLACE_SETUP_MARGIN stands against the signed-off slack in the
+# margin record. From the tree onwards the repairs aim at SETUP_SLACK_MARGIN and
+# HOLD_SLACK_MARGIN. The hold margin covers the 4 to 6 ps by which hold inside a
+# partition reads worse in flat timing than alone; a wider one pads nearly every scan
+# input, whose slack lies mostly between 5 and 20 ps.
 export CHAN_PLACE_SETUP_MARGIN = 30
 export SETUP_SLACK_MARGIN      = 20
-export HOLD_SLACK_MARGIN       = 15
+export HOLD_SLACK_MARGIN       = 6
 
 export NUM_CORES = 4
+
+# clock tree
+# Each stage that adds cells ends by joining their supply pins to the grid. A script
+# that takes over one of these hooks must source supplies.tcl at its end. The tool
+# include gives the tree builder's limits of skew and clock slew (CHAN_TREE_LIMITS) and
+# the options of hold repair (CHAN_HOLD_REPAIR_ARGS).
+export PRE_CTS_TCL            = $(CHAN_FLOW)/chan/cts_prepare.tcl
+export CTS_ARGS               = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L $(CHAN_TREE_LIMITS)
+export CHAN_SRAM_CLOCK_LEVELS = 3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CHAN_FLOW)/chan/cts.tcl
+export CHAN_SDC_FILE         := $(SDC_FILE)
+
+# global route
+# Over the SRAMs, which block M1 to M4, M6 is the only layer across, so it keeps the
+# smallest reserve; M2 keeps the largest for pin access.
+export PRE_GLOBAL_ROUTE_TCL       = $(CHAN_FLOW)/chan/route.tcl
+export CHAN_GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.2 M4 0.2 M5 0.15 M6 0.1
+export SKIP_INCREMENTAL_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL      = $(CHAN_FLOW)/chan/route_repair.tcl
+
+# detailed route and fill
+# The tool include takes over the hook after detailed routing with a repair of the ends
+# that extraction takes below CHAN_ROUTED_HOLD_MARGIN.
+export POST_DETAIL_ROUTE_TCL   = $(CHAN_FLOW)/supplies.tcl
+export CHAN_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export POST_FILLCELL_TCL       = $(CHAN_FLOW)/supplies.tcl
+
+# final layout
+# The kit's SRAM abstract comes without a layout, so its cell stays empty in the GDS.
+export PRE_FINAL_REPORT_TCL  = $(CHAN_FLOW)/chan/port_budgets.tcl
+export POST_FINAL_REPORT_TCL = $(CHAN_FLOW)/chan/final.tcl
+export GDS_ALLOW_EMPTY       = fakeram_256x64
