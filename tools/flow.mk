@@ -88,3 +88,97 @@ image-chan: $(CHAN_BUILD)/placed.png
 $(CHAN_BUILD)/placed.png: $(CHAN_BUILD)/placed.def flow/chan/image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash \
 	  -exit flow/chan/image.tcl
+
+# clock tree, routing and final layout
+# These stages run in a work folder of their own, each from the saved database of the
+# stage before. A stage whose scripts or settings change runs again from there on, and the
+# placement's folder can be rebuilt meanwhile. The tree follows the placed DEF's content,
+# so that a placement made again alike, as after any edit of the flow settings, leaves the
+# later stages standing. Routing takes CHAN_ROUTE_CORES threads.
+CHAN_LAYOUT         := $(abspath $(CHAN_BUILD))/layout
+CHAN_LAYOUT_RESULTS := $(CHAN_LAYOUT)/results/asap7/drumfish_chan/base
+CHAN_LAYOUT_REPORTS := $(CHAN_LAYOUT)/reports/asap7/drumfish_chan/base
+CHAN_REPORTS        := $(CHAN_BUILD)/reports
+CHAN_ROUTE_CORES    ?= 8
+
+# laypnr's own options for these stages
+# Its tree builder spends skew on timing unless -max_skew bounds it, and -max_slew keeps
+# the register clock pins under 50 ps at the typical corner. Its hold repair also pads
+# ends that already meet the margin unless given -hold_missed_only, which more than
+# doubled the buffers on scan inputs. After detailed routing its repair_routed_timing
+# mends the few ends that extraction takes below the hold margin.
+CHAN_TREE_LIMITS       := -max_skew 15 -max_slew 60
+CHAN_HOLD_REPAIR_ARGS  := -hold_missed_only
+CHAN_ROUTED_REPAIR_TCL := $(abspath tools/hooks/routed_repair.tcl)
+
+CHAN_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(CHAN_LAYOUT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CHAN_CONFIG)) WORK_HOME=$(CHAN_LAYOUT) OPENROAD_EXE=$(LAYPNR) \
+  SDC_FILE=$(abspath $(CHAN_SDC)) CHAN_TREE_LIMITS='$(CHAN_TREE_LIMITS)' \
+  CHAN_HOLD_REPAIR_ARGS='$(CHAN_HOLD_REPAIR_ARGS)' POST_DETAIL_ROUTE_TCL=$(CHAN_ROUTED_REPAIR_TCL)
+
+# the router's version and the settings of one stage, as they stand in the flow settings,
+# continued lines joined
+CHAN_LAYPNR_VERSION = $(shell $(LAYPNR) --version)
+chan_stage_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(CHAN_CONFIG) | grep -E '^export +($(1)) ')
+
+STAGE_INPUTS_chan-cts = $(CHAN_BUILD)/placed.def flow/chan/cts_prepare.tcl flow/chan/cts.tcl flow/chan/port_budgets.tcl \
+  flow/chan/reports.tcl flow/supplies.tcl $(CHAN_SDC)
+STAGE_SETTINGS_chan-cts = $(CHAN_LAYPNR_VERSION) $(CHAN_TREE_LIMITS) $(CHAN_HOLD_REPAIR_ARGS) $(call chan_stage_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|CHAN_SRAM_CLOCK_LEVELS|SKIP_CTS_REPAIR_TIMING|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN)
+STAGE_INPUTS_chan-grt = flow/chan/route.tcl flow/chan/route_repair.tcl flow/chan/port_budgets.tcl flow/chan/reports.tcl \
+  flow/supplies.tcl $(CHAN_SDC)
+STAGE_SETTINGS_chan-grt = $(CHAN_LAYPNR_VERSION) $(CHAN_HOLD_REPAIR_ARGS) $(CHAN_ROUTE_CORES) $(call chan_stage_settings,PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|CHAN_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|MAX_REPAIR_ANTENNAS_ITER_GRT)
+STAGE_INPUTS_chan-route = $(CHAN_ROUTED_REPAIR_TCL) flow/chan/port_budgets.tcl flow/supplies.tcl $(CHAN_SDC)
+STAGE_SETTINGS_chan-route = $(CHAN_LAYPNR_VERSION) $(CHAN_ROUTE_CORES) $(call chan_stage_settings,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|CHAN_ROUTED_HOLD_MARGIN|HOLD_SLACK_MARGIN|DETAILED_ROUTE_[A-Z_]+|POST_FILLCELL_TCL|FILL_CELLS|MAX_REPAIR_ANTENNAS_ITER_DRT)
+STAGE_INPUTS_chan-final = flow/chan/port_budgets.tcl flow/chan/final.tcl flow/chan/reports.tcl $(CHAN_SDC)
+STAGE_SETTINGS_chan-final = $(CHAN_LAYPNR_VERSION) $(call chan_stage_settings,PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY)
+
+.PHONY: cts-chan grt-chan route-chan final-chan
+
+cts-chan: $(CHAN_BUILD)/cts.odb
+grt-chan: $(CHAN_BUILD)/grt.odb
+route-chan: $(CHAN_BUILD)/route.odb
+final-chan: $(CHAN_BUILD)/final/final.def $(CHAN_BUILD)/final/final.odb $(CHAN_BUILD)/final/final.gds
+
+$(STAMPS)/chan-cts.sum: | $(CHAN_BUILD)/placed.def
+
+$(CHAN_BUILD)/cts.odb: $(STAMPS)/chan-cts.sum | $(CHAN_BUILD)/placed.odb
+	rm -rf $(CHAN_LAYOUT) $(CHAN_REPORTS)
+	mkdir -p $(CHAN_LAYOUT_RESULTS) $(CHAN_REPORTS)
+	cp $(CHAN_BUILD)/placed.odb $(CHAN_LAYOUT_RESULTS)/3_place.odb
+	cp $(CHAN_SDC) $(CHAN_LAYOUT_RESULTS)/3_place.sdc
+	$(CHAN_LAYOUT_ORFS) do-cts
+	cp $(CHAN_LAYOUT_REPORTS)/4_cts_*.rpt $(CHAN_REPORTS)/
+	cp $(CHAN_LAYOUT_RESULTS)/4_cts.sdc $(CHAN_BUILD)/cts.sdc
+	cp $(CHAN_LAYOUT_RESULTS)/4_cts.odb $@
+
+$(CHAN_BUILD)/grt.odb: $(CHAN_BUILD)/cts.odb $(STAMPS)/chan-grt.sum
+	mkdir -p $(CHAN_LAYOUT_RESULTS)
+	cp $< $(CHAN_LAYOUT_RESULTS)/4_cts.odb
+	cp $(CHAN_BUILD)/cts.sdc $(CHAN_LAYOUT_RESULTS)/4_cts.sdc
+	$(CHAN_LAYOUT_ORFS) NUM_CORES=$(CHAN_ROUTE_CORES) do-5_1_grt
+	rm -f $(CHAN_REPORTS)/5_* $(CHAN_REPORTS)/6_* $(CHAN_REPORTS)/congestion.rpt
+	cp $(CHAN_LAYOUT_REPORTS)/5_grt_*.rpt $(CHAN_REPORTS)/
+	if [ -f $(CHAN_LAYOUT_REPORTS)/congestion.rpt ]; then cp $(CHAN_LAYOUT_REPORTS)/congestion.rpt $(CHAN_REPORTS)/; fi
+	cp $(CHAN_LAYOUT_RESULTS)/5_1_grt.sdc $(CHAN_BUILD)/grt.sdc
+	cp $(CHAN_LAYOUT_RESULTS)/5_1_grt.odb $@
+
+$(CHAN_BUILD)/route.odb: $(CHAN_BUILD)/grt.odb $(STAMPS)/chan-route.sum
+	mkdir -p $(CHAN_LAYOUT_RESULTS)
+	cp $< $(CHAN_LAYOUT_RESULTS)/5_1_grt.odb
+	cp $(CHAN_BUILD)/grt.sdc $(CHAN_LAYOUT_RESULTS)/5_1_grt.sdc
+	$(CHAN_LAYOUT_ORFS) NUM_CORES=$(CHAN_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(CHAN_REPORTS)/5_route_* $(CHAN_REPORTS)/6_*
+	cp $(CHAN_LAYOUT_REPORTS)/5_route_drc.rpt $(CHAN_REPORTS)/
+	cp $(CHAN_LAYOUT_RESULTS)/5_route.sdc $(CHAN_BUILD)/route.sdc
+	cp $(CHAN_LAYOUT_RESULTS)/5_route.odb $@
+
+$(CHAN_BUILD)/final/final.def $(CHAN_BUILD)/final/final.odb $(CHAN_BUILD)/final/final.gds &: \
+    $(CHAN_BUILD)/route.odb $(STAMPS)/chan-final.sum
+	mkdir -p $(CHAN_LAYOUT_RESULTS) $(CHAN_BUILD)/final
+	cp $< $(CHAN_LAYOUT_RESULTS)/5_route.odb
+	cp $(CHAN_BUILD)/route.sdc $(CHAN_LAYOUT_RESULTS)/5_route.sdc
+	$(CHAN_LAYOUT_ORFS) NUM_CORES=$(CHAN_ROUTE_CORES) do-finish do-gds
+	rm -f $(CHAN_REPORTS)/6_*
+	cp $(CHAN_LAYOUT_REPORTS)/6_*.rpt $(CHAN_REPORTS)/
+	for kind in odb def v spef gds; do \
+	  cp $(CHAN_LAYOUT_RESULTS)/6_final.$$kind $(CHAN_BUILD)/final/final.$$kind || exit 1; done
