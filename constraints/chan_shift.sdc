@@ -61,3 +61,17 @@ set_input_delay {*}$lane1 -min 0 [get_ports rx1_*]
 set phy_outputs [get_ports -filter "direction == output" {dfi_* cl_* tx0_* tx1_* ca_* dly_*}]
 set_output_delay {*}$phy -max $shift_budget $phy_outputs
 set_output_delay {*}$phy -min 0 $phy_outputs
+
+# reset synchronizers
+# In shift scan_mode holds every synchronizer's output released, so phy_rst_n and the capture reset
+# bits reach only the synchronizers' asynchronous pins, and the two-flop synchronizers take any arrival.
+set_false_path -hold -from [get_ports phy_rst_n]
+# the capture reset bits of CTRL into the lane reset synchronizers, as in the functional mode
+set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks {rclk0 rclk1}]
+
+# functional crossing into phy_clk
+# In shift scan_en holds every scan flop on its scan input, so the data pins behind the FIFO entries and
+# the restart marker capture nothing. The chains' own crossing ends on a scan input behind the lock-up
+# latch and keeps its hold check.
+set crossing_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
+set_false_path -hold -from [get_clocks {rclk0 rclk1}] -to $crossing_data_pins
