@@ -48,8 +48,8 @@ set_input_delay {*}$lane1 -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$phy -max $shift_budget [get_ports scan_out*]
 set_output_delay {*}$phy -min 0 [get_ports scan_out*]
 
-# every other input, including phy_rst_n, which reaches the flops through the synchronizers' bypass
-set phy_inputs [get_ports -filter "direction == input" {scan_in[2] scan_in[3] scan_en scan_mode phy_rst_n dfi_* bc_*}]
+# every other input
+set phy_inputs [get_ports -filter "direction == input" {scan_in[2] scan_in[3] scan_en scan_mode dfi_* bc_*}]
 set_input_delay {*}$phy -max $shift_budget $phy_inputs
 set_input_delay {*}$phy -min 0 $phy_inputs
 set_input_delay {*}$lane0 -max $shift_budget [get_ports rx0_*]
@@ -65,6 +65,8 @@ set_output_delay {*}$phy -min 0 $phy_outputs
 # reset synchronizers
 # In shift scan_mode holds every synchronizer's output released, so phy_rst_n and the capture reset
 # bits reach only the synchronizers' asynchronous pins, and the two-flop synchronizers take any arrival.
+set_max_delay $shift_budget -ignore_clock_latency -from [get_ports phy_rst_n]
+# phy_rst_n: the reset synchronizers take any arrival
 set_false_path -hold -from [get_ports phy_rst_n]
 # the capture reset bits of CTRL into the lane reset synchronizers, as in the functional mode
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks {rclk0 rclk1}]
