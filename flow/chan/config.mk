@@ -54,12 +54,20 @@ export POST_RESIZE_TCL        = $(CHAN_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(CHAN_FLOW)/place_slack.tcl
 
 # stage margins (ps)
-# Placement slack less CHAN_PLACE_SETUP_MARGIN stands against the signed-off slack in the
-# margin record. From the tree onwards the repairs aim at SETUP_SLACK_MARGIN and
-# HOLD_SLACK_MARGIN. The hold margin covers the 4 to 6 ps by which hold inside a
-# partition reads worse in flat timing than alone; a wider one pads nearly every scan
-# input, whose slack lies mostly between 5 and 20 ps.
-export CHAN_PLACE_SETUP_MARGIN = 30
+# Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
+# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps. All
+# three stages read 15 to 19 ps worse than sign-off, so the tree and global route margins
+# are negative. No stage reads them, though the placement report also shows its slack less
+# CHAN_PLACE_SETUP_MARGIN.
+export CHAN_PLACE_SETUP_MARGIN        = 0
+export CHAN_TREE_SETUP_MARGIN         = -3
+export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = -4
+
+# repair targets (ps)
+# From the tree onwards the repairs aim at SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN. The
+# hold margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat
+# timing than alone; a wider one pads nearly every scan input, whose slack lies mostly
+# between 5 and 20 ps.
 export SETUP_SLACK_MARGIN      = 20
 export HOLD_SLACK_MARGIN       = 6
 
