@@ -93,3 +93,20 @@ check-scan-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_
 	@args=$(scan_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck tests/scan/scan_chan.sv \
 	    $(XCHECK_NETLIST_MODELS) $(SCAN_DIR)/chan_cut.v --top scan_chan -nospecify $$args \
 	    ,$(SCAN_DIR)/chan_cut.log,SCAN,"SCAN FAIL chain 2" "SCAN PASS chain 0" "SCAN PASS chain 1" "SCAN PASS chain 3")
+
+# flow figures of the partition against a sign-off run of the same layout
+CHAN_SIGNOFF_RUN ?= build/signoff/chan-run1
+.PHONY: check-rc-chan check-rc-chan-fails check-margins-chan check-margins-fails
+
+check-rc-chan: $(CHAN_BUILD)/final/final.def
+	@$(call judged,RC_DEF=$< RC_SPEF=$(CHAN_SIGNOFF_RUN)/parasitics/SS.spef RC_SIGNOFF_REPORT=$(CHAN_SIGNOFF_RUN)/report.json RC_REPORT=$(CHAN_BUILD)/rc_correlation.rpt $(OPENROAD) -exit -no_init -no_splash scripts/rc_correlation.tcl,$(CHAN_BUILD)/rc_correlation.log,RC CORRELATION)
+
+check-rc-chan-fails: $(CHAN_BUILD)/final/final.def
+	$(PYTHON) tests/cases/rc_scaled_spef.py $(CHAN_SIGNOFF_RUN)/parasitics/SS.spef $(CHAN_BUILD)/rc_scaled.spef 2
+	@$(call must_fail,RC_DEF=$< RC_SPEF=$(CHAN_BUILD)/rc_scaled.spef RC_REPORT=$(CHAN_BUILD)/rc_scaled.rpt $(OPENROAD) -exit -no_init -no_splash scripts/rc_correlation.tcl,$(CHAN_BUILD)/rc_scaled.log,RC CORRELATION,"RC CORRELATION FAIL: largest difference +")
+
+check-margins-chan: $(CHAN_BUILD)/final/final.def
+	@$(call judged,$(PYTHON) scripts/check_margins.py --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins.log,MARGINS)
+
+check-margins-fails: $(CHAN_BUILD)/final/final.def
+	@$(call must_fail,$(PYTHON) scripts/check_margins.py --config tests/cases/margins_bad.mk --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins_bad.log,MARGINS,"placement optimistic by" "clock tree pessimistic by")
