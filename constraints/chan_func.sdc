@@ -45,9 +45,10 @@ set dfi_budget [expr {375 + $top_port_path}]
 set slice_in_budget [expr {470 + $top_port_path}]
 set slice_out_budget [expr {420 + $top_port_path}]
 
-# The bus is registered at the hub, 714 um from the farthest partition (300 ps of repeated wire
-# at SS). Each side also allows the 100 ps skew budget of phy_clk between hub and partition.
-set bus_wire 300
+# The bus is registered at the hub, 714 um from the farthest partition. The top's first routed
+# run measured about 450 ps of repeated M6 wire to it at SS, which the first estimate of 300 ps
+# missed. Each side also allows the 100 ps skew budget of phy_clk between hub and partition.
+set bus_wire 450
 set hub_skew 100
 set bc_budget [expr {70 + $bus_wire + $hub_skew}]
 set cl_budget [expr {$bus_wire + 60 + 20 + $hub_skew}]

@@ -56,18 +56,19 @@ output_ns = [0.0, 0.465]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# bus budgets come from the farthest partition, about 714 um from the hub
+# bus budgets come from the farthest partition, about 714 um from the hub, with the wire
+# delay measured on the top's first routed run
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.620]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "cl_*"
 modes = ["func"]
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.630]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
