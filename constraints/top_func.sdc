@@ -110,8 +110,10 @@ set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks phy_clk] -to [g
 # phy_clk into pclk: the synchronizers take any arrival
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks pclk]
 
-# phy_rst_n is asserted asynchronously and released through a reset synchronizer in each domain
-set_max_delay $phy_period -ignore_clock_latency -from [get_ports phy_rst_n]
+# phy_rst_n clears every reset synchronizer at once, and the release behind it passes two flops in each
+# domain, so it reaches no register until a full period after it reaches the synchronizer. An assertion
+# held for at least one period therefore resets every register if it arrives within two periods.
+set_max_delay [expr {2 * $phy_period}] -ignore_clock_latency -from [get_ports phy_rst_n]
 # phy_rst_n: the reset synchronizers take any arrival
 set_false_path -hold -from [get_ports phy_rst_n]
 # presetn is asserted asynchronously and released through the APB side's reset synchronizer

@@ -5,6 +5,11 @@ export PLATFORM        = asap7
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow
 TOP_CHAN_VIEWS := $(TOP_ROOT)/build/chan/views
+
+# From the clock tree on, the layout reads timing models of the partition with its own
+# tree assumed (flow/top/chan_model.tcl) while its views show none.
+TOP_CHAN_TIMING ?= $(TOP_CHAN_VIEWS)
+
 include $(TOP_ROOT)/build/tech/tech.mk
 
 # libraries and corners
@@ -12,16 +17,18 @@ include $(TOP_ROOT)/build/tech/tech.mk
 export ASAP7_USE_VT    = LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(TECH_SLOW_LIBS) $(TOP_CHAN_VIEWS)/drumfish_chan_slow.lib
-export FAST_LIB_FILES  = $(TECH_FAST_LIBS) $(TOP_CHAN_VIEWS)/drumfish_chan_fast.lib
+export SLOW_LIB_FILES  = $(TECH_SLOW_LIBS) $(TOP_CHAN_TIMING)/drumfish_chan_slow.lib
+export FAST_LIB_FILES  = $(TECH_FAST_LIBS) $(TOP_CHAN_TIMING)/drumfish_chan_fast.lib
 export ADDITIONAL_LEFS = $(TOP_CHAN_VIEWS)/drumfish_chan.lef
-export ADDITIONAL_LIBS = $(TOP_CHAN_VIEWS)/drumfish_chan_slow.lib
+export ADDITIONAL_LIBS = $(TOP_CHAN_TIMING)/drumfish_chan_slow.lib
 
 # technology set-up
 # The platform assigns these two after this file is read, so they are overridden.
 override export DONT_USE_CELLS = $(TECH_DONT_USE)
 override export MAKE_TRACKS    = $(TECH_MAKE_TRACKS)
-export LAYER_PARASITICS_FILE = $(TECH_SET_RC)
+export TOP_LAYER_RC          = $(TECH_SET_RC)
+export TOP_EXTRACTION_RULES  = $(TECH_PLATFORM)/rcx_patterns.rules
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/top/parasitics.tcl
 # The platform gives M8 and M9 no resistance, which stops the final report's drop
 # analysis. The set-up's RC file carries the extraction rules' figures for both.
 export PRE_FINAL_REPORT_TCL  = $(TECH_SET_RC)
@@ -37,6 +44,7 @@ export MAX_ROUTING_LAYER     = $(TECH_TOP_MAX_LAYER)
 export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/top/synth/synth.v
 export SDC_FILE            ?= $(TOP_ROOT)/constraints/top_func.sdc
 export SDC_SCAN_FREE        = 1
+export TOP_SDC_FILE        := $(SDC_FILE)
 
 # floorplan
 # The floorplan script derives the die from the partition's abstract, the hub's cell
@@ -70,10 +78,68 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/top/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TOP_FLOW)/top/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/top/place_report.tcl
 
+# spine bus
+# The broadcast bus, the collect returns and the status lines route on M6 in the band and
+# drop to the partitions' pins on M7. Their repeaters stand about 100 um apart, in the
+# channels 2 um below the partitions' north edge and in the north strip 1 um above it
+# over each partition's bus pins. They are SLVT buffers, which take about a fifth less
+# time than LVT ones on these runs. The budgets are the partition's bus port budgets.
+export TOP_BUS_LAYERS         = M6-M7
+export TOP_BUS_REPEATER       = BUFx16f_ASAP7_75t_SL
+export TOP_BUS_REPEATER_DEPTH = 2
+export TOP_BUS_STRIP_HEIGHT   = 1.0
+export TOP_BUS_REPEATER_GAP   = 30
+export TOP_APB_LAYERS         = M2-M4
+export TOP_BUS_INPUT_BUDGET   = 470
+export TOP_BUS_OUTPUT_BUDGET  = 480
+
 # stage margins (ps)
-# First values, as for the partition, to be corrected from the first signed-off run.
+# First values, as for the partition, to be corrected from the first signed-off run. A
+# hold margin over 0 pads thousands of top ports whose hold path is a partition output, a
+# port buffer and a few microns of wire, and which meet hold by a few ps.
 export TOP_PLACE_SETUP_MARGIN = 30
 export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 0
 
 export NUM_CORES = 4
+
+# partition insertion (ps) and clock pin load (fF) that the models assume, slow and fast
+# The slow figure is the plan's. The fast one scales it by the partition's first tree
+# (0.6).
+export TOP_CHAN_TREE_SLOW = 250
+export TOP_CHAN_TREE_FAST = 150
+export TOP_CHAN_CLOCK_PIN = 5
+
+# clock tree
+# The tree builder builds the hub's trees with the partitions' pins taken off. cts.tcl
+# then lays the phy_clk trunk to the partitions, delays the hub's tree to their mean
+# arrival and repairs against the port and bus budgets. The trunk's buffers are SLVT,
+# because with LVT ones the 710 um from the root to each partition took about 400 ps of
+# the 595 ps insertion, beside the partition's own 250.
+export PRE_CTS_TCL            = $(TOP_FLOW)/top/cts_prepare.tcl
+export CTS_ARGS               = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/top/cts.tcl
+export TOP_TRUNK_BUFFER       = BUFx24_ASAP7_75t_SL
+export TOP_TRUNK_ROOT_BUFFER  = BUFx24_ASAP7_75t_SL
+export TOP_TRUNK_LAYERS       = M6-M7
+export TOP_TRUNK_HEIGHT       = 1.6
+export TOP_TRUNK_SPAN         = 140
+export TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_BALANCE      = 10
+export TOP_CLOCK_HUB_LEAD     = 10
+export TOP_RCLK_BUFFER        = BUFx12_ASAP7_75t_L
+export TOP_RCLK_BUFFER_HEIGHT = 2.0
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/top/route.tcl
+export TOP_GRT_ADJUSTMENT    = 0.25
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/top/route_report.tcl
+
+# final layout
+# The partition's layout merges in from its own GDS once it is routed, and until then its
+# cell stays empty in the top's GDS. The kit's SRAM abstract inside it has no layout.
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/top/final_report.tcl
+export GDS_ALLOW_EMPTY       = fakeram_256x64|drumfish_chan
+export ADDITIONAL_GDS        = $(wildcard $(TOP_ROOT)/build/chan/final/final.gds)

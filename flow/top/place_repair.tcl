@@ -1,7 +1,8 @@
 # setup repair after the placement's own design repair
 # The bus and the reset and APB nets cross up to 800 um of the row, and the placement's
-# slew repair leaves them as chains of small buffers. Repairing setup here gives the
-# placement figure the repeaters that the later stages would add.
+# slew repair leaves them as chains of small buffers. The bus gets its own repeaters
+# instead, and repairing setup here gives the other nets the repeaters that the later
+# stages would add.
 set block [ord::get_db_block]
 set hub [$block findGroup hub]
 set fence [lindex [[$block findRegion hub] getBoundaries] 0]
@@ -23,7 +24,49 @@ proc release_repeaters {} {
 }
 
 release_repeaters
+
+# bus repeaters in the channels, on the band's layers
+source [file join [file dirname [info script]] bus.tcl]
+bus_build
+bus_layers
+
+# APB in the north strip
+# APB runs along the north strip from the west edge to the hub. It keeps to M2 to M4
+# there, because on M6 it pushes the west half of the clock trunk onto detours that made
+# the west partitions' clock 70 ps later than the east ones'.
+set west_nets {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(apb_|presetn$|irq$)} [$bterm getName]]} {
+    continue
+  }
+  set front [list [$bterm getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $west_nets [$net getName]]} {
+        continue
+      }
+      dict set west_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[bus_is_repeater $inst]} {
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+set_net_routing -layers $::env(TOP_APB_LAYERS) [get_nets [dict keys $west_nets]]
+puts "place: [dict size $west_nets] APB nets kept to $::env(TOP_APB_LAYERS)"
+
+# repair against the partitions' bus budgets
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+bus_budgets
 repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN)
 release_repeaters

@@ -333,6 +333,22 @@ foreach inst $partitions {
   }
 }
 
+# bus budgets
+# With ideal clocks the partitions' insertion plays no part yet.
+source [file join [file dirname [info script]] bus.tcl]
+bus_budgets
+set worst [bus_report $::env(REPORTS_DIR)/3_place_bus.rpt 0]
+set file [open $::env(REPORTS_DIR)/3_place_bus.rpt]
+puts $report ""
+puts -nonewline $report [read $file]
+close $file
+dict for {kind value} $worst {
+  set budget [expr {$kind eq "bc" ? $::env(TOP_BUS_INPUT_BUDGET) : $::env(TOP_BUS_OUTPUT_BUDGET)}]
+  if {$value > $budget} {
+    lappend faults [format "the %s lines take %.1f ps of their %s ps budget" $kind $value $budget]
+  }
+}
+
 close $report
 foreach fault $faults {
   utl::warn FLW 981 $fault

@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] bus.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set block [ord::get_db_block]
+read_partition_insertion
+source $::env(LAYER_PARASITICS_FILE)
+
+proc clock_buffer {pins x y name cell} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name \
+    -net_name $name -load_pins_on_diff_nets]
+  set db_inst [sta::sta_to_db_inst $inst]
+  lappend ::clock_cells $db_inst
+  [[$db_inst findITerm Y] getNet] setSigType CLOCK
+  return [$db_inst getName]/A
+}
+
+# trunk
+# The trunk is a binary tree in the north strip from a root midway between the outer
+# partitions' clock pins. Each branch point stands midway between the two below it, the
+# lowest pair drives the pins, and longer runs get repeaters at equal spacing, so that
+# every partition sees the same cells and the same wire.
+set ::clock_cells {}
+set cell $::env(TOP_TRUNK_BUFFER)
+set span $::env(TOP_TRUNK_SPAN)
+set port_net [[$block findBTerm phy_clk] getNet]
+set hub_loads {}
+foreach iterm [$port_net getITerms] {
+  lappend hub_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set partition_top [bus_microns [[[lindex [bus_partitions] 0] getBBox] yMax]]
+set y [expr {$partition_top + $::env(TOP_TRUNK_HEIGHT)}]
+
+# The pins join the port's net, so that each buffer goes in ahead of its loads. A leaf
+# buffer stands over each pin and keeps its slew sharp.
+set level {}
+foreach iterm $::partition_clock_pins {
+  $iterm connect $port_net
+  set x [bus_pin_x $iterm]
+  lappend level [list $x [list [clock_buffer [list [[$iterm getInst] getName]/phy_clk] $x $y clock_leaf $cell]]]
+}
+set xs [lsort -real [lmap item $level {lindex $item 0}]]
+set root_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+
+# a run of wire from a branch point to the loads at to_x, with its repeaters; returns the
+# pins that the branch point drives and the lengths of its segments
+proc run {pins from_x to_x y cell span} {
+  set count [expr {max(0, int(ceil(abs($to_x - $from_x) / $span - 1e-6)) - 1)}]
+  set step [expr {($to_x - $from_x) / double($count + 1)}]
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set pins [list [clock_buffer $pins [expr {$from_x + $step * $k}] $y clock_repeater $cell]]
+  }
+  return [list $pins [lrepeat [expr {$count + 1}] [expr {abs($step)}]]]
+}
+
+# From the leaves upwards. path keeps the segments from the root down to the westmost
+# leaf, and the leaf's own short drop to its pin.
+set path 0
+while {[llength $level] > 1} {
+  set next {}
+  set pairs [lsort -real -index 0 $level]
+  if {[llength $level] == 2} {
+    set parents [list $root_x]
+  } else {
+    set parents [lmap {a b} $pairs {expr {([lindex $a 0] + [lindex $b 0]) / 2}}]
+  }
+  foreach {a b} $pairs x $parents {
+    lassign [run [lindex $a 1] $x [lindex $a 0] $y $cell $span] west lengths
+    if {[llength $next] == 0} {
+      set path [concat $lengths $path]
+    }
+    lassign [run [lindex $b 1] $x [lindex $b 0] $y $cell $span] east
+    set name [expr {[llength $level] == 2 ? "clock_root" : "clock_branch"}]
+    set buffer [expr {[llength $level] == 2 ? $::env(TOP_TRUNK_ROOT_BUFFER) : $cell}]
+    lappend next [list $x [list [clock_buffer [concat $west $east] $x $y $name $buffer]]]
+  }
+  set level $next
+}
+set root [$block findInst [file dirname [lindex $level 0 1 0]]]
+set trunk_root [[$root findITerm Y] getNet]
+puts [format "cts: trunk root at %.1f um, %d segments from the root to a pin: %s um" $root_x \
+  [llength $path] [join [lmap length $path {format %.0f $length}] " "]]
+
+# hub delay line
+# The root also drives the hub's tree through a copy of one trunk path, the same cells
+# over the same lengths of wire laid back and forth in the strip, and a line of small
+# buffers for the partitions' own insertion less the hub's tree. The copy keeps the hub
+# with the partitions at both corners, where wire and cells speed up apart.
+set positions {}
+set x $root_x
+set direction 1
+foreach length $path {
+  set x [expr {$x + $direction * $length}]
+  lappend positions $x
+  set direction [expr {-$direction}]
+}
+set line_x [lindex $positions end]
+set line_head [clock_buffer $hub_loads $line_x $y clock_hub_delay $::env(TOP_CLOCK_DELAY_BUFFER)]
+set copy_head $line_head
+foreach x [lreverse [lrange $positions 0 end-1]] {
+  set copy_head [clock_buffer [list $copy_head] $x $y clock_hub_copy $cell]
+}
+set copy_input [[$block findInst [file dirname $copy_head]] findITerm A]
+$copy_input disconnect
+$copy_input connect $trunk_root
+
+# Trunk wires run on M6 and M7 at double width and spacing, which halves their
+# resistance.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach inst $::clock_cells {
+  if {[string match clock_hub_delay* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [get_nets [$net getName]]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The line of small buffers grows at its head until the hub's registers come within
+# TOP_CLOCK_BALANCE of TOP_CLOCK_HUB_LEAD ahead of the partitions' mean at the slow corner.
+# The lead goes to the broadcast bus, which is the tightest path between the levels, and
+# keeps the partitions' outputs off the hold limit at the ports. One stage is measured
+# first.
+proc partition_mean {scene} {
+  set sum 0.0
+  foreach iterm $::partition_clock_pins {
+    set sum [expr {$sum + [clock_at [[$iterm getInst] getName]/phy_clk $scene]}]
+  }
+  return [expr {$sum / [llength $::partition_clock_pins] + [dict get $::partition_insertion $scene]}]
+}
+proc hub_mean {scene} {
+  set hub [lindex [clock_figures $scene] 1]
+  return [expr {[tcl::mathop::+ {*}$hub] / [llength $hub]}]
+}
+set stage 0.0
+for {set round 0} {$round < 6} {incr round} {
+  set missing [expr {[partition_mean slow] - $::env(TOP_CLOCK_HUB_LEAD) - [hub_mean slow]}]
+  puts [format "cts: hub %.1f ps ahead of its aim" $missing]
+  if {$round > 0 && $stage == 0.0} {
+    set stage [expr {$first - $missing}]
+  }
+  if {$missing <= $::env(TOP_CLOCK_BALANCE) || ($stage > 0 && $missing < $stage / 2)} {
+    break
+  }
+  set added [expr {$stage > 0 ? int(round($missing / $stage)) : 1}]
+  set first $missing
+  for {set k 0} {$k < $added} {incr k} {
+    set line_head [clock_buffer [list $line_head] $line_x $y clock_hub_delay $::env(TOP_CLOCK_DELAY_BUFFER)]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$missing < -$::env(TOP_CLOCK_BALANCE)} {
+  utl::warn FLW 994 [format "the hub's registers are %.1f ps later than their aim" [expr {-$missing}]]
+}
+
+# lane clocks
+# Each lane's clock goes straight from its port on the south edge to the pin above it,
+# through the one buffer that the tree builder puts on it, or else one at the port.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ch\d_rclk\d$} [$bterm getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne "drumfish_chan"} {
+    continue
+  }
+  set pin [lindex $loads 0]
+  clock_buffer [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] [bus_pin_x $pin] \
+    $::env(TOP_RCLK_BUFFER_HEIGHT) [$bterm getName]_buffer $::env(TOP_RCLK_BUFFER)
+}
+set_dont_touch [lmap inst $::clock_cells {get_cells [$inst getName]}]
+detailed_placement
+puts "cts: [llength $::clock_cells] trunk, delay and lane clock buffers"
+
+# port budgets from the built tree, then repairs against them and the bus budgets
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+bus_budgets
+report_clock $::env(REPORTS_DIR)/4_cts_clock.rpt
+report_stage_slack $::env(REPORTS_DIR)/4_cts_slack_before.rpt
+report_hold_ends $::env(REPORTS_DIR)/4_cts_hold_before.rpt
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_slack $::env(REPORTS_DIR)/4_cts_slack.rpt
+report_hold_ends $::env(REPORTS_DIR)/4_cts_hold.rpt
+bus_report $::env(REPORTS_DIR)/4_cts_bus.rpt [dict get $::partition_insertion slow]
+report_clock $::env(REPORTS_DIR)/4_cts_clock_repaired.rpt
+global_connect

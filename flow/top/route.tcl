@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] bus.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+read_partition_insertion
+
+# port budgets from the built tree, and the bus budgets
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+bus_budgets
+
+# layers and their capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(TOP_GRT_ADJUSTMENT)
