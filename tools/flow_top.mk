@@ -16,7 +16,7 @@ chan_view = mkdir -p $(@D) && TECH_TCL=build/tech/tech.tcl VIEW=$(1) VIEW_DB=$(C
   VIEW_SDC=constraints/chan_func.sdc VIEW_FILE=$@ $(LAYPNR) -exit -no_init flow/views.tcl \
   > $@.log 2>&1 || { tail -20 $@.log; exit 1; }; tail -1 $@.log
 
-.PHONY: views-chan floorplan-top place-top image-top check-top
+.PHONY: views-chan floorplan-top place-top image-top check-top cts-top grt-top route-top final-top
 
 views-chan: $(CHAN_VIEW_FILES)
 
@@ -70,12 +70,13 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SOURCES)
 	grep -h "^top: \|^pdn: \|^scan: " $(TOP_LOGS)/2_*.log > $(TOP_BUILD)/floorplan.rpt
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan_stitch.tcl flow/top/place_repair.tcl \
-  flow/top/place_report.tcl
+  flow/top/place_report.tcl flow/top/bus.tcl flow/top/parasitics.tcl
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
 	cp $(TOP_REPORTS)/3_place_top.rpt $(TOP_BUILD)/placed.rpt
 	cp $(TOP_REPORTS)/3_place_top_paths.rpt $(TOP_BUILD)/placed_paths.rpt
+	cp $(TOP_REPORTS)/3_place_bus.rpt $(TOP_BUILD)/placed_bus.rpt
 
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.odb
 	$(call top_def,$<,$@)
@@ -88,3 +89,98 @@ image-top: $(TOP_BUILD)/placed.png
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/image.tcl $(CHAN_LEF)
 	DEF_FILE=$< CHAN_LEF=$(CHAN_LEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
 	  -no_splash -exit flow/top/image.tcl
+
+# clock tree, routing and final layout
+# These stages run in a work folder of their own, each from the saved database of the
+# stage before and the project's constraints, so the placement can be rebuilt meanwhile.
+# They read the partition models, which assume the partition's own clock tree while its
+# views show none.
+TOP_LAYOUT         := $(abspath $(TOP_BUILD))/layout
+TOP_LAYOUT_RESULTS := $(TOP_LAYOUT)/results/asap7/drumfish_top/base
+TOP_LAYOUT_REPORTS := $(TOP_LAYOUT)/reports/asap7/drumfish_top/base
+TOP_LAYOUT_LOGS    := $(TOP_LAYOUT)/logs/asap7/drumfish_top/base
+TOP_MODEL          := $(TOP_BUILD)/model
+TOP_STAGE_REPORTS  := $(TOP_BUILD)/reports
+
+TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(TOP_LAYOUT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_LAYOUT) OPENROAD_EXE=$(LAYPNR) \
+  SDC_FILE=$(abspath $(TOP_SDC)) TOP_CHAN_TIMING=$(abspath $(TOP_MODEL))
+
+# The router's repairs also cut nets into and over the partitions against crosstalk, which
+# no limit asks for, with some 3,000 buffers at global route. The setting that turns these
+# cures off is kept in the database, so it is made once, on the placed copy.
+top_quiet = printf 'read_db %s\nset_signoff_parts -noise_cures 0\nwrite_db %s\n' $(1) $(1) > $(1).tcl && \
+  $(LAYPNR) -exit -no_init $(1).tcl > $(1).log 2>&1 || { tail -5 $(1).log; exit 1; }
+
+# settings of the flow as they stand in the flow settings, continued lines joined
+top_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(TOP_CONFIG) | grep -E '^export +($(1)) ')
+top_setting = $(lastword $(call top_settings,$(1)))
+TOP_LAYPNR_VERSION = $(shell $(LAYPNR) --version)
+
+$(TOP_MODEL)/drumfish_chan_slow.lib: $(CHAN_SLOW_VIEW) flow/top/chan_model.tcl $(TOP_CONFIG)
+	mkdir -p $(@D)
+	tclsh flow/top/chan_model.tcl $< $(call top_setting,TOP_CHAN_TREE_SLOW) \
+	  $(call top_setting,TOP_CHAN_CLOCK_PIN) $@
+
+$(TOP_MODEL)/drumfish_chan_fast.lib: $(CHAN_FAST_VIEW) flow/top/chan_model.tcl $(TOP_CONFIG)
+	mkdir -p $(@D)
+	tclsh flow/top/chan_model.tcl $< $(call top_setting,TOP_CHAN_TREE_FAST) \
+	  $(call top_setting,TOP_CHAN_CLOCK_PIN) $@
+
+TOP_MODELS := $(TOP_MODEL)/drumfish_chan_slow.lib $(TOP_MODEL)/drumfish_chan_fast.lib
+$(STAMPS)/top-cts.sum $(STAMPS)/top-grt.sum $(STAMPS)/top-final.sum: | $(TOP_MODELS)
+
+STAGE_INPUTS_top-cts = flow/top/cts_prepare.tcl flow/top/cts.tcl flow/top/bus.tcl flow/top/reports.tcl flow/top/parasitics.tcl \
+  $(TOP_SDC) $(TOP_MODELS)
+STAGE_SETTINGS_top-cts = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|TOP_TRUNK_[A-Z_]+|TOP_CLOCK_[A-Z_]+|TOP_RCLK_[A-Z_]+|TOP_BUS_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
+STAGE_INPUTS_top-grt = flow/top/route.tcl flow/top/route_report.tcl flow/top/bus.tcl flow/top/reports.tcl flow/top/parasitics.tcl \
+  $(TOP_SDC) $(TOP_MODELS)
+STAGE_SETTINGS_top-grt = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|TOP_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
+STAGE_INPUTS_top-route = $(TOP_SDC)
+STAGE_SETTINGS_top-route = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS|NUM_CORES)
+STAGE_INPUTS_top-final = flow/top/final_report.tcl flow/top/bus.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_MODELS)
+STAGE_SETTINGS_top-final = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS)
+
+cts-top: $(TOP_BUILD)/cts.odb
+grt-top: $(TOP_BUILD)/grt.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.gds
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(STAMPS)/top-cts.sum
+	rm -rf $(TOP_LAYOUT)
+	mkdir -p $(TOP_LAYOUT_RESULTS) $(TOP_STAGE_REPORTS)
+	cp $< $(TOP_LAYOUT_RESULTS)/3_place.odb
+	$(call top_quiet,$(TOP_LAYOUT_RESULTS)/3_place.odb)
+	cp $(TOP_SDC) $(TOP_LAYOUT_RESULTS)/3_place.sdc
+	$(TOP_LAYOUT_ORFS) do-cts
+	cp $(TOP_LAYOUT_REPORTS)/4_cts_*.rpt $(TOP_STAGE_REPORTS)/
+	grep -h "^cts: " $(TOP_LAYOUT_LOGS)/4_1_cts.log > $(TOP_STAGE_REPORTS)/4_cts_trunk.rpt
+	cp $(TOP_LAYOUT_RESULTS)/4_cts.odb $@
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(STAMPS)/top-grt.sum
+	mkdir -p $(TOP_LAYOUT_RESULTS) $(TOP_STAGE_REPORTS)
+	cp $< $(TOP_LAYOUT_RESULTS)/4_cts.odb
+	cp $(TOP_SDC) $(TOP_LAYOUT_RESULTS)/4_cts.sdc
+	$(TOP_LAYOUT_ORFS) do-5_1_grt
+	cp $(TOP_LAYOUT_REPORTS)/5_grt_*.rpt $(TOP_STAGE_REPORTS)/
+	grep -h "GRT-9038\|GRT-0096\|FLW-0995" $(TOP_LAYOUT_LOGS)/5_1_grt.log > $(TOP_STAGE_REPORTS)/5_grt_overflow.rpt || true
+	cp $(TOP_LAYOUT_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb $(STAMPS)/top-route.sum
+	mkdir -p $(TOP_LAYOUT_RESULTS) $(TOP_STAGE_REPORTS)
+	cp $< $(TOP_LAYOUT_RESULTS)/5_1_grt.odb
+	cp $(TOP_SDC) $(TOP_LAYOUT_RESULTS)/5_1_grt.sdc
+	$(TOP_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_LAYOUT_REPORTS)/5_route_drc.rpt $(TOP_STAGE_REPORTS)/
+	cp $(TOP_LAYOUT_RESULTS)/5_route.odb $@
+
+$(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.gds &: \
+    $(TOP_BUILD)/route.odb $(STAMPS)/top-final.sum
+	mkdir -p $(TOP_LAYOUT_RESULTS) $(TOP_BUILD)/final $(TOP_STAGE_REPORTS)
+	cp $< $(TOP_LAYOUT_RESULTS)/5_route.odb
+	cp $(TOP_SDC) $(TOP_LAYOUT_RESULTS)/5_route.sdc
+	$(TOP_LAYOUT_ORFS) do-finish do-gds
+	cp $(TOP_LAYOUT_REPORTS)/6_final_*.rpt $(TOP_STAGE_REPORTS)/
+	for kind in odb def v sdc spef gds; do \
+	  cp $(TOP_LAYOUT_RESULTS)/6_final.$$kind $(TOP_BUILD)/final/final.$$kind || exit 1; done
+
