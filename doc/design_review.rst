@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards) and reported each fault with its failing case. The plan was then fixed. No requirement was eased.
 
-Bench runs are named by their ``+test`` argument. Runs of the flow are named by the stage and the figure that they are read for.
+A bench run is named by its ``test`` argument on the partition's bench or the top's, and a run of the flow by its record in ``runs/``.
 
 Findings
 --------
@@ -21,47 +21,49 @@ Findings
      - The kit's SRAM model ORs a write into the old word and starts unknown. A pin with one error and then one more stores 1 | 2 = 3, a word cleared with 0 keeps its value, a second pattern load gives A | B, and from power-up X + n stays X, so centring yields unknown codes. After any reset a new sweep adds onto old counts.
      - high
      - The project's own model of ``fakeram_256x64``, in which a write replaces the word, is the macro's model at both levels. The first pass of each sweep writes each error word without reading it.
-     - ``test=mem_accumulate`` (1 + 1 = 2, saturation at 127, reload with the complement pattern), and ``test=train_full`` on the netlist from an all-ones start
+     - partition bench ``test=errmem`` (1 + 1 = 2, saturation at 127, reload with the complement pattern), and ``test=train``, also in gate simulation from an all-ones start
    * - DR-2
      - The APB request and acknowledge toggles are both 1 after an odd number of accesses. ``phy_rst_n`` alone clears the ``phy_clk`` side, which on release sees a request edge and replays the last write (a training start, say). Its leftover acknowledge then ends the next read at once with old data, and every later access answers one late. ``presetn`` alone is the mirror case.
      - high
      - A side leaving reset loads the other side's synchronized toggle. An access pending while the far side is in reset ends with PSLVERR, and a stray acknowledge is dropped.
-     - ``test=reset_phy`` and ``test=reset_apb``, each in mid-traffic and followed by an access in the first cycle after the reset ends, checked against the reference model
+     - top bench ``test=rst_phy`` and ``test=rst_apb``, each in mid-traffic and followed by an access in the first cycle after the reset ends, checked against the reference model
    * - DR-3
      - Lane 0 at offset 2 in a 16-group read burst gets a capture reset at group 5 for 4 cycles. Groups 5 to 15 return stale lane 0 bytes with ``dfi_rddata_valid`` at 1. On release the write pointer restarts two or three ``rclk`` edges later while the read pointer runs on, so the offset becomes anything from 0 to 7.
      - high
      - The capture reset clears both pointers and marks the lane untrained. The channel is held in a PHY-master window, so no read is accepted, and reads in flight are reported in ``cl_status`` and a sticky error bit. After release the read pointer restarts from a synchronized marker of the first entry, and offset training runs again.
-     - ``test=capture_reset``: capture reset in mid-burst, the reads during it flagged, retraining, and a read in the first cycle in which the channel accepts one again
+     - partition bench ``test=reset_lane``: capture reset in mid-burst, the reads during it flagged, retraining, and a read in the first cycle in which the channel accepts one again
    * - DR-4
      - The top's M6 band over the innermost partition has 369 tracks, 277 after the router's 25% adjustment. West of the hub it carried the broadcast bus (49 wires), four collect buses (164) and APB with ``pclk`` and ``presetn`` (at least 83), which is 296 wires or 107% of the usable tracks.
      - high
-     - APB runs in the north strip, outside the band. Each side has one collect return ORed from its partitions, with ``cl_status`` point to point (114 wires over the innermost partition). The band is the north third, so that the SRAMs' supply reaches M6 straps.
-     - the top's global route with the band wires counted per segment against capacity, and the CI floorplan check that the partition's abstract leaves the band free of M6
+     - APB runs in the north strip, outside the band. Each side has one collect return, a chain of OR stages in the channels, with ``cl_status`` point to point (114 wires over the innermost partition at the estimate). The band is the north third, so that the SRAMs' supply reaches M6 straps.
+     - run top-place-first: the band wires counted per segment at placement, at most 146 of 287 usable tracks (51%). The count is repeated at the top's global route, and the CI floorplan check holds the partition's abstract free of M6 in the band.
    * - DR-5
      - A write eye centred at code 1020 passes 1023 and wraps to 0, launching the pin one CK early, so the window is cut and the centre lands about 15 ps early. Drift tracking of +10 from 1020 gives 6, which moves every write beat on that pin by a whole CK.
      - medium
      - A write line is held as a cycle and a tap, and a carry of the tap moves the pin's cycle alignment in the same update, with a spare cycle at each end. Read and strobe codes saturate. A centre that cannot be reached is reported in status and not written.
-     - ``test=wrap_drift``: eye centres within 64 codes of each end and a drift that crosses the wrap, trained centres within 2 codes, no data error
+     - partition bench ``test=wrap``: eye centres within 64 codes of each end and a drift that crosses the wrap, trained centres within 2 codes, no data error
    * - DR-6
      - The FIFO depth was set only to reach a cell count. The units add up to about 21,000 cells and depth 12 adds about 1,200, so the rule always picks 12 whatever the function needs, and the largest safe offset was never derived.
      - medium
-     - The plan derives the least depth from the minimum offset of 2, the restart uncertainty, the drift margin and one spare entry, and caps the offset at the depth less one. The depth is set between that and 12, nearest 24,000 cells. A remaining shortfall corrects the planned size.
-     - ``test=offset_range``: the smallest and largest offset of the chosen depth, with the ``rclk`` phase near 0 and near one period
+     - The plan derives the least depth from the minimum offset of 2, the restart uncertainty, the drift margin and one spare entry, and caps the offset at the depth less one. The depth is set between that and 12, nearest 24,000 cells. A remaining shortfall corrects the planned size. Run chan-synth-fifo-depth set the depth to 12 and the planned size to about 22,000 cells.
+     - partition bench ``test=offset``: the smallest and largest offset of depth 12, with the ``rclk`` phase near 0 and near one period
    * - DR-7
      - The 19 um channel between a lane's SRAMs has 798 um2, 630 um2 of it rows inside the macro halos. 3,000 cells at 0.167 um2 and about 740 hold buffers for the SRAM inputs fill 88% of those rows.
      - medium
      - The channel is about 22 um and holds the SRAM-side registers, hold buffers, compare and accumulation. Edge find, centring and drift tracking stand above the SRAM group.
-     - first placement of the partition (utilization by region, channel under 65%)
+     - run chan-place-first: the SRAM channels placed at 52.2% and 47.9%, under 65%
    * - DR-8
      - The hub of 45 by 71 um (3,195 um2) would hold 13,000 cells of 2,170 um2, a starting utilization of 68%.
      - medium
      - The hub is sized at 52% of its synthesized area, about 59 by 71 um at the estimate.
-     - first placement of the top (utilization by region)
+     - run top-place-first: the top's own logic synthesized to 4,887 cells, so the hub is 22.5 by 73.7 um, and it placed at 53.2%
    * - DR-9
      - At about 1.6 W/mm2 an M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7%, while a partition fed over all its M6 straps needs about 0.5%. An even split put the margin in the wrong level.
      - medium
      - 0.5% for each partition and 1.5% for the top. The integration notes state the bump pitch (40 um for each supply) and the M9 width (1.6 um) that the top's analysis uses.
-     - sign-off IR drop at both levels, the top's with the stated bump feed points
+     - run chan-run1: the partition drops 0.29% (2.0 mV) against its 0.5%. The top's sign-off IR drop with the stated bump feed points is open.
+
+In the partition's sign-off run chan-run1, ``test=errmem``, ``test=reset_lane`` and ``test=offset`` pass. ``test=train`` fails in the pattern write eye of the full step, and ``test=wrap`` with a write position 8 codes from the eye centre near the wrap at 2048, so DR-1 and DR-5 are not yet covered. Gate simulation from an all-ones start fails in its first cycle on the synthesized and on the routed netlist, with ``cl_ack`` asserted without a request. The top bench's runs do not pass yet, and they stand in the sign-off configuration's pending list with their cause.
 
 Lesser observations
 -------------------
@@ -81,7 +83,7 @@ Lesser observations
    * - The ``bc_`` and ``cl_`` budgets must hold for the farthest partition, about 714 um from the hub (about 300 ps of wire at SS).
      - low
      - The partition's bus budgets are derived from that distance.
-     - the partition's configuration, then the top's measured wire delay
+     - the partition's configuration, then the top's measured wire delay. At the top's first placement the worst collect path misses by 0.6 ps and the broadcast bus by 40.6 ps with average wire RC (run top-place-first), both open.
    * - Stitching by location can end a chain on a synchronizer's first stage.
      - low
      - A synchronizer's first stage feeds only its second, and the stitching takes each pair as one item with the first stage directly ahead of the second, so no chain can end on a first stage.
@@ -89,12 +91,12 @@ Lesser observations
    * - The delay-code shadow registers have three writers (bus, training, drift tracking).
      - low
      - The interface specification gives the outcome when they meet. Training and drift tracking are steps of one FSM, and a bus write during a step is dropped and sets ``ERR.bus_collision``.
-     - ``test=train_full`` with bus writes during a step
+     - partition bench ``test=shadow``, with bus writes during a step
    * - A crossing bounded only by clock groups loses its bound.
      - low
      - Crossings use ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. The FIFO bound is one period less setup and the measured insertion difference.
      - the sign-off constraint checks of both levels
    * - The SRAM inputs need about 50 ps of hold at every corner.
      - low
-     - Hold buffers beside the SRAM pins are budgeted in the SRAM channel.
-     - hold at the fast corner, and the first placement's utilization by region
+     - Hold buffers beside the SRAM pins were budgeted in the SRAM channel. The clock tree now clocks each SRAM ahead of the registers that drive its inputs instead.
+     - run chan-run1: hold +5.6 ps at the fast corner with no hold buffer on an SRAM input

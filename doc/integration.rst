@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``drumfish_top`` is delivered as one hard block of about 1,630 by 80 um (the estimate of the plan), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on.
+``drumfish_top`` is delivered as one hard block of about 1,630 by 81.8 um (1,630.1 um wide at its first placement, run top-place-first), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on.
 
 Ports and edges
 ---------------
@@ -45,7 +45,7 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others
 =================== ========== ===================================================================================
 
-The insertion of ``phy_clk`` from the top's port to its registers is about 500 ps (estimate, at most 595 ps). The chip must bring ``phy_clk`` to every slice's ``phy_clk`` pin at the mean arrival at the top's port registers, within the 20 ps that the slice views leave for this and for the wire between the top's port and the slice pin. The top's clock tree run and its timing views give the insertion to aim at.
+The insertion of ``phy_clk`` from the top's port to its registers is about 480 ps (at most 595 ps). This is an estimate made of the partition's measured tree of 228 ps (run chan-run1) and the planned trunk of about 250 ps. The chip must bring ``phy_clk`` to every slice's ``phy_clk`` pin at the mean arrival at the top's port registers, within the 20 ps that the slice views leave for this and for the wire between the top's port and the slice pin. The top's clock tree run and its timing views give the insertion to aim at.
 
 Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do.
 
@@ -70,10 +70,10 @@ VDD bumps                        x = 20 + 40i um
 VSS bumps                        x = 40 + 40i um
 M9 straps                        1.6 um wide, north-south, one over every bump column of its supply
 feed points                      one at each bump, on its M9 strap (82 VDD and 80 VSS on 1,630 um)
-current                          about 210 mW in all, about 3.7 mA at each VDD bump (estimate)
+current                          at least 4.5 mA at each VDD bump: 260 mW in the eight partitions, more with the top's own logic
 ================================ ==================================================================
 
-Positions count from the block's lower left corner. The power and the drop are estimates that the block's power and IR runs replace. A coarser grid needs the IR analysis to be run again before it is accepted.
+Positions count from the block's lower left corner. A partition draws 32.6 mW on the workload and drops 0.29% of its 0.5% (run chan-run1). The top's own power and drop are estimates that the block's power and IR runs replace. A coarser grid needs the IR analysis to be run again before it is accepted.
 
 Byte and CA slices
 ------------------
@@ -153,12 +153,12 @@ read data clock-to-output from ``rclk``      450 ps  470 ps input delay
 read data minimum clock-to-output            200 ps  0 ps minimum input delay
 ============================================ ======= ==========================
 
-The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops (about 200 ps, estimate), since the block's budget takes read data as changing no earlier than that clock edge at its flops.
+The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops, since the block's budget takes read data as changing no earlier than that clock edge at its flops. That insertion is about 210 ps: the partition's tree measures 167 ps for ``rclk0`` and 160 ps for ``rclk1`` (run chan-run1), and the top's port buffer is estimated at 45 ps.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and collects them in ``build/handoff/``, one folder a level. The top's views include the partitions as placed in it. The partition's own views are shipped too, for a chip team that places channels on their own.
+``make handoff`` builds every view from a clean checkout and collects them in ``build/handoff/``, one folder a level. The top's views include the partitions as placed in it. The partition's own views are shipped too, for a chip team that places channels on their own. The partition is 187.81 by 73.71 um (run chan-run1), routes on M1 to M6 and leaves the north third of its height free of M6 for the top's spine.
 
 =================== ========================================== =====================================
 view                files                                      content

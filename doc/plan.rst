@@ -3,23 +3,25 @@ Plan
 
 drumfish-phy is the digital control and training part of a 128-bit LPDDR5X-8533 PHY on ASAP7. The interface has eight x16 channels. Each channel has one partition, ``drumfish_chan``, which is hardened once and placed eight times. The shared top, ``drumfish_top``, holds the eight partitions (``u_chan0`` to ``u_chan7``), the APB3 register slave, the training sequencer, the periodic-calibration timers and the broadcast and collect bus to the partitions. The analog byte and CA slices stand south of each partition, outside the top's die, and the memory controller stands north of it. The behaviour at the ports and registers is specified in the interface specification (``doc/interface.rst``). This document gives the structure, the floorplans, the clocking and the derivation of the sizes and margins.
 
-Figures marked as estimates rest on the plan's cell counts, on the SRAM's typical-only view or on the project's own slice views. The run named beside each one replaces it, and the run table in ``runs/`` keeps the measured figure.
+Figures marked as estimates rest on the plan's cell counts, on the SRAM's typical-only view or on the project's own slice views. A measured figure names the run that gave it, and the run table in ``runs/`` keeps its record.
 
 Levels
 ------
 
-============== ========================================= ============ ======= =========== ==============
-level          content                                   cells (est.) SRAMs   layers      scan chains
-============== ========================================= ============ ======= =========== ==============
-drumfish_chan  one channel: read and write datapaths,    24,000       4       M1 to M6    4
+============== ========================================= ============== ======= =========== ==============
+level          content                                   cells          SRAMs   layers      scan chains
+============== ========================================= ============== ======= =========== ==============
+drumfish_chan  one channel: read and write datapaths,    about 22,000   4       M1 to M6    4
                delay-code registers, training datapath
                and FSM, bus endpoint, DFI control
-drumfish_top   eight partitions, APB3 slave, register    13,000 own   32 in   M1 to M7,   2 own, 34 in
-               file, bus master, training sequencer,                  all     M8 and M9   all
-               timers, interrupt                                              for power
-============== ========================================= ============ ======= =========== ==============
+drumfish_top   eight partitions, APB3 slave, register    about 5,000    32 in   M1 to M7,   2 own, 34 in
+               file, bus master, training sequencer,     own            all     M8 and M9   all
+               timers, interrupt                                                for power
+============== ========================================= ============== ======= =========== ==============
 
-About 205,000 cells and 32 SRAM macros are placed in all. Each partition is one copy of the same layout. At the top it is timed by its own Liberty views and fed by its own LEF abstract, so the flat timing across both levels is checked by the project's own script.
+The requirements estimate 24,000 cells for a partition and 13,000 for the top's own logic. Synthesis counted about 22,000 (see `Units`_) and about 5,000 (see `Row and die`_), and the planned sizes are corrected to these figures. Nothing is added to reach the estimates. The requirements' 205,000 placed cells rest on the estimates as well. As routed, a partition holds 25,908 cells with its clock tree and repair buffers, not counting tap, fill and decoupling cells (run chan-run1), and the top placed 19,030 of its own with its port buffers (run top-place-first).
+
+Each partition is one copy of the same layout. At the top it is timed by its own Liberty views and fed by its own LEF abstract, so the flat timing across both levels is checked by the project's own script.
 
 Function taken from the reference documents
 -------------------------------------------
@@ -53,7 +55,16 @@ DFI control                                      phy_clk        800
 wrappers (SRAM, clock gate, synchronizers)       all            200
 ================================================ ============== ====================
 
-The estimates add up to about 21,000 cells, against the 24,000 of the requirements. The first synthesis counts the cells, and ``RD_FIFO_DEPTH`` is then set between its least depth (see `Read FIFO depth`_) and 12, to come nearest 24,000. Nothing is added to reach a size. If the count is still short at depth 12 (about 22,200 at the estimates), the planned size is corrected instead.
+The estimates add up to about 21,000 cells, against the 24,000 of the requirements. ``RD_FIFO_DEPTH`` is set between its least depth (see `Read FIFO depth`_) and 12, to come nearest 24,000, and a count that is still short corrects the planned size. Nothing is added to reach a size.
+
+=========== ======= ========= =================
+depth       cells   registers cell area (um2)
+=========== ======= ========= =================
+8           20,710  6,874     3,328
+12          21,816  7,472     3,548
+=========== ======= ========= =================
+
+The first synthesis (run chan-synth-fifo-depth) gave the counts above. No depth in the range reaches 24,000 cells, so ``RD_FIFO_DEPTH`` is 12, the nearest, and the partition's planned size is corrected to about 22,000 cells. The cell area counts plain flops, before the scan swap.
 
 The command ordering and the DRAM protocol belong to the memory controller. The partition keeps the order of the DFI stream only.
 
@@ -103,14 +114,14 @@ depth         offset cap       spread tolerated   spread (ns)      FIFO cells, b
 ============= ================ ================== ================ ================================
 6             5                1 cycle            0.94             2,200
 7             6                2 cycles           1.88             2,500
-8 (default)   7                3 cycles           2.81             2,800
+8             7                3 cycles           2.81             2,800
 9             8                4 cycles           3.75             3,100
 10            9                5 cycles           4.69             3,400
 11            10               6 cycles           5.63             3,700
-12            11               7 cycles           6.56             4,000
+12 (chosen)   11               7 cycles           6.56             4,000
 ============= ================ ================== ================ ================================
 
-Each entry costs about 150 cells a lane (73 flops, their share of the clock gates and of the read multiplexer). The chosen depth follows the first synthesis, and 8 is the default until then. A spread of less than one cycle between the two lanes of one channel needs depth 6. The drift margin of one period is the plan's assumption, and the retrain interval must keep it true.
+Each entry was estimated at about 150 cells a lane (73 flops, their share of the clock gates and of the read multiplexer). The first synthesis measured about 140 a lane, from the 1,106 cells between depths 8 and 12 (run chan-synth-fifo-depth). The depth is 12, which is the default of the RTL parameter, so a lane tolerates a spread of 7 cycles and trains offsets from 2 to 11. A spread of less than one cycle between the two lanes of one channel would need only depth 6. The drift margin of one period is the plan's assumption, and the retrain interval must keep it true.
 
 The drift margin is counted above the trained offsets. Below them, the lane at the minimum offset of 2 has no whole-cycle allowance, because the 6-cycle limit leaves no spare stage. If that lane's read timing moves later by more than the 125 ps that the crossing bound keeps below one period (see `Clocks`_), its data is read before it has settled. The offset step therefore reruns at every full retrain, and ``RETRAIN_INTERVAL`` must be set short enough for the DRAM's rate of drift.
 
@@ -124,7 +135,7 @@ instance           macro            use
 ``u_err0, u_err1`` fakeram_256x64   per-pin 7-bit error counts, words 0 to 127 for read codes and 128 to 255 for write codes
 ================== ================ ===============================================================
 
-Each macro is reached only through ``sram_256x64``. The kit's simulation model ORs a write into the old word, so the project's own model (``models/fakeram_256x64.v``), in which a write replaces the word as the Liberty describes, is named as the macro's model at both levels. The macro ships a typical view only. Its timing therefore carries a 10% derate at every corner, and figures that rest on it are estimates. Its inputs need about 50 ps of hold at every corner, which costs hold buffers beside its pins. Power and IR drop count 3 mW for each macro.
+Each macro is reached only through ``sram_256x64``. The kit's simulation model ORs a write into the old word, so the project's own model (``models/fakeram_256x64.v``), in which a write replaces the word as the Liberty describes, is named as the macro's model at both levels. The macro ships a typical view only. Its timing therefore carries a 10% derate at every corner, and figures that rest on it are estimates. Its inputs need about 50 ps of hold at every corner. The clock tree therefore feeds each SRAM's clock pin from the register tree three levels above the leaf buffer nearest it, so the SRAM is clocked ahead of the registers that drive its inputs. The routed partition has no hold buffer on an SRAM input (run chan-run1). Power and IR drop count 3 mW for each macro.
 
 Clocks, resets and modes
 ------------------------
@@ -141,7 +152,7 @@ clock                            level     period    source
 ``pclk``                         top       10 ns     APB, asynchronous
 ================================ ========= ========= =========================================================
 
-``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps) and the difference in insertion between ``rclkL`` at the entries and marker and ``phy_clk`` at the read register and synchronizer, taken as 100 ps until the clock tree run measures it. The bound is 812.5 ps, and the minimum offset of 2 relies on it.
+``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps) and the difference in insertion between ``rclkL`` at the entries and marker and ``phy_clk`` at the read register and synchronizer, taken as 100 ps. The bound is 812.5 ps, and the minimum offset of 2 relies on it. The routed partition's mean insertion is 228 ps for ``phy_clk`` and 167 and 160 ps for ``rclk0`` and ``rclk1`` (run chan-run1), a difference of at most 68 ps, so the 100 ps stands.
 
 Resets
 ~~~~~~
@@ -174,20 +185,22 @@ Partition floorplan
 Outline
 ~~~~~~~
 
-The outline follows from the cell and macro area at a utilization of 52% and an aspect ratio of 2.6:1, long side east-west. This is the estimate that the first synthesis replaces.
+The outline follows from the cell and macro area at a utilization of 52% and an aspect ratio of 2.6:1, long side east-west. The floorplan script computes it from the synthesized netlist, with plain flops counted at the size of their scan twins because the swap follows the floorplan. The table gives the estimate beside the synthesized figures of the routed partition (run chan-run1).
 
-================================================= ==========
-item                                              area
-================================================= ==========
-6,000 scan flops (a quarter of 24,000) x 0.36 um2 2,160 um2
-18,000 other cells x about 0.10 um2               1,840 um2
-standard cells (0.167 um2 a cell on average)      4,000 um2
-4 SRAMs x 16.72 um x 42 um                        2,809 um2
-total                                             6,809 um2
-core at 52% (6,809 / 0.52)                        13,094 um2
-================================================= ==========
+=========================================== ========================== ==========================
+item                                        estimate                   synthesized
+=========================================== ========================== ==========================
+cells                                       24,000                     21,719
+flops                                       6,000 x 0.36 um2           7,472
+standard cells, flops at their scan size    4,000 um2                  about 4,090 um2
+4 SRAMs x 16.72 um x 42 um                  2,809 um2                  2,809 um2
+total                                       6,809 um2                  about 6,900 um2
+core area at 52%                            13,094 um2                 about 13,270 um2
+core                                        184 x 71 um, 263 rows      185.65 x 71.55 um, 265 rows
+outline, core margin 1.08 um                186.2 x 73.2 um            187.81 x 73.71 um
+=========================================== ========================== ==========================
 
-The height is the square root of 13,094 / 2.6, which is 71.0 um, and the width 2.6 times that, 184.5 um. The core is 184 by 71 um (263 rows of 0.27 um, 13,064 um2, 52.1%). With the core margin of 1.08 um on each side the partition's outline is about 186.2 by 73.2 um.
+For the estimate, the height is the square root of 13,094 / 2.6, which is 71.0 um, and the width 2.6 times that. The synthesized core, snapped to sites and to rows of 0.27 um, is 13,283 um2, which is 52.0% and about 2.6:1. The first placement (run chan-place-first) read the netlist of 21,816 cells and came out one site wider, 185.71 um.
 
 Regions
 ~~~~~~~
@@ -215,7 +228,18 @@ north band                   DFI registers
 centre                       the lanes' read, write and CA datapaths, registers, FSM and bus endpoint
 ============================ ==================================================================================
 
-Of a lane's 3,000 training cells, about 1,800 (the SRAM-side registers, compare and accumulation) stand in the channel with about 740 hold buffers. That is about 350 um2 of cells on about 750 um2 of rows inside the macros' halos (19 by 39.4 um), or 47% at the estimate. The first placement checks by region that the channel stays under 65%. The north-south buses pass the SRAM groups on M5, which the macros leave free.
+Of a lane's 3,000 training cells, about 1,800 (the SRAM-side registers, compare and accumulation) stand in the channel, with room beside them for about 740 hold buffers on the SRAM inputs. That is about 350 um2 of cells on about 750 um2 of rows inside the macros' halos (19 by 39.4 um), or 47% at the estimate. The channel must stay under 65%.
+
+================================ ==================== ===================================
+region                           utilization (est.)   after placement (chan-place-first)
+================================ ==================== ===================================
+SRAM channel, lane 0 / lane 1    47%                  52.2 / 47.9%
+south band                                            56.3%
+centre                                                53.3%
+north band                                            22.3%
+================================ ==================== ===================================
+
+The routed partition needs none of these hold buffers, because each SRAM is clocked ahead of the registers that drive its inputs (see `Memories`_). The north-south buses pass the SRAM groups on M5, which the macros leave free.
 
 Pins
 ~~~~
@@ -228,9 +252,9 @@ Signals and supplies of the partition use M1 to M6. Pins stand on M5 at a whole 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The north third of the height (23.7 um) carries no partition M6, because the top routes its spine there, close to the north pins that it drops to. The partition's LEF abstract must show that band free of M6. The SRAMs stand mostly below it, so their supply reaches M6 straps within a few microns.
+The north third of the outline's height (24.57 um of 73.71 um) carries no partition M6, because the top routes its spine there, close to the north pins that it drops to. The partition's LEF abstract must show that band free of M6. The SRAMs stand mostly below it, so their supply reaches M6 straps within a few microns.
 
-M1 and M2 follow the rails. M5 straps run north-south, and M6 straps east-west in the south two thirds only. The M6 straps are the partition's supply pins. Cells in the north third draw through M5 alone, so the M5 straps are wide and close. The SRAM pins on M4 join M5 straps in a macro grid dense enough to carry 3 mW a macro within the partition's share of the IR drop.
+M1 and M2 follow the rails. M5 straps run north-south, and M6 straps east-west in the south two thirds only. The M6 straps are the partition's supply pins. Cells in the north third draw through M5 alone, so the M5 straps are wide and close. The SRAM pins on M4 join M5 straps in a macro grid dense enough to carry 3 mW a macro within the partition's share of the IR drop. The routed partition drops 0.29% (2.0 mV) against that share of 0.5% (run chan-run1).
 
 Top floorplan
 -------------
@@ -238,40 +262,43 @@ Top floorplan
 Row and die
 ~~~~~~~~~~~
 
-The eight partitions stand in one row, ``u_chan0`` to ``u_chan3`` west of the hub and ``u_chan4`` to ``u_chan7`` east of it, each in R0 with its slices below it. Plain channels of at most 12 um separate them. The hub holds the top's own logic at 52% of its synthesized area. Strips of 13 rows (3.5 um) along the north and south edges hold the top's port buffers.
+The eight partitions stand in one row, ``u_chan0`` to ``u_chan3`` west of the hub and ``u_chan4`` to ``u_chan7`` east of it, each in R0 with its slices below it. Plain channels of at most 12 um separate them, and one more stands at each end of the row, so there are ten. The west end channel carries APB to the north strip. The hub holds the top's own logic at 52% of its synthesized area. Strips of 13 rows (3.5 um) along the north and south edges hold the top's port buffers, inside a core margin of 0.54 um.
 
-====================================================== ============================
-item                                                   size
-====================================================== ============================
-hub, 13,000 cells x 0.167 um2 / 0.52                   4,173 um2, about 59 by 71 um
-width, 8 partitions x 186.2 um                         1,490 um
-width, hub                                             59 um
-width, 8 channels x 10 um                              80 um
-die width                                              about 1,630 um
-die height, partition 73.2 um and two strips of 3.5 um about 80 um
-====================================================== ============================
+The table gives the estimate beside the first placement of the top (run top-place-first), which used the partition's outline of the first placement (187.87 by 73.71 um).
 
-These sizes follow the partition's estimated outline and move with it. The channels may widen to 12 um if the partition comes out narrower.
+=================== ====================================== ====================================
+item                estimate                               first placement (top-place-first)
+=================== ====================================== ====================================
+top's own cells     13,000                                 4,887, then 5,022 with the collect stages
+hub area            13,000 x 0.167 um2 / 0.52 = 4,173 um2  about 850 um2 / 0.52 = about 1,650 um2
+hub                 about 59 by 71 um                      22.46 by 73.71 um
+width, partitions   8 x 186.2 = 1,490 um                   8 x 187.87 = 1,503 um
+width, channels     8 x 10 um = 80 um                      10 of 10.3 to 10.4 um, about 104 um
+die width           about 1,630 um                         1,630.1 um
+die height          73.2 um and two strips, about 80 um    73.71 um, two strips and margins, 81.8 um
+=================== ====================================== ====================================
+
+The hub is 22.5 um wide rather than 59 um because the top's own logic synthesized to about 5,000 cells, not 13,000. Its cells placed at 53.2% of its rows (run top-place-first). The partitions stand on a grid of 0.432 um, which is whole sites and whole M5 tracks, so the channels come out between 10.3 and 10.4 um. These sizes move with the partition's outline.
 
 Spine band
 ~~~~~~~~~~
 
-The broadcast bus, the collect returns and each partition's ``cl_status`` run east and west from the hub in the north third of the partitions on M6, and drop to each partition's north pins on M7. The band is 71 / 3 = 23.7 um tall, which holds 369 M6 tracks at a pitch of 0.064 um, or 277 after the router's 25% adjustment. APB, ``pclk``, ``presetn``, ``phy_rst_n``, ``scan_en`` and ``scan_mode`` run in the north strip, outside the band.
+The broadcast bus, the collect returns and each partition's ``cl_status`` run east and west from the hub in the north third of the partitions on M6, and drop to each partition's north pins on M7. The band is 73.71 / 3 = 24.57 um tall, which holds 383 M6 tracks at a pitch of 0.064 um, or 287 after the router's 25% adjustment (the estimated height of 71 um gave 369 and 277). APB, ``pclk``, ``presetn``, ``phy_rst_n``, ``scan_en`` and ``scan_mode`` run in the north strip, outside the band.
 
-Each segment of the band carries the broadcast bus (``bc_write``, ``bc_addr``, ``bc_wdata``, 45 wires), a ``bc_sel`` for each partition still ahead, one collect return ORed from the partitions on that side (``cl_ack`` and ``cl_rdata``, 33 wires) and 8 ``cl_status`` wires for each partition still ahead. The OR gates of the collect return stand in the channels. The east side is the mirror of the west.
+Each segment of the band carries the broadcast bus (``bc_write``, ``bc_addr``, ``bc_wdata``, 45 wires), a ``bc_sel`` for each partition still ahead, one collect return ORed from the partitions on that side (``cl_ack`` and ``cl_rdata``, 33 wires) and 8 ``cl_status`` wires for each partition still ahead. Each side's collect return is one chain of OR stages, with one stage fenced at the north end of each of the three channels between that side's partitions. The first stage joins the returns of the two outermost partitions, and each later stage adds the return of the next partition inwards. The east side is the mirror of the west. The table gives the estimated wires of each segment and the count of the top's first placement (run top-place-first) on each side.
 
-================== ========= ======== ======== =========== ======= ========== ===========
-segment over       broadcast selects  collect  cl_status   wires   usable     use
-================== ========= ======== ======== =========== ======= ========== ===========
-u_chan3, u_chan4   45        4        33       32          114     277        41%
-u_chan2, u_chan5   45        3        33       24          105     277        38%
-u_chan1, u_chan6   45        2        33       16          96      277        35%
-u_chan0, u_chan7   45        1        33       8           87      277        31%
-================== ========= ======== ======== =========== ======= ========== ===========
+================== ========= ======== ======== =========== ========= ============ ============ ==========
+segment over       broadcast selects  collect  cl_status   estimate  placed, west placed, east usable
+================== ========= ======== ======== =========== ========= ============ ============ ==========
+u_chan3, u_chan4   45        4        33       32          114       139 (48%)    146 (51%)    287
+u_chan2, u_chan5   45        3        33       24          105       130 (45%)    137 (48%)    287
+u_chan1, u_chan6   45        2        33       16          96        121 (42%)    128 (45%)    287
+u_chan0, u_chan7   45        1        33       8           87        87 (30%)     87 (30%)     287
+================== ========= ======== ======== =========== ========= ============ ============ ==========
 
-The global route of the top counts every band segment against its capacity, and the CI floorplan check holds the partition's abstract free of M6 in the band.
+Over ``u_chan1`` to ``u_chan6`` the counts at placement are higher than the estimate, because the estimate counts only the chain and leaves out the partition's own return, which runs from its north pins back to the stage in the channel on its outer side, over part of the partition. The worst segment uses 51% of the usable tracks. The global route of the top counts every band segment against its capacity again, and the CI floorplan check holds the partition's abstract free of M6 in the band.
 
-The bus is registered at the hub and at each partition. The farthest partition pins are about 714 um from the hub's bus registers: three and a half partitions (652 um), four channels (40 um) and about 22 um inside the hub.
+The bus is registered at the hub and at each partition. The farthest partition pins are about 710 um from the hub's bus registers: three and a half partitions (658 um), four channels (41 um) and about 11 um inside the hub. The budgets below were derived for 714 um and still cover it.
 
 Top power
 ~~~~~~~~~
@@ -284,25 +311,25 @@ Clock trees
 phy_clk
 ~~~~~~~
 
-``phy_clk`` enters at the middle of the north edge, above the hub. A balanced trunk reaches each partition's ``phy_clk`` pin and the root of the hub's own tree. The hub's tree is about 150 ps, so it is delayed by about 100 ps to match the partitions' insertion. The limits are 100 ps of skew over all registers of both levels and 595 ps of insertion from the top's port, at the slow corner. The shares below are estimates, which the clock tree runs of both levels replace.
+``phy_clk`` enters at the middle of the north edge, above the hub. A balanced trunk reaches each partition's ``phy_clk`` pin and the root of the hub's own tree. The hub's tree is about 150 ps, so it is delayed by about 100 ps to match the partitions' insertion. The limits are 100 ps of skew over all registers of both levels and 595 ps of insertion from the top's port, at the slow corner. The shares below are estimates except the partition's tree, which was measured on the routed partition (run chan-run1). No run of the top's tree is recorded yet.
 
-=============================================== ================ =============
-part                                            insertion        skew share
-=============================================== ================ =============
+=============================================== ================ ============================== ======================
+part                                            insertion        skew share                     measured (chan-run1)
+=============================================== ================ ============================== ======================
 trunk, top port to partition pins and hub root  about 250 ps     30 ps
-partition tree                                  about 250 ps     50 ps
+partition tree                                  about 250 ps     50 ps                          228 ps, 16.9 ps skew
 hub tree, delayed to match                      about 250 ps     within the partition's window
 spread between the levels over corners                           20 ps
 total                                           about 500 ps     100 ps
 limit                                           595 ps           100 ps
-=============================================== ================ =============
+=============================================== ================ ============================== ======================
 
-The 95 ps left below the insertion limit covers the slow corner's growth of the trunk. The project's flat timing script measures skew and insertion over both levels together, since the top's own figures count only its own registers.
+The 95 ps left below the insertion limit covers the slow corner's growth of the trunk. The partition's trees are built from LVT BUFx8 to BUFx24, and the clock slew is 38.6 ps at the typical corner (run chan-run1). The project's flat timing script measures skew and insertion over both levels together, since the top's own figures count only its own registers.
 
 rclk
 ~~~~
 
-Each ``ch<N>_rclkL`` port stands on the south edge under its lane's strobe slice. It passes one port buffer (about 45 ps) to the partition's ``rclkL`` pin, and the partition's tree reaches the lane's FIFO entries, write pointer, restart marker and capture reset synchronizer in the south band (about 600 sinks at depth 8, gated one entry a gate, about 150 ps). The insertion is about 200 ps against the limit of 595 ps. The slices' minimum clock-to-output (200 ps, see `Slice views`_) must stay above this insertion less the delay of the read data's own port buffer, because the budgets take the read data as changing no earlier than the clock edge at the FIFO entries.
+Each ``ch<N>_rclkL`` port stands on the south edge under its lane's strobe slice. It passes one port buffer (about 45 ps) to the partition's ``rclkL`` pin, and the partition's tree reaches the lane's FIFO entries, write pointer, restart marker and capture reset synchronizer in the south band (889 flops at depth 12, gated one entry a gate). The routed partition's trees measure 167 ps for ``rclk0`` and 160 ps for ``rclk1`` (run chan-run1), so the insertion from the top's port is about 210 ps against the limit of 595 ps. The slices' minimum clock-to-output (200 ps, see `Slice views`_) must stay above this insertion less the delay of the read data's own port buffer, because the budgets take the read data as changing no earlier than the clock edge at the FIFO entries.
 
 Port budgets
 ------------
@@ -329,7 +356,7 @@ ports            terms                                                          
                  60 ps, hub setup 20 ps, skew 100 ps
 ================ ==================================================================== ==================
 
-Every figure in the two tables beside the requirements' budgets is an estimate. The top's placement and clock tree runs measure its port-to-pin delays and the bus wire, and the partition's configuration takes the measured figures from then on.
+Every figure in the two tables beside the requirements' budgets is an estimate. The top's placement and clock tree runs measure its port-to-pin delays and the bus wire, and the partition's configuration takes the measured figures from then on. At the top's first placement the worst collect path missed by 0.6 ps and the broadcast bus to ``u_chan0`` and ``u_chan7`` by 40.6 ps, both timed with the average wire RC although the bus routes on M6 (run top-place-first). Both are open.
 
 Slice views
 -----------
@@ -374,13 +401,13 @@ IR drop
 
 Static IR drop is at most 2% of the supply. The drops of the levels add, so the limit is shared out between them.
 
-========== ======= ========================= ===========================================================
-level      share   at 0.7 V (typical)        fed from
-========== ======= ========================= ===========================================================
-partition  0.5%    3.5 mV                    all its M6 straps, which are its supply pins
-top        1.5%    10.5 mV                   the bump grid below, through M9, M8 and M7 to the partitions' straps
+========== ======= ========================= ============================ ===========================================================
+level      share   at 0.7 V (typical)        measured                     fed from
+========== ======= ========================= ============================ ===========================================================
+partition  0.5%    3.5 mV                    0.29%, 2.0 mV (chan-run1)    all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   not yet run                  the bump grid below, through M9, M8 and M7 to the partitions' straps
 total      2%      14 mV
-========== ======= ========================= ===========================================================
+========== ======= ========================= ============================ ===========================================================
 
 A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid.
 
@@ -390,7 +417,7 @@ The top's IR analysis assumes this bump grid, which chip integration must confir
 - VDD bumps stand at x = 20 + 40i um and VSS bumps at x = 40 + 40i um, so the two supplies alternate every 20 um along a row;
 - M9 straps are 1.6 um wide and run north-south over every bump column of their supply, and each bump is one feed point on its strap.
 
-On the estimated die of 1,630 by 80 um this is 82 VDD and 80 VSS feed points. At about 1.6 W/mm2 (about 210 mW over 0.13 mm2, of which 96 mW is the 32 SRAMs) each VDD bump carries about 3.7 mA. The power and the drop are estimates, which the top's power and IR runs with these feed points replace.
+On the placed die of 1,630.1 by 81.8 um (run top-place-first) this is 82 VDD and 80 VSS feed points. The first estimate was about 210 mW in all (1.6 W/mm2, of which 96 mW is the 32 SRAMs), or about 3.7 mA at each VDD bump. The routed partition draws 32.6 mW on the workload, 12 mW of it in its four SRAMs at the assumed 3 mW (run chan-run1). Eight partitions therefore draw about 260 mW before the top's own logic is counted, about 2.0 W/mm2 over 0.133 mm2 and at least 4.5 mA at each VDD bump. The SRAM power and the top's share are estimates, which the top's power and IR runs with these feed points replace.
 
 Timing targets and margins
 --------------------------
@@ -406,23 +433,55 @@ RC correlation                            estimated slack of the worst 200 parti
 stage margins                             WNS with margin at placement, CTS and global route no better than the signed-off WNS and within 30 ps of it
 ========================================= ==============================================================================
 
+Partition results
+~~~~~~~~~~~~~~~~~
+
+The partition was routed from the layout scripts of commit 5e716b7, and the sign-off command ran on that layout as run chan-run1. The run did not give SIGNOFF PASS, so its figures are the best so far, not the signed-off ones. Paths through the SRAM rest on its typical-only view and are estimates, as is the SRAM's share of the power.
+
+================================== ======================= ==================================================
+figure                             target                  routed partition (chan-run1)
+================================== ======================= ==================================================
+setup WNS, func, SS                at least 0              +171.6 ps
+hold WNS, func, FF                 at least 0              +5.6 ps (+14.9 ps at SS)
+``phy_clk`` insertion and skew     about 250 ps, 50 ps     228 ps, 16.9 ps
+``rclk0``, ``rclk1`` insertion     about 150 ps            167 ps, 160 ps
+clock slew, TT                                             38.6 ps
+static IR drop                     0.5%                    0.29% (2.0 mV)
+power on the workload                                      32.6 mW
+read and write throughput          153.6 Gb/s each way     153.6 Gb/s each way
+DRC                                0                       0
+hold buffers                                               1,452
+RC correlation                     within 20 ps            fails, open (see `RC correlation`_)
+stage margins                      within 30 ps            passes (see `Stage margins`_)
+================================== ======================= ==================================================
+
+Of the hold buffers, 768 stand on scan inputs and 621 on port paths, and none on an SRAM input (see `Memories`_). In the shift mode chan-run1 missed removal from ``phy_rst_n`` by up to 19 ps and hold into the FIFO read register and the restart marker's synchronizer by up to 16 ps. In shift ``scan_mode`` holds every reset synchronizer released and ``scan_en`` holds every scan flop on its scan input, so these paths capture nothing, and the shift constraints now set them aside with that reason. The chains' own crossing behind the lock-up latch keeps its check.
+
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level. The first values are below, and the signed-off run's record corrects them. A stage's margin is then its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window.
+Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level (``flow/chan/config.mk`` for the partition). A stage's margin is its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window. The first margins were 30, 20 and 20 ps. On the routed partition every stage read 15 to 19 ps worse than sign-off (run chan-run1, WNS +171.6 ps), so the margins are now near zero or negative.
 
-================ =============== ==============
-stage            setup margin    hold margin
-================ =============== ==============
-placement        30 ps           15 ps
-clock tree       20 ps           15 ps
-global route     20 ps           15 ps
-================ =============== ==============
+================ ========== ============= ================= ================
+stage            WNS        setup margin  WNS with margin   hold margin
+================ ========== ============= ================= ================
+placement        156.9 ps   0 ps          156.9 ps
+clock tree       153.5 ps   -3 ps         156.5 ps          6 ps
+global route     152.5 ps   -4 ps         156.5 ps          6 ps
+detailed route                                              6 ps
+sign-off         171.6 ps
+================ ========== ============= ================= ================
+
+Every margined figure lies in the window from 141.6 to 171.6 ps, and ``scripts/check_margins.py`` passes on chan-run1. The check is seen to fail on a settings file with wrong margins (``tests/cases/margins_bad.mk``). The margins must be measured again on the run that signs off.
+
+Hold is repaired from the clock tree onwards to a margin of 6 ps, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps. Setup repair aims at 20 ps from the clock tree onwards.
 
 RC correlation
 ~~~~~~~~~~~~~~
 
-The technology set-up writes the per-layer RC that the placement and global route estimates use. After the partition's global route, the estimated slack of the worst 200 endpoints at the slow corner is compared, endpoint by endpoint, with the slack from extracted parasitics on the routed layout. Every endpoint must land within 20 ps. The correlation record in ``runs/`` keeps the comparison and any change to the per-layer RC that followed.
+The technology set-up writes the per-layer RC that the placement and global route estimates use. After the partition's global route, the estimated slack of the worst 200 endpoints at the slow corner is compared, endpoint by endpoint, with the slack from extracted parasitics on the routed layout. Every endpoint must land within 20 ps. ``scripts/rc_correlation.tcl`` makes the comparison, and refuses a layout other than the one that the sign-off run extracted.
+
+On chan-run1 the correlation fails. The largest difference is -45.1 ps, at a drift-tracking register of lane 0 (191.1 ps estimated against 236.2 ps extracted), the mean is -11.7 ps, and 44 of the 200 endpoints lie beyond 20 ps. The global route estimate reads net capacitance 10 to 45% higher than extraction, so the estimate is pessimistic. The per-layer RC of the technology set-up has not been changed yet, and the figure is open.
 
 Vt mix
 ~~~~~~
@@ -434,14 +493,17 @@ Scan
 
 Scan flops are swapped in after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage, and a synchronizer's first stage feeds only its second.
 
-========= ======= ========================================================== ====================
-level     chain   content                                                    flops (estimate)
-========= ======= ========================================================== ====================
-partition 0       ``rclk0`` flops, a lock-up latch, then ``phy_clk`` flops   about 1,500
-partition 1       ``rclk1`` flops, a lock-up latch, then ``phy_clk`` flops   about 1,500
-partition 2, 3    ``phy_clk`` flops only                                      about 1,500 each
-top       32      ``pclk`` flops                                              about 200
-top       33      ``phy_clk`` flops                                           about 3,000
-========= ======= ========================================================== ====================
+========= ======= ========================================================== ================ ==================
+level     chain   content                                                    flops (estimate) flops (stitched)
+========= ======= ========================================================== ================ ==================
+partition 0       ``rclk0`` flops, a lock-up latch, then ``phy_clk`` flops   about 1,500      1,866
+partition 1       ``rclk1`` flops, a lock-up latch, then ``phy_clk`` flops   about 1,500      1,866
+partition 2       ``phy_clk`` flops only                                     about 1,500      1,867
+partition 3       ``phy_clk`` flops only                                     about 1,500      1,867
+top       32      ``pclk`` flops                                             about 200        107
+top       33      ``phy_clk`` flops                                          about 3,000      1,344
+========= ======= ========================================================== ================ ==================
 
-At depth 8 each lane has about 600 ``rclkL`` flops, and chains 0 and 1 are filled up with ``phy_clk`` flops to the length of the others. The lock-up latch (DLLx1) is clocked by the ``rclkL`` of the last capture flop and holds its bit through the low phase, so the first ``phy_clk`` flop behind it takes the bit whatever the two clocks' skew. The top's scan ports carry the partitions' chains as ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``. The longest chain shifts in about 30 us at 100 MHz.
+The partition's chains are those of the routed layout (run chan-run1), and the top's those of its first placement (run top-place-first). The top's chain 33 is shorter than planned because the top's own logic is about 5,000 cells rather than 13,000. At depth 12 each lane has 889 ``rclkL`` flops, and chains 0 and 1 are filled up with ``phy_clk`` flops to the length of the others. The six flops of the reset synchronizers are not scanned.
+
+The lock-up latch (DLLx1) is clocked by the ``rclkL`` of the last capture flop. It is transparent while ``rclkL`` is low and holds its bit while ``rclkL`` is high, so a bit launched at a rising ``rclkL`` edge reaches the first ``phy_clk`` flop half a shift cycle later, and either clock may arrive up to half a cycle ahead of the other. The top's scan ports carry the partitions' chains as ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``. The longest chain (1,867 flops) shifts in about 19 us at 100 MHz.

@@ -11,7 +11,7 @@ depth       cells   registers cell area (um2)   estimated slack at 937.5 ps
 12          21,816  7,472     3,548             +3 ps
 =========== ======= ========= ================= ============================
 
-Each entry costs about 140 cells for the two lanes. No depth in the allowed range reaches the planned
+Each entry costs about 140 cells a lane. No depth in the allowed range reaches the planned
 24,000 cells, so the depth is set to 12, the value nearest to it, and the planned size of the partition is
 corrected to about 22,000 cells rather than padded. Depth 12 also gives the widest range of trained
 offsets (2 to 11), which is the read-timing spread and drift that a lane tolerates.
