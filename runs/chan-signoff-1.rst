@@ -2,7 +2,7 @@ Partition first sign-off run
 ============================
 
 Run chan-run1: the sign-off command on the partition's first routed layout (flow of commit 5e716b7, the
-training FSM fix of c77af6d included in its netlist), in both modes at SS, TT and FF, with the RTL and bench
+training FSM fix of fa24d2f included in its netlist), in both modes at SS, TT and FF, with the RTL and bench
 as committed at 00:39. The layout reached 0 overflow at global route and 0 router violations.
 
 Every layout, deck and logic check passed apart from stale rows of the pending list: placement, macros,
