@@ -4,7 +4,8 @@ import re
 import sys
 
 # the swap keeps the pin names and the drive strength
-SWAPS = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2", "XOR2": "XNOR2", "XNOR2": "XOR2"}
+SWAPS = {"AND2": "OR2", "OR2": "AND2", "NAND2": "NOR2", "NOR2": "NAND2", "XOR2": "XNOR2", "XNOR2": "XOR2",
+         "AND3": "OR3", "OR3": "AND3", "AND4": "OR4", "OR4": "AND4", "AND5": "OR5", "OR5": "AND5"}
 OUTPUT_PINS = ("Y", "CON", "SN")
 
 
