@@ -280,7 +280,7 @@ bit  name             meaning
 Resets of the partition
 -----------------------
 
-``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
+``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. When ``phy_rst_n`` is asserted, ``txL_oe`` is 0 from the first ``phy_clk`` edge; ``txL_dq`` and ``txL_dmi`` can still carry the data of a write in flight in that first cycle, and are 0 from the second edge. If ``phy_rst_n`` rises in cycle r, DFI inputs up to cycle r+1 are ignored, as bus requests are, and write data with ``dfi_wrdata_en`` in cycle r+2 is taken. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
 
 ``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. For a ``CTRL`` write in cycle n that sets ``cap_rstL``, ``dfi_rddata_valid`` is 0 from cycle n+4 until the lane is trained again. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
 
