@@ -11,14 +11,15 @@ chan-synth-depth8      eadc177       partition   synthesis +5    --    --       
 chan-synth-depth12     6376131       partition   synthesis +3    --    --        --    --       3,548 (21,816)
 chan-place-1           54999d8       partition   placement +181  --    --        --    --       4,094 (23,962)
 chan-place-2           e7c9221       partition   placement +178  --    --        --    --       4,094 (23,962)
-chan-run1              5e716b7       partition   sign-off  +172  0     +5.6      0     0        4,557 (25,908)
+chan-run1              5e716b7       partition   sign-off  +172  0     -18.4     0     0        4,557 (25,908)
 chan-run2              636ba83       partition   sign-off  +47   0     +2.7      0     0        4,546 (26,001)
 top-place-1            5d84493       top         placement -22   --    -7.8      --    --       2,200 (19,447)
 top-place-2            fdd0b0e       top         placement -41   --    -7.7      --    --       2,155 (19,030)
+top-route-1            f017256       top         route     -30   -30   -44.1     248   18       2,299 (18,308)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``.
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``.
 
-Placement slack is with ideal clocks. The top's area is its own cells, without the partitions.
+Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.
