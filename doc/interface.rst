@@ -325,7 +325,7 @@ window   target
 10 to 15 PSLVERR
 ======== ================================================================================
 
-Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for ``cl_ack`` before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, or when the ``phy_clk`` domain is in reset at any time while the access is pending.
+Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for ``cl_ack`` before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, or when it targets a ``phy_clk`` register (every register but ``IRQ_STATUS`` and ``IRQ_ENABLE``) and the ``phy_clk`` domain is in reset at any time while the access is pending. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``, so their accesses complete normally while ``phy_rst_n`` is asserted, and ``phy_rst_n`` leaves them unchanged.
 
 Top registers
 -------------
