@@ -80,3 +80,27 @@ set_output_delay {*}$phy -min 0 $phy_outputs
 set apb_outputs [get_ports -filter "direction == output" {apb_* irq}]
 set_output_delay {*}$apb -max $shift_budget $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# reset synchronizers
+# In shift scan_mode holds every synchronizer's output released, so phy_rst_n and presetn reach only the
+# synchronizers' asynchronous pins, and the two-flop synchronizers take any arrival. The bound counts
+# from the port's own budget, since the input delay is part of the path, and gives one shift period after it.
+set reset_bound [expr {$shift_budget + $shift_period}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports phy_rst_n]
+# phy_rst_n: the reset synchronizers take any arrival
+set_false_path -hold -from [get_ports phy_rst_n]
+# presetn is asserted asynchronously and released through the APB side's reset synchronizer
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn]
+# presetn: the reset synchronizer takes any arrival
+set_false_path -hold -from [get_ports presetn]
+
+# apb crossings
+# In shift scan_en holds every scan flop on its scan input, so the data pins behind a crossing capture
+# nothing, and the synchronizers' first stages take any arrival. No chain of the top crosses between the
+# two clocks, so every scan path keeps its hold check.
+set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
+set apb_data_pins [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "name == D"]
+# pclk into phy_clk: request toggle, held request and the synchronizers behind them
+set_false_path -hold -from [get_clocks pclk] -to $phy_data_pins
+# phy_clk into pclk: acknowledge toggle, held answer, interrupt events and the synchronizers behind them
+set_false_path -hold -from [get_clocks phy_clk] -to $apb_data_pins

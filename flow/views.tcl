@@ -1,7 +1,9 @@
 # partition hand-off views from one database, one view a session
 # VIEW is lef, slow, fast or typical. A timing view is written with the libraries of its
 # corner alone, because with several corners loaded every view takes the slow
-# clock-to-output.
+# clock-to-output. With VIEW_SPEF set, the database is the routed one and the view is
+# timed on its extracted wires with the clock tree propagated, so that every arc and the
+# clock insertion are those of the built tree.
 source $::env(TECH_TCL)
 set view $::env(VIEW)
 set design drumfish_chan
@@ -53,6 +55,38 @@ if {$view eq "lef"} {
   }
   if {[llength $straps] == 0} {
     utl::error FLW 943 "the partition has no M6 supply straps"
+  }
+
+  # The abstract closes M6 below the band only, so a routed wire or via on M6 in the band
+  # would stand under the top's spine unseen.
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set intruders {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape yMax] <= $band_bottom} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set on_m6 [expr {$via ne "NULL" && ([$via getTopLayer] eq $m6 || [$via getBottomLayer] eq $m6)}]
+      } else {
+        set on_m6 [expr {[$shape getTechLayer] eq $m6}]
+      }
+      if {$on_m6} {
+        lappend intruders [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $intruders] > 0} {
+    utl::error FLW 947 "[llength $intruders] nets have M6 in the spine band, [lindex $intruders 0] first"
   }
   set straps [lsort -integer -index 1 $straps]
   lassign [lindex $straps 0] strap_left - strap_right -
@@ -118,7 +152,10 @@ puts $file [join $kept "\n"]
 close $file
 read_sdc $sdc
 
-# parasitics of a placed database
+# parasitics: extracted on a routed database, else estimated on a placed one
+# The constraints are read once more after the extracted wires, with the tree built, so
+# that the port budgets count from the mean clock arrival as at sign-off. The wires are
+# then read again, because loads set after them are timed wrongly until they are.
 source $tech(set_rc)
 set placed 1
 foreach inst [$block getInsts] {
@@ -127,8 +164,17 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set parasitics "extracted parasitics, propagated clocks"
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  read_spef $::env(VIEW_SPEF)
+} elseif {$placed} {
+  set parasitics "placement parasitics"
   estimate_parasitics -placement
+} else {
+  set parasitics "no parasitics"
 }
 
 write_timing_model -library_name ${design}_$view -cell_name $design $::env(VIEW_FILE)
@@ -189,4 +235,33 @@ dict for {pin value} $constants {
 set file [open $::env(VIEW_FILE) w]
 puts -nonewline $file $text
 close $file
-puts "timing view: $view corner, [dict size $constants] outputs held constant, [expr {$placed ? {placement parasitics} : {no parasitics}}]"
+# clock arrivals at the registers
+# The top balances its own registers to the partition's mean arrival and holds the latest
+# one to the insertion limit. Both stand beside the view, midway between early and late,
+# as the port budgets count them.
+set file [open [file rootname $::env(VIEW_FILE)].clocks w]
+set figures {}
+foreach clock {phy_clk rclk0 rclk1} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 948 "no register arrival of $clock"
+  }
+  set line [format "%s %d %.1f %.1f %.1f" $clock [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals]]
+  puts $file $line
+  lappend figures $line
+}
+close $file
+puts "timing view: $view corner, [dict size $constants] outputs held constant, $parasitics;\
+  clock, registers, mean, earliest and latest arrival (ps): [join $figures {; }]"

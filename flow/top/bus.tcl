@@ -340,26 +340,43 @@ proc bus_build {} {
 # within TOP_BUS_INPUT_BUDGET, and collect and status outputs leave TOP_BUS_OUTPUT_BUDGET for
 # the top's wire and setup. Repairs aim at these budgets in place of the partition's own
 # arcs, which may be looser. Latency is left out, because the hub's tree is matched to the
-# partitions' insertion.
-# Every partition input takes its hold from its own budget too, a change no earlier than
-# its mean clock arrival. The hub's registers and the ports' references stand at that
-# arrival, so the top meets it by construction, and the hold arcs of a view written before
-# the partition's own hold repair are not padded at the top.
+# partitions' insertion. Every other partition input keeps the hold arc of the routed
+# view, so that the top pads what the partition's own budgets leave to it.
 proc bus_budgets {} {
   foreach pin [get_pins u_chan*/bc_*] {
     set_disable_timing -from phy_clk -to [get_property $pin lib_pin_name] [get_cells -of_objects $pin]
   }
   set_max_delay $::env(TOP_BUS_INPUT_BUDGET) -ignore_clock_latency -to [get_pins u_chan*/bc_*]
   set_max_delay $::env(TOP_BUS_OUTPUT_BUDGET) -ignore_clock_latency -from [get_pins u_chan*/cl_*]
-  set_false_path -hold -to [get_pins -of_objects [get_cells u_chan*] -filter "direction == input && !is_clock"]
+}
+
+# trunk correlation
+# Sign-off's extraction reads the trunk's wires to the partitions up to a fifth heavier
+# than the router's, while it reads the hub's copy of them alike, so the partitions' clock
+# comes up to 25 ps later there than in the flow. The same holds for the pclk run from the
+# west edge. The flow's sessions give the late delays of those cells and wires
+# TOP_TRUNK_LATE_DERATE in place of the constraints' 5%, so that hold repair at the ports
+# and the partitions' inputs, and the balance of the hub, see about what sign-off sees.
+proc trunk_derate {} {
+  set cells [get_cells -quiet {clock_repeater* clock_branch* clock_leaf* pclk_buffer* pclk_repeater*}]
+  if {[llength $cells] == 0} {
+    return
+  }
+  set nets [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+  set_timing_derate -late -cell_delay $::env(TOP_TRUNK_LATE_DERATE) $cells
+  set_timing_derate -late -net_delay $::env(TOP_TRUNK_LATE_DERATE) $nets
 }
 
 # use of the budgets, at the slow corner
 # Each figure counts from the partition's mean clock arrival, taken as the clock at its pin
 # plus its own insertion: a broadcast pin's latest arrival, and for the collect and status
 # pins the latest arrival at the hub's register, its setup, and the lag of the partition's
-# clock behind the hub register's clock.
+# clock behind the hub register's clock. With ideal clocks every register stands at the
+# edge, while the timer puts a partition's clock pin ahead of it by the view's own tree.
 proc bus_clock_arrival {pin scene} {
+  if {![get_property [get_clocks phy_clk] is_propagated]} {
+    return 0.0
+  }
   set pin [get_pins $pin]
   if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
     set pin [lindex [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] 0]
@@ -385,7 +402,10 @@ proc bus_report {path insertion} {
   set worst {bc -1e9 cl -1e9 status -1e9}
   foreach inst [bus_partitions] {
     set name [$inst getName]
-    set own [expr {[bus_clock_arrival $name/phy_clk $scene] + $insertion}]
+    set own [bus_clock_arrival $name/phy_clk $scene]
+    if {[get_property [get_clocks phy_clk] is_propagated]} {
+      set own [expr {$own + $insertion}]
+    }
     set figures {bc -1e9 cl -1e9 status -1e9}
     foreach timing_path [find_timing_paths -path_delay max {*}$corner -to [get_pins $name/bc_*] \
       -group_path_count 10000 -endpoint_path_count 1] {

@@ -6,10 +6,6 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow
 TOP_CHAN_VIEWS := $(TOP_ROOT)/build/chan/views
 
-# From the clock tree on, the layout reads timing models of the partition with its own
-# tree assumed (flow/top/chan_model.tcl) while its views show none.
-TOP_CHAN_TIMING ?= $(TOP_CHAN_VIEWS)
-
 include $(TOP_ROOT)/build/tech/tech.mk
 
 # libraries and corners
@@ -17,10 +13,10 @@ include $(TOP_ROOT)/build/tech/tech.mk
 export ASAP7_USE_VT    = LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(TECH_SLOW_LIBS) $(TOP_CHAN_TIMING)/drumfish_chan_slow.lib
-export FAST_LIB_FILES  = $(TECH_FAST_LIBS) $(TOP_CHAN_TIMING)/drumfish_chan_fast.lib
+export SLOW_LIB_FILES  = $(TECH_SLOW_LIBS) $(TOP_CHAN_VIEWS)/drumfish_chan_slow.lib
+export FAST_LIB_FILES  = $(TECH_FAST_LIBS) $(TOP_CHAN_VIEWS)/drumfish_chan_fast.lib
 export ADDITIONAL_LEFS = $(TOP_CHAN_VIEWS)/drumfish_chan.lef
-export ADDITIONAL_LIBS = $(TOP_CHAN_TIMING)/drumfish_chan_slow.lib
+export ADDITIONAL_LIBS = $(TOP_CHAN_VIEWS)/drumfish_chan_slow.lib
 
 # technology set-up
 # The platform assigns these two after this file is read, so they are overridden.
@@ -90,8 +86,8 @@ export TOP_BUS_REPEATER_DEPTH = 2
 export TOP_BUS_STRIP_HEIGHT   = 1.0
 export TOP_BUS_REPEATER_GAP   = 30
 export TOP_APB_LAYERS         = M2-M4
-export TOP_BUS_INPUT_BUDGET   = 470
-export TOP_BUS_OUTPUT_BUDGET  = 480
+export TOP_BUS_INPUT_BUDGET   = 620
+export TOP_BUS_OUTPUT_BUDGET  = 630
 
 # stage margins (ps)
 # First values, as for the partition, to be corrected from the first signed-off run. A
@@ -103,19 +99,15 @@ export HOLD_SLACK_MARGIN      = 0
 
 export NUM_CORES = 4
 
-# partition insertion (ps) and clock pin load (fF) that the models assume, slow and fast
-# The slow figure is the plan's. The fast one scales it by the partition's first tree
-# (0.6).
-export TOP_CHAN_TREE_SLOW = 250
-export TOP_CHAN_TREE_FAST = 150
-export TOP_CHAN_CLOCK_PIN = 5
-
 # clock tree
 # The tree builder builds the hub's trees with the partitions' pins taken off. cts.tcl
 # then lays the phy_clk trunk to the partitions, delays the hub's tree to their mean
-# arrival and repairs against the port and bus budgets. The trunk's buffers are SLVT,
-# because with LVT ones the 710 um from the root to each partition took about 400 ps of
-# the 595 ps insertion, beside the partition's own 250.
+# arrival and repairs against the port and bus budgets. The trunk's buffers are SLVT
+# against the plan's LVT for clock trees. Its wire runs at the least width on M6, about
+# 0.45 ps/um at the slow corner, and with LVT buffers the 720 um from the port to the west
+# partitions' pins took about 410 ps on sign-off's extraction, which put their latest
+# registers, 195 ps behind the pin, at 608 ps against the 595 ps limit. SLVT buffers take
+# about 50 ps off that, for 37 cells.
 export PRE_CTS_TCL            = $(TOP_FLOW)/top/cts_prepare.tcl
 export CTS_ARGS               = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60
@@ -126,16 +118,43 @@ export TOP_TRUNK_ROOT_BUFFER  = BUFx24_ASAP7_75t_SL
 export TOP_TRUNK_LAYERS       = M6-M7
 export TOP_TRUNK_HEIGHT       = 1.6
 export TOP_TRUNK_SPAN         = 140
+export TOP_TRUNK_MATCH        = 2
+export TOP_TRUNK_LATE_DERATE  = 1.13
 export TOP_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELLS  = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+  HB4xp67_ASAP7_75t_L
+export TOP_CLOCK_HEAD_CELLS   = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_CLOCK_BALANCE      = 10
-export TOP_CLOCK_HUB_LEAD     = 10
+# The lead shares a few ps between the hold of the DFI inputs at the partitions, which
+# wants the hub later, and the broadcast bus, whose launch registers stand late in the
+# hub's tree behind a clock gate.
+export TOP_CLOCK_HUB_LEAD     = 2
 export TOP_RCLK_BUFFER        = BUFx12_ASAP7_75t_L
 export TOP_RCLK_BUFFER_HEIGHT = 2.0
+export TOP_PCLK_BUFFER        = BUFx12_ASAP7_75t_L
+
+# hold repair
+# The set-up's delay cells are freed for hold repair alone, after the tree and after
+# detailed routing.
+export TOP_HOLD_CELLS          = $(TECH_HOLD_CELLS)
+export TOP_HOLD_BUFFER_PERCENT = 40
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/top/route.tcl
-export TOP_GRT_ADJUSTMENT    = 0.25
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/top/route_report.tcl
+# No repair runs here. The global routes read the trunk's skew about twice its extracted
+# figure, and a hold repair against them padded some 6,000 ends that met hold after
+# extraction.
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/top/route.tcl
+export TOP_GRT_ADJUSTMENT      = 0.25
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/top/route_report.tcl
+
+# detailed route
+# The tool include takes over the hook after detailed routing with a repair on the
+# extracted wires, aiming at TOP_ROUTED_SETUP_MARGIN and TOP_ROUTED_HOLD_MARGIN. The
+# setup margin covers the difference between this extraction and sign-off's own.
+export TOP_ROUTED_SETUP_MARGIN = 10
+export TOP_ROUTED_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
 # final layout
 # The partition's layout merges in from its own GDS once it is routed, and until then its

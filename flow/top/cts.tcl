@@ -42,11 +42,11 @@ set root_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
 
 # a run of wire from a branch point to the loads at to_x, with its repeaters; returns the
 # pins that the branch point drives and the lengths of its segments
-proc run {pins from_x to_x y cell span} {
+proc run {pins from_x to_x y cell span {name clock_repeater}} {
   set count [expr {max(0, int(ceil(abs($to_x - $from_x) / $span - 1e-6)) - 1)}]
   set step [expr {($to_x - $from_x) / double($count + 1)}]
   for {set k $count} {$k >= 1} {incr k -1} {
-    set pins [list [clock_buffer $pins [expr {$from_x + $step * $k}] $y clock_repeater $cell]]
+    set pins [list [clock_buffer $pins [expr {$from_x + $step * $k}] $y $name $cell]]
   }
   return [list $pins [lrepeat [expr {$count + 1}] [expr {abs($step)}]]]
 }
@@ -94,6 +94,7 @@ foreach length $path {
 }
 set line_x [lindex $positions end]
 set line_head [clock_buffer $hub_loads $line_x $y clock_hub_delay $::env(TOP_CLOCK_DELAY_BUFFER)]
+set head [file dirname $line_head]
 set copy_head $line_head
 foreach x [lreverse [lrange $positions 0 end-1]] {
   set copy_head [clock_buffer [list $copy_head] $x $y clock_hub_copy $cell]
@@ -102,25 +103,26 @@ set copy_input [[$block findInst [file dirname $copy_head]] findITerm A]
 $copy_input disconnect
 $copy_input connect $trunk_root
 
-# Trunk wires run on M6 and M7 at double width and spacing, which halves their
-# resistance.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk wires run on M6 and M7. A rule of double width would halve their resistance, but
+# the router writes such wires at the least width as tapers, and estimates would then
+# read them too fast.
 foreach inst $::clock_cells {
   if {[string match clock_hub_delay* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
   set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [get_nets [$net getName]]
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The line of small buffers grows at its head until the hub's registers come within
-# TOP_CLOCK_BALANCE of TOP_CLOCK_HUB_LEAD ahead of the partitions' mean at the slow corner.
-# The lead goes to the broadcast bus, which is the tightest path between the levels, and
-# keeps the partitions' outputs off the hold limit at the ports. One stage is measured
-# first.
+trunk_derate
+
+# The line grows at its head one stage at a time, each the cell among TOP_CLOCK_DELAY_CELLS
+# that brings the hub's registers nearest TOP_CLOCK_HUB_LEAD ahead of the partitions' mean
+# at the slow corner, for as long as a stage brings them nearer. Each cell is tried in
+# place and taken out again. The buffer that drives the hub's tree then takes the size
+# among TOP_CLOCK_HEAD_CELLS that brings the hub nearest its aim.
 proc partition_mean {scene} {
   set sum 0.0
   foreach iterm $::partition_clock_pins {
@@ -132,27 +134,96 @@ proc hub_mean {scene} {
   set hub [lindex [clock_figures $scene] 1]
   return [expr {[tcl::mathop::+ {*}$hub] / [llength $hub]}]
 }
-set stage 0.0
-for {set round 0} {$round < 6} {incr round} {
-  set missing [expr {[partition_mean slow] - $::env(TOP_CLOCK_HUB_LEAD) - [hub_mean slow]}]
+proc hub_missing {} {
+  return [expr {[partition_mean slow] - $::env(TOP_CLOCK_HUB_LEAD) - [hub_mean slow]}]
+}
+proc drop_stage {pin} {
+  set inst [[ord::get_db_block] findInst [file dirname $pin]]
+  set ::clock_cells [lsearch -all -inline -not -exact $::clock_cells $inst]
+  bus_unbuffer $inst
+}
+set delay_cells [get_lib_cells $::env(TOP_CLOCK_DELAY_CELLS)]
+unset_dont_use $delay_cells
+set missing [hub_missing]
+for {set round 0} {$round < 8} {incr round} {
   puts [format "cts: hub %.1f ps ahead of its aim" $missing]
-  if {$round > 0 && $stage == 0.0} {
-    set stage [expr {$first - $missing}]
+  set best_cell ""
+  set best $missing
+  foreach candidate $::env(TOP_CLOCK_DELAY_CELLS) {
+    set pin [clock_buffer [list $line_head] $line_x $y clock_hub_delay $candidate]
+    estimate_parasitics -placement
+    set trial [hub_missing]
+    drop_stage $pin
+    if {abs($trial) < abs($best)} {
+      set best $trial
+      set best_cell $candidate
+    }
   }
-  if {$missing <= $::env(TOP_CLOCK_BALANCE) || ($stage > 0 && $missing < $stage / 2)} {
+  if {$best_cell eq ""} {
     break
   }
-  set added [expr {$stage > 0 ? int(round($missing / $stage)) : 1}]
-  set first $missing
-  for {set k 0} {$k < $added} {incr k} {
-    set line_head [clock_buffer [list $line_head] $line_x $y clock_hub_delay $::env(TOP_CLOCK_DELAY_BUFFER)]
-  }
-  detailed_placement
+  set line_head [clock_buffer [list $line_head] $line_x $y clock_hub_delay $best_cell]
   estimate_parasitics -placement
+  set missing [hub_missing]
 }
-if {$missing < -$::env(TOP_CLOCK_BALANCE)} {
-  utl::warn FLW 994 [format "the hub's registers are %.1f ps later than their aim" [expr {-$missing}]]
+set_dont_use $delay_cells
+detailed_placement
+estimate_parasitics -placement
+set missing [hub_missing]
+
+set best_cell [[[$block findInst $head] getMaster] getName]
+set best $missing
+foreach candidate $::env(TOP_CLOCK_HEAD_CELLS) {
+  replace_cell [get_cells $head] $candidate
+  estimate_parasitics -placement
+  set missing [hub_missing]
+  if {abs($missing) < abs($best)} {
+    set best $missing
+    set best_cell $candidate
+  }
 }
+replace_cell [get_cells $head] $best_cell
+detailed_placement
+estimate_parasitics -placement
+set missing [hub_missing]
+puts [format "cts: hub %.1f ps ahead of its aim with a %s at its tree" $missing $best_cell]
+if {abs($missing) > $::env(TOP_CLOCK_BALANCE)} {
+  utl::warn FLW 994 [format "the hub's registers are %.1f ps off their aim" [expr {-$missing}]]
+}
+
+# Nets at the same depth below the root, with the same number of loads, are routed to one
+# length within TOP_TRUNK_MATCH um. The copy's nets join the runs of their depth. Left
+# free, the west half took detours of 20 um a segment past the collect returns in the
+# strip, and its partitions' clock came 15 ps after the east half's.
+set groups {}
+set front [list [list $trunk_root 1]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach item $front {
+    lassign $item net depth
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    dict lappend groups "$depth [llength $loads]" [$net getName]
+    foreach inst $loads {
+      if {[lsearch -exact $::clock_cells $inst] >= 0 && ![string match clock_hub_delay* [$inst getName]]} {
+        lappend next [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  set front $next
+}
+set matched 0
+dict for {key names} $groups {
+  if {[llength $names] > 1} {
+    set_net_routing -match_length $::env(TOP_TRUNK_MATCH) [get_nets $names]
+    incr matched [llength $names]
+  }
+}
+puts "cts: $matched trunk nets routed to the length of their depth"
 
 # lane clocks
 # Each lane's clock goes straight from its port on the south edge to the pin above it,
@@ -174,20 +245,55 @@ foreach bterm [$block getBTerms] {
   clock_buffer [list [[$pin getInst] getName]/[[$pin getMTerm] getName]] [bus_pin_x $pin] \
     $::env(TOP_RCLK_BUFFER_HEIGHT) [$bterm getName]_buffer $::env(TOP_RCLK_BUFFER)
 }
+
+# APB clock
+# pclk enters on the west edge, some 800 um from the root of the hub's pclk tree, which the
+# tree builder leaves to the port's driver. A buffer at the port and repeaters along the
+# strip keep its slew.
+set pclk_port [$block findBTerm pclk]
+set loads {}
+set sum 0.0
+foreach iterm [[$pclk_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set sum [expr {$sum + [bus_pin_x $iterm]}]
+  }
+}
+set port_x [bus_microns [expr {[[$block getCoreArea] xMin] + [$block getDbUnitsPerMicron]}]]
+set first [clock_buffer $loads $port_x $y pclk_buffer $::env(TOP_PCLK_BUFFER)]
+set pclk_nets [list [[[$block findInst [file dirname $first]] findITerm Y] getNet]]
+run $loads $port_x [expr {$sum / [llength $loads]}] $y $::env(TOP_PCLK_BUFFER) $span pclk_repeater
+foreach inst $::clock_cells {
+  if {[string match pclk_* [$inst getName]]} {
+    lappend pclk_nets [[$inst findITerm Y] getNet]
+  }
+}
+set_net_routing -layers $::env(TOP_APB_LAYERS) [get_nets [lsort -unique [lmap net $pclk_nets {$net getName}]]]
+
 set_dont_touch [lmap inst $::clock_cells {get_cells [$inst getName]}]
 detailed_placement
-puts "cts: [llength $::clock_cells] trunk, delay and lane clock buffers"
+puts "cts: [llength $::clock_cells] trunk, delay, lane clock and pclk buffers"
 
 # port budgets from the built tree, then repairs against them and the bus budgets
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+trunk_derate
 estimate_parasitics -placement
 bus_budgets
 report_clock $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_stage_slack $::env(REPORTS_DIR)/4_cts_slack_before.rpt
 report_hold_ends $::env(REPORTS_DIR)/4_cts_hold_before.rpt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold at the partitions' lane inputs needs about the partition's own lane clock tree, some
+# 80 ps at the fast corner on each of 1,168 inputs, because the top times read data from
+# the port's clock edge. The set-up's delay cells, barred from other repairs, give it in
+# about a third of the cells that buffers would take, and the cells added may exceed the
+# repair's usual share of the design.
+set hold_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ read_partition_insertion
 # them, then the bus budgets
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+trunk_derate
 report_stage_slack $::env(REPORTS_DIR)/6_final_slack.rpt
 report_hold_ends $::env(REPORTS_DIR)/6_final_hold.rpt
 report_clock $::env(REPORTS_DIR)/6_final_clock.rpt

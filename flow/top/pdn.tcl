@@ -21,7 +21,6 @@ set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 0] - 
   $partitions]
 set master [[lindex $partitions 0] getMaster]
 set row_bottom [lindex [[lindex $partitions 0] getOrigin] 1]
-set partition_top [expr {($row_bottom + [$master getHeight]) / double($dbu)}]
 set straps {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -98,21 +97,32 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # rails of the strips over the partitions, which have no M5 straps
-# The stacks would also stand in the hub and the channels, where their M6 pads in the
-# band's height would close the tracks that the spine crosses on. An M6 blockage there
-# keeps them out while the grid is built, and the step after it removes the blockage.
+# The stacks would also stand in the hub and the channels, where the M5 straps already
+# feed the rails. There their M6 pads would close the tracks that the spine crosses on in
+# the band's height, and below it a pad lands 65 nm from an M6 strap, closer than the
+# layer's spacing. An M6 blockage over each column, except on the straps, keeps them out
+# while the grid is built, and the step after it removes the blockage.
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
-set band_bottom [expr {$row_bottom / double($dbu)}]
-foreach box [$master getObstructions] {
-  if {[[$box getTechLayer] getName] eq "M6"} {
-    set band_bottom [expr {max($band_bottom, ($row_bottom + [$box yMax]) / double($dbu))}]
-  }
+set m6 [[ord::get_db_tech] findLayer M6]
+set margin 0.075
+set gaps {}
+set y [expr {[$core yMin] / double($dbu)}]
+foreach strap $straps {
+  lassign $strap bottom width
+  lappend gaps [list $y [expr {$bottom - $margin}]]
+  set y [expr {$bottom + $width + $margin}]
 }
+lappend gaps [list $y [expr {[$core yMax] / double($dbu)}]]
 foreach column $columns {
   lassign $column left right
-  set blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-    [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($partition_top * $dbu)}]]
+  foreach gap $gaps {
+    lassign $gap low high
+    if {$high <= $low} {
+      continue
+    }
+    odb::dbObstruction_create $block $m6 [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+  }
 }
 
 # partition straps

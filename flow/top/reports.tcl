@@ -13,20 +13,30 @@ proc clock_at {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# the partition's own insertion at each corner, from its timing model
+# the partition's own phy_clk arrival at its registers at each corner, mean and latest,
+# from the figures written beside its timing view
 proc read_partition_insertion {} {
   set ::partition_insertion {}
+  set ::partition_latest {}
   foreach scene [scene_names] {
     set variable [string toupper $scene]_LIB_FILES
-    set model [lsearch -inline [split $::env($variable)] *drumfish_chan*]
-    set file [open $model]
-    set text [read $file]
-    close $file
-    if {![regexp {pin\("phy_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-      $text -> insertion]} {
-      utl::error FLW 993 "the partition model $model gives no phy_clk insertion"
+    set view [lsearch -inline [split $::env($variable)] *drumfish_chan*]
+    set path [file rootname $view].clocks
+    if {![file exists $path]} {
+      utl::error FLW 993 "the partition view $view has no clock figures beside it"
     }
-    dict set ::partition_insertion $scene $insertion
+    set file [open $path]
+    foreach line [split [string trim [read $file]] "\n"] {
+      lassign $line clock registers mean earliest latest
+      if {$clock eq "phy_clk"} {
+        dict set ::partition_insertion $scene $mean
+        dict set ::partition_latest $scene $latest
+      }
+    }
+    close $file
+    if {![dict exists $::partition_insertion $scene]} {
+      utl::error FLW 993 "$path gives no phy_clk arrival"
+    }
   }
 }
 
@@ -56,7 +66,9 @@ proc report_clock {path} {
     set hub_mean [expr {[tcl::mathop::+ {*}$hub] / [llength $hub]}]
     set pins [dict values $partitions]
     set all [concat $pins $hub]
-    puts $report "corner $scene, partition insertion [dict get $::partition_insertion $scene] ps"
+    set spread [expr {[dict get $::partition_latest $scene] - [dict get $::partition_insertion $scene]}]
+    puts $report [format "corner %s, partition registers at %.1f ps mean and %.1f ps latest after its pin" \
+      $scene [dict get $::partition_insertion $scene] [dict get $::partition_latest $scene]]
     puts $report [format "%-10s %10s" partition "latency"]
     dict for {name latency} $partitions {
       puts $report [format "%-10s %10.1f" $name $latency]
@@ -67,8 +79,9 @@ proc report_clock {path} {
       [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
     puts $report [format "hub mean less partition mean %.1f ps" \
       [expr {$hub_mean - [tcl::mathop::+ {*}$pins] / [llength $pins]}]]
-    puts $report [format "latest insertion %.1f ps, spread of hub registers and partition means %.1f ps" \
-      [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    puts $report [format "latest insertion %.1f ps (hub %.1f, partition registers %.1f), spread of hub registers and partition means %.1f ps" \
+      [expr {max([tcl::mathfunc::max {*}$hub], [tcl::mathfunc::max {*}$pins] + $spread)}] [tcl::mathfunc::max {*}$hub] \
+      [expr {[tcl::mathfunc::max {*}$pins] + $spread}] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
     puts $report ""
   }
   close $report

@@ -5,6 +5,7 @@ read_partition_insertion
 # port budgets from the built tree, and the bus budgets
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+trunk_derate
 bus_budgets
 
 # layers and their capacity
