@@ -2,10 +2,13 @@ LAYPNR   ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 
 # partition views
-# They are written from the partition's placed database once it exists, and from its
-# floorplan until then. Each timing view has a session of its own.
+# They are written from the partition's routed database with its extracted wires once it
+# exists, and until then from its placed database or its floorplan. Each timing view has a
+# session of its own.
 CHAN_VIEWS     := build/chan/views
-CHAN_VIEW_DB   ?= $(if $(wildcard build/chan/placed.odb),build/chan/placed.odb,build/chan/floorplan.odb)
+CHAN_FINAL_DB  := build/chan/final/final.odb
+CHAN_VIEW_DB   ?= $(firstword $(wildcard $(CHAN_FINAL_DB) build/chan/placed.odb) build/chan/floorplan.odb)
+CHAN_VIEW_SPEF ?= $(if $(filter $(CHAN_FINAL_DB),$(CHAN_VIEW_DB)),build/chan/final/final.spef)
 CHAN_LEF       := $(CHAN_VIEWS)/drumfish_chan.lef
 CHAN_SLOW_VIEW ?= $(CHAN_VIEWS)/drumfish_chan_slow.lib
 CHAN_FAST_VIEW := $(CHAN_VIEWS)/drumfish_chan_fast.lib
@@ -13,14 +16,15 @@ CHAN_TYP_VIEW  := $(CHAN_VIEWS)/drumfish_chan_typical.lib
 CHAN_VIEW_FILES := $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) $(CHAN_TYP_VIEW)
 
 chan_view = mkdir -p $(@D) && TECH_TCL=build/tech/tech.tcl VIEW=$(1) VIEW_DB=$(CHAN_VIEW_DB) \
-  VIEW_SDC=constraints/chan_func.sdc VIEW_FILE=$@ $(LAYPNR) -exit -no_init flow/views.tcl \
+  VIEW_SPEF=$(CHAN_VIEW_SPEF) VIEW_SDC=constraints/chan_func.sdc VIEW_FILE=$@ \
+  $(LAYPNR) -exit -no_init flow/views.tcl \
   > $@.log 2>&1 || { tail -20 $@.log; exit 1; }; tail -1 $@.log
 
 .PHONY: views-chan floorplan-top place-top image-top check-top cts-top grt-top route-top final-top
 
 views-chan: $(CHAN_VIEW_FILES)
 
-$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) flow/views.tcl constraints/chan_func.sdc build/tech/tech.tcl
+$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) flow/views.tcl constraints/chan_func.sdc build/tech/tech.tcl
 
 $(CHAN_LEF):
 	$(call chan_view,lef)
@@ -93,18 +97,20 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/image.tcl $(CHAN_LEF)
 # clock tree, routing and final layout
 # These stages run in a work folder of their own, each from the saved database of the
 # stage before and the project's constraints, so the placement can be rebuilt meanwhile.
-# They read the partition models, which assume the partition's own clock tree while its
-# views show none.
+# They read the partition's routed views, with its clock arrivals beside them.
 TOP_LAYOUT         := $(abspath $(TOP_BUILD))/layout
 TOP_LAYOUT_RESULTS := $(TOP_LAYOUT)/results/asap7/drumfish_top/base
 TOP_LAYOUT_REPORTS := $(TOP_LAYOUT)/reports/asap7/drumfish_top/base
 TOP_LAYOUT_LOGS    := $(TOP_LAYOUT)/logs/asap7/drumfish_top/base
-TOP_MODEL          := $(TOP_BUILD)/model
 TOP_STAGE_REPORTS  := $(TOP_BUILD)/reports
+
+# After detailed routing laypnr's repair_routed_timing mends the ends that extraction takes
+# below TOP_ROUTED_HOLD_MARGIN, routes and extracts again.
+TOP_ROUTED_REPAIR_TCL := $(abspath tools/hooks/top_routed_repair.tcl)
 
 TOP_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(TOP_LAYOUT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_LAYOUT) OPENROAD_EXE=$(LAYPNR) \
-  SDC_FILE=$(abspath $(TOP_SDC)) TOP_CHAN_TIMING=$(abspath $(TOP_MODEL))
+  SDC_FILE=$(abspath $(TOP_SDC)) POST_DETAIL_ROUTE_TCL=$(TOP_ROUTED_REPAIR_TCL)
 
 # The router's repairs also cut nets into and over the partitions against crosstalk, which
 # no limit asks for, with some 3,000 buffers at global route. The setting that turns these
@@ -114,32 +120,24 @@ top_quiet = printf 'read_db %s\nset_signoff_parts -noise_cures 0\nwrite_db %s\n'
 
 # settings of the flow as they stand in the flow settings, continued lines joined
 top_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(TOP_CONFIG) | grep -E '^export +($(1)) ')
-top_setting = $(lastword $(call top_settings,$(1)))
 TOP_LAYPNR_VERSION = $(shell $(LAYPNR) --version)
 
-$(TOP_MODEL)/drumfish_chan_slow.lib: $(CHAN_SLOW_VIEW) flow/top/chan_model.tcl $(TOP_CONFIG)
-	mkdir -p $(@D)
-	tclsh flow/top/chan_model.tcl $< $(call top_setting,TOP_CHAN_TREE_SLOW) \
-	  $(call top_setting,TOP_CHAN_CLOCK_PIN) $@
-
-$(TOP_MODEL)/drumfish_chan_fast.lib: $(CHAN_FAST_VIEW) flow/top/chan_model.tcl $(TOP_CONFIG)
-	mkdir -p $(@D)
-	tclsh flow/top/chan_model.tcl $< $(call top_setting,TOP_CHAN_TREE_FAST) \
-	  $(call top_setting,TOP_CHAN_CLOCK_PIN) $@
-
-TOP_MODELS := $(TOP_MODEL)/drumfish_chan_slow.lib $(TOP_MODEL)/drumfish_chan_fast.lib
-$(STAMPS)/top-cts.sum $(STAMPS)/top-grt.sum $(STAMPS)/top-final.sum: | $(TOP_MODELS)
+TOP_VIEWS := $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) $(CHAN_VIEWS)/drumfish_chan_slow.clocks \
+  $(CHAN_VIEWS)/drumfish_chan_fast.clocks
+$(CHAN_VIEWS)/drumfish_chan_slow.clocks: $(CHAN_SLOW_VIEW)
+$(CHAN_VIEWS)/drumfish_chan_fast.clocks: $(CHAN_FAST_VIEW)
+$(STAMPS)/top-cts.sum $(STAMPS)/top-grt.sum $(STAMPS)/top-route.sum $(STAMPS)/top-final.sum: | $(TOP_VIEWS)
 
 STAGE_INPUTS_top-cts = flow/top/cts_prepare.tcl flow/top/cts.tcl flow/top/bus.tcl flow/top/reports.tcl flow/top/parasitics.tcl \
-  $(TOP_SDC) $(TOP_MODELS)
-STAGE_SETTINGS_top-cts = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|TOP_TRUNK_[A-Z_]+|TOP_CLOCK_[A-Z_]+|TOP_RCLK_[A-Z_]+|TOP_BUS_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
+  $(TOP_SDC) $(TOP_VIEWS)
+STAGE_SETTINGS_top-cts = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|TOP_TRUNK_[A-Z_]+|TOP_CLOCK_[A-Z_]+|TOP_RCLK_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_HOLD_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
 STAGE_INPUTS_top-grt = flow/top/route.tcl flow/top/route_report.tcl flow/top/bus.tcl flow/top/reports.tcl flow/top/parasitics.tcl \
-  $(TOP_SDC) $(TOP_MODELS)
-STAGE_SETTINGS_top-grt = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|TOP_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
-STAGE_INPUTS_top-route = $(TOP_SDC)
-STAGE_SETTINGS_top-route = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|FILL_CELLS|NUM_CORES)
-STAGE_INPUTS_top-final = flow/top/final_report.tcl flow/top/bus.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_MODELS)
-STAGE_SETTINGS_top-final = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS)
+  $(TOP_SDC) $(TOP_VIEWS)
+STAGE_SETTINGS_top-grt = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|TOP_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
+STAGE_INPUTS_top-route = $(TOP_ROUTED_REPAIR_TCL) flow/top/bus.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
+STAGE_SETTINGS_top-route = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|TOP_ROUTED_[A-Z_]+|TOP_HOLD_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_TRUNK_LATE_DERATE|TOP_EXTRACTION_RULES|HOLD_SLACK_MARGIN|FILL_CELLS|NUM_CORES)
+STAGE_INPUTS_top-final = flow/top/final_report.tcl flow/top/bus.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
+STAGE_SETTINGS_top-final = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS)
 
 cts-top: $(TOP_BUILD)/cts.odb
 grt-top: $(TOP_BUILD)/grt.odb
