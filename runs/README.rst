@@ -16,10 +16,11 @@ chan-run2              636ba83       partition   sign-off  +47   0     +2.7     
 top-place-1            5d84493       top         placement -22   --    -7.8      --    --       2,200 (19,447)
 top-place-2            fdd0b0e       top         placement -41   --    -7.7      --    --       2,155 (19,030)
 top-route-1            f017256       top         route     -30   -30   -44.1     248   18       2,299 (18,308)
+top-route-2            aaaa6f4       top         route     +6.6  0     +3.3      250   0        2,825 (24,611)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``.
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``.
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.
