@@ -146,15 +146,17 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=regs",
-      "+test=bcast",
-      "+test=seq",
-      "+test=seq_error",
-      "+test=seq_full",
-      "+test=timers",
-      "+test=rst_phy",
-      "+test=rst_apb"
+      "+test=workload +seed=1",
+      "+test=regs +seed=1",
+      "+test=bcast +seed=1",
+      "+test=seq +seed=1",
+      "+test=seq_error +seed=2",
+      "+test=seq_full +seed=1",
+      "+test=timers +seed=1",
+      "+test=rst_phy +seed=1",
+      "+test=rst_phy +seed=2",
+      "+test=rst_apb +seed=1",
+      "+test=rst_apb +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
