@@ -43,7 +43,7 @@ check-x-top: $(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7
 	@$(call judged,$(CHECK_POPPY) tests/xcheck/xcheck_top.sv $(XCHECK_NETLIST_MODELS) $(XCHECK_TOP_NETLIST) \
 	    $(XCHECK_CHAN_NETLIST) --top xcheck_top -nospecify +view=netlist,$(XCHECK_DIR)/top_netlist.log,XCHECK)
 
-# the partition's RTL with the reset of the pending update groups taken out
+# the partition's RTL with the reset of the wck hold count taken out
 XCHECK_BAD_DIR := $(XCHECK_DIR)/lost_reset
 check-x-fails:
 	@rm -rf $(XCHECK_BAD_DIR)
@@ -52,7 +52,7 @@ check-x-fails:
 	patch -s -p1 -d $(XCHECK_BAD_DIR) < tests/cases/xcheck_lost_reset.patch
 	@$(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_chan.sv $(XCHECK_RTL_MODELS) \
 	    $(addprefix $(XCHECK_BAD_DIR)/,$(CHAN_SOURCES)) --top xcheck_chan +view=rtl \
-	    ,$(XCHECK_BAD_DIR)/run.log,XCHECK,"XCHECK FAIL drumfish_chan (rtl)" "XCHECK dfi_phyupd_req unknown")
+	    ,$(XCHECK_BAD_DIR)/run.log,XCHECK,"XCHECK FAIL drumfish_chan (rtl)" "XCHECK tx0_wck unknown")
 
 # threshold-voltage mix of each level, the top with its partitions set aside
 VT_CHAN_NETLIST ?= $(CHAN_LAST_NETLIST)

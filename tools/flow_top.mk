@@ -51,6 +51,9 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/drumfish_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/drumfish_top/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/drumfish_top/base
 
+# the router's per-net layer command, which the layout scripts reach through this file
+export NET_LAYERS_TCL := $(abspath tools/hooks/net_layers.tcl)
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC))
@@ -74,7 +77,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SOURCES)
 	grep -h "^top: \|^pdn: \|^scan: " $(TOP_LOGS)/2_*.log > $(TOP_BUILD)/floorplan.rpt
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan_stitch.tcl flow/top/place_repair.tcl \
-  flow/top/place_report.tcl flow/top/bus.tcl flow/top/parasitics.tcl
+  flow/top/place_report.tcl flow/top/bus.tcl flow/top/parasitics.tcl $(NET_LAYERS_TCL)
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
@@ -128,15 +131,15 @@ $(CHAN_VIEWS)/drumfish_chan_slow.clocks: $(CHAN_SLOW_VIEW)
 $(CHAN_VIEWS)/drumfish_chan_fast.clocks: $(CHAN_FAST_VIEW)
 $(STAMPS)/top-cts.sum $(STAMPS)/top-grt.sum $(STAMPS)/top-route.sum $(STAMPS)/top-final.sum: | $(TOP_VIEWS)
 
-STAGE_INPUTS_top-cts = flow/top/cts_prepare.tcl flow/top/cts.tcl flow/top/bus.tcl flow/top/reports.tcl flow/top/parasitics.tcl \
+STAGE_INPUTS_top-cts = flow/top/cts_prepare.tcl flow/top/cts.tcl flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl flow/top/parasitics.tcl \
   $(TOP_SDC) $(TOP_VIEWS)
 STAGE_SETTINGS_top-cts = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|TOP_TRUNK_[A-Z_]+|TOP_CLOCK_[A-Z_]+|TOP_RCLK_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_HOLD_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
-STAGE_INPUTS_top-grt = flow/top/route.tcl flow/top/route_report.tcl flow/top/bus.tcl flow/top/reports.tcl flow/top/parasitics.tcl \
+STAGE_INPUTS_top-grt = flow/top/route.tcl flow/top/route_report.tcl flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl flow/top/parasitics.tcl \
   $(TOP_SDC) $(TOP_VIEWS)
 STAGE_SETTINGS_top-grt = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|TOP_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
-STAGE_INPUTS_top-route = $(TOP_ROUTED_REPAIR_TCL) flow/top/bus.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
+STAGE_INPUTS_top-route = $(TOP_ROUTED_REPAIR_TCL) flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
 STAGE_SETTINGS_top-route = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|TOP_ROUTED_[A-Z_]+|TOP_HOLD_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_TRUNK_LATE_DERATE|TOP_EXTRACTION_RULES|HOLD_SLACK_MARGIN|FILL_CELLS|NUM_CORES)
-STAGE_INPUTS_top-final = flow/top/final_report.tcl flow/top/bus.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
+STAGE_INPUTS_top-final = flow/top/final_report.tcl flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
 STAGE_SETTINGS_top-final = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS)
 
 cts-top: $(TOP_BUILD)/cts.odb
