@@ -1,6 +1,8 @@
 # The broadcast bus, the collect returns and the status lines run in the M6 band over the
 # partitions. These procs find their nets, give them the band's layers, put their repeaters
-# in the channels, and hold them to the partitions' bus budgets.
+# in the channels, and hold them to the partitions' bus budgets. The layer ranges of single
+# nets come from the tool set-up (NET_LAYERS_TCL).
+source $::env(NET_LAYERS_TCL)
 
 proc bus_microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -159,7 +161,7 @@ proc bus_nets {} {
 # M5, which is slower.
 proc bus_layers {} {
   set names [lmap net [bus_nets] {$net getName}]
-  set_net_routing -layers $::env(TOP_BUS_LAYERS) [get_nets $names]
+  keep_net_layers $::env(TOP_BUS_LAYERS) [get_nets $names]
   return [llength $names]
 }
 

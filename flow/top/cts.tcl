@@ -111,7 +111,7 @@ foreach inst $::clock_cells {
     continue
   }
   set net [[$inst findITerm Y] getNet]
-  set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [get_nets [$net getName]]
+  keep_net_layers $::env(TOP_TRUNK_LAYERS) [get_nets [$net getName]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -219,7 +219,7 @@ while {[llength $front] > 0} {
 set matched 0
 dict for {key names} $groups {
   if {[llength $names] > 1} {
-    set_net_routing -match_length $::env(TOP_TRUNK_MATCH) [get_nets $names]
+    match_net_lengths $::env(TOP_TRUNK_MATCH) [get_nets $names]
     incr matched [llength $names]
   }
 }
@@ -268,7 +268,7 @@ foreach inst $::clock_cells {
     lappend pclk_nets [[$inst findITerm Y] getNet]
   }
 }
-set_net_routing -layers $::env(TOP_APB_LAYERS) [get_nets [lsort -unique [lmap net $pclk_nets {$net getName}]]]
+keep_net_layers $::env(TOP_APB_LAYERS) [get_nets [lsort -unique [lmap net $pclk_nets {$net getName}]]]
 
 set_dont_touch [lmap inst $::clock_cells {get_cells [$inst getName]}]
 detailed_placement

@@ -61,7 +61,7 @@ foreach bterm [$block getBTerms] {
     set front $next
   }
 }
-set_net_routing -layers $::env(TOP_APB_LAYERS) [get_nets [dict keys $west_nets]]
+keep_net_layers $::env(TOP_APB_LAYERS) [get_nets [dict keys $west_nets]]
 puts "place: [dict size $west_nets] APB nets kept to $::env(TOP_APB_LAYERS)"
 
 # repair against the partitions' bus budgets
