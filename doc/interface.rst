@@ -49,7 +49,7 @@ dfi_ctrlupd_ack           out   controller update acknowledge
 dfi_phyupd_req            out   PHY update request (delay-code update from the bus)
 dfi_phyupd_type[1:0]      out   always 0
 dfi_phyupd_ack            in    update window granted
-dfi_phymstr_req           out   PHY master request (training, lane not ready)
+dfi_phymstr_req           out   PHY master request (training, capture reset, lane not ready)
 dfi_phymstr_cs_state[1:0] out   always 0
 dfi_phymstr_type[1:0]     out   always 0
 dfi_phymstr_ack           in    PHY master window granted
@@ -113,7 +113,7 @@ Write data that is valid with ``dfi_wrdata_en`` in cycle n appears on ``txL_dq``
 
 With ``CTRL.wr_dbi_en`` = 1, each beat's byte of a lane is inverted when it holds more than four ones, and its DMI bit is then 1, else 0. The mask is then not sent. With ``CTRL.wr_dbi_en`` = 0 and ``CTRL.wr_dm_en`` = 1, DMI carries ``dfi_wrdata_mask``. With both 0, DMI is 0.
 
-While ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_wrdata_en`` is ignored. Training write data takes the write path in place of DFI data in any cycle in which it is sent, with DBI and the mask off and its own DMI bits on ``txL_dmi``. Outside training, ``txL_rden`` is ``8'hFF`` in cycle n+2 for a ``dfi_rddata_en`` in cycle n.
+Write data of writes sent before the PHY master window is granted is still taken in the window. ``dfi_wrdata_en`` is ignored from the cycle after the first cycle in which the window is granted and the channel drained (see DFI control) until the window ends. Training write data takes the write path in place of DFI data in any cycle in which it is sent, with DBI and the mask off and its own DMI bits on ``txL_dmi``. Outside training, ``txL_rden`` is ``8'hFF`` in cycle n+2 for a ``dfi_rddata_en`` in cycle n.
 
 WCK runs (``txL_wck`` = ``8'b0101_0101``) while ``CTRL.wck_on`` is 1, in the 16 cycles after any cycle with ``dfi_wrdata_en`` or ``dfi_rddata_en`` at 1, and while a training step sends commands.
 
@@ -130,23 +130,25 @@ Restart. When a lane leaves capture reset (or ``phy_rst_n``), its write pointer 
 
 When ``RD_OFFSET`` of a lane changes, its read pointer moves by the difference two cycles after the new value takes effect, and bursts in the FIFO at that moment can be lost or repeated. A value outside 2 to ``RD_FIFO_DEPTH``\-1, from the bus or from an offset step, is stored as the nearest limit and reads back as stored.
 
-Read data that reaches the DBI stage while ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 belongs to training. Its valid bit is cleared there, so it raises neither ``dfi_rddata_valid`` nor ``ERR.lane_mismatch``.
+Read data that reaches the DBI stage while ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and no read of the lane is outstanding belongs to training. Its valid bit is cleared there, so it raises neither ``dfi_rddata_valid`` nor ``ERR.lane_mismatch``. Reads that the controller sent before the window was granted therefore return normally inside it.
 
 CA path
 -------
 
-``dfi_address`` and ``dfi_cs`` in cycle n appear on ``ca_ca`` and ``ca_cs`` in cycle n+2. While the partition holds the PHY master window (``dfi_phymstr_req`` and ``dfi_phymstr_ack`` both 1), the CA slice is driven by the training command generator and DFI commands are dropped. ``ca_ck_en`` is the inverse of ``dfi_dram_clk_disable`` and ``ca_reset_n`` equals ``dfi_reset_n``, each two cycles later.
+``dfi_address`` and ``dfi_cs`` in cycle n appear on ``ca_ca`` and ``ca_cs`` in cycle n+2. A DFI command in a cycle in which the PHY master window is granted (``dfi_phymstr_req`` and ``dfi_phymstr_ack`` both 1) is dropped, and one in any other cycle is sent, so a command sent in the cycle before the grant still reaches the CA slice. Inside the window the CA slice is driven by the training command generator. ``ca_ck_en`` is the inverse of ``dfi_dram_clk_disable`` and ``ca_reset_n`` equals ``dfi_reset_n``, each two cycles later.
 
 DFI control
 -----------
 
-``dfi_phymstr_req`` is 1 while a training step runs, and while either lane is in capture reset, has no restart yet, or is untrained. The controller must then stop commands and answer with ``dfi_phymstr_ack``. A training step sends its first command only once ``dfi_phymstr_ack`` is 1. The request drops in the cycle after the step ends, provided both lanes are trained.
+``dfi_phymstr_req`` is 1 while a training step runs, while a capture reset request is armed, while either lane is in capture reset, has no restart yet, or is untrained, and for 8 cycles after the codes of a training load appear (see Delay codes). The controller must then stop commands and answer with ``dfi_phymstr_ack``. The request drops in the cycle after the step ends, provided both lanes are trained and no request or hold remains.
 
-A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A lane that enters capture reset while reads are outstanding (read enables not yet matched by output valid bits) sets ``ERR.rd_dropL`` too, and its outstanding count is cleared. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register.
+The channel is drained in cycle m when ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m and no read is outstanding in cycle m. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. The first sweep code of a write eye waits for the same condition.
+
+A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register. A read counts as returned in the cycle of that valid bit, so it is no longer outstanding in the cycle in which ``dfi_rddata_valid`` returns it. No read of the channel is outstanding when neither lane has one, which also holds after a read whose two valid bits came in different cycles and so gave ``ERR.lane_mismatch`` and no ``dfi_rddata_valid``. If a lane has reads outstanding and in 128 cycles in a row accepts no ``dfi_rddata_en`` and returns no read, it gives them up in the last of those cycles: its count clears and ``ERR.rd_dropL`` sets. This happens only when a read is lost, for example one whose command was sent inside the PHY master window and dropped, and it keeps such a read from stalling the drain.
 
 ``dfi_ctrlupd_ack`` follows ``dfi_ctrlupd_req`` one cycle later while no training step runs; during a step it stays 0. ``dfi_lp_ack`` likewise follows ``dfi_lp_ctrl_req`` or ``dfi_lp_data_req``, and stays 0 while a step runs. ``dfi_init_complete`` is 0 in reset and while ``dfi_init_start`` is 1: it falls in the cycle after ``dfi_init_start`` rises, and is 1 from the second cycle after ``dfi_init_start`` falls (or after reset release). While the ``phy_clk`` domain is in reset, ``dfi_phymstr_req`` is 1 and ``ca_reset_n``, ``ca_ck_en``, ``ca_ca``, ``ca_cs`` and the other control outputs are 0.
 
-``dfi_phyupd_req`` rises in cycle n+2 for a ``DLY_UPDATE`` request in cycle n. A ``DLY_UPDATE`` of 0 requests nothing, groups written while a request is pending join it, and ``dfi_phyupd_ack`` is ignored while ``dfi_phyupd_req`` is 0. When ``dfi_phyupd_ack`` is 1 the named groups' active codes load from their shadows, the group's ``dly_upd`` bit pulses in the same cycle as the new codes appear, and the request falls in the next cycle.
+``dfi_phyupd_req`` rises in cycle n+2 for a ``DLY_UPDATE`` request in cycle n while no update is in progress. A ``DLY_UPDATE`` of 0 requests nothing, and ``dfi_phyupd_ack`` is ignored while ``dfi_phyupd_req`` is 0. Let m be the first cycle in which ``dfi_phyupd_req`` and ``dfi_phyupd_ack`` are both 1, the channel is drained and no training step runs. An update that is pending when a step starts waits for the step's end, because the step's sweeps own the active codes. The named groups' active codes load from their shadows in cycle m+2, so the new codes and the groups' ``dly_upd`` bits appear in cycle m+3. ``dfi_phyupd_req`` stays 1 up to cycle m+11, for the 8 cycles after the codes appear, and is 0 in cycle m+12. Groups of ``DLY_UPDATE`` requests up to cycle m join the load. Later ones form the next request, and its ``dfi_phyupd_req`` rises in the cycle after the first cycle from m+12 on in which ``dfi_phyupd_ack`` is 0.
 
 Delay codes
 -----------
@@ -156,6 +158,8 @@ Every delay line has a shadow register, written from the bus, and an active regi
 Three writers reach the shadows: the bus, a training step and drift tracking. Training and drift tracking are steps of one FSM, so they never meet. A bus write of a shadow register, or of ``DLY_UPDATE``, while a step runs is dropped and sets ``ERR.bus_collision``. A read of a shadow during a step returns its current value.
 
 During a read or write sweep the active codes of the swept lines are the sweep codes, and the shadows keep their values. At the end of the step each reachable centre is written to its shadow, and then all active codes of both lanes load from the shadows, with ``dly_upd[0]`` and ``dly_upd[2]`` pulsing. A pin whose centre cannot be reached keeps its shadow and sets its ``UNREACH`` bit. After a time-out in a sweep, the active codes of both lanes load again from the unchanged shadows, with ``dly_upd[0]`` and ``dly_upd[2]`` pulsing.
+
+Every load of active codes from the shadows takes place inside a granted window on a drained channel (see DFI control). A ``DLY_UPDATE`` uses the PHY update window. The loads of a training step (at the end of a sweep, after a time-out in a sweep, and for the moves of a drift step) use the PHY master window, and a step that reaches such a load waits for it. The load is in cycle m+2 and the new codes appear in cycle m+3, where m is a cycle in which the window is granted and the channel drained. Enables in cycles m+1 and m+2 do not stop it. The window is then held for the 8 cycles after the codes appear: ``dfi_phyupd_req`` as given under DFI control, and ``dfi_phymstr_req`` up to cycle m+11 at least. Sweep codes change inside the window that the step holds.
 
 Training
 --------
@@ -205,19 +209,19 @@ Error accumulation. Each code step adds its count of wrong beats for each pin, u
 
 Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``ERR.unreachable`` sets in the cycle a step sets any ``UNREACH`` bit. ``UNREACH`` is written at the end of every step with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
 
-Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and loaded into the active registers at once. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
+Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and then loaded into the active registers, in the window as at the end of a sweep. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
 
 Registers of the partition
 --------------------------
 
-Word addresses on ``bc_addr``. Reads of an address not listed return 0 and set ``ERR.bad_addr``; writes to it are dropped and set it too. Fields not listed read 0. A write to ``ID``, ``STATUS``, ``UNREACH``, ``ERR_DATA_LO``, ``ERR_DATA_HI`` or ``ACTIVE`` is ignored and sets no error, and a read of ``TRAIN_CMD`` or ``DLY_UPDATE`` returns 0 and sets no error. A bus write of ``TRAIN_CFG``, ``RD_BASE``, ``WR_BASE``, ``RDC_PATTERN``, ``PRBS_SEED``, ``RD_OFFSET``, ``TRAIN_WL``, ``OSC_TIME``, ``DRIFT_CFG``, ``DRIFT_REF0`` or ``DRIFT_REF1`` while a step runs is dropped and sets ``ERR.bus_collision``. An error event in the cycle of a write that clears its bit leaves the bit set, and ``dfi_error`` pulses in the cycle in which an ``ERR`` bit changes from 0 to 1. ``STATUS[7:0]`` gives the bits as they are in cycle n+1, and ``cl_status`` shows them one cycle later. During a sweep, ``ACTIVE`` reads of the swept lines return the sweep code.
+Word addresses on ``bc_addr``. Reads of an address not listed return 0 and set ``ERR.bad_addr``; writes to it are dropped and set it too. Fields not listed read 0. A write to ``ID``, ``STATUS``, ``UNREACH``, ``ERR_DATA_LO``, ``ERR_DATA_HI`` or ``ACTIVE`` is ignored and sets no error, and a read of ``TRAIN_CMD`` or ``DLY_UPDATE`` returns 0 and sets no error. A bus write of ``TRAIN_CFG``, ``RD_BASE``, ``WR_BASE``, ``RDC_PATTERN``, ``PRBS_SEED``, ``RD_OFFSET``, ``TRAIN_WL``, ``OSC_TIME``, ``DRIFT_CFG``, ``DRIFT_REF0`` or ``DRIFT_REF1`` while a step runs is dropped and sets ``ERR.bus_collision``. An error event in the cycle of a write that clears its bit leaves the bit set, and ``dfi_error`` pulses in the cycle in which an ``ERR`` bit changes from 0 to 1. ``STATUS[11:0]`` gives the bits as they are in cycle n+1, and ``cl_status`` shows bits [7:0] one cycle later. During a sweep, ``ACTIVE`` reads of the swept lines return the sweep code.
 
 ====== ============= ==== ============ ==========================================================
 addr   name          type reset        fields
 ====== ============= ==== ============ ==========================================================
 0x000  ID            RO   0x4446_0100  identification
 0x001  CTRL          RW   0            [0] rd_dbi_en [1] wr_dbi_en [2] wr_dm_en [3] cap_rst0 [4] cap_rst1 [5] wck_on
-0x002  STATUS        RO   --           [7:0] as ``cl_status`` [8] restart_done0 [9] restart_done1 [15:12] step running
+0x002  STATUS        RO   --           [7:0] as ``cl_status`` [8] restart_done0 [9] restart_done1 [10] cap_rst_active0 [11] cap_rst_active1 [15:12] step running
 0x003  ERR           W1C  0            [0] rd_drop0 [1] rd_drop1 [2] lane_mismatch [3] bus_collision [4] timeout [5] unreachable [6] drift_limit [7] bad_addr
 0x004  TRAIN_CMD     WO   --           [2:0] step code; reads 0
 0x005  TRAIN_CFG     RW   0x0000_8005  [1:0] passes-1 [3:2] bursts (log2) [10:4] threshold [17:11] min_window [18] pattern
@@ -282,7 +286,9 @@ Resets of the partition
 
 ``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. When ``phy_rst_n`` is asserted, ``txL_oe`` is 0 from the first ``phy_clk`` edge; ``txL_dq`` and ``txL_dmi`` can still carry the data of a write in flight in that first cycle, and are 0 from the second edge. If ``phy_rst_n`` rises in cycle r, DFI inputs up to cycle r+1 are ignored, as bus requests are, and write data with ``dfi_wrdata_en`` in cycle r+2 is taken. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
 
-``CTRL.cap_rstL`` resets lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). While it is 1 the lane returns no valid data and ``dfi_phymstr_req`` is 1; outstanding reads are reported in ``ERR.rd_dropL``. When it returns to 0 the lane restarts, and reads are accepted again only after an offset step. For a ``CTRL`` write in cycle n that sets ``cap_rstL``, ``dfi_rddata_valid`` is 0 from cycle n+4 until the lane is trained again. Nothing else is reset. A capture reset lasts while the bit is 1, at least as long as the write to clear it takes (four cycles).
+``CTRL.cap_rstL`` requests a reset of lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). Nothing else is reset. A ``CTRL`` write in cycle n that changes the bit from 0 to 1 arms a request in cycle n+2, and ``dfi_phymstr_req`` is 1 from cycle n+3 while the request is armed. The request is applied in the first cycle m from n+2 on in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_rddata_en`` is 0 and no read of the channel is outstanding. Reads accepted before cycle m return normally with ``dfi_rddata_valid``.
+
+The capture reset is in force from cycle m+1, with ``STATUS.cap_rst_activeL`` at 1 and the lane's valid bit at 0, up to and including the first cycle from m+4 on in which the bit is 0. It therefore lasts at least 4 cycles, and a write in cycle p that clears the bit ends it after cycle p+2 at the earliest. A request that is armed when the bit is cleared again is still applied, for 4 cycles, because DFI does not let the PHY drop ``dfi_phymstr_req`` before it is acknowledged. Setting the bit again while the reset is in force arms a new request, which is applied as above. When the reset ends the lane restarts and is untrained, so ``dfi_phymstr_req`` stays 1, and the window is held, until an offset step has trained the lane.
 
 Top ports
 ---------
@@ -325,7 +331,7 @@ window   target
 10 to 15 PSLVERR
 ======== ================================================================================
 
-Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for ``cl_ack`` before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, or when it targets a ``phy_clk`` register (every register but ``IRQ_STATUS`` and ``IRQ_ENABLE``) and the ``phy_clk`` domain is in reset at any time while the access is pending. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``, so their accesses complete normally while ``phy_rst_n`` is asserted, and ``phy_rst_n`` leaves them unchanged.
+Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for the ``cl_ack`` of every partition that it selects before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, when its bus request times out (see Bus master), or when it targets a ``phy_clk`` register (every register but ``IRQ_STATUS`` and ``IRQ_ENABLE``) and meets a ``phy_clk`` reset (see Resets of the top). ``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``, so their accesses complete normally while ``phy_rst_n`` is asserted, and ``phy_rst_n`` leaves them unchanged.
 
 Top registers
 -------------
@@ -343,28 +349,31 @@ addr   name             type reset       fields
 0x007  IRQ_ENABLE       RW   0           as IRQ_STATUS
 0x008  CHAN_STATUS_LO   RO   --          ``cl_status`` of channels 0 to 3, 8 bits each
 0x009  CHAN_STATUS_HI   RO   --          channels 4 to 7
+0x00A  BUS_TIMEOUT      W1C  0           [7:0] channels that did not acknowledge a timed-out bus request [8] timeout
 0x010+ DRIFT_INTERVAL   RW   0x0001_0000 channel N at 0x010+N: [23:0] cycles between drift steps
 0x018+ RETRAIN_INTERVAL RW   0x0100_0000 channel N at 0x018+N: [31:0] cycles between full retrains
 ====== ================ ==== =========== =========================================================
 
-``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``; every other top register is on ``phy_clk``. Reads of an unlisted top address return 0; writes are dropped. An interrupt event that occurs while either side is in reset or not yet ready is not recorded. An event and a write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave the bit set. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``pclk`` cycle later.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``; every other top register is on ``phy_clk``. Reads of an unlisted top address return 0; writes are dropped. An interrupt event that occurs while either side is in reset or not yet ready is not recorded. An event and a write of 1 to the same ``IRQ_STATUS`` or ``BUS_TIMEOUT`` bit in one cycle leave the bit set. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``pclk`` cycle later.
 
-Sequencer. A write of ``SEQ_CMD`` with a step code of 1 to 6 sets ``SEQ_STATUS.busy`` and clears bits [23:8]. The sequencer writes ``TRAIN_CMD`` with that code to every channel in ``SEQ_MASK`` in one broadcast bus request, then waits until every such channel's ``cl_status.busy`` has been 1 and is 0 again (or 8 cycles have passed without it rising), and records each channel in bit 8+N (no error) or 16+N (``cl_status.error`` set). It then clears busy and sets ``IRQ_STATUS.sequence_done``, and ``sequence_error`` when any channel had an error. A ``SEQ_CMD`` write while busy is dropped, and one with a code of 0 or 7 is ignored. The sequencer copies ``SEQ_MASK`` when it starts, and with ``SEQ_MASK`` at 0 it sends no request and ends at once with ``sequence_done``. The eight-cycle window starts in the cycle after the collect acknowledge reaches the hub. A channel's result is taken from ``cl_status.error``, as registered at the hub, two cycles after its busy bit is seen low. If a sequencer command reaches a channel whose timer step is still running, the partition drops it and sets ``ERR.bus_collision``, and the sequencer records that channel with an error when the running step ends.
+Sequencer. A write of ``SEQ_CMD`` with a step code of 1 to 6 sets ``SEQ_STATUS.busy`` and clears bits [23:8]. The sequencer writes ``TRAIN_CMD`` with that code to every channel in ``SEQ_MASK`` in one broadcast bus request, then waits until every such channel's ``cl_status.busy`` has been 1 and is 0 again (or 8 cycles have passed without it rising), and records each channel in bit 8+N (no error) or 16+N (``cl_status.error`` set). It then clears busy and sets ``IRQ_STATUS.sequence_done``, and ``sequence_error`` when any channel had an error. A ``SEQ_CMD`` write while busy is dropped, and one with a code of 0 or 7 is ignored. The sequencer copies ``SEQ_MASK`` when it starts, and with ``SEQ_MASK`` at 0 it sends no request and ends at once with ``sequence_done``. The eight-cycle window starts in the cycle after the bus request ends at the hub. A channel's result is taken from ``cl_status.error``, as registered at the hub, two cycles after its busy bit is seen low. If a sequencer command reaches a channel whose timer step is still running, the partition drops it and sets ``ERR.bus_collision``, and the sequencer records that channel with an error when the running step ends.
 
 Timers. Each channel has a drift timer and a retrain timer that count ``phy_clk`` cycles while enabled. At the end of an interval the timer asks for a drift step (code 4) or a full step (code 6) on its channel and starts again. A request waits while the sequencer is busy or the channel's ``cl_status.busy`` is 1, and a retrain waiting for a channel replaces a drift request for it. ``IRQ_STATUS.timer_error`` sets when such a step ends with the channel's ``cl_status.error`` set. A timer loads its interval while its enable bit is 0 and counts down while it is 1. It requests a step every interval cycles, the first one interval after the enable is set, and an interval of 0 acts as 1. A new interval takes effect at the next reload. Clearing an enable bit drops that timer's waiting request. A timer request also waits while a step that the top sent to the channel has not yet been seen to end, and a drift request that comes while a retrain waits is dropped.
 
-Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. Window 9 writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1. A window 9 write ends when every hub side with a selected partition has returned ``cl_ack``, and with ``BCAST_MASK`` at 0 it ends at once without a bus request. The top sends bus requests at least six cycles apart. ``TRAIN_CMD`` writes sent through APB windows 1 to 9 are not watched by the sequencer or the timers.
+Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. Window 9 writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1. Each partition's ``cl_ack`` reaches the hub on its own wire, and only ``cl_rdata`` is ORed into one collect return on each side of the hub. The hub registers the acknowledges and keeps each one until the request ends, which is when every partition that the request selects has acknowledged. An acknowledge from a partition that the request in flight does not select is ignored. A request whose ``bc_sel`` lines are 1 in cycle n is acknowledged in cycle n+3 and ends in cycle n+4. With ``BCAST_MASK`` at 0 a window 9 write ends at once without a bus request. The top sends bus requests at least six cycles apart.
+
+Bus time-out. A partition acknowledges every request exactly three cycles after it, because its bus endpoint is a fixed pipeline that takes a request in every cycle and never stalls. An access of the training memories, or of a register, that a running step owns is not held until the step ends. It is dropped with ``ERR.bus_collision`` and acknowledged on time. The worst-case acknowledge latency is therefore 3 cycles, and 4 cycles from the select to the hub's register. A request that some selected partition has not acknowledged by cycle n+15 ends in cycle n+16, after four times that bound. ``BUS_TIMEOUT`` then records the time-out and the channels that did not acknowledge, and an APB access that the request carried ends with PSLVERR and ``apb_prdata`` = 0. A sequencer or timer request that times out counts as sent. Only a partition that is in reset, or that leaves reset later than the top's ``phy_clk`` logic, can fail to answer.
 
 Resets of the top
 -----------------
 
 ``phy_rst_n`` resets the top's ``phy_clk`` registers and every partition. ``presetn`` resets the APB slave's ``pclk`` side, ``IRQ_STATUS`` and ``IRQ_ENABLE``. Each reset may be asserted alone.
 
-- ``phy_rst_n`` alone: an APB access that is pending, or starts, while the ``phy_clk`` domain is in reset ends with PSLVERR. No access is replayed when the domain leaves reset, and the first access after the release completes normally with its own data.
+- ``phy_rst_n`` alone: an APB access of a ``phy_clk`` register that is pending, or starts, while the ``pclk`` side sees the ``phy_clk`` reset ends with PSLVERR. No access is replayed when the domain leaves reset, and an access that starts after the ``pclk`` side has seen the release completes normally with its own data.
 - ``presetn`` alone: an access in flight on the ``phy_clk`` side completes there, and its acknowledge is dropped. The first APB access after release completes normally with its own data, and nothing is replayed.
 
-In detail, an access ends with PSLVERR when ``phy_rst_n`` is asserted after its request has been sent to the ``phy_clk`` side, which is at the earliest the ``pclk`` edge that ends the first cycle of its access phase, or when ``phy_rst_n`` is still seen asserted on three ``pclk`` edges in a row while the access waits to be sent. An access that starts within two ``pclk`` cycles after the release, or meets a shorter reset, waits until the ``phy_clk`` side is ready and completes normally. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
+In detail, the ``pclk`` side sees ``phy_rst_n`` through a reset synchronizer clocked by ``pclk``. Its output is asserted at once, however short the ``phy_rst_n`` pulse, and released at the second ``pclk`` edge after ``phy_rst_n`` rises. An access of a ``phy_clk`` register ends with PSLVERR and ``apb_prdata`` = 0 when that output is asserted at the ``pclk`` edge that takes the access (the edge that ends its setup phase), or becomes asserted after that edge and before the edge at which ``apb_pready`` rises. ``apb_pready`` and ``apb_pslverr`` then rise at the first ``pclk`` edge after the edge that takes the access or after the assertion, whichever is later, so a reset never holds an access. An access taken at the third ``pclk`` edge after ``phy_rst_n`` rises, or later, waits until the ``phy_clk`` side is ready and completes normally. The crossing's request and answer toggles restart from a known state: the ``phy_clk`` reset clears the answer toggle, the ``pclk`` side holds its record of it at 0 while the synchronizer's output is asserted, and the ``phy_clk`` side's record of the request toggle follows that toggle until the side is ready. An answer from before the reset therefore never completes a later access, and no request from before it is served after it. The interrupt event toggles restart in the same way. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
 
-When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. ``apb_pready`` falls at the first ``pclk`` edge after ``presetn`` is asserted, and an access after the release is held with wait states until the fifth ``pclk`` edge after it.
+When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. ``apb_pready`` and ``apb_pslverr`` are gated with the ``pclk`` side's reset, which is asserted at once, so they are 0 from the moment ``presetn`` is asserted and not only from the next ``pclk`` edge. An access after the release is held with wait states until the fifth ``pclk`` edge after it.
 
 Neither side accepts a transfer while its own logic is in reset: ``apb_pready`` is 0 while ``presetn`` is asserted, and the bus and DFI ports of the partitions follow the partition's reset rules.

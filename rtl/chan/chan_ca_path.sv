@@ -22,22 +22,27 @@ module chan_ca_path (
 );
 
   // first stage
+  // a command is the controller's when the window was not granted in its own cycle, so a
+  // command sent just before the grant still reaches the slice
   logic [13:0] address;
   logic [3:0]  cs;
   logic        ck_en;
   logic        reset_n;
+  logic        from_dfi;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      address <= '0;
-      cs      <= '0;
-      ck_en   <= 1'b0;
-      reset_n <= 1'b0;
+      address  <= '0;
+      cs       <= '0;
+      ck_en    <= 1'b0;
+      reset_n  <= 1'b0;
+      from_dfi <= 1'b0;
     end else begin
-      address <= dfi_address;
-      cs      <= dfi_cs;
-      ck_en   <= !dfi_dram_clk_disable;
-      reset_n <= dfi_reset_n;
+      address  <= dfi_address;
+      cs       <= dfi_cs;
+      ck_en    <= !dfi_dram_clk_disable;
+      reset_n  <= dfi_reset_n;
+      from_dfi <= !window;
     end
   end
 
@@ -51,7 +56,7 @@ module chan_ca_path (
     end else begin
       ca_ck_en   <= ck_en;
       ca_reset_n <= reset_n;
-      if (!window) begin
+      if (from_dfi) begin
         ca_ca <= address;
         ca_cs <= cs;
       end else if (cmd_valid) begin

@@ -57,6 +57,7 @@ module chan_regs #(
   // status
   input  logic [1:0]  trained,
   input  logic [1:0]  restart_done,
+  input  logic [1:0]  cap_active,
   input  logic        init_complete,
   input  logic        window,
   input  logic [1:0]  rd_drop,
@@ -513,7 +514,7 @@ module chan_regs #(
       case (req_addr[4:0])
         ADDR_ID:          reg_value = 32'h4446_0100;
         ADDR_CTRL:        reg_value = {26'd0, ctrl};
-        ADDR_STATUS:      reg_value = {16'd0, step_running, 2'd0, restart_done, status};
+        ADDR_STATUS:      reg_value = {16'd0, step_running, cap_active, restart_done, status};
         ADDR_ERR:         reg_value = {24'd0, err};
         ADDR_TRAIN_CFG:   reg_value = {13'd0, cfg_train};
         ADDR_RD_BASE:     reg_value = {22'd0, cfg_rd_base};

@@ -52,6 +52,7 @@ module chan_train #(parameter int RD_FIFO_DEPTH = 8) (
   // channel window
   output logic        window_need,
   input  logic        window_granted,
+  input  logic        window_ready,
 
   // commands
   output logic        cmd_valid,
@@ -157,6 +158,7 @@ module chan_train #(parameter int RD_FIFO_DEPTH = 8) (
     .rdc_pattern     (cfg_rdc_pattern),
     .osc_time        (cfg_osc_time),
     .restart_done    (restart_done),
+    .window_ready    (window_ready),
     .offset_wr       (offset_wr),
     .offset0         (offset0),
     .offset1         (offset1),
@@ -218,7 +220,7 @@ module chan_train #(parameter int RD_FIFO_DEPTH = 8) (
     .req_operand    (cmd_operand),
     .req_data       (cmd_data),
     .train_wl       (cfg_train_wl),
-    .window_granted (window_granted),
+    .window_granted (window_granted & window_ready),
     .sent           (cmd_sent),
     .cmd_valid      (cmd_valid),
     .cmd_ca         (cmd_ca),

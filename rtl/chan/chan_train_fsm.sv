@@ -18,6 +18,7 @@ module chan_train_fsm #(
   input  logic [23:0] rdc_pattern,
   input  logic [15:0] osc_time,
   input  logic [1:0]  restart_done,
+  input  logic        window_ready,
 
   // results
   output logic        offset_wr,
@@ -334,7 +335,9 @@ module chan_train_fsm #(
               state <= MRW;
             end
             STEP_WRITE: begin
-              state <= CODE_SET;
+              if (window_ready) begin
+                state <= CODE_SET;
+              end
             end
             STEP_DRIFT: begin
               drift_alarm <= 1'b0;
@@ -586,10 +589,12 @@ module chan_train_fsm #(
 
         // the override ends with the load, or the active registers would take the sweep code again
         LOAD: begin
-          load_active <= 1'b1;
-          sweep_rd_en <= 1'b0;
-          sweep_wr_en <= 1'b0;
-          state <= PHASE_END;
+          if (window_ready) begin
+            load_active <= 1'b1;
+            sweep_rd_en <= 1'b0;
+            sweep_wr_en <= 1'b0;
+            state <= PHASE_END;
+          end
         end
 
         // oscillator run and count read

@@ -100,6 +100,7 @@ module drumfish_chan #(
   // resets
   logic       rst_n;
   logic [1:0] cap_rst;
+  logic [1:0] cap_active;
   logic [1:0] rclk_rst_n;
 
   reset_sync u_phy_rst (
@@ -109,18 +110,18 @@ module drumfish_chan #(
     .rst_out_n (rst_n)
   );
 
-  // the capture reset bit is a phy_clk register and enters the lane's reset
+  // the applied capture reset is a phy_clk register and enters the lane's reset
   // synchronizer at its asynchronous input, beside phy_rst_n
   reset_sync u_rclk0_rst (
     .clk       (rclk0),
-    .rst_in_n  (phy_rst_n & !cap_rst[0]),
+    .rst_in_n  (phy_rst_n & !cap_active[0]),
     .scan_mode (scan_mode),
     .rst_out_n (rclk_rst_n[0])
   );
 
   reset_sync u_rclk1_rst (
     .clk       (rclk1),
-    .rst_in_n  (phy_rst_n & !cap_rst[1]),
+    .rst_in_n  (phy_rst_n & !cap_active[1]),
     .scan_mode (scan_mode),
     .rst_out_n (rclk_rst_n[1])
   );
@@ -203,6 +204,9 @@ module drumfish_chan #(
   logic [1:0]  trained;
   logic [1:0]  restart_done;
   logic        window_granted;
+  logic        window_ready;
+  logic        window_owned;
+  logic [1:0]  rd_window;
   logic [2:0]  update_load;
   logic        wck_next;
   logic        rden_next;
@@ -269,7 +273,7 @@ module drumfish_chan #(
       .rx_valid     (rx_valid[l]),
       .clk          (phy_clk),
       .rst_n        (rst_n),
-      .lane_rst_n   (rst_n & !cap_rst[l]),
+      .lane_rst_n   (rst_n & !cap_active[l]),
       .offset       (rd_offset[l]),
       .restart_done (restart_done[l]),
       .rd_valid     (fifo_valid[l]),
@@ -281,7 +285,7 @@ module drumfish_chan #(
       .rst_n       (rst_n),
       .rd_valid    (fifo_valid[l]),
       .rd_data     (fifo_data[l]),
-      .window      (window_granted),
+      .window      (rd_window[l]),
       .dbi_en      (rd_dbi_en),
       .align       (rd_align[l]),
       .align_valid (align_valid[l]),
@@ -291,7 +295,7 @@ module drumfish_chan #(
     chan_wr_path u_wr_path (
       .clk         (phy_clk),
       .rst_n       (rst_n),
-      .dfi_valid   (dfi_wrdata_en & !window_granted),
+      .dfi_valid   (dfi_wrdata_en & !window_owned),
       .dfi_dq      (wr_dq[l]),
       .dfi_mask    (wr_mask[l]),
       .train_valid (train_wr_valid),
@@ -367,17 +371,22 @@ module drumfish_chan #(
     .clk               (phy_clk),
     .rst_n             (rst_n),
     .cap_rst           (cap_rst),
+    .cap_active        (cap_active),
     .restarted         (restart_done),
     .trained_set       (trained_set),
     .trained           (trained),
     .busy              (busy),
     .window_need       (window_need),
+    .load_active       (load_active),
     .wck_on            (wck_on),
     .wck_run           (wck_run),
     .rden_run          (rden_run),
     .dfi_phymstr_req   (dfi_phymstr_req),
     .dfi_phymstr_ack   (dfi_phymstr_ack),
     .window_granted    (window_granted),
+    .window_ready      (window_ready),
+    .window_owned      (window_owned),
+    .rd_window         (rd_window),
     .update_wr         (update_wr),
     .update_groups     (update_groups),
     .dfi_phyupd_req    (dfi_phyupd_req),
@@ -456,6 +465,7 @@ module drumfish_chan #(
     .err_drift_limit (err_drift_limit),
     .trained         (trained),
     .restart_done    (restart_done),
+    .cap_active      (cap_active),
     .init_complete   (dfi_init_complete),
     .window          (dfi_phymstr_req | dfi_phyupd_req),
     .rd_drop         (rd_drop),
@@ -546,6 +556,7 @@ module drumfish_chan #(
     .load_active     (load_active),
     .window_need     (window_need),
     .window_granted  (window_granted),
+    .window_ready    (window_ready),
     .cmd_valid       (cmd_valid),
     .cmd_ca          (cmd_ca),
     .cmd_cs          (cmd_cs),
