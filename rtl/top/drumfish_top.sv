@@ -504,10 +504,12 @@ module drumfish_top (
   logic [11:0]           req_word;
   logic [31:0]           req_wdata;
   logic                  ack_toggle;
+  logic                  ack_error;
   logic [31:0]           ack_rdata;
   logic                  pclk_ready;
   logic                  phy_ready;
   logic                  link_up;
+  logic                  phy_reset_view_n;
   logic                  event_toggle;
   logic [2:0]            event_data;
   logic                  event_ack;
@@ -526,6 +528,7 @@ module drumfish_top (
   logic [11:0]           access_word;
   logic [31:0]           access_wdata;
   logic                  access_done;
+  logic                  access_error;
   logic [31:0]           access_rdata;
 
   // registers
@@ -570,8 +573,10 @@ module drumfish_top (
   logic [7:0][31:0]      cl_rdata;
   logic [7:0][7:0]       cl_status;
   logic [7:0][7:0]       chan_status;
-  logic [3:1][32:0]      west_collect;
-  logic [3:1][32:0]      east_collect;
+  logic                  bus_timeout;
+  logic [7:0]            bus_timeout_channels;
+  logic [3:1][31:0]      west_collect;
+  logic [3:1][31:0]      east_collect;
 
   // resets
   reset_sync u_phy_reset_sync (
@@ -608,10 +613,12 @@ module drumfish_top (
     .req_word         (req_word),
     .req_wdata        (req_wdata),
     .ack_toggle       (ack_toggle),
+    .ack_error        (ack_error),
     .ack_rdata        (ack_rdata),
     .pclk_ready       (pclk_ready),
     .phy_ready        (phy_ready),
     .link_up          (link_up),
+    .phy_reset_view_n (phy_reset_view_n),
     .irq_status_write (irq_status_write),
     .irq_enable_write (irq_enable_write),
     .irq_status       (irq_status),
@@ -620,19 +627,20 @@ module drumfish_top (
   );
 
   top_irq u_irq (
-    .pclk         (pclk),
-    .rst_n        (prst_n),
-    .link_up      (link_up),
-    .status_write (irq_status_write),
-    .enable_write (irq_enable_write),
-    .wdata        (req_wdata[3:0]),
-    .status       (irq_status),
-    .enable       (irq_enable),
-    .error_end    (error_end),
-    .event_toggle (event_toggle),
-    .event_data   (event_data),
-    .event_ack    (event_ack),
-    .irq          (irq)
+    .pclk             (pclk),
+    .rst_n            (prst_n),
+    .link_up          (link_up),
+    .phy_reset_view_n (phy_reset_view_n),
+    .status_write     (irq_status_write),
+    .enable_write     (irq_enable_write),
+    .wdata            (req_wdata[3:0]),
+    .status           (irq_status),
+    .enable           (irq_enable),
+    .error_end        (error_end),
+    .event_toggle     (event_toggle),
+    .event_data       (event_data),
+    .event_ack        (event_ack),
+    .irq              (irq)
   );
 
   // apb crossing, phy_clk side
@@ -648,6 +656,7 @@ module drumfish_top (
     .req_word       (req_word),
     .req_wdata      (req_wdata),
     .ack_toggle     (ack_toggle),
+    .ack_error      (ack_error),
     .ack_rdata      (ack_rdata),
     .pclk_ready     (pclk_ready),
     .phy_ready      (phy_ready),
@@ -657,6 +666,7 @@ module drumfish_top (
     .access_word    (access_word),
     .access_wdata   (access_wdata),
     .access_done    (access_done),
+    .access_error   (access_error),
     .access_rdata   (access_rdata),
     .sequence_done  (seq_done_event),
     .sequence_error (seq_error_event),
@@ -682,40 +692,46 @@ module drumfish_top (
     .seq_start        (seq_start),
     .seq_code         (seq_code),
     .seq_status       (seq_status),
-    .chan_status      (chan_status)
+    .chan_status      (chan_status),
+    .timeout          (bus_timeout),
+    .timeout_channels (bus_timeout_channels)
   );
 
   top_bus u_bus (
-    .clk           (phy_clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .access_valid  (access_valid),
-    .access_write  (access_write),
-    .access_window (access_window),
-    .access_word   (access_word),
-    .access_wdata  (access_wdata),
-    .access_done   (access_done),
-    .access_rdata  (access_rdata),
-    .reg_write     (reg_write),
-    .reg_rdata     (reg_rdata),
-    .bcast_mask    (bcast_mask),
-    .seq_request   (seq_request),
-    .seq_channels  (seq_channels),
-    .seq_code      (seq_step),
-    .seq_done      (seq_done),
-    .timer_request (timer_request),
-    .timer_retrain (timer_retrain),
-    .timer_taken   (timer_taken),
-    .watch_seq     (watch_seq),
-    .watch_timer   (watch_timer),
-    .bc_sel        (bc_sel),
-    .bc_write      (bc_write),
-    .bc_addr       (bc_addr),
-    .bc_wdata      (bc_wdata),
-    .west_return   (west_collect[3]),
-    .east_return   (east_collect[3]),
-    .cl_status     (cl_status),
-    .chan_status   (chan_status)
+    .clk              (phy_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .access_valid     (access_valid),
+    .access_write     (access_write),
+    .access_window    (access_window),
+    .access_word      (access_word),
+    .access_wdata     (access_wdata),
+    .access_done      (access_done),
+    .access_error     (access_error),
+    .access_rdata     (access_rdata),
+    .reg_write        (reg_write),
+    .reg_rdata        (reg_rdata),
+    .bcast_mask       (bcast_mask),
+    .seq_request      (seq_request),
+    .seq_channels     (seq_channels),
+    .seq_code         (seq_step),
+    .seq_done         (seq_done),
+    .timer_request    (timer_request),
+    .timer_retrain    (timer_retrain),
+    .timer_taken      (timer_taken),
+    .watch_seq        (watch_seq),
+    .watch_timer      (watch_timer),
+    .bc_sel           (bc_sel),
+    .bc_write         (bc_write),
+    .bc_addr          (bc_addr),
+    .bc_wdata         (bc_wdata),
+    .cl_ack           (cl_ack),
+    .west_return      (west_collect[3]),
+    .east_return      (east_collect[3]),
+    .cl_status        (cl_status),
+    .chan_status      (chan_status),
+    .timeout          (bus_timeout),
+    .timeout_channels (bus_timeout_channels)
   );
 
   top_seq u_seq (
@@ -769,42 +785,43 @@ module drumfish_top (
   assign timer_error_event = ((timer_end & end_error) != 8'd0);
 
   // collect returns
-  // Each side's returns are ORed from its outermost partition inwards, one stage in each
+  // Each side's read data is ORed from its outermost partition inwards, one stage in each
   // channel, so that a single return a side runs in the band. A partition's cl_rdata is 0
-  // unless it answers a read, so the OR gives exactly the answering partition's data.
+  // unless it answers a read, so the OR gives exactly the answering partition's data. The
+  // acknowledges stay apart, one wire a partition, because the hub waits for each of them.
   top_collect_or u_collect_w1 (
-    .outer    ({cl_ack[0], cl_rdata[0]}),
-    .inner    ({cl_ack[1], cl_rdata[1]}),
+    .outer    (cl_rdata[0]),
+    .inner    (cl_rdata[1]),
     .combined (west_collect[1])
   );
 
   top_collect_or u_collect_w2 (
     .outer    (west_collect[1]),
-    .inner    ({cl_ack[2], cl_rdata[2]}),
+    .inner    (cl_rdata[2]),
     .combined (west_collect[2])
   );
 
   top_collect_or u_collect_w3 (
     .outer    (west_collect[2]),
-    .inner    ({cl_ack[3], cl_rdata[3]}),
+    .inner    (cl_rdata[3]),
     .combined (west_collect[3])
   );
 
   top_collect_or u_collect_e1 (
-    .outer    ({cl_ack[7], cl_rdata[7]}),
-    .inner    ({cl_ack[6], cl_rdata[6]}),
+    .outer    (cl_rdata[7]),
+    .inner    (cl_rdata[6]),
     .combined (east_collect[1])
   );
 
   top_collect_or u_collect_e2 (
     .outer    (east_collect[1]),
-    .inner    ({cl_ack[5], cl_rdata[5]}),
+    .inner    (cl_rdata[5]),
     .combined (east_collect[2])
   );
 
   top_collect_or u_collect_e3 (
     .outer    (east_collect[2]),
-    .inner    ({cl_ack[4], cl_rdata[4]}),
+    .inner    (cl_rdata[4]),
     .combined (east_collect[3])
   );
 

@@ -14,6 +14,7 @@ module top_apb_bridge (
 
   // answer to the pclk side
   output logic        ack_toggle,
+  output logic        ack_error,
   output logic [31:0] ack_rdata,
 
   // readiness of both sides
@@ -27,6 +28,7 @@ module top_apb_bridge (
   output logic [11:0] access_word,
   output logic [31:0] access_wdata,
   input  logic        access_done,
+  input  logic        access_error,
   input  logic [31:0] access_rdata,
 
   // interrupt events towards pclk
@@ -158,6 +160,7 @@ module top_apb_bridge (
   );
 
   always_ff @(posedge answer_clk) begin
+    ack_error <= access_error;
     ack_rdata <= access_rdata;
   end
 

@@ -23,12 +23,14 @@ module top_apb_slave (
 
   // answer from the phy_clk side
   input  logic        ack_toggle,
+  input  logic        ack_error,
   input  logic [31:0] ack_rdata,
 
   // readiness of both sides
   output logic        pclk_ready,
   input  logic        phy_ready,
   output logic        link_up,
+  output logic        phy_reset_view_n,
 
   // interrupt registers
   output logic        irq_status_write,
@@ -46,17 +48,17 @@ module top_apb_slave (
   } state_t;
 
   state_t      state;
-  logic        phy_reset_view_n;
   logic        phy_ready_sync;
   logic        ack_sync;
   logic        ack_seen;
   logic [1:0]  settle;
-  logic [1:0]  reset_samples;
   logic        phy_up;
   logic        capture;
   logic        local_error;
   logic        irq_access;
   logic        quiet;
+  logic        reset_met;
+  logic        reset_hit;
   logic        issue;
   logic        end_local;
   logic        end_reset;
@@ -64,6 +66,8 @@ module top_apb_slave (
   logic        respond;
   logic        respond_error;
   logic [31:0] respond_data;
+  logic        ready_q;
+  logic        error_q;
   logic        hold_clk;
   logic        data_clk;
 
@@ -107,14 +111,18 @@ module top_apb_slave (
   assign irq_access = (req_window == 4'd0) & (req_word[11:1] == 11'h003);
   assign quiet = (ack_sync == ack_seen);
 
+  // a phy_clk access that the reset view meets at any edge while it is pending,
+  // the edge that takes it included, ends with an error
+  assign reset_hit = reset_met | !phy_reset_view_n;
+
   assign capture = (state == IDLE) & psel;
   assign end_local = (state == DECIDE) & (local_error | irq_access);
-  assign end_reset = ((state == DECIDE) & !end_local & pclk_ready & !phy_reset_view_n & reset_samples[1])
-                   | ((state == WAIT) & !phy_up);
-  assign end_answer = (state == WAIT) & phy_up & !quiet;
-  assign issue = (state == DECIDE) & !end_local & link_up & quiet;
+  assign end_reset = ((state == DECIDE) & !end_local & reset_hit)
+                   | ((state == WAIT) & (reset_hit | !phy_ready_sync));
+  assign end_answer = (state == WAIT) & !end_reset & !quiet;
+  assign issue = (state == DECIDE) & !end_local & !reset_hit & link_up & quiet;
   assign respond = end_local | end_reset | end_answer;
-  assign respond_error = (end_local & local_error) | end_reset;
+  assign respond_error = (end_local & local_error) | end_reset | (end_answer & ack_error);
 
   assign irq_status_write = end_local & irq_access & req_write & !req_word[0];
   assign irq_enable_write = end_local & irq_access & req_write & req_word[0];
@@ -122,38 +130,36 @@ module top_apb_slave (
 
   always_comb begin
     respond_data = '0;
-    if (end_answer & !req_write) begin
+    if (end_answer & !ack_error & !req_write) begin
       respond_data = ack_rdata;
     end else if (end_local & irq_access & !req_write) begin
       respond_data = {28'd0, req_word[0] ? irq_enable : irq_status};
     end
   end
 
-  // an access that finds phy_rst_n asserted ends with an error only on the third
-  // such sample in a row, because the view of the reset lags its release by two
-  // edges and an access that starts just after the release must complete.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      reset_met <= 1'b0;
+    end else begin
+      reset_met <= ((state != IDLE) & reset_met) | !phy_reset_view_n;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state <= IDLE;
-      reset_samples <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (capture) begin
             state <= DECIDE;
           end
-          reset_samples <= '0;
         end
         DECIDE: begin
           if (respond) begin
             state <= RESPOND;
           end else if (issue) begin
             state <= WAIT;
-          end
-          if (pclk_ready & !phy_reset_view_n) begin
-            reset_samples <= {reset_samples[0], 1'b1};
-          end else begin
-            reset_samples <= '0;
           end
         end
         WAIT: begin
@@ -176,25 +182,35 @@ module top_apb_slave (
     end
   end
 
-  // the record follows the answer toggle until both sides are ready, whatever
-  // order the resets end in, and a stray answer is dropped whenever no access
-  // waits for it
+  // The record restarts at 0 while the phy_clk reset is seen, because that reset
+  // clears the answer toggle. A toggle still in the synchronizer then shows as a
+  // change after the release and holds off the next request until it has passed.
+  // Otherwise the record follows the toggle, so that a stray answer is dropped
+  // whenever no access waits for it.
   always_ff @(posedge pclk) begin
-    if (!link_up | !quiet) begin
+    if (!phy_reset_view_n) begin
+      ack_seen <= 1'b0;
+    end else begin
       ack_seen <= ack_sync;
     end
   end
 
   // apb outputs
+  // The reset view falls at once with presetn, while the registers clear only at
+  // the next edge, so the view also gates the outputs to keep them 0 for the
+  // whole reset.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
     end else begin
-      pready <= respond;
-      pslverr <= respond & respond_error;
+      ready_q <= respond;
+      error_q <= respond & respond_error;
     end
   end
+
+  assign pready = ready_q & rst_n;
+  assign pslverr = error_q & rst_n;
 
   clock_gate u_data_gate (
     .clk     (pclk),

@@ -10,6 +10,7 @@ module top_bus (
   input  logic [11:0]      access_word,
   input  logic [31:0]      access_wdata,
   output logic             access_done,
+  output logic             access_error,
   output logic [31:0]      access_rdata,
 
   // top registers
@@ -38,14 +39,23 @@ module top_bus (
   output logic [11:0]      bc_addr,
   output logic [31:0]      bc_wdata,
 
-  // collect return of each side, {cl_ack, cl_rdata}, and status from the partitions
-  input  logic [32:0]      west_return,
-  input  logic [32:0]      east_return,
+  // acknowledge of each partition, read data of each side and status
+  input  logic [7:0]       cl_ack,
+  input  logic [31:0]      west_return,
+  input  logic [31:0]      east_return,
   input  logic [7:0][7:0]  cl_status,
-  output logic [7:0][7:0]  chan_status
+  output logic [7:0][7:0]  chan_status,
+
+  // request that ended without every acknowledge
+  output logic             timeout,
+  output logic [7:0]       timeout_channels
 );
 
   localparam logic [11:0] TRAIN_CMD = 12'h004;
+
+  // a partition answers three cycles after its select and the hub registers the answer,
+  // so a request is given four times those four cycles before it ends without it
+  localparam logic [4:0] TIMEOUT = 5'd16;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -70,12 +80,12 @@ module top_bus (
   logic [7:0]  access_channels;
   logic [7:0]  timer_first;
   logic [7:0]  issued;
-  logic        expect_west;
-  logic        expect_east;
-  logic        seen_west;
-  logic        seen_east;
-  logic        west_ack;
-  logic        east_ack;
+  logic [7:0]  ack;
+  logic [7:0]  acked;
+  logic [7:0]  answered;
+  logic [4:0]  wait_count;
+  logic        all_answered;
+  logic        expired;
   logic [31:0] west_rdata;
   logic [31:0] east_rdata;
   logic        complete;
@@ -184,43 +194,43 @@ module top_bus (
     end
   end
 
-  // collect returns, one a side, registered here
+  // returns, registered here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_ack <= 1'b0;
-      east_ack <= 1'b0;
+      ack <= '0;
     end else begin
-      west_ack <= west_return[32];
-      east_ack <= east_return[32];
+      ack <= cl_ack;
     end
   end
 
   always_ff @(posedge clk) begin
-    west_rdata <= west_return[31:0];
-    east_rdata <= east_return[31:0];
+    west_rdata <= west_return;
+    east_rdata <= east_return;
     chan_status <= cl_status;
   end
 
-  // every side with a selected partition must answer
-  assign expect_west = (issued[3:0] != 4'd0);
-  assign expect_east = (issued[7:4] != 4'd0);
-  assign complete = (state == COLLECT)
-                  & (!expect_west | seen_west | west_ack)
-                  & (!expect_east | seen_east | east_ack);
-
+  // every selected partition must answer, and answers of the others are ignored
   always_ff @(posedge clk) begin
     if (!rst_n | (state != COLLECT)) begin
-      seen_west <= 1'b0;
-      seen_east <= 1'b0;
+      acked <= '0;
+      wait_count <= '0;
     end else begin
-      seen_west <= seen_west | west_ack;
-      seen_east <= seen_east | east_ack;
+      acked <= answered;
+      wait_count <= wait_count + 5'd1;
     end
   end
+
+  assign answered = acked | (ack & issued);
+  assign all_answered = ((issued & ~answered) == 8'd0);
+  assign expired = (wait_count == TIMEOUT);
+  assign complete = (state == COLLECT) & (all_answered | expired);
+  assign timeout = (state == COLLECT) & !all_answered & expired;
+  assign timeout_channels = timeout ? (issued & ~answered) : 8'd0;
 
   // answers to the requesters
   assign reg_write = (state == REGISTER) & access_write;
   assign access_done = ((state == REGISTER) | (complete & (owner == OWNER_APB)));
+  assign access_error = timeout;
   assign access_rdata = (state == REGISTER) ? reg_rdata : (west_rdata | east_rdata);
   assign seq_done = complete & (owner == OWNER_SEQ);
   assign watch_seq = (complete & (owner == OWNER_SEQ)) ? issued : 8'd0;

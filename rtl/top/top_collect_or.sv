@@ -1,7 +1,9 @@
-module top_collect_or (
-  input  logic [32:0] outer,
-  input  logic [32:0] inner,
-  output logic [32:0] combined
+module top_collect_or #(
+  parameter int WIDTH = 32
+) (
+  input  logic [WIDTH-1:0] outer,
+  input  logic [WIDTH-1:0] inner,
+  output logic [WIDTH-1:0] combined
 );
 
   assign combined = outer | inner;

@@ -2,6 +2,7 @@ module top_irq (
   input  logic       pclk,
   input  logic       rst_n,
   input  logic       link_up,
+  input  logic       phy_reset_view_n,
 
   // register access from the apb slave
   input  logic       status_write,
@@ -31,11 +32,14 @@ module top_irq (
     .q     (event_sync)
   );
 
-  // the acknowledge is the record of the last event message taken
+  // the acknowledge is the record of the last event message taken, and restarts
+  // at 0 with the event toggle while the phy_clk reset is seen
   assign event_arrive = link_up & (event_sync != event_ack);
 
   always_ff @(posedge pclk) begin
-    if (!link_up | event_arrive) begin
+    if (!phy_reset_view_n) begin
+      event_ack <= 1'b0;
+    end else if (!link_up | event_arrive) begin
       event_ack <= event_sync;
     end
   end

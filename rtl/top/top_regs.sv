@@ -22,7 +22,11 @@ module top_regs (
   input  logic [23:0]      seq_status,
 
   // channel status at the hub
-  input  logic [63:0]      chan_status
+  input  logic [63:0]      chan_status,
+
+  // bus requests that timed out
+  input  logic             timeout,
+  input  logic [7:0]       timeout_channels
 );
 
   localparam logic [31:0] TOP_ID = 32'h4446_5400;
@@ -32,6 +36,8 @@ module top_regs (
   logic       seq_mask_clk;
   logic       bcast_mask_clk;
   logic       timer_ctrl_clk;
+  logic [8:0] bus_timeout;
+  logic [8:0] bus_timeout_clear;
 
   assign top_word = (word[11:5] == 7'd0);
   assign index = word[4:0];
@@ -83,6 +89,17 @@ module top_regs (
       timer_ctrl <= '0;
     end else begin
       timer_ctrl <= wdata[15:0];
+    end
+  end
+
+  // bus time-out record, a new time-out wins over a clear in the same cycle
+  assign bus_timeout_clear = (write & top_word & (index == 5'h0A)) ? wdata[8:0] : 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_timeout <= '0;
+    end else begin
+      bus_timeout <= (bus_timeout & ~bus_timeout_clear) | {timeout, timeout_channels};
     end
   end
 
@@ -139,6 +156,7 @@ module top_regs (
         5'h05:   rdata = {16'd0, timer_ctrl};
         5'h08:   rdata = chan_status[31:0];
         5'h09:   rdata = chan_status[63:32];
+        5'h0A:   rdata = {23'd0, bus_timeout};
         5'h10,
         5'h11,
         5'h12,
