@@ -42,6 +42,10 @@ set lane1 [at_mean_arrival rclk1]
 # partition pin (30 ps for BUFx4 at SS with 3 fF, 45 ps with derate and slew).
 set top_port_path 45
 set dfi_budget [expr {375 + $top_port_path}]
+# The top's path to a dfi input also carries about 100 ps of hold delay at SS. The controller
+# launches at the mean arrival, timed early, while the partition captures late over some 530 ps
+# of insertion, and no common path is credited across the partition's edge (run top-route-third).
+set dfi_in_budget [expr {$dfi_budget + 105}]
 set slice_in_budget [expr {470 + $top_port_path}]
 set slice_out_budget [expr {420 + $top_port_path}]
 
@@ -56,7 +60,7 @@ set cl_budget [expr {$bus_wire + 60 + 20 + $hub_skew}]
 # dfi, north edge
 set dfi_in [get_ports -filter "direction == input" dfi_*]
 set dfi_out [get_ports -filter "direction == output" dfi_*]
-set_input_delay {*}$phy -max $dfi_budget $dfi_in
+set_input_delay {*}$phy -max $dfi_in_budget $dfi_in
 set_input_delay {*}$phy -min 0 $dfi_in
 set_output_delay {*}$phy -max $dfi_budget $dfi_out
 set_output_delay {*}$phy -min 0 $dfi_out

@@ -45,9 +45,12 @@ set_output_delay {*}$phy -max 375 $dfi_out
 set_output_delay {*}$phy -min 0 $dfi_out
 
 # slice read data, each lane on its own rclk
+# The strobe slice's rclk_out reaches the lane's slices and this port together (integration
+# notes), so the slices launch on the port's edge: the budget counts from the port, not from
+# the mean arrival at the capture registers deep in the partition.
 foreach channel {0 1 2 3 4 5 6 7} {
     foreach lane {0 1} {
-        set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
+        set lane_clock [list -clock ch${channel}_rclk${lane}]
         set_input_delay {*}$lane_clock -max 470 [get_ports ch${channel}_rx${lane}_*]
         set_input_delay {*}$lane_clock -min 0 [get_ports ch${channel}_rx${lane}_*]
     }
@@ -74,7 +77,7 @@ set_input_delay {*}$phy -min 0 [get_ports {scan_en scan_mode}]
 set scan_budget 375
 foreach channel {0 1 2 3 4 5 6 7} {
     foreach lane {0 1} {
-        set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
+        set lane_clock [list -clock ch${channel}_rclk${lane}]
         set chain [get_ports "scan_in\[[expr {4 * $channel + $lane}]\]"]
         set_input_delay {*}$lane_clock -max $scan_budget $chain
         set_input_delay {*}$lane_clock -min 0 $chain
@@ -120,3 +123,6 @@ set_false_path -hold -from [get_ports phy_rst_n]
 set_max_delay $phy_period -ignore_clock_latency -from [get_ports presetn]
 # presetn: the reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports presetn]
+# presetn clears apb_pready and apb_pslverr through the reset synchronizer's asynchronous clear.
+# The master holds its transfer while presetn is asserted, so that clear needs no bound.
+set_false_path -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]

@@ -39,9 +39,10 @@ set apb [at_mean_arrival pclk]
 set shift_budget [expr {0.4 * $shift_period}]
 
 # scan chains: [4N+3:4N] are partition N's, whose chains 0 and 1 start on its lane clocks
+# lane clocks count from the port, as in the functional mode
 foreach channel {0 1 2 3 4 5 6 7} {
     foreach lane {0 1} {
-        set lane_clock [at_mean_arrival ch${channel}_rclk${lane}]
+        set lane_clock [list -clock ch${channel}_rclk${lane}]
         set chain [get_ports "scan_in\[[expr {4 * $channel + $lane}]\]"]
         set_input_delay {*}$lane_clock -max $shift_budget $chain
         set_input_delay {*}$lane_clock -min 0 $chain

@@ -334,12 +334,13 @@ Each ``ch<N>_rclkL`` port stands on the south edge under its lane's strobe slice
 Port budgets
 ------------
 
-The top's budgets are those of the requirements and count from the mean clock arrival at the registers. A partition's budget is the top's budget plus the top's own delay between its port and the partition pin, a port buffer and a few microns of wire. That is about 30 ps for a BUFx4 at the slow corner with 3 fF, and 45 ps with derate and input slew. The minimum delays are 0 at both levels.
+The top's budgets are those of the requirements and count from the mean clock arrival at the registers. A partition's budget is the top's budget plus the top's own delay between its port and the partition pin, a port buffer and a few microns of wire. That is about 30 ps for a BUFx4 at the slow corner with 3 fF, and 45 ps with derate and input slew. The minimum delays are 0 at both levels. The top's path to a ``dfi_*`` input also carries hold delay. The controller's launch is taken at the mean arrival and timed early, while the partition captures late behind some 530 ps of insertion, and the top's analysis credits no common clock path across the partition's edge. The routed top needed up to 143 ps on that path at the slow corner (run top-route-third), so the partition's ``dfi_*`` input budget allows 150 ps for it. The read data budget counts from the edge at the top's ``ch<N>_rclkL`` port rather than from the mean arrival at the FIFO entries, because the strobe slice's ``rclk_out`` reaches the lane's slices and that port together (see the integration notes), so the slices launch on the port's edge.
 
 ============================== ================ ======================== ==================
 ports                          top budget       top's path to the pin    partition budget
 ============================== ================ ======================== ==================
-``dfi_*`` in and out           375 ps           45 ps                    420 ps
+``dfi_*`` in                   375 ps           150 ps                   525 ps
+``dfi_*`` out                  375 ps           45 ps                    420 ps
 ``rx0_*``, ``rx1_*`` in        470 ps on rclkL  45 ps                    515 ps
 ``tx*``, ``ca_*``, ``dly_*``   420 ps out       45 ps                    465 ps
 ``apb_*`` in and out           4.5 ns           (top only)

@@ -33,11 +33,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# functional budgets: the top's budget plus its wire and buffer to the partition pin
+# functional budgets: the top's budget plus its wire and buffer to the partition pin, and for
+# dfi inputs the top's hold delay as well
 [[timing.port]]
 name = "dfi_*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.525]
 output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
@@ -102,8 +103,8 @@ reason = "phy_rst_n is asserted asynchronously and released through a reset sync
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_regs.u_ctrl.q[3]", "u_regs.u_ctrl.q[4]"]
-reason = "CTRL.cap_rst0 and cap_rst1 are phy_clk register bits that assert the lane's rclk reset synchronizer at its asynchronous input"
+from = ["u_dfi_ctrl.cap_active[0]", "u_dfi_ctrl.cap_active[1]"]
+reason = "each lane's applied capture reset is a phy_clk register that asserts the lane's rclk reset synchronizer at its asynchronous input"
 
 [[inserted]]
 hold = { scan_en = 0 }
