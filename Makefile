@@ -56,3 +56,53 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 FORCE:
+
+# flat timing of both levels from the sign-off runs' netlists and parasitics
+FLAT_CHAN_RUN ?= build/signoff/drumfish_chan
+FLAT_TOP_RUN ?= build/signoff/drumfish_top
+FLAT_DIR := $(BUILD)/flat
+FLAT_CASES := slow:SS:func fast:FF:func slow:SS:shift fast:FF:shift typical:TT:func
+.PHONY: flat-timing
+
+# The cases run side by side, each in a session of its own.
+flat-timing: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(FLAT_DIR)
+	@for case in $(FLAT_CASES); do IFS=: read corner spef mode <<< "$$case"; \
+	    TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_SDC="constraints/top_$$mode.sdc constraints/flat_crossings.sdc" \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$spef.spef FLAT_CHAN_SPEF=$(FLAT_CHAN_RUN)/parasitics/$$spef.spef \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner-$$mode.log 2>&1 & done; wait
+	@for case in $(FLAT_CASES); do IFS=: read corner spef mode <<< "$$case"; log=$(FLAT_DIR)/$$corner-$$mode.log; \
+	    grep -h "^flat: \|^FLAT " $$log; grep -q "^FLAT PASS" $$log || failed="$$failed $$corner-$$mode"; done; \
+	    if test -n "$$failed"; then echo "FLAT FAIL:$$failed"; exit 1; fi; echo "FLAT PASS every case"
+
+# the phy_clk latency that the integration notes ask of the chip, against flat timing
+.PHONY: check-clock-latency check-clock-latency-fails
+
+check-clock-latency:
+	@$(call judged,$(PYTHON) scripts/check_clock_latency.py --flat $(FLAT_DIR),$(FLAT_DIR)/latency.log,LATENCY)
+
+check-clock-latency-fails:
+	sed 's/^``phy_clk``  *SS  *\([0-9.]*\) ps/``phy_clk``  SS  1\1 ps/' doc/integration.rst > $(FLAT_DIR)/integration_bad.rst
+	@$(call must_fail,$(PYTHON) scripts/check_clock_latency.py --notes $(FLAT_DIR)/integration_bad.rst --flat $(FLAT_DIR),$(FLAT_DIR)/latency_bad.log,LATENCY,"LATENCY FAIL SS")
+
+# every level from a clean checkout to GDS, each judged by the sign-off command, then the
+# project's own checks; a failing step fails the target once the rest has run
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check-scan-chan check-vt \
+    check-rc-chan check-margins-chan equiv-chan
+.PHONY: signoff signoff-chan signoff-top
+
+signoff-chan: final-chan
+	signoff run signoff/drumfish_chan.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: final-top
+	signoff run signoff/drumfish_top.toml -j $(SIGNOFF_JOBS)
+
+signoff:
+	@failed=""; \
+	    $(MAKE) --no-print-directory signoff-chan || failed="$$failed signoff-chan"; \
+	    $(MAKE) --no-print-directory views-chan signoff-top || failed="$$failed signoff-top"; \
+	    for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if test -n "$$failed"; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"

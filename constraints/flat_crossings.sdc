@@ -1,0 +1,26 @@
+# the partitions' own crossings in the top's clock names, read after the top's constraints
+# for flat timing across both levels; bounds and reasons as in the partition's constraints
+set crossing_bound [expr {937.5 - 25 - 100}]
+set shift [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"}]
+set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
+
+foreach channel {0 1 2 3 4 5 6 7} {
+    foreach lane {0 1} {
+        set lane_clock [get_clocks ch${channel}_rclk${lane}]
+        if {$shift} {
+            # capture reset into the lane's reset synchronizer, held by scan_mode
+            set_false_path -hold -from [get_clocks phy_clk] -to $lane_clock
+            # functional data into phy_clk; the chains' own crossings stay timed
+            set_false_path -hold -from $lane_clock -to $phy_data_pins
+            continue
+        }
+        # fifo entries and restart marker into phy_clk: bounded, not timed as synchronous
+        set_max_delay $crossing_bound -ignore_clock_latency -from $lane_clock -to [get_clocks phy_clk]
+        # the read offset, not hold, keeps the fifo data stable
+        set_false_path -hold -from $lane_clock -to [get_clocks phy_clk]
+        # capture reset into the lane's reset synchronizer
+        set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks phy_clk] -to $lane_clock
+        # the synchronizer takes any arrival
+        set_false_path -hold -from [get_clocks phy_clk] -to $lane_clock
+    }
+}
