@@ -95,7 +95,7 @@ check-scan-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_
 	    ,$(SCAN_DIR)/chan_cut.log,SCAN,"SCAN FAIL chain 2" "SCAN PASS chain 0" "SCAN PASS chain 1" "SCAN PASS chain 3")
 
 # flow figures of the partition against a sign-off run of the same layout
-CHAN_SIGNOFF_RUN ?= build/signoff/chan-run2
+CHAN_SIGNOFF_RUN ?= build/signoff/drumfish_chan
 .PHONY: check-rc-chan check-rc-chan-fails check-margins-chan check-margins-fails
 
 check-rc-chan: $(CHAN_BUILD)/final/final.def
