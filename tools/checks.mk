@@ -110,3 +110,11 @@ check-margins-chan: $(CHAN_BUILD)/final/final.def
 
 check-margins-fails: $(CHAN_BUILD)/final/final.def
 	@$(call must_fail,$(PYTHON) scripts/check_margins.py --config tests/cases/margins_bad.mk --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins_bad.log,MARGINS,"placement optimistic by" "clock tree pessimistic by")
+
+# the top's bus master with one partition's acknowledge forced late, a bench of its own
+# because the sign-off bench may not reach inside the design
+.PHONY: check-late-ack
+check-late-ack:
+	@mkdir -p $(CHECKS_DIR)/late_ack
+	@$(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed 1 +test=late_ack +seed=1,$(CHECKS_DIR)/late_ack/seed1.log,BENCH)
+	@$(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed 2 +test=late_ack +seed=2,$(CHECKS_DIR)/late_ack/seed2.log,BENCH)
