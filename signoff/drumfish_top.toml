@@ -99,3 +99,14 @@ reason = "the top's scan flops are swapped after the floorplan and stitched by l
 
 [power]
 workload = "test=workload"
+
+# The partition is a hardened block with a bench of its own, whose mutants that bench catches
+# (drumfish_chan's sign-off run); the top's bench reaches its training logic only through whole
+# training steps, which its 20 s budget leaves no room for.
+[[mutants.keep]]
+module = "drumfish_chan"
+reason = "hardened partition, its mutants are drawn and caught at its own level"
+
+[[mutants.keep]]
+module = "chan_*"
+reason = "units of the hardened partition, their mutants are drawn and caught at its own level"
