@@ -118,3 +118,34 @@ check-late-ack:
 	@mkdir -p $(CHECKS_DIR)/late_ack
 	@$(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed 1 +test=late_ack +seed=1,$(CHECKS_DIR)/late_ack/seed1.log,BENCH)
 	@$(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed 2 +test=late_ack +seed=2,$(CHECKS_DIR)/late_ack/seed2.log,BENCH)
+
+# scan shift through every chain of the top, with the partitions' final netlist in each instance
+SCAN_TOP_NETLIST ?= $(BUILD)/top/final/final.v
+SCAN_TOP_CHAN_NETLIST ?= $(BUILD)/chan/final/final.v
+SCAN_TOP_CHAINS ?= $(BUILD)/top/scan_chains.txt
+SCAN_TOP_INPUTS = $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAN_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CHAN_CHAINS) \
+    $(SIM_DIR)/cells/asap7_cells.v
+.PHONY: check-scan-top check-scan-top-fails
+
+scan_top_args = $$($(PYTHON) scripts/scan_top_args.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CHAN_CHAINS)) \
+    || exit 1
+
+check-scan-top: $(SCAN_TOP_INPUTS)
+	@mkdir -p $(SCAN_DIR)
+	@args=$(scan_top_args); $(call judged,$(CHECK_POPPY) tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
+	    $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAN_NETLIST) --top scan_top -nospecify $$args,$(SCAN_DIR)/top.log,SCAN)
+
+# the same netlists with the scan input of one flop in the middle of lane chain 0 left open in
+# partition 5 only, which is chain 20 at the top
+SCAN_CUT_INSTANCE := u_chan5
+SCAN_CUT_CHAIN := 20
+SCAN_CUT_PASSING := $(foreach chain,$(filter-out $(SCAN_CUT_CHAIN),$(shell seq 0 33)),"SCAN PASS chain $(chain):")
+
+check-scan-top-fails: $(SCAN_TOP_INPUTS)
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) tests/cases/scan_cut_link.py $(SCAN_TOP_CHAN_NETLIST) $(SCAN_CHAN_CHAINS) 0 $(SCAN_DIR)/chan_lane_cut.v
+	$(PYTHON) tests/cases/scan_cut_instance.py $(SCAN_TOP_NETLIST) $(SCAN_DIR)/chan_lane_cut.v $(SCAN_CUT_INSTANCE) \
+	    $(SCAN_DIR)/top_cut.v $(SCAN_DIR)/chan_lane_cut_renamed.v
+	@args=$(scan_top_args); $(call must_fail,$(CHECK_POPPY) tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
+	    $(SCAN_DIR)/top_cut.v $(SCAN_TOP_CHAN_NETLIST) $(SCAN_DIR)/chan_lane_cut_renamed.v --top scan_top -nospecify $$args \
+	    ,$(SCAN_DIR)/top_cut.log,SCAN,"SCAN FAIL chain $(SCAN_CUT_CHAIN):" $(SCAN_CUT_PASSING))

@@ -60,7 +60,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 
 TOP_FLOORPLAN_SOURCES := build/tech/tech.mk $(TOP_CONFIG) $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) \
   $(addprefix flow/, top/floorplan.tcl top/pins.tcl top/pdn.tcl \
-  top/pdn_release.tcl scan_swap.tcl)
+  top/pdn_release.tcl top/scan_swap.tcl scan_swap.tcl)
 
 top_def = ODB_FILE=$(1) DEF_FILE=$(2) $(3) $(LAYPNR) -exit -no_init tools/hooks/write_views.tcl
 
