@@ -55,7 +55,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.27
 export MACRO_PLACE_HALO    = 0 0
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/top/floorplan.tcl
-export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_swap.tcl
+export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/top/scan_swap.tcl
 export PDN_TCL             = $(TOP_FLOW)/top/pdn.tcl
 export POST_PDN_TCL        = $(TOP_FLOW)/top/pdn_release.tcl
 
