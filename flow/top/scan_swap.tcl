@@ -3,11 +3,11 @@ source [file join [file dirname [info script]] .. scan_swap.tcl]
 # clock gates that synthesis added
 # Their test enable comes from synthesis tied low, which would hold their registers still
 # while the chains shift, so it joins scan_en as the scan flops' does.
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match ICGx* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
 set joined 0
-foreach inst [$block getInsts] {
-  if {![string match ICGx* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst $gates {
   set enable [$inst findITerm SE]
   set net [$enable getNet]
   if {$net eq $scan_en_net} {
