@@ -81,8 +81,14 @@ reason = "answer toggle, phy_clk side ready and interrupt event toggle, each thr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.ack_rdata*", "u_apb_bridge.event_data*"]
-reason = "read data and interrupt events are held while their toggle crosses, and pclk takes them only on the synchronized toggle"
+from = ["u_apb_bridge.ack_rdata*", "u_apb_bridge.ack_error", "u_apb_bridge.event_data*"]
+reason = "read data, the answer's error bit and interrupt events are held while their toggle crosses, and pclk takes them only on the synchronized toggle"
+
+# outputs that the partition holds constant, which its timing view gives no clock
+[[crossing]]
+scheme = "static"
+from = ["u_chan*.dfi_phyupd_type", "u_chan*.dfi_phymstr_type", "u_chan*.dfi_phymstr_cs_state", "u_chan*.tx*_wck"]
+reason = "the partition ties the DFI type and chip-select state outputs and the odd WCK beats to 0 (its [[allow]] constant_output entries), so they never change"
 
 # resets
 [[crossing]]
@@ -98,7 +104,12 @@ stage = "layout"
 reason = "the top's scan flops are swapped after the floorplan and stitched by location after global placement; its two scan outputs are tied low in the RTL"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the specification ignores the byte address bits and takes an access on apb_psel in the idle state, so apb_penable is not used"
 
 # The partition is a hardened block with a bench of its own, whose mutants that bench catches
 # (drumfish_chan's sign-off run); the top's bench reaches its training logic only through whole
@@ -107,6 +118,9 @@ workload = "test=workload"
 module = "drumfish_chan"
 reason = "hardened partition, its mutants are drawn and caught at its own level"
 
-[[mutants.keep]]
-module = "chan_*"
-reason = "units of the hardened partition, their mutants are drawn and caught at its own level"
+# one partition's acknowledge forced late, so that a bus request times out
+[[extra_bench]]
+top = "drumfish_top_ack_tb"
+files = ["tb/top/drumfish_top_ack_tb.sv"]
+defines = ["LATE_ACK_PORTS_ONLY"]
+plusargs = ["+test=late_ack +seed=1", "+test=late_ack +seed=2"]
