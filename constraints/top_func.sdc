@@ -123,6 +123,3 @@ set_false_path -hold -from [get_ports phy_rst_n]
 set_max_delay $phy_period -ignore_clock_latency -from [get_ports presetn]
 # presetn: the reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports presetn]
-# presetn clears apb_pready and apb_pslverr through the reset synchronizer's asynchronous clear.
-# The master holds its transfer while presetn is asserted, so that clear needs no bound.
-set_false_path -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
