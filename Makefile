@@ -62,7 +62,7 @@ FLAT_CHAN_RUN ?= build/signoff/drumfish_chan
 FLAT_TOP_RUN ?= build/signoff/drumfish_top
 FLAT_DIR := $(BUILD)/flat
 FLAT_CASES := slow:SS:func fast:FF:func slow:SS:shift fast:FF:shift typical:TT:func
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-fails
 
 # The cases run side by side, each in a session of its own.
 flat-timing: $(TECH_DIR)/tech.tcl
@@ -106,3 +106,13 @@ signoff:
 	    $(MAKE) --no-print-directory views-chan signoff-top || failed="$$failed signoff-top"; \
 	    for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	    if test -n "$$failed"; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
+
+# the top's SPEF with the wire to one partition's phy_clk pin made 100 times heavier
+flat-timing-fails: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(FLAT_DIR)
+	$(PYTHON) tests/cases/rc_scaled_spef.py $(FLAT_TOP_RUN)/parasitics/SS.spef $(FLAT_DIR)/late_partition.spef 100 u_chan3:phy_clk
+	@$(call must_fail,TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=slow FLAT_MODE=func \
+	    FLAT_SDC="constraints/top_func.sdc constraints/flat_crossings.sdc" \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
+	    FLAT_TOP_SPEF=$(FLAT_DIR)/late_partition.spef FLAT_CHAN_SPEF=$(FLAT_CHAN_RUN)/parasitics/SS.spef \
+	    sta -no_init -exit scripts/flat_timing.tcl,$(FLAT_DIR)/late_partition.log,FLAT,"FLAT FAIL phy_clk skew")

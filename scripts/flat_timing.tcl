@@ -44,7 +44,8 @@ foreach pass {first second} {
 }
 
 # every driver with a load must carry wires
-# A full adder's unused carry output has no net, so it is listed as unannotated and skipped here.
+# Drivers with no load, such as a full adder's unused carry or an unread input port, are listed
+# as unannotated and skipped here.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   puts "FLAT FAIL the parasitic annotation report has no count"
@@ -57,15 +58,20 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     puts "FLAT FAIL unreadable line of the parasitic annotation report: $line"
     exit 1
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+  if {$net eq ""} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
     lappend missing $name
   }
 }
