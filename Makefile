@@ -116,3 +116,23 @@ flat-timing-fails: $(TECH_DIR)/tech.tcl
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
 	    FLAT_TOP_SPEF=$(FLAT_DIR)/late_partition.spef FLAT_CHAN_SPEF=$(FLAT_CHAN_RUN)/parasitics/SS.spef \
 	    sta -no_init -exit scripts/flat_timing.tcl,$(FLAT_DIR)/late_partition.log,FLAT,"FLAT FAIL phy_clk skew")
+
+# the top's DRC markers that stand on the SRAM power pins inside the partitions, whose GDS
+# leaves the SRAMs empty at the top (signoff/pending, drumfish_top:drc)
+TOP_SIGNOFF_RUN ?= build/signoff/drumfish_top
+NESTED_PINS_ARGS = --report $(TOP_SIGNOFF_RUN)/report.json --top-def $(TOP_SIGNOFF_RUN)/layout/final.def \
+    --chan-def $(FLAT_CHAN_RUN)/layout/final.def --sram-lef $(PLATFORM)/lef/fakeram_256x64.lef
+.PHONY: check-nested-pins check-nested-pins-fails
+
+check-nested-pins:
+	@mkdir -p $(FLAT_DIR)
+	@$(call judged,$(PYTHON) scripts/check_nested_pins.py $(NESTED_PINS_ARGS) \
+	    --violations $(TOP_SIGNOFF_RUN)/drc/violations.txt,$(FLAT_DIR)/nested_pins.log,NESTED PINS)
+
+# the same markers with the first one moved 0.3 um off its pin
+check-nested-pins-fails:
+	@mkdir -p $(FLAT_DIR)
+	awk 'BEGIN { moved = 0 } $$1 == "M4.W.3" && !moved { $$3 += 0.3; $$5 += 0.3; moved = 1 } { print }' \
+	    $(TOP_SIGNOFF_RUN)/drc/violations.txt > $(FLAT_DIR)/violations_moved.txt
+	@$(call must_fail,$(PYTHON) scripts/check_nested_pins.py $(NESTED_PINS_ARGS) \
+	    --violations $(FLAT_DIR)/violations_moved.txt,$(FLAT_DIR)/nested_pins_bad.log,NESTED PINS,"NESTED PINS FAIL: 1 markers lie elsewhere")

@@ -98,7 +98,9 @@ proc arrivals {clock} {
     }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} {
+    # a pin that the mode's case analysis leaves without a clock has no finite arrival
+    if {![string is double -strict $late] || ![string is double -strict $early]
+        || abs($late) > 1e6 || abs($early) > 1e6} {
       continue
     }
     set middle [expr {($late + $early) / 2.0}]
@@ -160,7 +162,12 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
 # timing
 # setup counts at the slow and typical corners, hold at the fast corner
 foreach {check kind} {max setup min hold} {
-  set slack [expr {[worst_slack -$check] * 1.0}]
+  set slack [worst_slack -$check]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    puts "flat: no constrained $kind path"
+    lappend failures "no constrained $kind path"
+    continue
+  }
   puts [format "flat: worst %s slack %.1f ps" $kind $slack]
   report_checks -path_delay $check -group_path_count 3 -format end
   if {$slack < 0 && (($check eq "max" && $corner ne "fast") || ($check eq "min" && $corner eq "fast"))} {
