@@ -92,6 +92,13 @@ reason = "the partition ties the DFI type and chip-select state outputs and the 
 
 # resets
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["phy_rst_n"]
+to = ["u_chan*.phy_rst_n"]
+reason = "each partition takes phy_rst_n raw and releases it through reset synchronizers of its own on phy_clk and each lane's rclk, which its own crossing check passes"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["phy_rst_n", "presetn"]
