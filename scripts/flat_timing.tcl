@@ -137,7 +137,12 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   set insertion [lindex $latest 2]
   puts [format "flat: clock %s registers %d mean %.1f earliest %.1f (%s) latest %.1f (%s) skew %.1f insertion %.1f (%s)" \
     $clock $count $mean [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0] $skew $insertion [lindex $latest 0]]
-  set own [lsearch -all -inline -not -regexp $sinks {^u_chan\d/}]
+  set own {}
+  foreach entry $sinks {
+    if {![regexp {^u_chan\d/} [lindex $entry 0]]} {
+      lappend own $entry
+    }
+  }
   if {[llength $own] > 0 && [llength $own] < [llength $sinks]} {
     lassign [spread $own] count mean first last latest
     puts [format "flat: clock %s top registers %d mean %.1f earliest %.1f latest %.1f" $clock $count $mean [lindex $first 1] [lindex $last 1]]
