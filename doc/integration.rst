@@ -45,9 +45,19 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others
 =================== ========== ===================================================================================
 
-The insertion of ``phy_clk`` from the top's port to its registers is about 480 ps (at most 595 ps). This is an estimate made of the partition's measured tree of 228 ps (run chan-run1) and the planned trunk of about 250 ps. The chip must bring ``phy_clk`` to every slice's ``phy_clk`` pin at the mean arrival at the top's port registers, within the 20 ps that the slice views leave for this and for the wire between the top's port and the slice pin. The top's clock tree run and its timing views give the insertion to aim at.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in the table above. The latency below is the mean arrival that flat timing measures over both levels (run flat-1). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
-Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do.
+============== ====== ========== ==========
+clock          corner latency    tolerance
+============== ====== ========== ==========
+``phy_clk``    SS     536 ps     10 ps
+``phy_clk``    TT     434 ps     10 ps
+``phy_clk``    FF     378 ps     10 ps
+============== ====== ========== ==========
+
+The latest register sees ``phy_clk`` 568.6 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 67.0 ps (at most 100 ps).
+
+Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do.
 
 In the shift mode every clock runs at 100 MHz from its own source, with ``scan_en`` and ``scan_mode`` at 1. The strobe slices must therefore drive ``rclk_out`` from a test clock while ``scan_mode`` is 1, because the block's ``ch<N>_rclkL`` ports are its only way into the capture flops of the scan chains.
 
