@@ -30,8 +30,8 @@ Findings
    * - DR-3
      - Lane 0 at offset 2 in a 16-group read burst gets a capture reset at group 5 for 4 cycles. Groups 5 to 15 return stale lane 0 bytes with ``dfi_rddata_valid`` at 1. On release the write pointer restarts two or three ``rclk`` edges later while the read pointer runs on, so the offset becomes anything from 0 to 7.
      - high
-     - The capture reset clears both pointers and marks the lane untrained. The channel is held in a PHY-master window, so no read is accepted, and reads in flight are reported in ``cl_status`` and a sticky error bit. After release the read pointer restarts from a synchronized marker of the first entry, and offset training runs again.
-     - partition bench ``test=reset_lane``: capture reset in mid-burst, the reads during it flagged, retraining, and a read in the first cycle in which the channel accepts one again
+     - The capture reset clears both pointers and marks the lane untrained. It is applied only inside a granted PHY-master window once every accepted read has returned (DR-10), so no read is lost, and the window holds until offset training has run again. After release the read pointer restarts from a synchronized marker of the first entry.
+     - partition bench ``test=reset_lane``: capture reset requested in mid-burst, every accepted read returned, retraining, and a read in the first cycle in which the channel accepts one again
    * - DR-4
      - The top's M6 band over the innermost partition has 369 tracks, 277 after the router's 25% adjustment. West of the hub it carried the broadcast bus (49 wires), four collect buses (164) and APB with ``pclk`` and ``presetn`` (at least 83), which is 296 wires or 107% of the usable tracks.
      - high
@@ -64,6 +64,46 @@ Findings
      - run chan-run1: the partition drops 0.29% (2.0 mV) against its 0.5%. The top's sign-off IR drop with the stated bump feed points is open.
 
 In the partition's sign-off run chan-run1, ``test=errmem``, ``test=reset_lane`` and ``test=offset`` pass. ``test=train`` fails in the pattern write eye of the full step, and ``test=wrap`` with a write position 8 codes from the eye centre near the wrap at 2048, so DR-1 and DR-5 are not yet covered. Gate simulation from an all-ones start fails in its first cycle on the synthesized and on the routed netlist, with ``cl_ack`` asserted without a request. The top bench's runs do not pass yet, and they stand in the sign-off configuration's pending list with their cause.
+
+Second review
+-------------
+
+A second reading of the plan, again with nothing run, gave five further cases. Each was turned into a directed test, an assertion or a timing check and run on the design as it stood, where every one of them failed or was shown open. The fixes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-10
+     - Reads stream on DFI when software sets a lane's capture reset. The pointers cleared at once while the controller, which has no ready signal for reads, kept issuing reads until it acknowledged the PHY-master request. Reads already accepted never returned, so a controller that drains its reads before acknowledging waited for data while the partition waited for the acknowledge.
+     - high
+     - The register bit is a request. The reset is applied once the window is acknowledged, every accepted read has returned and no read enable is present, and the window holds until offset training has finished. STATUS shows the applied reset.
+     - partition bench ``test=reset_lane``: per lane, reads up to a random acknowledge, a request in mid-burst and a bit set and cleared before the acknowledge, every accepted read checked
+   * - DR-11
+     - The collect return ORed every partition's acknowledge, so the first answer of a broadcast ended it while a busier partition could still lose the write, and a late acknowledge could end the next read early with zero data. A partition that never answered was hidden.
+     - high
+     - Each partition's acknowledge has its own wire to the hub, and a request ends when every selected partition has answered. The endpoint answers in exactly 3 cycles, so a request still unanswered 16 cycles after its select ends, is recorded in ``BUS_TIMEOUT`` and gives PSLVERR.
+     - the late-acknowledge bench (``make check-late-ack``, two seeds): one selected partition's acknowledge forced late by up to 12 cycles and past the time-out, with read-back of every channel; top bench ``test=bcast`` over both sides of the hub
+   * - DR-12
+     - The port budgets close only if the controller and the slices use ``phy_clk`` delayed by about the block's insertion, which the plan never stated, so a block signed off clean would fail at the chip.
+     - high
+     - The budgets count from the mean arrival at the registers, and the integration notes give that latency for each corner as a requirement on the chip. The project's latency check compares it with flat timing of the built block. Read data counts from the ``rclk`` port, where the slices launch it.
+     - ``make check-clock-latency`` after ``make flat-timing``
+   * - DR-13
+     - A ``phy_rst_n`` pulse of 4 ns between two ``pclk`` edges was missed by the APB side's two-flop view of it, so a pending access could complete without PSLVERR or wait forever.
+     - high
+     - The APB side sees ``phy_rst_n`` through a reset synchronizer that asserts at once, and a sticky flag ends any pending or new ``phy_clk`` access with PSLVERR. Both sides of the toggle crossing restart from a known state.
+     - top bench ``test=rst_phy``, two seeds with different pulse placements
+   * - DR-14
+     - A delay-code update from the bus, training or drift tracking could land in the middle of write traffic. A write position moving from cycle 1 tap 1020 to cycle 2 tap 4 repeats one beat group on that pin and shifts the rest of the burst, with nothing reported.
+     - high
+     - Every load of active codes happens inside a granted DFI window once no data enable has been seen for 16 cycles and no read is outstanding, and the window is held for 8 cycles after the new codes appear. Writes sent before the grant still complete.
+     - partition bench assertion in every run on each code change, and ``test=align`` and ``test=drift`` with positions crossing the tap end during traffic
 
 Lesser observations
 -------------------

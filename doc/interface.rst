@@ -345,7 +345,7 @@ addr   name             type reset       fields
 0x003  SEQ_CMD          WO   --          [2:0] step code, as ``TRAIN_CMD``; starts the sequencer
 0x004  SEQ_STATUS       RO   0           [0] busy [15:8] channels that ended without error [23:16] channels that ended with error
 0x005  TIMER_CTRL       RW   0           [7:0] drift timer enable [15:8] retrain timer enable
-0x006  IRQ_STATUS       W1C  0           [0] sequence done [1] sequence error [2] timer step error [3] stray access (PSLVERR)
+0x006  IRQ_STATUS       W1C  0           [0] sequence done [1] sequence error [2] timer step error [3] stray access: set by every access that ends with PSLVERR, whatever the cause
 0x007  IRQ_ENABLE       RW   0           as IRQ_STATUS
 0x008  CHAN_STATUS_LO   RO   --          ``cl_status`` of channels 0 to 3, 8 bits each
 0x009  CHAN_STATUS_HI   RO   --          channels 4 to 7
