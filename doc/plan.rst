@@ -5,6 +5,11 @@ drumfish-phy is the digital control and training part of a 128-bit LPDDR5X-8533 
 
 Figures marked as estimates rest on the plan's cell counts, on the SRAM's typical-only view or on the project's own slice views. A measured figure names the run that gave it, and the run table in ``runs/`` keeps its record.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit a0793f3. The sign-off runs of both levels (chan-run3, top-run1), the benches and the second review had called for their changes by then: the capture reset as a request, code loads in drained windows, one acknowledge wire per partition and the APB side's view of short ``phy_rst_n`` pulses. The partition's south pin order, set in ``flow/chan/pins.tcl`` in slice order, freezes with it. A later RTL change needs a reason from a report, a review or a failing test, and its record in ``runs/``.
+
 Levels
 ------
 
@@ -311,18 +316,18 @@ Clock trees
 phy_clk
 ~~~~~~~
 
-``phy_clk`` enters at the middle of the north edge, above the hub. A balanced trunk reaches each partition's ``phy_clk`` pin and the root of the hub's own tree. The hub's tree is about 150 ps, so it is delayed by about 100 ps to match the partitions' insertion. The limits are 100 ps of skew over all registers of both levels and 595 ps of insertion from the top's port, at the slow corner. The shares below are estimates except the partition's tree, which was measured on the routed partition (run chan-run1). No run of the top's tree is recorded yet.
+``phy_clk`` enters at the middle of the north edge, above the hub. A balanced trunk reaches each partition's ``phy_clk`` pin and the root of the hub's own tree. The hub's tree is about 150 ps, so it is delayed by about 100 ps to match the partitions' insertion. The limits are 100 ps of skew over all registers of both levels and 595 ps of insertion from the top's port, at the slow corner. The shares below are the plan's estimates, with the figures measured by flat timing of both levels (run flat-1) beside them.
 
-=============================================== ================ ============================== ======================
-part                                            insertion        skew share                     measured (chan-run1)
-=============================================== ================ ============================== ======================
-trunk, top port to partition pins and hub root  about 250 ps     30 ps
-partition tree                                  about 250 ps     50 ps                          228 ps, 16.9 ps skew
-hub tree, delayed to match                      about 250 ps     within the partition's window
+=============================================== ================ ============================== ==============================
+part                                            insertion        skew share                     measured (flat-1, SS)
+=============================================== ================ ============================== ==============================
+trunk, top port to partition pins and hub root  about 250 ps     30 ps                          about 320 ps, 5.5 ps between pins
+partition tree                                  about 250 ps     50 ps                          220 ps mean (chan-run3), 36.8 ps skew
+hub tree, delayed to match                      about 250 ps     within the partition's window  hub mean 2.7 ps after the partitions'
 spread between the levels over corners                           20 ps
-total                                           about 500 ps     100 ps
+total                                           about 500 ps     100 ps                         536.4 ps mean, 568.6 ps latest, 67.0 ps
 limit                                           595 ps           100 ps
-=============================================== ================ ============================== ======================
+=============================================== ================ ============================== ==============================
 
 The 95 ps left below the insertion limit covers the slow corner's growth of the trunk. The partition's trees are built from LVT BUFx8 to BUFx24, and the clock slew is 38.6 ps at the typical corner (run chan-run1). The project's flat timing script measures skew and insertion over both levels together, since the top's own figures count only its own registers.
 
