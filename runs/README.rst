@@ -17,10 +17,15 @@ top-place-1            5d84493       top         placement -22   --    -7.8     
 top-place-2            fdd0b0e       top         placement -41   --    -7.7      --    --       2,155 (19,030)
 top-route-1            f017256       top         route     -30   -30   -44.1     248   18       2,299 (18,308)
 top-route-2            aaaa6f4       top         route     +6.6  0     +3.3      250   0        2,825 (24,611)
+chan-run3              c110d89       partition   sign-off  +38.6 0     +5.3      0     0        4,549 (25,888)
+top-route-3            c110d89       top         route     +7.2  0     +1.9      --    0        2,826 (24,294)
+top-route-4            799998f       top         route     +18.8 0     +5.8      --    0        2,734 (23,340)
+top-run1               799998f       top         sign-off  +18.1 0     +5.5      --    2,818    2,734 (23,347)
+top-run2               0589d30       top         sign-off  +18.1 0     +5.5      --    2,818    2,734 (23,347)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``.
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3).
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.

@@ -24,10 +24,11 @@ drumfish_top,cell_area_um2,2734.39
 drumfish_top,core_area_um2,131572
 drumfish_top,die_area_um2,133420
 drumfish_top,excepted_endpoints,340
-drumfish_top,exceptions,19
+drumfish_top,exceptions,18
 drumfish_top,hold_slack_ns,0.005469
 drumfish_top,max_delays_ns,16.8125
 drumfish_top,period_ns,0.9375
+drumfish_top,power_mw,263.107
 drumfish_top,setup_slack_ns,0.018125
 drumfish_top,synth_cells,5001
 drumfish_top,timed_endpoints,26742

@@ -32,3 +32,35 @@ power, ir               the workload named ``test=workload`` matched no run     
 Figures of this run, for the record: setup +18.1 ps (SS), hold +5.5 ps (FF), DRC markers 2,818 in one
 judged rule with the deck run on 296 of 1,476 windows, LVS pass, bench 31 of 31, coverage pass. The DRC took
 48 minutes of the 51-minute run.
+
+Second whole run
+----------------
+
+Run top-run2 at commit 0589d30: the top rebuilt from the flow of commit 20385ca, once the false path had come
+out (its figures equal top-route-4's), with the fixes above and a crossing entry for ``phy_rst_n`` into the
+partitions, whose own synchronizers release it. ``--record`` wrote its figures to ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF FAIL drumfish_top (not signed off): 26 passed; failed: ir; open: drc; not applicable: frozen,
+    antenna, rebuilt, goals, faults, record
+
+==================================== ============== ==============
+figure                               top-run1       top-run2
+==================================== ============== ==============
+setup WNS, SS (ps)                   +18.1          +18.1
+hold WNS, FF (ps)                    +5.5           +5.5
+mutants, all / control               24/30, --      29/30, 18/20
+coverage, lines / branches           pass           95.3 / 90.6%
+power on the workload (mW)           not run        263.1 (all eight partitions)
+static IR drop                       not run        4.49% VDD, 4.80% VSS (limit 1.5%)
+DRC, judged markers                  2,818          2,818 (pending, tool)
+levels                               fail (row)     pass, on chan-run3's GDS
+==================================== ============== ==============
+
+The IR drop is the one miss that is not the command's: its worst nodes are the partitions' own nodes near
+their centres (31.4 and 33.6 mV), while the top's own cells reach 8.9 and 9.6 mV (1.3%). Whether the
+analysis spreads each partition's 46 mA over its strap pins or draws it at one node has not been settled,
+so the top grid's share over the partitions is open in the pending list. The DRC markers are the nested
+SRAM pins described above, and ``make check-nested-pins`` finds all 2,818 on SRAM power pins inside the
+partitions.
