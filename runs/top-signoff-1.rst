@@ -58,9 +58,14 @@ DRC, judged markers                  2,818          2,818 (pending, tool)
 levels                               fail (row)     pass, on chan-run3's GDS
 ==================================== ============== ==============
 
-The IR drop is the one miss that is not the command's: its worst nodes are the partitions' own nodes near
-their centres (31.4 and 33.6 mV), while the top's own cells reach 8.9 and 9.6 mV (1.3%). Whether the
-analysis spreads each partition's 46 mA over its strap pins or draws it at one node has not been settled,
-so the top grid's share over the partitions is open in the pending list. The DRC markers are the nested
+The IR drop is the one miss that is not the command's. Its worst nodes lie at the centre of a partition's M6
+supply strap (31.4 mV at u_chan6, 1327.89 um, 28.11 um). The command's current report shows each such node
+feeding about 5 mA into the strap's two halves, a ninth of the partition's 46 mA: the analysis draws a
+hardened block's current at one point of each supply pin shape, so the current runs sideways along the
+0.288 um strap to the top's M7 vias, while the partition's cells draw it all along the strap through their
+M5 straps every 2.16 um. Diagnostic copies of the command's own analysis script, each with one layer's
+resistance set near zero, read 3.52% with M8 ideal, 3.79% with M7, 4.18% with V6 and 0.70% with M6, which
+places the drop in the strap. No analysis of the project's own that spreads the partition's current has
+been run, so the item stays open in the pending list; the top's own cells reach 1.3%. The DRC markers are the nested
 SRAM pins described above, and ``make check-nested-pins`` finds all 2,818 on SRAM power pins inside the
 partitions.
