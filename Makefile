@@ -64,15 +64,18 @@ FLAT_DIR := $(BUILD)/flat
 FLAT_CASES := slow:SS:func fast:FF:func slow:SS:shift fast:FF:shift typical:TT:func
 .PHONY: flat-timing flat-timing-fails
 
+# $(1) corner, $(2) mode, $(3) the top's SPEF, $(4) the partition's SPEF
+flat_sta = TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+    FLAT_SDC="constraints/top_$(2).sdc constraints/flat_crossings.sdc" \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
+    FLAT_TOP_SPEF=$(3) FLAT_CHAN_SPEF=$(4) sta -no_init -exit scripts/flat_timing.tcl
+
 # The cases run side by side, each in a session of its own.
 flat-timing: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(FLAT_DIR)
 	@for case in $(FLAT_CASES); do IFS=: read corner spef mode <<< "$$case"; \
-	    TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	    FLAT_SDC="constraints/top_$$mode.sdc constraints/flat_crossings.sdc" \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
-	    FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$spef.spef FLAT_CHAN_SPEF=$(FLAT_CHAN_RUN)/parasitics/$$spef.spef \
-	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner-$$mode.log 2>&1 & done; wait
+	    $(call flat_sta,$$corner,$$mode,$(FLAT_TOP_RUN)/parasitics/$$spef.spef,$(FLAT_CHAN_RUN)/parasitics/$$spef.spef) \
+	    > $(FLAT_DIR)/$$corner-$$mode.log 2>&1 & done; wait
 	@for case in $(FLAT_CASES); do IFS=: read corner spef mode <<< "$$case"; log=$(FLAT_DIR)/$$corner-$$mode.log; \
 	    grep -h "^flat: \|^FLAT " $$log; grep -q "^FLAT PASS" $$log || failed="$$failed $$corner-$$mode"; done; \
 	    if test -n "$$failed"; then echo "FLAT FAIL:$$failed"; exit 1; fi; echo "FLAT PASS every case"
@@ -111,11 +114,8 @@ signoff:
 flat-timing-fails: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(FLAT_DIR)
 	$(PYTHON) tests/cases/rc_scaled_spef.py $(FLAT_TOP_RUN)/parasitics/SS.spef $(FLAT_DIR)/late_partition.spef 100 u_chan3:phy_clk
-	@$(call must_fail,TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=slow FLAT_MODE=func \
-	    FLAT_SDC="constraints/top_func.sdc constraints/flat_crossings.sdc" \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
-	    FLAT_TOP_SPEF=$(FLAT_DIR)/late_partition.spef FLAT_CHAN_SPEF=$(FLAT_CHAN_RUN)/parasitics/SS.spef \
-	    sta -no_init -exit scripts/flat_timing.tcl,$(FLAT_DIR)/late_partition.log,FLAT,"FLAT FAIL phy_clk skew")
+	@$(call must_fail,$(call flat_sta,slow,func,$(FLAT_DIR)/late_partition.spef,$(FLAT_CHAN_RUN)/parasitics/SS.spef) \
+	    ,$(FLAT_DIR)/late_partition.log,FLAT,"FLAT FAIL phy_clk skew")
 
 # the top's DRC markers that stand on the SRAM power pins inside the partitions, whose GDS
 # leaves the SRAMs empty at the top (signoff/pending, drumfish_top:drc)

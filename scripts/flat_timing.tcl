@@ -103,8 +103,7 @@ proc arrivals {clock} {
         || abs($late) > 1e6 || abs($early) > 1e6} {
       continue
     }
-    set middle [expr {($late + $early) / 2.0}]
-    set entry [list [get_full_name $pin] $middle $middle]
+    set entry [list [get_full_name $pin] [expr {($late + $early) / 2.0}]]
     if {[string match fakeram* $master]} {
       lappend macros $entry
     } else {
@@ -122,8 +121,7 @@ proc spread {entries} {
   foreach entry $entries {
     set total [expr {$total + [lindex $entry 1]}]
   }
-  set latest [lindex [lsort -real -index 2 $entries] end]
-  return [list [llength $entries] [expr {$total / [llength $entries]}] $first $last $latest]
+  return [list [llength $entries] [expr {$total / [llength $entries]}] $first $last]
 }
 
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
@@ -132,11 +130,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     lappend failures "clock $clock reaches no register"
     continue
   }
-  lassign [spread $sinks] count mean first last latest
+  lassign [spread $sinks] count mean first last
   set skew [expr {[lindex $last 1] - [lindex $first 1]}]
-  set insertion [lindex $latest 2]
+  set insertion [lindex $last 1]
   puts [format "flat: clock %s registers %d mean %.1f earliest %.1f (%s) latest %.1f (%s) skew %.1f insertion %.1f (%s)" \
-    $clock $count $mean [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0] $skew $insertion [lindex $latest 0]]
+    $clock $count $mean [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0] $skew $insertion [lindex $last 0]]
   set own {}
   foreach entry $sinks {
     if {![regexp {^u_chan\d/} [lindex $entry 0]]} {
@@ -144,11 +142,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     }
   }
   if {[llength $own] > 0 && [llength $own] < [llength $sinks]} {
-    lassign [spread $own] count mean first last latest
+    lassign [spread $own] count mean first last
     puts [format "flat: clock %s top registers %d mean %.1f earliest %.1f latest %.1f" $clock $count $mean [lindex $first 1] [lindex $last 1]]
   }
   if {[llength $macros] > 0} {
-    lassign [spread $macros] count mean first last latest
+    lassign [spread $macros] count mean first last
     puts [format "flat: clock %s SRAMs %d mean %.1f earliest %.1f latest %.1f" $clock $count $mean [lindex $first 1] [lindex $last 1]]
   }
 
