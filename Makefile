@@ -93,8 +93,8 @@ check-clock-latency-fails:
 # every level from a clean checkout to GDS, each judged by the sign-off command, then the
 # project's own checks; a failing step fails the target once the rest has run
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check-scan-chan check-vt \
-    check-rc-chan check-margins-chan equiv-chan
+SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check-scan-chan check-scan-top \
+    check-late-ack check-vt check-rc-chan check-margins-chan check-nested-pins equiv-chan
 .PHONY: signoff signoff-chan signoff-top
 
 signoff-chan: final-chan
