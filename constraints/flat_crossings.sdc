@@ -1,8 +1,16 @@
 # the partitions' own crossings in the top's clock names, read after the top's constraints
 # for flat timing across both levels; bounds and reasons as in the partition's constraints
-set crossing_bound [expr {937.5 - 25 - 100}]
+set crossing_bound [expr {937.5 - 25 - 20}]
 set shift [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"}]
 set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
+
+# phy_rst_n on into the partitions' reset synchronizers, where the top's own bound ends at their pins
+if {$shift} {
+    set reset_bound [expr {0.4 * 10000 + 10000}]
+} else {
+    set reset_bound [expr {2 * 937.5}]
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports phy_rst_n] -through [get_pins u_chan*/phy_rst_n]
 
 foreach channel {0 1 2 3 4 5 6 7} {
     foreach lane {0 1} {

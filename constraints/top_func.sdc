@@ -26,6 +26,12 @@ if {![info exists ::env(SDC_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
     # functional mode: the reset synchronizers drive the resets
     set_case_analysis 0 [get_ports scan_mode]
+} else {
+    # scan_mode is constant in every mode, and both sign-off modes hold it by case analysis. Left
+    # free, it would start a phy_clk path through the reset synchronizers' outputs to apb_pready
+    # and apb_pslverr, which the phy_clk to pclk crossing bound then reads against the APB
+    # output budget.
+    set_false_path -from [get_ports scan_mode]
 }
 
 # drivers and loads
@@ -113,13 +119,22 @@ set_max_delay $apb_bound -ignore_clock_latency -from [get_clocks phy_clk] -to [g
 # phy_clk into pclk: the synchronizers take any arrival
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks pclk]
 
+# reset synchronizers
+# The resets are bounded only up to the synchronizers' clear pins and the partitions' reset pins. Past
+# a clear pin the assertion runs on through the flops' clear-to-output arcs to apb_pready and
+# apb_pslverr, which drop at once, while the APB master is held in the same reset. Timers differ on
+# those arcs, so a bound open at its end was read by one timer and not by the other.
+set phy_reset_ends [concat [get_pins {u_phy_reset_sync.stage*/RESETN u_apb_slave.u_phy_reset_view.stage*/RESETN}] \
+    [get_pins u_chan*/phy_rst_n]]
+set apb_reset_ends [get_pins {u_apb_reset_sync.stage*/RESETN u_apb_bridge.u_apb_reset_view.stage*/RESETN}]
+
 # phy_rst_n clears every reset synchronizer at once, and the release behind it passes two flops in each
 # domain, so it reaches no register until a full period after it reaches the synchronizer. An assertion
 # held for at least one period therefore resets every register if it arrives within two periods.
-set_max_delay [expr {2 * $phy_period}] -ignore_clock_latency -from [get_ports phy_rst_n]
+set_max_delay [expr {2 * $phy_period}] -ignore_clock_latency -from [get_ports phy_rst_n] -to $phy_reset_ends
 # phy_rst_n: the reset synchronizers take any arrival
 set_false_path -hold -from [get_ports phy_rst_n]
 # presetn is asserted asynchronously and released through the APB side's reset synchronizer
-set_max_delay $phy_period -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $phy_period -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_ends
 # presetn: the reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports presetn]

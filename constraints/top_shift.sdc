@@ -86,12 +86,17 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # In shift scan_mode holds every synchronizer's output released, so phy_rst_n and presetn reach only the
 # synchronizers' asynchronous pins, and the two-flop synchronizers take any arrival. The bound counts
 # from the port's own budget, since the input delay is part of the path, and gives one shift period after it.
+# As in the functional mode it ends at the clear pins and the partitions' reset pins, where timers differ
+# on the clear-to-output arcs.
 set reset_bound [expr {$shift_budget + $shift_period}]
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports phy_rst_n]
+set phy_reset_ends [concat [get_pins {u_phy_reset_sync.stage*/RESETN u_apb_slave.u_phy_reset_view.stage*/RESETN}] \
+    [get_pins u_chan*/phy_rst_n]]
+set apb_reset_ends [get_pins {u_apb_reset_sync.stage*/RESETN u_apb_bridge.u_apb_reset_view.stage*/RESETN}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports phy_rst_n] -to $phy_reset_ends
 # phy_rst_n: the reset synchronizers take any arrival
 set_false_path -hold -from [get_ports phy_rst_n]
 # presetn is asserted asynchronously and released through the APB side's reset synchronizer
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_ends
 # presetn: the reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports presetn]
 

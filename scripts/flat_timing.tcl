@@ -162,6 +162,67 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   }
 }
 
+# read FIFO crossing lag
+# The partition's crossing bound allows the rclk tree to reach the FIFO entries this much
+# later than the phy_clk tree reaches the registers behind them, each counted from the
+# partition's own clock pin. The earliest phy_clk register of the partition stands in for
+# the read registers.
+set lag_allowance [expr {[info exists ::env(FLAT_LAG_ALLOWANCE)] ? $::env(FLAT_LAG_ALLOWANCE) : 20.0}]
+
+proc root_arrival {net_name} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] is_hierarchical]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late] && abs($late) < 1e6} {
+      return $late
+    }
+  }
+  return ""
+}
+
+if {$mode eq "func"} {
+  lassign [arrivals phy_clk] phy_sinks -
+  set worst_lag ""
+  foreach partition $partitions {
+    set phy_root [root_arrival $partition/phy_clk]
+    set phy_own [lsearch -all -inline -glob -index 0 $phy_sinks $partition/*]
+    if {$phy_root eq "" || [llength $phy_own] == 0} {
+      lappend failures "no phy_clk arrival in $partition"
+      continue
+    }
+    lassign [spread $phy_own] - - phy_first -
+    set phy_insertion [expr {[lindex $phy_first 1] - $phy_root}]
+    set channel [string range $partition end end]
+    foreach lane {0 1} {
+      set rclk_root [root_arrival $partition/rclk$lane]
+      lassign [arrivals ch${channel}_rclk$lane] rclk_sinks -
+      if {$rclk_root eq "" || [llength $rclk_sinks] == 0} {
+        lappend failures "no rclk$lane arrival in $partition"
+        continue
+      }
+      lassign [spread $rclk_sinks] - - - rclk_last
+      set rclk_insertion [expr {[lindex $rclk_last 1] - $rclk_root}]
+      set lag [expr {$rclk_insertion - $phy_insertion}]
+      if {$worst_lag eq "" || $lag > [lindex $worst_lag 0]} {
+        set worst_lag [list $lag $partition $lane $rclk_insertion $phy_insertion]
+      }
+    }
+  }
+  if {$worst_lag ne ""} {
+    lassign $worst_lag lag partition lane rclk_insertion phy_insertion
+    puts [format "flat: crossing lag %.1f ps (%s rclk%d latest %.1f ps, phy_clk earliest %.1f ps from the partition pins), allowance %.1f ps" \
+      $lag $partition $lane $rclk_insertion $phy_insertion $lag_allowance]
+    if {$lag > $lag_allowance} {
+      lappend failures [format "crossing lag %.1f ps over the allowance of %.1f ps" $lag $lag_allowance]
+    }
+  }
+}
+
 # timing
 # setup counts at the slow and typical corners, hold at the fast corner
 foreach {check kind} {max setup min hold} {
