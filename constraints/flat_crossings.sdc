@@ -1,6 +1,6 @@
 # the partitions' own crossings in the top's clock names, read after the top's constraints
 # for flat timing across both levels; bounds and reasons as in the partition's constraints
-set crossing_bound [expr {937.5 - 25 - 20}]
+set crossing_bound [expr {937.5 - 25 - 20 - 80}]
 set shift [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"}]
 set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
 
