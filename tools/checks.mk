@@ -111,6 +111,16 @@ check-margins-chan: $(CHAN_BUILD)/final/final.def
 check-margins-fails: $(CHAN_BUILD)/final/final.def
 	@$(call must_fail,$(PYTHON) scripts/check_margins.py --config tests/cases/margins_bad.mk --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins_bad.log,MARGINS,"placement optimistic by" "clock tree pessimistic by")
 
+# the same figures of the top against its own sign-off run
+TOP_MARGINS_RUN ?= build/signoff/drumfish_top
+.PHONY: check-margins-top check-margins-top-fails
+
+check-margins-top: $(TOP_BUILD)/final/final.def
+	@$(call judged,$(PYTHON) scripts/check_margins.py --level top --signoff $(TOP_MARGINS_RUN)/report.json --layout $<,$(TOP_BUILD)/margins.log,MARGINS)
+
+check-margins-top-fails: $(TOP_BUILD)/final/final.def
+	@$(call must_fail,$(PYTHON) scripts/check_margins.py --level top --config tests/cases/margins_top_bad.mk --signoff $(TOP_MARGINS_RUN)/report.json --layout $<,$(TOP_BUILD)/margins_bad.log,MARGINS,"placement pessimistic by" "global route optimistic by")
+
 # the top's bus master with one partition's acknowledge forced late, a bench of its own
 # because the sign-off bench may not reach inside the design
 .PHONY: check-late-ack
