@@ -128,7 +128,7 @@ depth         offset cap       spread tolerated   spread (ns)      FIFO cells, b
 
 Each entry was estimated at about 150 cells a lane (73 flops, their share of the clock gates and of the read multiplexer). The first synthesis measured about 140 a lane, from the 1,106 cells between depths 8 and 12 (run chan-synth-fifo-depth). The depth is 12, which is the default of the RTL parameter, so a lane tolerates a spread of 7 cycles and trains offsets from 2 to 11. A spread of less than one cycle between the two lanes of one channel would need only depth 6. The drift margin of one period is the plan's assumption, and the retrain interval must keep it true.
 
-The drift margin is counted above the trained offsets. Below them, the lane at the minimum offset of 2 has no whole-cycle allowance, because the 6-cycle limit leaves no spare stage. If that lane's read timing moves later by more than the 125 ps that the crossing bound keeps below one period (see `Clocks`_), its data is read before it has settled. The offset step therefore reruns at every full retrain, and ``RETRAIN_INTERVAL`` must be set short enough for the DRAM's rate of drift.
+The drift margin is counted above the trained offsets. Below them, the lane at the minimum offset of 2 has no whole-cycle allowance, because the 6-cycle limit leaves no spare stage. If that lane's read timing moves later by more than the 80 ps that the crossing bound keeps for drift (see `Clocks`_), its data can be read before it has settled. The offset step therefore reruns at every full retrain, and ``RETRAIN_INTERVAL`` must be set short enough for the DRAM's rate of drift.
 
 Memories
 ~~~~~~~~
@@ -157,7 +157,9 @@ clock                            level     period    source
 ``pclk``                         top       10 ns     APB, asynchronous
 ================================ ========= ========= =========================================================
 
-``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps) and the difference in insertion between ``rclkL`` at the entries and marker and ``phy_clk`` at the read register and synchronizer, taken as 100 ps. The bound is 812.5 ps, and the minimum offset of 2 relies on it. The routed partition's mean insertion is 228 ps for ``phy_clk`` and 167 and 160 ps for ``rclk0`` and ``rclk1`` (run chan-run1), a difference of at most 68 ps, so the 100 ps stands.
+``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps), the lag of ``rclkL`` at the entries and marker behind ``phy_clk`` at the partition's registers, and 80 ps that a lane at the minimum offset keeps for drift. The bound is 812.5 ps, and the minimum offset of 2 relies on it.
+
+The lag was first taken as 100 ps. Flat timing measures it on the built trees of both levels, each tree counted from the partition's own clock pin, with the earliest ``phy_clk`` register of the partition standing in for the read registers. The latest FIFO entry trails that register by -23.7 ps at SS and -10.3 ps at FF, so the entries are clocked first (layouts of chan-run3 and top-run2 with the flow's extraction; every flat timing run measures it again). The bound allows 20 ps, and flat timing fails when a rebuilt tree lags by more, as it does on a partition SPEF whose ``rclk0`` pin wire is 16 times heavier (``make flat-lag-fails``). At the minimum offset of 2 the read register loads at the second ``phy_clk`` edge after the write, at least one period after it in the worst phase that training accepts. The data therefore settles within the bound, 125 ps before that edge: 25 ps for setup, 20 ps for the lag and 80 ps for drift, so the minimum offset of 2 holds.
 
 Resets
 ~~~~~~
@@ -305,10 +307,49 @@ Over ``u_chan1`` to ``u_chan6`` the counts at placement are higher than the esti
 
 The bus is registered at the hub and at each partition. The farthest partition pins are about 710 um from the hub's bus registers: three and a half partitions (658 um), four channels (41 um) and about 11 um inside the hub. The budgets below were derived for 714 um and still cover it.
 
-Top power
-~~~~~~~~~
+Power grid
+~~~~~~~~~~
 
-M8 and M9 form the top's mesh, fed from the bump grid of `IR drop`_. M7 stubs carry it down to the partitions' M6 straps, and the hub has its own M1, M2, M5 and M6 grid.
+The bumps feed M9, M8 and M7 form the top's mesh, and the mesh reaches each partition through V6 arrays on the partition's M6 straps, which are its supply pins. The hub and the channels have their own M1, M2, M5 and M6 grid under the mesh. The table gives the grid of both levels, with the grid before the redesign in parentheses.
+
+===== ============================================================ ===================================================================
+layer partition                                                    top
+===== ============================================================ ===================================================================
+M1-M2 rails, 0.018 um                                              rails in the hub, channels and strips
+M5    0.216 um at 2.16 um a rail, north-south                      the same in the hub and channels, none over the partitions
+M6    0.544 (0.288) um, VDD and VSS 0.096 um apart, pairs at 5.4   the same lines in the hub and channels
+      um, south two thirds only
+M7    none                                                         0.544 um at 10.8 um a rail, and at 5.4 um (10.8 um) over the
+                                                                   partitions
+M8    none                                                         1.6 um at 5.4 um (10.8 um) a rail, east-west
+M9    none                                                         two straps of 2.0 um (one of 1.6 um) over each bump column
+===== ============================================================ ===================================================================
+
+Drop through the grid
+^^^^^^^^^^^^^^^^^^^^^
+
+The drop is worked out by hand from the kit's resistances: 0.38 ohm a square on M6, 0.401 on M7 to M9, and 8.2 ohm a V6 cut. A partition draws 32.1 mW on the workload (run chan-run3), which is 45.9 mA on each rail at 0.7 V, or 5.1 mA on each of its nine straps of a rail. A V6 array on a 0.288 um strap has 6 cuts and one on a 0.544 um strap 14.
+
+The partition's cells draw their current all along each strap, through the partition's M5 straps. Between two V6 arrays of its supply a distance p apart, a strap of width w then drops (I/L) p\ :sup:`2`/8 times 0.38/w, with I/L = 5.1 mA over 186 um. Each array carries I p/L. The M8 straps carry each column's current sideways to the M9 straps 40 um apart, an even load of 45.9 mA over the partition's 188 um, so they drop (45.9 mA/188 um) 40\ :sup:`2`/8 times 0.401/W\ :sub:`8`, with W\ :sub:`8` the M8 width of a rail over the die's height. M9 carries the current north and south from the two bump rows. Its worst span is the 21.8 um between the north row and the die's edge, which carries its share of a 40 um column's current (9.2 mA of the top's 376 mA) as an even load, and drops half of that share times the span's resistance.
+
+The sign-off command's analysis does not draw it so. It puts each strap's share at the strap's centre, so that all nine shares of a rail enter at the partition's centre line. Each share then runs sideways along M6 to the two nearest V6 arrays of its supply, d\ :sub:`1` and d\ :sub:`2` away, and drops 5.1 mA times 0.38/w times d\ :sub:`1`\ d\ :sub:`2`/(d\ :sub:`1` + d\ :sub:`2`). The nearer array carries most of it. The two M7 straps there carry nearly all of the partition's 45.9 mA to M8, and M8 carries it sideways to the two M9 straps, e\ :sub:`1` and e\ :sub:`2` away, which drops 45.9 mA times 0.401/W\ :sub:`8` times e\ :sub:`1`\ e\ :sub:`2`/40 um. The distances differ from partition to partition, since the partitions' pitch of 198.288 um is no multiple of the M7 pitch or the bump pitch.
+
+The table gives both ways for the grid before and after the redesign, in mV, with the feed at the bumps, for the worst partition (``u_chan5`` before and ``u_chan6`` after, in the command's way).
+
+=============== =============== =============== =============== ===============
+term            cells, before   cells, after    command, before command, after
+=============== =============== =============== =============== ===============
+M6 sideways     0.53            0.07            16.7            4.7
+V6              0.40            0.09            4.5             1.7
+M7              0.38            0.05            4.3             0.9
+M8              1.74            0.81            12.6            6.5
+M9 from bumps   6.72            2.69            24.7            9.3
+total           9.8 (1.40%)     3.7 (0.53%)     62.8 (8.97%)    23.1 (3.31%)
+=============== =============== =============== =============== ===============
+
+Drawn as the cells draw it, the grid before the redesign already dropped less than 1.5%, and the M9 span from the bumps was its largest term. Drawn as the command draws it, the partition's current crowds onto one M6 strap segment, one V6 array, two M7 straps and the M8 straps at one point. The redesign widens the partition's straps to the layer's widest table width, halves the M7 pitch over the partitions and the M8 pitch, and doubles the M9 under each bump. Each change lowers the drop in both ways. The north third of the partition keeps no M6, and the strips above and below the partitions keep the mesh's M7 pitch, so their stacks between M2 and M7 do not double. The cost is 72 of the partition's M6 tracks in its south two thirds (about 11%).
+
+The sign-off command's own figures follow the hand figures, about a fifth below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the grid before the redesign read 7.13% on VDD and 6.56% on VSS, and the redesigned grid reads 2.07% and 2.34% (run top-grid-2). The project's own check (``make check-ir-spread``) draws each partition's current at every crossing of its M5 and M6 straps, feeds the grid at the bumps and adds the partition's own drop. On the redesigned grid it reads 0.97% on VDD and 1.08% on VSS against the 2% of both levels together, with the top's part at 0.71% and 0.81%. The same check with the command's lumping reads 2.41% and 2.56%, close to the command's own figures, so the command's remaining miss comes from putting each strap's current at its centre (record of runs top-grid).
 
 Clock trees
 -----------
@@ -407,23 +448,24 @@ IR drop
 
 Static IR drop is at most 2% of the supply. The drops of the levels add, so the limit is shared out between them.
 
-========== ======= ========================= ============================ ===========================================================
-level      share   at 0.7 V (typical)        measured                     fed from
-========== ======= ========================= ============================ ===========================================================
-partition  0.5%    3.5 mV                    0.29%, 2.0 mV (chan-run1)    all its M6 straps, which are its supply pins
-top        1.5%    10.5 mV                   not yet run                  the bump grid below, through M9, M8 and M7 to the partitions' straps
-total      2%      14 mV
-========== ======= ========================= ============================ ===========================================================
+========== ======= ========================= ================================== ===========================================================
+level      share   at 0.7 V (typical)        measured                           fed from
+========== ======= ========================= ================================== ===========================================================
+partition  0.5%    3.5 mV                    0.26%, 1.8 mV (top-grid-1)         all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   0.81% spread, 2.34% lumped         the bump grid below, through M9, M8 and M7 to the partitions' straps
+                                             (top-grid-2)
+total      2%      14 mV                     1.08% spread (top-grid-2)
+========== ======= ========================= ================================== ===========================================================
 
-A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid.
+A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid. The figures are the worse rail's. "Spread" draws each partition's current along its straps and "lumped" at their centres, as the sign-off command does (see `Power grid`_).
 
 The top's IR analysis assumes this bump grid, which chip integration must confirm:
 
 - each supply has bumps 40 um apart in both directions, in two rows at 20 um and 60 um from the die's south edge;
 - VDD bumps stand at x = 20 + 40i um and VSS bumps at x = 40 + 40i um, so the two supplies alternate every 20 um along a row;
-- M9 straps are 1.6 um wide and run north-south over every bump column of their supply, and each bump is one feed point on its strap.
+- two M9 straps of 2.0 um run north-south under every bump column of their supply, 1.6 um either side of its centre line, and each bump is one feed point on each of them.
 
-On the placed die of 1,630.1 by 81.8 um (run top-place-first) this is 82 VDD and 80 VSS feed points. The first estimate was about 210 mW in all (1.6 W/mm2, of which 96 mW is the 32 SRAMs), or about 3.7 mA at each VDD bump. The routed partition draws 32.6 mW on the workload, 12 mW of it in its four SRAMs at the assumed 3 mW (run chan-run1). Eight partitions therefore draw about 260 mW before the top's own logic is counted, about 2.0 W/mm2 over 0.133 mm2 and at least 4.5 mA at each VDD bump. The SRAM power and the top's share are estimates, which the top's power and IR runs with these feed points replace.
+On the placed die of 1,630.1 by 81.8 um (run top-place-first) this is 82 VDD and 80 VSS bumps, which the sign-off command's configuration lists as 164 and 160 feed points. The first estimate was about 210 mW in all (1.6 W/mm2, of which 96 mW is the 32 SRAMs), or about 3.7 mA at each VDD bump. The routed partition draws 32.6 mW on the workload, 12 mW of it in its four SRAMs at the assumed 3 mW (run chan-run1). Eight partitions therefore draw about 260 mW before the top's own logic is counted, about 2.0 W/mm2 over 0.133 mm2 and at least 4.5 mA at each VDD bump. The SRAM power and the top's share are estimates, which the top's power and IR runs with these feed points replace.
 
 Timing targets and margins
 --------------------------

@@ -12,10 +12,14 @@ import sys
 WINDOW_PS = 30.0
 CENTRE_PS = 15.0
 STAGES = (
-    ("placement", "CHAN_PLACE_SETUP_MARGIN"),
-    ("clock tree", "CHAN_TREE_SETUP_MARGIN"),
-    ("global route", "CHAN_GLOBAL_ROUTE_SETUP_MARGIN"),
+    ("placement", "PLACE_SETUP_MARGIN"),
+    ("clock tree", "TREE_SETUP_MARGIN"),
+    ("global route", "GLOBAL_ROUTE_SETUP_MARGIN"),
 )
+LEVELS = {
+    "chan": "CHAN",
+    "top": "TOP",
+}
 NUMBER = r"[-+]?\d+(?:\.\d*)?"
 
 
@@ -31,14 +35,15 @@ def read(path):
         raise InputError(f"cannot read {path}: {error.strerror}")
 
 
-def settings(path):
+def settings(path, prefix):
     values = {}
     for line in read(path).splitlines():
         match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
     margins = {}
-    for stage, name in STAGES:
+    for stage, suffix in STAGES:
+        name = f"{prefix}_{suffix}"
         if name not in values:
             raise InputError(f"{path} sets no {name}")
         if not re.fullmatch(NUMBER, values[name]):
@@ -47,14 +52,31 @@ def settings(path):
     return margins
 
 
+def first_table(path):
+    lines = read(path).splitlines()
+    while lines and not lines[0].strip():
+        lines.pop(0)
+    table = []
+    for line in lines:
+        if not line.strip():
+            break
+        table.append(line)
+    return table
+
+
+# The top's table adds a hold row, an all row and notes in parentheses.
 def placement_wns(path):
-    lines = [line for line in read(path).splitlines() if line.strip()]
+    lines = first_table(path)
     if not lines or not lines[0].startswith("group"):
         raise InputError(f"{path}: no group table")
     slacks = []
     for line in lines[1:]:
-        match = re.fullmatch(rf"\s*(\w+)\s+({NUMBER})\s+({NUMBER})\s*", line)
+        match = re.fullmatch(rf"\s*(\w+)\s+({NUMBER})(?:\s+({NUMBER}))?\s*(?:\(.*\))?\s*", line)
         if not match:
+            raise InputError(f"{path}: unparsed line: {line}")
+        if match.group(1) in ("hold", "all"):
+            continue
+        if match.group(3) is None:
             raise InputError(f"{path}: unparsed line: {line}")
         slacks.append(float(match.group(2)))
     if not slacks:
@@ -63,7 +85,7 @@ def placement_wns(path):
 
 
 def stage_wns(path):
-    lines = [line for line in read(path).splitlines() if line.strip()]
+    lines = first_table(path)
     if not lines or not lines[0].split()[:3] == ["corner", "setup", "WNS"]:
         raise InputError(f"{path}: no corner table")
     for line in lines[1:]:
@@ -93,18 +115,25 @@ def signed_off(path, figure, layout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--config", default="flow/chan/config.mk")
-    parser.add_argument("--placement", default="build/chan/placed_slack.rpt")
-    parser.add_argument("--clock-tree", default="build/chan/reports/4_cts_slack.rpt")
-    parser.add_argument("--global-route", default="build/chan/reports/5_grt_slack.rpt")
-    parser.add_argument("--signoff", default="build/signoff/chan-run1/report.json")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="chan")
+    parser.add_argument("--config", help="default: flow/LEVEL/config.mk")
+    parser.add_argument("--placement", help="default: the level's placement slack report")
+    parser.add_argument("--clock-tree", help="default: build/LEVEL/reports/4_cts_slack.rpt")
+    parser.add_argument("--global-route", help="default: build/LEVEL/reports/5_grt_slack.rpt")
+    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     parser.add_argument("--figure", default="setup_slack_func_SS_ns")
-    parser.add_argument("--layout", default="build/chan/final/final.def",
-                        help="final layout of the run that made the stage reports")
+    parser.add_argument("--layout", help="final layout of the run that made the stage reports")
     arguments = parser.parse_args()
+    level = arguments.level
+    placement_report = {"chan": "build/chan/placed_slack.rpt", "top": "build/top/placed.rpt"}[level]
+    arguments.config = arguments.config or f"flow/{level}/config.mk"
+    arguments.placement = arguments.placement or placement_report
+    arguments.clock_tree = arguments.clock_tree or f"build/{level}/reports/4_cts_slack.rpt"
+    arguments.global_route = arguments.global_route or f"build/{level}/reports/5_grt_slack.rpt"
+    arguments.layout = arguments.layout or f"build/{level}/final/final.def"
 
     try:
-        margins = settings(arguments.config)
+        margins = settings(arguments.config, LEVELS[level])
         wns = {
             "placement": placement_wns(arguments.placement),
             "clock tree": stage_wns(arguments.clock_tree),
@@ -120,7 +149,7 @@ def main():
           f"window {low:.1f} to {reference:.1f} ps")
     print(f"{'stage':<14}{'WNS':>8}{'margin':>8}{'with margin':>13}{'optimism':>10}{'centred margin':>16}  result")
     failures = []
-    for stage, name in STAGES:
+    for stage, _ in STAGES:
         margined = wns[stage] - margins[stage]
         optimism = wns[stage] - reference
         if margined > reference:

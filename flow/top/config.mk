@@ -63,6 +63,7 @@ export POST_PDN_TCL        = $(TOP_FLOW)/top/pdn_release.tcl
 export TOP_BUMP_PITCH   = 40
 export TOP_VDD_BUMP_X   = 20
 export TOP_VSS_BUMP_X   = 40
+export TOP_M9_SPLIT     = 1.6
 
 # placement
 # Port buffers are the BUFx4 in LVT that the partition's port budgets count on.
@@ -90,12 +91,23 @@ export TOP_BUS_INPUT_BUDGET   = 620
 export TOP_BUS_OUTPUT_BUDGET  = 630
 
 # stage margins (ps)
-# First values, as for the partition, to be corrected from the first signed-off run. A
-# hold margin over 0 pads thousands of top ports whose hold path is a partition output, a
-# port buffer and a few microns of wire, and which meet hold by a few ps.
-export TOP_PLACE_SETUP_MARGIN = 30
-export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 0
+# Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
+# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, from
+# the signed-off run top-run2 (18.1 ps). Placement times with ideal clocks, while the
+# partitions' views carry their own insertion, so it reads about 150 ps better than after
+# the tree. No stage repairs to these.
+export TOP_PLACE_SETUP_MARGIN        = 165
+export TOP_TREE_SETUP_MARGIN         = 19
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = 23
+
+# repair targets (ps)
+# Placement repairs the bus paths to TOP_PLACE_REPAIR_MARGIN, and the later stages aim at
+# SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN. A hold margin over 0 pads thousands of top
+# ports whose hold path is a partition output, a port buffer and a few microns of wire,
+# and which meet hold by a few ps.
+export TOP_PLACE_REPAIR_MARGIN = 30
+export SETUP_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN       = 0
 
 export NUM_CORES = 4
 

@@ -81,13 +81,24 @@ add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing [expr {$next_bot
 # M7 straps cross the partitions and the strips. M9 stands over the bump columns of
 # its supply, one pair every bump pitch. Offsets count to a strap's centre line.
 set bump_pitch $::env(TOP_BUMP_PITCH)
-set m9_width 1.6
 set vdd_bump $::env(TOP_VDD_BUMP_X)
 set vss_bump $::env(TOP_VSS_BUMP_X)
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.0
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_pitch 10.8
+set m7_offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+# M8 at half the M7 pitch, because it carries each column's current sideways to the M9
+# straps, which stand only over the bump columns
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+# Each bump column gets two M9 straps of the layer's widest width, one on each side of
+# the column's centre line under the bump, because M9 carries the column's current north
+# and south from the two bump rows. The grid builder takes one strap set a layer, so it
+# draws the west strap, and the step after it copies the strap and its V8 arrays east.
+set m9_width 2.0
+set m9_split $::env(TOP_M9_SPLIT)
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$vss_bump - $vdd_bump - $m9_width}] \
-  -pitch $bump_pitch -offset [expr {$vdd_bump - $core_left}] -starts_with POWER
+  -pitch $bump_pitch -offset [expr {$vdd_bump - $m9_split - $core_left}] -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -126,5 +137,23 @@ foreach column $columns {
 }
 
 # partition straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells drumfish_chan -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Over each partition the mesh gives way to a grid of the partition's own, with M7 at half
+# the mesh pitch, so that no point of a partition's M6 strap is more than a quarter of the
+# mesh pitch from a V6 array of its own supply. The strips above and below keep the mesh
+# pitch, so they get no more stacks. Each partition's offset puts its straps on the
+# mesh's lines and halfway between them.
+set partition_m7_pitch [expr {$m7_pitch / 2.0}]
+foreach inst $partitions {
+  set name [$inst getName]
+  set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set offset [expr {fmod($core_left + $m7_offset - $left, $partition_m7_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $partition_m7_pitch}]
+  }
+  define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances $name -halo {0 0 0 0} \
+    -grid_over_boundary
+  add_pdn_stripe -grid partition_$name -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $partition_m7_pitch -offset $offset
+  add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partition_$name -layers {M7 M8}
+}

@@ -68,5 +68,5 @@ puts "place: [dict size $west_nets] APB nets kept to $::env(TOP_APB_LAYERS)"
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 bus_budgets
-repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_PLACE_REPAIR_MARGIN)
 release_repeaters

@@ -180,7 +180,7 @@ foreach inst $partitions {
 }
 
 # supplies
-# Every M9 strap stands on a bump column of its own supply.
+# Every M9 strap stands under a bump of its own supply, one on each side of the column.
 foreach net {VDD VSS} bump [list $::env(TOP_VDD_BUMP_X) $::env(TOP_VSS_BUMP_X)] {
   set off_bump 0
   set count 0
@@ -189,8 +189,13 @@ foreach net {VDD VSS} bump [list $::env(TOP_VDD_BUMP_X) $::env(TOP_VSS_BUMP_X)] 
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         incr count
         set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set offset [expr {fmod($centre - $bump, $::env(TOP_BUMP_PITCH))}]
-        if {abs($offset) > 0.001 && abs($offset - $::env(TOP_BUMP_PITCH)) > 0.001} {
+        set offset [expr {fmod($centre - $bump + $::env(TOP_M9_SPLIT), $::env(TOP_BUMP_PITCH))}]
+        set twin [expr {fmod($centre - $bump - $::env(TOP_M9_SPLIT), $::env(TOP_BUMP_PITCH))}]
+        set near {}
+        foreach value [list $offset $twin] {
+          lappend near [expr {abs($value) < 0.001 || abs(abs($value) - $::env(TOP_BUMP_PITCH)) < 0.001}]
+        }
+        if {![lindex $near 0] && ![lindex $near 1]} {
           incr off_bump
         }
       }

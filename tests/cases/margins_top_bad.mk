@@ -1,0 +1,3 @@
+export TOP_PLACE_SETUP_MARGIN        = 400
+export TOP_TREE_SETUP_MARGIN         = 19
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -40
