@@ -475,10 +475,10 @@ item                                      target
 ========================================= ==============================================================================
 setup, SS 0.63 V 100 C                    0.9375 ns less 28 ps uncertainty, 5% OCV
 hold, SS and FF                           8 ps uncertainty, 5% OCV
-placed timing at the first milestone      within about 5% of the period at SS, with scan flops, clock gates, OCV and uncertainty
+placed timing at first placement          within about 5% of the period at SS, with scan flops, clock gates, OCV and uncertainty
 Vt                                        LVT for flops, clock tree and most logic, SLVT at most 35% of cells
 RC correlation                            estimated slack of the worst 200 partition endpoints within 20 ps of the extracted figure
-stage margins                             WNS with margin at placement, CTS and global route no better than the signed-off WNS and within 30 ps of it
+stage margins                             WNS with margin at placement, clock tree and global route no better than the signed-off WNS and within 30 ps of it, at both levels
 ========================================= ==============================================================================
 
 Partition results
