@@ -19,7 +19,7 @@ all: equiv-chan
 # technology set-up, shared by both levels
 TECH_FILES := $(addprefix $(TECH_DIR)/,tech.tcl tech.mk set_rc.tcl make_tracks.tcl layers.txt dont_use.txt \
     synth_dont_use.txt signal_cells.txt clock_cells.txt hold_cells.txt)
-STAGE_INPUTS_tech = flow/tech_setup.tcl $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules \
+STAGE_INPUTS_tech = flow/tech_setup.tcl flow/layer_rc.txt $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules \
     $(PLATFORM)/openRoad/make_tracks.tcl $(wildcard $(PLATFORM)/lef/asap7_tech_*.lef) \
     $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*L_1x_*.lef) $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_*LVT_*_nldm_2*.lib*) \
     $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lef/fakeram_256x64.lef
@@ -175,3 +175,28 @@ check-ir-spread-fails:
 	@$(PYTHON) scripts/ir_spread.py $(IR_SPREAD_ARGS) --top-def $(IR_SPREAD_DEF) --chan-lef $(IR_SPREAD_DIR)/no_straps.lef \
 	    > $(IR_SPREAD_DIR)/no_straps.log 2>&1; test $$? -eq 2 && grep "^IR SPREAD ERROR u_chan0 has no M6 VDD strap" \
 	    $(IR_SPREAD_DIR)/no_straps.log
+
+# per-layer RC of the estimates, fitted to the extraction of a sign-off run on the routed partition
+# and written to flow/layer_rc.txt for the technology set-up
+# The layout is not a prerequisite: a new fit changes the set-up, which would rebuild the layout
+# away from the run that extracted it.
+FIT_RUN ?= chan-rc1
+FIT_DIR := $(BUILD)/chan/fit
+FIT_DEF ?= $(CHAN_BUILD)/final/final.def
+fit_layer_rc = $(PYTHON) scripts/fit_layer_rc.py --def $(1) --spef $(CHAN_SIGNOFF_RUN)/parasitics/SS.spef \
+    --global-route $(FIT_DIR)/global_route --tech-lef $(call tech_list,TECH_LEF) --kit-rc $(PLATFORM)/setRC.tcl \
+    --run $(FIT_RUN)
+.PHONY: fit-layer-rc fit-layer-rc-fails
+
+fit-layer-rc: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(FIT_DIR)
+	FIT_DEF=$(FIT_DEF) FIT_OUTPUT=$(FIT_DIR)/global_route $(OPENROAD) -exit -no_init -no_splash -threads 2 \
+	    scripts/global_route_lengths.tcl > $(FIT_DIR)/global_route.log 2>&1 || { tail -5 $(FIT_DIR)/global_route.log; exit 1; }
+	@$(call judged,$(call fit_layer_rc,$(FIT_DEF)) --signoff-report $(CHAN_SIGNOFF_RUN)/report.json --output flow/layer_rc.txt \
+	    ,$(FIT_DIR)/fit.log,FIT)
+
+# the placed layout, which has no routed wire, against the routed one's estimates and extraction
+fit-layer-rc-fails:
+	@test -f $(FIT_DIR)/global_route.rest.spef || { echo "run make fit-layer-rc first"; exit 1; }
+	@$(call must_fail,$(call fit_layer_rc,$(CHAN_BUILD)/placed.def) --output $(FIT_DIR)/unrouted.txt \
+	    ,$(FIT_DIR)/unrouted.log,FIT,"FIT FAIL: only 0 routed signal nets")

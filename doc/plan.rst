@@ -508,19 +508,21 @@ Of the hold buffers, 768 stand on scan inputs and 621 on port paths, and none on
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level (``flow/chan/config.mk`` for the partition). A stage's margin is its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window. The first margins were 30, 20 and 20 ps. On the routed partition every stage read 15 to 19 ps worse than sign-off (run chan-run1, WNS +171.6 ps), so the margins are now near zero or negative.
+Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level (``flow/chan/config.mk`` for the partition). A stage's margin is its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window. The first margins were 30, 20 and 20 ps. On the routed partition every stage read 15 to 19 ps worse than sign-off (run chan-run1, WNS +171.6 ps), and the margins went to near zero.
+
+The margins rest on the layer RC of the estimates, so they are set again whenever it changes. With the fitted layer RC (see `RC correlation`_) the sign-off slack rose by 23 ps and placement's by 11 ps, and the margins of chan-run2 (66, 1 and 6 ps) left placement 11.2 ps below the window. They are now set from run chan-rc3.
 
 ================ ========== ============= ================= ================
 stage            WNS        setup margin  WNS with margin   hold margin
 ================ ========== ============= ================= ================
-placement        156.9 ps   0 ps          156.9 ps
-clock tree       153.5 ps   -3 ps         156.5 ps          6 ps
-global route     152.5 ps   -4 ps         156.5 ps          6 ps
+placement        86.7 ps    40 ps         46.7 ps
+clock tree       48.0 ps    1 ps          47.0 ps           6 ps
+global route     56.8 ps    10 ps         46.8 ps           6 ps
 detailed route                                              6 ps
-sign-off         171.6 ps
+sign-off         61.9 ps
 ================ ========== ============= ================= ================
 
-Every margined figure lies in the window from 141.6 to 171.6 ps, and ``scripts/check_margins.py`` passes on chan-run1. The check is seen to fail on a settings file with wrong margins (``tests/cases/margins_bad.mk``). The margins must be measured again on the run that signs off.
+Every margined figure lies in the window from 31.9 to 61.9 ps, and ``scripts/check_margins.py`` passes on chan-rc3. The check is seen to fail on a settings file with wrong margins (``tests/cases/margins_bad.mk``). The margins must be measured again on the run that signs off.
 
 Hold is repaired from the clock tree onwards to a margin of 6 ps, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps. Setup repair aims at 20 ps from the clock tree onwards.
 
@@ -529,7 +531,26 @@ RC correlation
 
 The technology set-up writes the per-layer RC that the placement and global route estimates use. After the partition's global route, the estimated slack of the worst 200 endpoints at the slow corner is compared, endpoint by endpoint, with the slack from extracted parasitics on the routed layout. Every endpoint must land within 20 ps. ``scripts/rc_correlation.tcl`` makes the comparison, and refuses a layout other than the one that the sign-off run extracted.
 
-On chan-run1 the correlation fails. The largest difference is -45.1 ps, at a drift-tracking register of lane 0 (191.1 ps estimated against 236.2 ps extracted), the mean is -11.7 ps, and 44 of the 200 endpoints lie beyond 20 ps. The global route estimate reads net capacitance 10 to 45% higher than extraction, so the estimate is pessimistic. The per-layer RC of the technology set-up has not been changed yet, and the figure is open.
+With the kit's figures the estimate is pessimistic. On chan-run3 the largest difference is -35.0 ps and the mean -7.7 ps, with 3 of the 200 endpoints beyond 20 ps (chan-run1 had -45.1 ps and 44 endpoints). The kit's figures are right per micron of drawn wire: fitted to the drawn lengths of the routed partition, the capacitance of every layer comes within 11% of the kit's, and the kit's figures give 2% more signal capacitance than extraction in total. The global route, however, counts 15% more signal wire than the router draws, and about twice as much on nets shorter than 2 um, because it measures wire between the centres of routing cells. It also puts more of the wire on M2 and M3. The estimate therefore reads 17.5% more signal capacitance and 32% more resistance than extraction (run chan-rc1, the layout of chan-run3 built again).
+
+The figures of M2 to M6 are fitted to the extraction against the global route's own lengths. The estimate is made on the routed layout once with the five layers at zero, which leaves what it puts on vias and other layers, and once for each layer with that layer alone at 1 kohm/um and 1 fF/um, which gives every net's length on that layer as the estimate counts it. For each of the 26,111 routed signal nets, the extracted capacitance and resistance less that rest are fitted to the five lengths by non-negative least squares. A stage's delay moves by about its driver's resistance times the error in its load, so each capacitance equation is weighted by the drive resistance of the net's driver. Each resistance equation is weighted by one over the square root of the net's length. M1, M7 and the vias keep the kit's figures, because the partition's global route uses neither M1 nor M7. The wire figures of the estimates before global route are the extracted totals per drawn micron, of the signal nets for signal wires and of the clock nets, which route with the tree's wider spacing, for clock wires. ``scripts/fit_layer_rc.py`` makes the fit (``make fit-layer-rc``) and writes ``flow/layer_rc.txt``, which names its run, and the set-up takes these figures from it. ``make fit-layer-rc-fails`` shows the fit refusing an unrouted layout.
+
+========== ========= ========= ========= ========= ============ ==============
+layer      R kit     R fitted  C kit     C fitted  C per drawn  global route
+           (ohm/um)  (ohm/um)  (fF/um)   (fF/um)   um (fF/um)   / drawn length
+========== ========= ========= ========= ========= ============ ==============
+M2         46.2      18.1      0.185     0.149     0.169        2.56
+M3         36.3      23.0      0.154     0.136     0.158        1.32
+M4         20.3      19.5      0.189     0.184     0.180        0.77
+M5         19.3      19.9      0.172     0.152     0.153        0.63
+M6         11.9      15.8      0.176     0.189     0.195        0.85
+signal     32.3      23.2      0.173     0.169
+clock      19.3      23.1      0.172     0.142
+========== ========= ========= ========= ========= ============ ==============
+
+The fit is that of run chan-rc1. The kit's clock figures were those of M5, where the tree's long runs go. On the layout it was fitted to, the estimate now reads 6.0% more signal capacitance than extraction and the same resistance. Nets from 5 to 100 um read within 4% of extraction on average, and nets under 2 um still read 75% high, about a tenth of a femtofarad each. A fit on the layout built with these figures (run chan-rc3) gives capacitance within 3% of them.
+
+The partition built with the fitted figures (run chan-rc3) still misses the target. The largest difference is -36.0 ps and the mean -4.9 ps, and the 3 endpoints beyond 20 ps are ``u_train.u_update.moved[11]`` to ``[13]``, as before. Their paths run through a chain of eleven full adders joined by short nets, whose load the estimate reads about a tenth high, so each stage reads 1 to 2.5 ps slow. The estimated clock also arrives 28 ps late at the launching register and 18 ps late at the capturing one. Layer figures cannot take out these errors without moving other endpoints the other way. A first fit weighted by length alone, with 0.121 fF/um on M2 and 0.142 fF/um on M5, brought these endpoints to -15 ps, but the partition built with it (run chan-rc2) read +48.8 ps at the delay-code read registers ``u_dly_regs.g_group[5].g_read``, and 14 endpoints lay beyond the target. On those paths the nets of the read multiplexer extract more per micron than the layer average: the launching register's output net, 55 um long, extracts 10.3 fF where that estimate gave 8.0 fF. The figure stays open. The remaining error lies in the global route's lengths of short nets and of the clock tree rather than in the layer figures.
 
 Vt mix
 ~~~~~~

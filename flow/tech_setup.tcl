@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
 # usage: tclsh flow/tech_setup.tcl OUTPUT_DIR
 # Everything is read from the installed ASAP7 platform and only narrowed here, so the kit's own decks still apply.
+# The estimates' layer RC is the exception: it comes from the project's fit in flow/layer_rc.txt.
 
 if {[llength $argv] != 1 || ![info exists env(FLOW_HOME)]} {
     puts stderr "usage: FLOW_HOME=... tclsh [info script] OUTPUT_DIR"
@@ -184,7 +185,10 @@ foreach line [split [slurp $platform/openRoad/make_tracks.tcl] \n] {
 }
 if {[llength $track_lines] < 7} { fail "too few tracks in the kit's make_tracks.tcl" }
 
-# per-layer RC from the kit's correlated figures
+# per-layer RC of the estimates
+# The kit's figures give the vias, M1 and M7. The routing layers of the partition and the wire
+# figures before global route come from the project's fit to the partition's extraction, because
+# the kit's read the capacitance of the global routes about a sixth above it.
 set layer_rc [dict create]
 set via_rc {}
 set signal_rc ""
@@ -201,6 +205,30 @@ foreach name {M2 M3 M4 M5 M6 M7} {
     if {![dict exists $layer_rc $name]} { fail "setRC.tcl has no figures for $name" }
 }
 if {$signal_rc eq ""} { fail "setRC.tcl has no signal wire figures" }
+
+set fit_file [file join [file dirname [file normalize [info script]]] layer_rc.txt]
+set fitted_layers {}
+set clock_rc ""
+foreach line [split [slurp $fit_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(layer|wire)\s+(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)$} $line -> kind name resistance capacitance]
+        || !([string is double $resistance] && $resistance > 0 && [string is double $capacitance] && $capacitance > 0)} {
+        fail "unparsed line in $fit_file: $line"
+    }
+    if {$kind eq "layer" && [dict exists $layer_rc $name]} {
+        dict set layer_rc $name [list $resistance $capacitance]
+        lappend fitted_layers $name
+    } elseif {$kind eq "wire" && $name eq "signal"} {
+        set signal_rc [list $resistance $capacitance]
+    } elseif {$kind eq "wire" && $name eq "clock"} {
+        set clock_rc [list $resistance $capacitance]
+    } else {
+        fail "unknown $kind $name in $fit_file"
+    }
+}
+if {[lsort $fitted_layers] ne {M2 M3 M4 M5 M6} || $clock_rc eq ""} {
+    fail "$fit_file must give M2 to M6 and the signal and clock wires"
+}
 
 # M8 and M9 carry only power; their sheet resistance comes from the kit's extraction rules
 set rules [slurp $platform/rcx_patterns.rules]
@@ -225,8 +253,7 @@ foreach {via resistance} $via_rc {
     append rc_text "set_layer_rc -via $via -resistance $resistance\n"
 }
 append rc_text "set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [lindex $signal_rc 1]\n"
-append rc_text "\n# the kit estimates clock wires at about 51 ohm/um, while the tree's long runs go on M5 at 19\n"
-append rc_text "set_wire_rc -clock -layer M5\n"
+append rc_text "set_wire_rc -clock -resistance [lindex $clock_rc 0] -capacitance [lindex $clock_rc 1]\n"
 spit $out/set_rc.tcl $rc_text
 
 spit $out/make_tracks.tcl "[join $track_lines \n]\n"
