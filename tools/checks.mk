@@ -84,13 +84,13 @@ $(SCAN_DIR)/chan.v: $(SCAN_CHAN_DEF) scripts/def_to_verilog.tcl $(TECH_DIR)/tech
 scan_args = $$($(PYTHON) scripts/scan_chain_args.py $(SCAN_CHAN_CHAINS) 4) || exit 1
 
 check-scan-chan: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_cells.v
-	@args=$(scan_args); $(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/scan/scan_chan.sv \
+	@args=$(scan_args); $(call judged,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_chan.sv \
 	    $(XCHECK_NETLIST_MODELS) $< --top scan_chan -nospecify $$args,$(SCAN_DIR)/chan.log,SCAN)
 
 # the same netlist with the scan input of one flop in the middle of chain 2 left open
 check-scan-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_cells.v
 	$(PYTHON) tests/cases/scan_cut_link.py $< $(SCAN_CHAN_CHAINS) 2 $(SCAN_DIR)/chan_cut.v
-	@args=$(scan_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck tests/scan/scan_chan.sv \
+	@args=$(scan_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_chan.sv \
 	    $(XCHECK_NETLIST_MODELS) $(SCAN_DIR)/chan_cut.v --top scan_chan -nospecify $$args \
 	    ,$(SCAN_DIR)/chan_cut.log,SCAN,"SCAN FAIL chain 2" "SCAN PASS chain 0" "SCAN PASS chain 1" "SCAN PASS chain 3")
 
@@ -123,11 +123,12 @@ check-margins-top-fails: $(TOP_BUILD)/final/final.def
 
 # the top's bus master with one partition's acknowledge forced late, a bench of its own
 # because the sign-off bench may not reach inside the design
+LATE_ACK_SEEDS := 1 2
 .PHONY: check-late-ack
 check-late-ack:
 	@mkdir -p $(CHECKS_DIR)/late_ack
-	@$(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed 1 +test=late_ack +seed=1,$(CHECKS_DIR)/late_ack/seed1.log,BENCH)
-	@$(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed 2 +test=late_ack +seed=2,$(CHECKS_DIR)/late_ack/seed2.log,BENCH)
+	@for seed in $(LATE_ACK_SEEDS); do $(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f \
+	    --top drumfish_top_ack_tb --seed $$seed +test=late_ack +seed=$$seed,$(CHECKS_DIR)/late_ack/seed$$seed.log,BENCH); done
 
 # scan shift through every chain of the top, with the partitions' final netlist in each instance
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final/final.v
@@ -142,7 +143,7 @@ scan_top_args = $$($(PYTHON) scripts/scan_top_args.py $(SCAN_TOP_NETLIST) $(SCAN
 
 check-scan-top: $(SCAN_TOP_INPUTS)
 	@mkdir -p $(SCAN_DIR)
-	@args=$(scan_top_args); $(call judged,$(CHECK_POPPY) tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
+	@args=$(scan_top_args); $(call judged,$(CHECK_POPPY) +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
 	    $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAN_NETLIST) --top scan_top -nospecify $$args,$(SCAN_DIR)/top.log,SCAN)
 
 # the same netlists with the scan input of one flop in the middle of lane chain 0 left open in
@@ -156,6 +157,6 @@ check-scan-top-fails: $(SCAN_TOP_INPUTS)
 	$(PYTHON) tests/cases/scan_cut_link.py $(SCAN_TOP_CHAN_NETLIST) $(SCAN_CHAN_CHAINS) 0 $(SCAN_DIR)/chan_lane_cut.v
 	$(PYTHON) tests/cases/scan_cut_instance.py $(SCAN_TOP_NETLIST) $(SCAN_DIR)/chan_lane_cut.v $(SCAN_CUT_INSTANCE) \
 	    $(SCAN_DIR)/top_cut.v $(SCAN_DIR)/chan_lane_cut_renamed.v
-	@args=$(scan_top_args); $(call must_fail,$(CHECK_POPPY) tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
+	@args=$(scan_top_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
 	    $(SCAN_DIR)/top_cut.v $(SCAN_TOP_CHAN_NETLIST) $(SCAN_DIR)/chan_lane_cut_renamed.v --top scan_top -nospecify $$args \
 	    ,$(SCAN_DIR)/top_cut.log,SCAN,"SCAN FAIL chain $(SCAN_CUT_CHAIN):" $(SCAN_CUT_PASSING))
