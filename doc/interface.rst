@@ -331,7 +331,7 @@ window   target
 10 to 15 PSLVERR
 ======== ================================================================================
 
-Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for the ``cl_ack`` of every partition that it selects before ``apb_pready`` rises. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, when its bus request times out (see Bus master), or when it targets a ``phy_clk`` register (every register but ``IRQ_STATUS`` and ``IRQ_ENABLE``) and meets a ``phy_clk`` reset (see Resets of the top). ``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``, so their accesses complete normally while ``phy_rst_n`` is asserted, and ``phy_rst_n`` leaves them unchanged.
+Every access takes at least one wait state. ``apb_penable`` is not used: in its idle state the slave takes an access whenever ``apb_psel`` is 1. Accesses of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and those that end with PSLVERR because of their window, take one wait state. A partition access crosses to ``phy_clk``, is sent on the bus and waits for the ``cl_ack`` of every partition that it selects before ``apb_pready`` rises. The number of wait states of an access that crosses to ``phy_clk`` is not fixed: it depends on the phase of the two clocks, on the other bus requests, and after a reset of either side on when the crossing is ready again. As in APB3, ``apb_prdata`` is valid only in the cycle of a read in which ``apb_pready`` is 1. Its value in every other cycle is not specified, and a master must not use it. An access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when its window is 10 to 15, when it reads window 9, when its bus request times out (see Bus master), or when it targets a ``phy_clk`` register (every register but ``IRQ_STATUS`` and ``IRQ_ENABLE``) and meets a ``phy_clk`` reset (see Resets of the top). ``IRQ_STATUS`` and ``IRQ_ENABLE`` are on ``pclk``, so their accesses complete normally while ``phy_rst_n`` is asserted, and ``phy_rst_n`` leaves them unchanged.
 
 Top registers
 -------------
@@ -372,7 +372,7 @@ Resets of the top
 - ``phy_rst_n`` alone: an APB access of a ``phy_clk`` register that is pending, or starts, while the ``pclk`` side sees the ``phy_clk`` reset ends with PSLVERR. No access is replayed when the domain leaves reset, and an access that starts after the ``pclk`` side has seen the release completes normally with its own data.
 - ``presetn`` alone: an access in flight on the ``phy_clk`` side completes there, and its acknowledge is dropped. The first APB access after release completes normally with its own data, and nothing is replayed.
 
-In detail, the ``pclk`` side sees ``phy_rst_n`` through a reset synchronizer clocked by ``pclk``. Its output is asserted at once, however short the ``phy_rst_n`` pulse, and released at the second ``pclk`` edge after ``phy_rst_n`` rises. An access of a ``phy_clk`` register ends with PSLVERR and ``apb_prdata`` = 0 when that output is asserted at the ``pclk`` edge that takes the access (the edge that ends its setup phase), or becomes asserted after that edge and before the edge at which ``apb_pready`` rises. ``apb_pready`` and ``apb_pslverr`` then rise at the first ``pclk`` edge after the edge that takes the access or after the assertion, whichever is later, so a reset never holds an access. An access taken at the third ``pclk`` edge after ``phy_rst_n`` rises, or later, waits until the ``phy_clk`` side is ready and completes normally. The crossing's request and answer toggles restart from a known state: the ``phy_clk`` reset clears the answer toggle, the ``pclk`` side holds its record of it at 0 while the synchronizer's output is asserted, and the ``phy_clk`` side's record of the request toggle follows that toggle until the side is ready. An answer from before the reset therefore never completes a later access, and no request from before it is served after it. The interrupt event toggles restart in the same way. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
+In detail, the ``pclk`` side sees ``phy_rst_n`` through a reset synchronizer clocked by ``pclk``. Its output is asserted at once, however short the ``phy_rst_n`` pulse, and released at the second ``pclk`` edge after ``phy_rst_n`` rises. An access of a ``phy_clk`` register ends with PSLVERR and ``apb_prdata`` = 0 when that output is asserted at the ``pclk`` edge that takes the access (the edge that ends its setup phase), or becomes asserted after that edge and before the edge at which ``apb_pready`` rises. ``apb_pready`` and ``apb_pslverr`` then rise at the first ``pclk`` edge after the edge that takes the access or after the assertion, whichever is later, so a reset never holds an access. An access taken at the third ``pclk`` edge after ``phy_rst_n`` rises, or later, waits until the ``phy_clk`` side is ready and completes normally. The ``phy_clk`` cycle in which that side becomes ready after ``phy_rst_n`` rises is not specified, and it shows at the ports only in the number of wait states of such an access. The crossing's request and answer toggles restart from a known state: the ``phy_clk`` reset clears the answer toggle, the ``pclk`` side holds its record of it at 0 while the synchronizer's output is asserted, and the ``phy_clk`` side's record of the request toggle follows that toggle until the side is ready. An answer from before the reset therefore never completes a later access, and no request from before it is served after it. The interrupt event toggles restart in the same way. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
 
 When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. ``apb_pready`` and ``apb_pslverr`` are gated with the ``pclk`` side's reset, which is asserted at once, so they are 0 from the moment ``presetn`` is asserted and not only from the next ``pclk`` edge. An access after the release is held with wait states until the fifth ``pclk`` edge after it.
 

@@ -132,6 +132,19 @@ what = "unread_input"
 names = ["dfi_lp_wakeup"]
 reason = "the specification leaves the wake-up time unused by the partition"
 
+# Survivors of the draw, each equivalent at the ports by a reading of the RTL, not by a proof:
+# the sign-off command's equivalence proof of each does not finish in the time it gives it.
+# 4    bit 1 of 'step <= 5'd20' inverted in the drift multiply. The multiply then also runs in
+#      step 21, after move and limited have taken the product, and step 4 of the next
+#      calculation clears what it changed.
+# 14   '!mem_lane' stuck at 1 in err0_ce. A bus read of lane 1's error memory also reads
+#      lane 0's, whose data nothing takes.
+# 15   u_train.u_lane0.u_edge_gate.en stuck at 1. The edge registers are clocked outside the
+#      scan as well, where the pipeline has drained in SCAN_FLUSH, pass_valid and run_valid
+#      are 0, and the edge runs hold until the next SCAN_CLEAR clears them.
+# 27   lost reset of the drift step count. A calculation that a reset cuts short runs on to
+#      step 21, and the training FSM, reset with it, takes no result before it has started
+#      a new calculation, which restarts the count.
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 3.0

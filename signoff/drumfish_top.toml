@@ -136,9 +136,25 @@ reason = "the specification ignores the byte address bits and takes an access on
 module = "drumfish_chan"
 reason = "hardened partition, its mutants are drawn and caught at its own level"
 
+# Survivors of the draw, each equivalent at the ports or under the specification, so no
+# test can catch them:
+# 27   u_phy_reset_sync.stage1 stuck at 1. The top's phy_clk logic leaves reset one cycle
+#      early, which shows only in the wait states of the first accesses after phy_rst_n
+#      rises. The specification leaves that cycle open (Interface, Resets of the top).
+# 97   u_apb_slave.u_ack_sync.stage1 inverted. The slave compares the synchronized answer
+#      toggle with its record of the previous value, which follows the inverted value as
+#      well. The two differ only while the pclk side sees phy_rst_n and in the cycle after
+#      its release, when every pending access ends with PSLVERR and none is issued. This
+#      rests on a reading of the RTL: the sign-off command's equivalence proof does not
+#      finish in the time it gives it.
+# 104  u_apb_slave.u_data_gate.en stuck at 1. apb_prdata is loaded in every cycle, so it
+#      reads 0 outside the apb_pready cycle instead of holding the last read. The
+#      specification, as APB3, leaves it undefined there (Interface, APB address map).
+
 # one partition's acknowledge forced late, so that a bus request times out
 [[extra_bench]]
 top = "drumfish_top_ack_tb"
 files = ["tb/top/drumfish_top_ack_tb.sv"]
+inc = ["tb/top"]
 defines = ["LATE_ACK_PORTS_ONLY"]
 plusargs = ["+test=late_ack +seed=1", "+test=late_ack +seed=2"]

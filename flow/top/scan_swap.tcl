@@ -1,11 +1,19 @@
 source [file join [file dirname [info script]] .. scan_swap.tcl]
 
+proc insts_of_master {insts pattern} {
+  set found {}
+  foreach inst $insts {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # clock gates that synthesis added
 # Their test enable comes from synthesis tied low, which would hold their registers still
 # while the chains shift, so it joins scan_en as the scan flops' does.
-set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
-  expr {[string match ICGx* [[$inst getMaster] getName]] ? $inst : ""}
-}] ?*]
+set gates [insts_of_master [$block getInsts] ICGx*]
 set joined 0
 foreach inst $gates {
   set enable [$inst findITerm SE]
@@ -14,7 +22,7 @@ foreach inst $gates {
     continue
   }
   if {$net ne "NULL"} {
-    set ties [lsearch -all -inline [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] TIELO*]
+    set ties [insts_of_master [lmap iterm [$net getITerms] {$iterm getInst}] TIELO*]
     if {[llength $ties] != 1} {
       utl::error FLW 951 "clock gate [$inst getName] has its test enable on [$net getName], not on a tie-low cell"
     }
