@@ -209,6 +209,8 @@ outline, core margin 1.08 um                186.2 x 73.2 um            187.81 x 
 
 For the estimate, the height is the square root of 13,094 / 2.6, which is 71.0 um, and the width 2.6 times that. The synthesized core, snapped to sites and to rows of 0.27 um, is 13,283 um2, which is 52.0% and about 2.6:1. The first placement (run chan-place-first) read the netlist of 21,816 cells and came out one site wider, 185.71 um.
 
+The outline froze with the RTL at a core of 186.03 by 71.55 um (188.19 by 73.71 um with the margin, 13,871 um2), the size that this computation gave the frozen netlist. The flow settings hold it as ``CHAN_CORE_WIDTH`` and ``CHAN_CORE_HEIGHT``, so that a change to the flow's estimates, which moves synthesis by some tens of cells, leaves the outline, the abstract and the top's floorplan unchanged. The floorplan check still holds the utilization at start within 2 points of 52%.
+
 Regions
 ~~~~~~~
 

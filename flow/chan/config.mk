@@ -36,6 +36,8 @@ export SDC_SCAN_FREE        = 1
 # floorplan
 export CORE_UTILIZATION    = 52
 export CORE_ASPECT_RATIO   = 0.385
+export CHAN_CORE_WIDTH     = 186.03
+export CHAN_CORE_HEIGHT    = 71.55
 export CORE_MARGIN         = 1.08
 export CHAN_SOUTH_BAND     = 15
 export CHAN_SRAM_CHANNEL   = 22

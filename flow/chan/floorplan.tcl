@@ -29,15 +29,17 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+# The core froze with the RTL at the size that CORE_UTILIZATION and CORE_ASPECT_RATIO gave the
+# frozen netlist, so that later changes to the flow's estimates leave the outline, the
+# partition's abstract and the top's floorplan as they are.
+set core_width [snap $::env(CHAN_CORE_WIDTH) $site_width]
+set core_height [snap $::env(CHAN_CORE_HEIGHT) $row_height]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
