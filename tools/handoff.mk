@@ -1,0 +1,112 @@
+LAYPNR ?= $(shell command -v laypnr)
+PYTHON ?= python3
+
+# hand-off views of both levels, from their final databases
+# Each level's set stands in build/handoff/LEVEL with a manifest beside it. The partition's
+# abstract and timing views are copies of those that the top was built with. The SPEF of
+# every corner is the flow's own extraction, or with HANDOFF_CHAN_SIGNOFF or
+# HANDOFF_TOP_SIGNOFF naming a sign-off run folder of the same layout, that run's, and the
+# top's timing views are then written on it too.
+HANDOFF_CHAN_SIGNOFF ?=
+HANDOFF_TOP_SIGNOFF  ?=
+HANDOFF_SIGNOFF_chan  = $(HANDOFF_CHAN_SIGNOFF)
+HANDOFF_SIGNOFF_top   = $(HANDOFF_TOP_SIGNOFF)
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_CHAN := $(HANDOFF)/drumfish_chan
+HANDOFF_TOP  := $(HANDOFF)/drumfish_top
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+
+HANDOFF_CHAN_FILES := $(addprefix $(HANDOFF_CHAN)/drumfish_chan, .gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach corner,slow fast,_$(corner).clocks) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/drumfish_top, .gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(addprefix $(HANDOFF_TOP)/,$(notdir $(wildcard views/slice_*.lef views/slice_*.lib)))
+
+.PHONY: handoff handoff-views
+
+# The partition's views are written after its layout in a make of their own, and the top
+# in a third, so that each reads the finished files of the one before.
+handoff:
+	$(MAKE) --no-print-directory final-chan
+	$(MAKE) --no-print-directory views-chan final-top
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_CHAN)/manifest.txt $(HANDOFF_TOP)/manifest.txt
+
+# parasitics of a level at a corner; $(1) chan or top, $(2) slow, typical or fast
+handoff_spef = $(if $(HANDOFF_SIGNOFF_$(1)),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(patsubst \
+  slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(2)))).spef,build/$(1)/final/final.spef)
+
+# A sign-off run's parasitics serve only if the run read this final layout.
+$(HANDOFF)/signoff_%.pass: build/%/final/final.def FORCE
+	mkdir -p $(@D)
+	$(if $(HANDOFF_SIGNOFF_$*),$(PYTHON) scripts/handoff_manifest.py --verify-run $(HANDOFF_SIGNOFF_$*) --def $<)
+	echo '$(HANDOFF_SIGNOFF_$*)' > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# the top's views from its final database; $(1) view, $(2) further libraries, $(3) SPEF
+handoff_top_view = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=$(1) HANDOFF_DB=build/top/final/final.odb \
+  HANDOFF_SPEF=$(3) HANDOFF_SDC=constraints/top_func.sdc HANDOFF_LIBS='$(2)' HANDOFF_FILE=$@ \
+  $(LAYPNR) -exit -no_init flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; \
+  tail -1 $(HANDOFF_LOGS)/$(@F).log
+
+handoff_netlist = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=netlist HANDOFF_DB=$< HANDOFF_FILE=$@ \
+  $(LAYPNR) -exit -no_init flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; \
+  tail -1 $(HANDOFF_LOGS)/$(@F).log
+
+# copies
+handoff_copy = mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_CHAN)/drumfish_chan.gds: build/chan/final/final.gds
+	$(handoff_copy)
+
+$(HANDOFF_CHAN)/drumfish_chan.lef: $(CHAN_VIEWS)/drumfish_chan.lef
+	$(handoff_copy)
+
+$(filter %.lib %.clocks,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/%: $(CHAN_VIEWS)/%
+	$(handoff_copy)
+
+$(filter %.spef,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.spef: build/chan/final/final.spef \
+    $(HANDOFF)/signoff_chan.pass
+	mkdir -p $(@D) && cp $(call handoff_spef,chan,$*) $@
+
+$(filter %.sdc,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.sdc: constraints/chan_%.sdc
+	$(handoff_copy)
+
+$(HANDOFF_TOP)/drumfish_top.gds: build/top/final/final.gds
+	$(handoff_copy)
+
+$(filter %.spef,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.spef: build/top/final/final.spef \
+    $(HANDOFF)/signoff_top.pass
+	mkdir -p $(@D) && cp $(call handoff_spef,top,$*) $@
+
+$(filter %.sdc,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.sdc: constraints/top_%.sdc
+	$(handoff_copy)
+
+$(filter $(HANDOFF_TOP)/slice_%,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/%: views/%
+	$(handoff_copy)
+
+# netlists, and the top's abstract and timing views, each in a session of its own
+$(HANDOFF_CHAN)/drumfish_chan.v: build/chan/final/final.odb flow/handoff.tcl
+	$(handoff_netlist)
+
+$(HANDOFF_TOP)/drumfish_top.v: build/top/final/final.odb flow/handoff.tcl
+	$(handoff_netlist)
+
+$(HANDOFF_TOP)/drumfish_top.lef: build/top/final/final.odb flow/handoff.tcl
+	$(call handoff_top_view,lef)
+
+$(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.lib: build/top/final/final.odb \
+    $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl constraints/top_func.sdc
+	$(call handoff_top_view,$*,$(CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
+
+# manifests: the source of every file and what the set rests on
+$(HANDOFF_CHAN)/manifest.txt: $(HANDOFF_CHAN_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_chan.pass
+	$(PYTHON) scripts/handoff_manifest.py --level drumfish_chan --folder $(@D) --build $(BUILD) \
+	  $(if $(HANDOFF_CHAN_SIGNOFF),--signoff-run $(HANDOFF_CHAN_SIGNOFF)) $(HANDOFF_CHAN_FILES)
+
+$(HANDOFF_TOP)/manifest.txt: $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_top.pass
+	$(PYTHON) scripts/handoff_manifest.py --level drumfish_top --folder $(@D) --build $(BUILD) \
+	  $(if $(HANDOFF_TOP_SIGNOFF),--signoff-run $(HANDOFF_TOP_SIGNOFF)) $(HANDOFF_TOP_FILES)
