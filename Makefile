@@ -41,6 +41,7 @@ equiv-chan: $(BUILD)/chan/equiv/pass
 -include tools/flow_top.mk
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 ifeq ($(wildcard tools/flow.mk),)
 floorplan-chan place-chan:
@@ -200,3 +201,43 @@ fit-layer-rc-fails:
 	@test -f $(FIT_DIR)/global_route.rest.spef || { echo "run make fit-layer-rc first"; exit 1; }
 	@$(call must_fail,$(call fit_layer_rc,$(CHAN_BUILD)/placed.def) --output $(FIT_DIR)/unrouted.txt \
 	    ,$(FIT_DIR)/unrouted.log,FIT,"FIT FAIL: only 0 routed signal nets")
+
+# the hand-off timing views read back in the timer, each against its level's own timing at
+# the same corner: the netlist and SPEF of the set, the partition by its own view at the top
+HANDOFF_CHECK_DIR := $(BUILD)/handoff/check
+HANDOFF_TOLERANCE ?= 5
+HANDOFF_PORTS_drumfish_chan := dfi_rddata[0] dfi_rddata_valid cl_rdata[0] tx0_dq[0] dly_rd1[5] ca_ca[0] \
+    dfi_wrdata[0] dfi_address[0] bc_addr[0] rx0_dq[0] rx1_valid
+HANDOFF_PORTS_drumfish_top := ch0_dfi_rddata[0] ch7_dfi_rddata_valid ch3_tx0_dq[0] ch4_ca_ca[0] apb_prdata[0] \
+    ch0_dfi_wrdata[0] ch7_dfi_address[0] ch0_rx0_dq[0] ch5_rx1_valid apb_paddr[2]
+HANDOFF_SDC_drumfish_chan := constraints/chan_func.sdc
+HANDOFF_SDC_drumfish_top := constraints/top_func.sdc
+.PHONY: check-handoff check-handoff-fails
+
+# $(1) level, $(2) corner, $(3) step, $(4) the timing view
+handoff_compare = TECH_TCL=$(TECH_DIR)/tech.tcl COMPARE_STEP=$(3) COMPARE_LEVEL=$(1) COMPARE_CORNER=$(2) \
+    COMPARE_PORTS='$(HANDOFF_PORTS_$(1))' COMPARE_FIGURES=$(HANDOFF_CHECK_DIR)/$(1)_$(2).figures \
+    COMPARE_TOLERANCE=$(HANDOFF_TOLERANCE) COMPARE_NETLIST=build/handoff/$(1)/$(1).v COMPARE_SDC=$(HANDOFF_SDC_$(1)) \
+    COMPARE_SPEF=build/handoff/$(1)/$(1)_$(2).spef COMPARE_VIEW=$(4) \
+    COMPARE_LIBS='$(if $(filter drumfish_top,$(1)),build/handoff/drumfish_chan/drumfish_chan_$(2).lib)' \
+    sta -no_init -exit scripts/handoff_compare.tcl
+
+# $(1) level, $(2) corner: both steps into one log
+handoff_case = { $(call handoff_compare,$(1),$(2),own,) && \
+    $(call handoff_compare,$(1),$(2),view,build/handoff/$(1)/$(1)_$(2).lib); } > $(HANDOFF_CHECK_DIR)/$(1)-$(2).log 2>&1
+
+# Each level's corners run side by side, each session with one corner loaded.
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(foreach level,drumfish_chan drumfish_top,$(foreach corner,slow typical fast,$(call handoff_case,$(level),$(corner)) &) wait;)
+	@for level in drumfish_chan drumfish_top; do for corner in slow typical fast; do \
+	    log=$(HANDOFF_CHECK_DIR)/$$level-$$corner.log; grep -h "^HANDOFF " $$log || tail -3 $$log; \
+	    grep -q "^HANDOFF PASS" $$log || failed="$$failed $$level-$$corner"; done; done; \
+	    if test -n "$$failed"; then echo "HANDOFF FAIL:$$failed"; exit 1; fi; echo "HANDOFF PASS every level and corner"
+
+# the partition's fast view offered as its slow one
+check-handoff-fails:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(call must_fail,{ $(call handoff_compare,drumfish_chan,slow,own,) && \
+	    $(call handoff_compare,drumfish_chan,slow,view,build/handoff/drumfish_chan/drumfish_chan_fast.lib); } \
+	    ,$(HANDOFF_CHECK_DIR)/wrong_corner.log,HANDOFF,"HANDOFF FAIL drumfish_chan slow")

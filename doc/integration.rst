@@ -1,51 +1,99 @@
 Integration notes
 =================
 
-``drumfish_top`` is delivered as one hard block of about 1,630 by 81.8 um (1,630.1 um wide at its first placement, run top-place-first), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on.
+``drumfish_top`` is delivered as one hard block of 1,630.9 by 81.8 um (run handoff-1), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on. The partition ``drumfish_chan`` is delivered with views of its own as well, for a chip team that places channels without the top.
 
-Ports and edges
----------------
+The design is not signed off. The partition passes the sign-off command (chan-run3), and the top's open items are listed under `Open items`_.
+
+Floorplan
+---------
+
+Top edges
+~~~~~~~~~
 
 ============ ============================================================== =====================================================
 edge         ports                                                          order
 ============ ============================================================== =====================================================
 north        ``ch<N>_dfi_*``, ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``   above ``u_chanN``, in the partition's north pin order
-north middle ``phy_clk``, ``phy_rst_n``, ``scan_en``, ``scan_mode``,        above the hub
+north middle ``phy_clk``, ``phy_rst_n``, ``scan_en``, ``scan_mode``,        above the hub, x = 814.8 to 816.0 um
              ``scan_in[33:32]``, ``scan_out[33:32]``
 south        ``ch<N>_rx*``, ``ch<N>_tx*``, ``ch<N>_ca_*``, ``ch<N>_dly_*``, below ``u_chanN``, in slice order
              ``ch<N>_rclk0``, ``ch<N>_rclk1``
-west         ``pclk``, ``presetn``, ``apb_*``, ``irq``                      north half of the edge
+west         ``pclk``, ``presetn``, ``apb_*``, ``irq``                      y = 64.1 to 81.2 um, on M4
 east         none
 ============ ============================================================== =====================================================
 
-Channel N's ports stand over or under partition ``u_chanN``, and ``u_chan0`` is the westmost. The south ports follow the slice order of the specification's "Byte and CA slices" section, from west to east: lane 0 (DQ0 to DQ7, DMI0, strobe slice), CA slice, lane 1 (DQ8 to DQ15, DMI1, strobe slice). Within each slice they follow the slice's pin table below, and ``flow/chan/pins.tcl`` holds the exact order of the partition, which the top repeats. The order freezes at RTL freeze.
+The north and south pins stand on M5, 0.024 um wide and 0.192 um deep, at the die edge: 2,736 on the north edge and 7,384 (eight times 923) on the south edge. Positions count from the block's lower left corner (run handoff-1). Channel N's ports stand over or under partition ``u_chanN``, and ``u_chan0`` is the westmost.
 
-Top port budgets
-~~~~~~~~~~~~~~~~
+Partition row
+~~~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the block's registers, at the slow corner. Minimum delays are 0.
+The eight partitions stand in one row at y = 4.05 um, all in R0, with the hub between ``u_chan3`` and ``u_chan4``. Strips of 3.5 um along the north and south edges hold the top's port buffers.
 
-====================================================== ========= ============ =================
-ports                                                  clock     input delay  output delay
-====================================================== ========= ============ =================
-``ch<N>_dfi_*``                                        phy_clk   375 ps       375 ps
-``ch<N>_rx0_*``, ``ch<N>_rx1_*``                       rclk      470 ps
-``ch<N>_tx*``, ``ch<N>_ca_*``, ``ch<N>_dly_*``         phy_clk                420 ps
-``apb_*``                                              pclk      4.5 ns       4.5 ns
-====================================================== ========= ============ =================
+============= ====================================== ==============================================
+item          position or size (run handoff-1)       note
+============= ====================================== ==============================================
+``u_chanN``   x = 10.800 + 198.288 N um (N = 0 to 3) lower left corner
+``u_chanN``   x = 837.216 + 198.288 (N - 4) um       N = 4 to 7
+channels      10.1 um between partitions             the specification allows at most 12 um
+hub           x = 793.9 to 837.2 um                  the top's own logic and two channels
+============= ====================================== ==============================================
+
+Partition outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is 188.19 by 73.71 um (run handoff-1) and routes on M1 to M6. Its pins stand on M5, one row on each edge: 923 on the south edge at a pitch of 0.192 um from x = 5.568 to 182.592 um, and 432 on the north edge at a pitch of 0.432 um from x = 1.008 to 187.200 um. The east and west edges have no pins.
+
+The south order is the slice order of the interface specification (section "Byte and CA slices (south edge)") and freezes with the RTL (commit a0793f3). ``flow/chan/pins.tcl`` holds it, and the top repeats it under each partition. From west to east the slices are lane 0 (DQ0 to DQ7, DMI0, strobe), the CA slice and lane 1 (DQ8 to DQ15, DMI1, strobe). Within a slice the pins stand in the order below, each bus from its lowest listed bit upward. For DQ ``i`` of lane L, ``i`` counts 0 to 7 within the lane.
+
+======== ================================================================================ =====
+slice    pins, west to east                                                               count
+======== ================================================================================ =====
+DQ ``i`` ``rxL_dq[8b+i]`` for b = 0 to 7, ``txL_dq[8b+i]`` for b = 0 to 7,                36
+         ``dly_rdL[10i+9:10i]``, ``dly_wrL[10i+9:10i]``
+DMI      ``rxL_dmi[7:0]``, ``txL_dmi[7:0]``, ``dly_rdL[89:80]``, ``dly_wrL[89:80]``       36
+strobe   ``rclkL``, ``rxL_valid``, ``txL_oe[7:0]``, ``txL_wck[7:0]``, ``txL_rden[7:0]``,  76
+         ``dly_dqsL[49:0]``
+CA       ``ca_ca[13:0]``, ``ca_cs[3:0]``, ``ca_ck_en``, ``ca_reset_n``, ``dly_ca[99:0]``, 123
+         ``dly_upd[2:0]``
+======== ================================================================================ =====
+
+The north edge carries each lane's DFI data above the lane, grouped by DQ pin as the slices are, and the rest in the middle. The bus pins are no ports of the top, which drives them from its spine. At the top, channel N's ``ch<N>_dfi_*`` ports and ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` stand above ``u_chanN`` in this order.
+
+======================= ================================================================================================ =====
+group                   pins, west to east                                                                               count
+======================= ================================================================================================ =====
+lane 0 DFI data         for each DQ ``i`` = 0 to 7 and beat b = 0 to 7, ``dfi_wrdata[16b+i]`` beside                     144
+                        ``dfi_rddata[16b+i]``, then ``dfi_wrdata_mask[2b]`` beside ``dfi_rddata_dbi[2b]``
+commands and handshakes ``dfi_address``, ``dfi_cs``, ``dfi_reset_n``, ``dfi_dram_clk_disable``, the write and            45
+                        read enables, ``dfi_rddata_valid``, the init, update, PHY-master and low-power
+                        handshakes, ``dfi_error``
+clock, reset and scan   ``phy_rst_n``, ``phy_clk``, ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``      12
+bus                     ``bc_sel``, ``bc_write``, ``bc_addr[11:0]``, ``bc_wdata[31:0]``, ``cl_ack``, ``cl_rdata[31:0]``, 87
+                        ``cl_status[7:0]``
+lane 1 DFI data         as lane 0, with ``16b+8+i`` and ``2b+1``                                                         144
+======================= ================================================================================================ =====
+
+Spine band
+~~~~~~~~~~
+
+The partition carries no M6 in the north third of its height, above y = 49.14 um, and its abstract shows that band open on M6. The top routes its spine there: the broadcast bus (45 wires and a select for each partition ahead), one ORed collect return on each side of the hub (33 wires) and each partition's ``cl_status``, which drop to the partitions' north pins on M7. The band holds 383 M6 tracks, 287 of them usable after the router's 25% adjustment, and the busiest segment used 117 of them at global route (over ``u_chan2``, run handoff-1). Inside the top nothing of the chip may route, because the top's abstract closes M1 to M8 over the whole block. A chip that places partitions without the top keeps the band for its own spine in the same way.
+
+Clocks and resets
+-----------------
 
 Clocks
-------
+~~~~~~
 
 =================== ========== ===================================================================================
 clock               frequency  how to drive it
 =================== ========== ===================================================================================
 ``phy_clk``         1066.7 MHz CK of the DRAM (data rate / 8), into the top's port at the middle of the north edge
 ``ch<N>_rclkL``     1066.7 MHz from the ``rclk_out`` pin of lane L's strobe slice, same rate as ``phy_clk``, any fixed phase
-``pclk``            100 MHz    any source, asynchronous to the others
+``pclk``            100 MHz    any source, asynchronous to the others, with a period of at least four ``phy_clk`` periods
 =================== ========== ===================================================================================
 
-The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in the table above. The latency below is the mean arrival that flat timing measures over both levels (run flat-1). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-1). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
 ============== ====== ========== ==========
 clock          corner latency    tolerance
@@ -55,21 +103,81 @@ clock          corner latency    tolerance
 ``phy_clk``    FF     378 ps     10 ps
 ============== ====== ========== ==========
 
-The latest register sees ``phy_clk`` 568.6 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 67.0 ps (at most 100 ps).
+The latest register sees ``phy_clk`` 568.6 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 67.0 ps (at most 100 ps), both from run flat-1. Inside one partition the mean arrival is 198.4 ps at SS and 123.3 ps at FF from its own ``phy_clk`` pin (run handoff-1). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
 
-Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do.
+Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 168.2 ps after the top's port (run flat-1).
 
-In the shift mode every clock runs at 100 MHz from its own source, with ``scan_en`` and ``scan_mode`` at 1. The strobe slices must therefore drive ``rclk_out`` from a test clock while ``scan_mode`` is 1, because the block's ``ch<N>_rclkL`` ports are its only way into the capture flops of the scan chains.
+``pclk`` runs the APB slave and the interrupt. Its crossing to ``phy_clk`` passes toggles through two-flop synchronizers, and the reset behaviour in the interface specification assumes a ``pclk`` period of at least four ``phy_clk`` periods (3.75 ns).
 
 Resets
-------
+~~~~~~
 
-``phy_rst_n`` and ``presetn`` are active low. Each may be asserted at any time, alone or together, and is released through a reset synchronizer inside the block, so neither needs to be synchronous to its clock. The clock of each domain must run while its reset is released. Only ``phy_rst_n`` resets the partitions.
+``phy_rst_n`` and ``presetn`` are active low. Each may be asserted at any time, alone or together, and is released through a reset synchronizer inside the block, so neither needs to be synchronous to its clock. The clock of each domain must run while its reset is released. The table gives what each reset does when it is asserted alone, and the interface specification (sections "Resets of the partition" and "Resets of the top") gives the cycles.
+
+================= ========================================== ===================================================================
+reset             resets                                     seen at the ports
+================= ========================================== ===================================================================
+``phy_rst_n``     the top's ``phy_clk`` registers and every  ``txL_oe`` is 0 from the first ``phy_clk`` edge and the write data
+                  partition with both capture domains, while from the second. DFI inputs are ignored up to the cycle after the
+                  the SRAMs keep undefined contents          release, and the lanes come out untrained, so ``dfi_phymstr_req``
+                                                             is 1 until offset training has run. An APB access of a ``phy_clk``
+                                                             register ends with PSLVERR, and ``IRQ_STATUS`` and ``IRQ_ENABLE``
+                                                             keep their contents.
+``presetn``       the APB slave's ``pclk`` side,             ``apb_pready`` and ``apb_pslverr`` are 0 at once. An access already
+                  ``IRQ_STATUS`` and ``IRQ_ENABLE``          on the ``phy_clk`` side completes there and its answer is dropped,
+                                                             so software treats a write pending at ``presetn`` as unknown. The
+                                                             first access after release completes normally, and nothing is
+                                                             replayed.
+``CTRL.cap_rstL`` lane L's capture domain in one partition   A register bit, not a port. The partition holds its DFI PHY-master
+                                                             window (``dfi_phymstr_req``) while the lane is in reset and until
+                                                             offset training has run again, so no read is accepted meanwhile.
+================= ========================================== ===================================================================
+
+Only ``phy_rst_n`` resets the partitions. It enters each partition unsynchronized, and each partition releases it through its own synchronizers.
+
+Test
+----
+
+The block has 34 scan chains, each with its own ``scan_in`` and ``scan_out`` port on the north edge. In the shift mode every clock runs at 100 MHz from its own port, with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` holds every reset synchronizer released, so the resets need no value while shifting. The strobe slices must drive ``rclk_out`` from a test clock while ``scan_mode`` is 1, because the block's ``ch<N>_rclkL`` ports are its only way into the capture flops of the scan chains.
+
+=================== ================================================ ============ ========
+ports               chain                                            length       inverts
+=================== ================================================ ============ ========
+``[4N]``            ``ch<N>_rclk0`` flops, a lock-up latch, then     1,877        no
+                    ``phy_clk`` flops of partition N
+``[4N+1]``          ``ch<N>_rclk1`` flops, a lock-up latch, then     1,877        no
+                    ``phy_clk`` flops of partition N
+``[4N+2]``          ``phy_clk`` flops of partition N                 1,876        no
+``[4N+3]``          ``phy_clk`` flops of partition N                 1,877        yes
+``[32]``            the top's ``pclk`` flops                         106          no
+``[33]``            the top's ``phy_clk`` flops                      1,371        yes
+=================== ================================================ ============ ========
+
+The lengths of chains [4N] and [4N+1] count their lock-up latch, and the figures are those of run handoff-1 (N = 0 to 7, one layout for all eight partitions). ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 19 us.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow corner). Its supply pins are its M9 straps. The static IR drop is at most 2%, of which the block's top level holds 1.5% and each partition 0.5%. The top's IR analysis assumes the bump grid below, and the chip's package must give bumps at least this dense.
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow corner). Its supply pins are its M9 straps. The static IR drop is at most 2%, of which the top level holds 1.5% and each partition 0.5%, because the drops of the levels add.
+
+=========== ======= ========= ================================ ===============================================
+level       share   at 0.7 V  measured                         power on the workload
+=========== ======= ========= ================================ ===============================================
+partition   0.5%    3.5 mV    0.28% (figures of run chan-run3) 32.1 mW, 12 mW of it in the four SRAMs at 3 mW each
+                                                               (figures of run chan-run3)
+top         1.5%    10.5 mV   4.49% VDD, 4.80% VSS, open       263.1 mW in all, of which the eight partitions
+                              (figures of run top-run2)        give 256.8 mW (figures of run top-run2)
+=========== ======= ========= ================================ ===============================================
+
+The SRAM power and every figure that rests on it are estimates, since the SRAM's 3 mW is assumed.
+
+Bump grid
+~~~~~~~~~
+
+The top's IR analysis assumes the bump grid below, and the chip's package must give bumps at least this dense. A coarser grid needs the IR analysis to be run again before it is accepted.
 
 ================================ ==================================================================
 item                             assumption
@@ -79,11 +187,66 @@ bump rows                        at 20 um and 60 um from the block's south edge
 VDD bumps                        x = 20 + 40i um
 VSS bumps                        x = 40 + 40i um
 M9 straps                        1.6 um wide, north-south, one over every bump column of its supply
-feed points                      one at each bump, on its M9 strap (82 VDD and 80 VSS on 1,630 um)
-current                          at least 4.5 mA at each VDD bump: 260 mW in the eight partitions, more with the top's own logic
+feed points                      one at each bump, on its M9 strap (82 VDD and 80 VSS)
+current                          about 4.6 mA at each VDD bump, 263.1 mW at 0.7 V over 82 points (figures of run top-run2)
 ================================ ==================================================================
 
-Positions count from the block's lower left corner. A partition draws 32.6 mW on the workload and drops 0.29% of its 0.5% (run chan-run1). The top's own power and drop are estimates that the block's power and IR runs replace. A coarser grid needs the IR analysis to be run again before it is accepted.
+On the block of run handoff-1 this is 81 M9 straps, 41 for VDD and 40 for VSS.
+
+Grids
+~~~~~
+
+The grids are built by ``flow/chan/pdn.tcl`` and ``flow/top/pdn.tcl``. The partition's M6 straps stop below the spine band, so cells in the north third draw through M5 alone, which is why the M5 straps are wide and close. The partition's M6 straps are its supply pins, and the top joins them from its M7 straps. The grid between the levels is being reworked, so the strap figures of that joint are marked with their run.
+
+========= ===== ============================================= ===============================================
+level     layer straps                                        role
+========= ===== ============================================= ===============================================
+partition M1,   0.018 um rails on every row                   cell rails
+          M2
+partition M5    0.216 um, pitch 2.16 um, north-south          feed the rails, and the SRAMs' M4 pins through
+                                                              a macro grid
+partition M6    0.288 um pairs, pitch 5.4 um, east-west, in   supply pins (figures of run handoff-1)
+                the south two thirds only, 18 straps
+top       M1,   0.018 um rails on every row                   cell rails of the hub, channels and strips
+          M2
+top       M5    0.216 um, pitch 2.16 um, in the hub and the   feed the rails there
+                channels only
+top       M6    at the partitions' strap heights, in the hub  continue the partitions' M6 pins
+                and the channels
+top       M7    0.544 um, pitch 10.8 um, north-south          join the partitions' M6 pins and the strips'
+                                                              rails (figures of run handoff-1)
+top       M8    1.6 um, pitch 10.8 um, east-west              mesh
+top       M9    1.6 um, over the bump columns                 supply pins of the block
+========= ===== ============================================= ===============================================
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers (see `Clocks`_), at the slow corner. The top's budgets are the specification's. Minimum delays are 0.
+
+====================================================== ========= ============ =================
+top ports                                              clock     input delay  output delay
+====================================================== ========= ============ =================
+``ch<N>_dfi_*``                                        phy_clk   375 ps       375 ps
+``ch<N>_rx0_*``, ``ch<N>_rx1_*``                       rclk      470 ps
+``ch<N>_tx*``, ``ch<N>_ca_*``, ``ch<N>_dly_*``         phy_clk                420 ps
+``apb_*``                                              pclk      4.5 ns       4.5 ns
+====================================================== ========= ============ =================
+
+The read data budget counts from the edge at the top's ``ch<N>_rclkL`` port rather than from the mean arrival, because the slices launch on that edge (see `Clocks`_).
+
+A partition's budgets are those of its own sign-off configuration, for a chip team that places partitions without the top. Each is the top's budget plus the top's own path from its port to the partition pin, a port buffer and a few microns of wire, taken as 45 ps at the slow corner with derate and slew. The ``dfi_*`` inputs also allow 150 ps for the hold delay that the top adds on that path (143 ps were needed on run top-route-3). The bus has no top budget, because both ends are registers of the project, so its budgets come from the farthest partition, about 714 um from the hub, with the wire measured on the top's first routed run.
+
+====================================== ========= ============ =================
+partition ports                        clock     input delay  output delay
+====================================== ========= ============ =================
+``dfi_*``                              phy_clk   525 ps       420 ps
+``rx0_*``, ``rx1_*``                   rclkL     515 ps
+``tx*``, ``ca_*``, ``dly_*``           phy_clk                465 ps
+``bc_*``                               phy_clk   620 ps
+``cl_*``                               phy_clk                630 ps
+``scan_in*``, ``scan_out*``            phy_clk   420 ps       420 ps
+====================================== ========= ============ =================
 
 Byte and CA slices
 ------------------
@@ -163,26 +326,62 @@ read data clock-to-output from ``rclk``      450 ps  470 ps input delay
 read data minimum clock-to-output            200 ps  0 ps minimum input delay
 ============================================ ======= ==========================
 
-The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops, since the block's budget takes read data as changing no earlier than that clock edge at its flops. That insertion is about 210 ps: the partition's tree measures 167 ps for ``rclk0`` and 160 ps for ``rclk1`` (run chan-run1), and the top's port buffer is estimated at 45 ps.
+The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops, since the block's budget takes read data as changing no earlier than that clock edge at its flops. That insertion is 168.2 ps to the latest FIFO entry (run flat-1).
+
+Views and limits
+----------------
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
-``make handoff`` builds every view from a clean checkout and collects them in ``build/handoff/``, one folder a level. The top's views include the partitions as placed in it. The partition's own views are shipped too, for a chip team that places channels on their own. The partition is 187.81 by 73.71 um (run chan-run1), routes on M1 to M6 and leaves the north third of its height free of M6 for the top's spine.
+``make handoff`` builds both levels from the checkout and writes each level's views from its final database into ``build/handoff/LEVEL``, where ``LEVEL`` is ``drumfish_top`` or ``drumfish_chan``. A ``manifest.txt`` beside each set names every file, the database or source it came from, the commit of the checkout and what the set rests on. ``make check-handoff`` reads every timing view back in the timer and compares it with the level's own timing at the same corner.
 
-=================== ========================================== =====================================
-view                files                                      content
-=================== ========================================== =====================================
-GDS                 ``LEVEL.gds``                              the routed layout, with the SRAMs merged
-LEF                 ``LEVEL.lef``                              abstract with pins, obstructions and M9 (top) or M6 (partition) supply pins
-Liberty             ``LEVEL_slow.lib``, ``LEVEL_fast.lib``,     timing views of the block, each written from one corner
-                    ``LEVEL_typ.lib``
-netlist             ``LEVEL.v``                                the routed netlist with scan, clock tree and buffers
-SPEF                ``LEVEL_slow.spef``, ``LEVEL_fast.spef``,   extracted parasitics for each corner
-                    ``LEVEL_typ.spef``
-SDC                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     constraints of the functional and shift modes
-slices              ``slice_dq``, ``slice_strobe``,             the project's own estimated views, from ``views/``
+The views for the chip are made after ``make signoff``, with ``make handoff HANDOFF_CHAN_SIGNOFF=build/signoff/drumfish_chan HANDOFF_TOP_SIGNOFF=build/signoff/drumfish_top``. The sets then carry the sign-off runs' parasitics, and the top's timing views are written on them. The target stops when a run read another layout. On the flow's own extraction, which the target takes otherwise, the top's arcs read up to 32 ps off on the channels west of the hub and up to 138 ps off on APB against the sign-off command's extraction. With the sign-off runs' parasitics the views of both levels give the level's own timing within 3.1 ps (run handoff-2).
+
+=================== ============================================= ======================================================
+view                files                                         serves
+=================== ============================================= ======================================================
+GDS                 ``LEVEL.gds``                                 the chip's layout merge, DRC and LVS. The top's GDS holds the partitions' layout.
+LEF                 ``LEVEL.lef``                                 floorplan, placement and routing. Pins, obstructions of every layer in use, and M9 (top) or M6 (partition) supply pins.
+Liberty             ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,    timing at SS, TT and FF, each written with one corner loaded
+                    ``LEVEL_fast.lib``
+clock arrivals      ``drumfish_chan_slow.clocks``,                the partition's register clock arrivals, to balance a tree that feeds partitions
+                    ``drumfish_chan_fast.clocks``
+netlist             ``LEVEL.v``                                   gate-level simulation and flat timing. Without tap, fill and decoupling cells or supply pins.
+SPEF                ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,  flat timing with the netlists
+                    ``LEVEL_fast.spef``
+SDC                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``       the constraints of the functional and shift modes
+slices              ``slice_dq``, ``slice_strobe``,               the project's estimated slice views, in the top's set
                     ``slice_ca`` (LEF and Liberty)
-=================== ========================================== =====================================
+=================== ============================================= ======================================================
 
-``LEVEL`` is ``drumfish_top`` or ``drumfish_chan``. The corners are SS at 0.63 V and 100 C, FF at 0.77 V and 0 C, and TT at 0.7 V and 25 C. The SRAM has a typical view only, so its timing in every corner carries a 10% derate, and figures that rest on it are estimates.
+The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C.
+
+A chip-level timing run with the Liberty views must propagate its clocks, because each view gives its level's clock insertion as clock tree arcs on its clock pins, which count only on a propagated clock. It must also derate cell delays by 5% early and late, as the specification's on-chip variation asks. The views' delay and clock tree arcs are written without that derate and their setup and hold arcs with it, so the derate applies once either way. With both, the views give the level's own timing within a few ps (runs handoff-1 and handoff-2). Exceptions of the constraints with ``-through`` or ``-to`` are not carried into the views, so a path under such an exception can read tighter in a view than in the level.
+
+The three SPEF files of a set hold the same wires, because the kit has one set of extraction rules. For flat timing, read the top's netlist and SPEF and each partition's with ``-path u_chanN``, as ``make flat-timing`` does. The SDC files count their budgets from the mean clock arrival through the sign-off command's helper (``at_mean_arrival``), which a chip-level timer must provide, or replace by a reference at the same latency.
+
+Estimates
+~~~~~~~~~
+
+The following figures and views rest on assumptions, and every figure that depends on them is an estimate.
+
+- The SRAM (``fakeram_256x64``) has a typical view only. Its timing carries a 10% derate at every corner, so every arc through an SRAM is an estimate. The SRAM cells are empty in both GDS files, because the kit's SRAM abstract comes without a layout.
+- The SRAM's power is taken as 3 mW a macro, and the power and IR drop of both levels rest on it.
+- The slice views are the project's own, at the slow corner only, and the minimum clock-to-output of the read data has no view.
+- The top's IR analysis rests on the bump grid above.
+
+Open items
+~~~~~~~~~~
+
+Each open item stands in ``signoff/pending`` with its figure.
+
+=================== ===================================================================================
+item                figure and cause
+=================== ===================================================================================
+top IR drop         4.49% on VDD and 4.80% on VSS against 1.5% (top-run2), at the centres of the partitions' M6 supply straps. The analysis draws each strap's share of the partition's current at one point, while the partition's cells draw it along the whole strap. The grid between the levels is being reworked.
+top DRC             2,818 markers of M4.W.3 (top-run1), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
+RC correlation      -35.0 ps on the worst 200 partition endpoints against 20 ps (chan-run3). The technology set-up's per-layer RC needs fitting to the extraction.
+=================== ===================================================================================
+
+The hand-off views of runs handoff-1 and handoff-2 come from layouts rebuilt at commit 15aba03. Of the sign-off command, only the timing checks (slack, clocks, and for the partition electrical) have run on these layouts, and they gave the figures of chan-run3 and top-run2.

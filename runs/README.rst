@@ -29,9 +29,10 @@ Synthesis slack is the synthesis tool's estimate of the layout, not a timed layo
 Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
 partition's first build of the second review's RTL, which failed only in crossings, see
 ``chan-signoff-3.rst``), top-mut and top-xing (the top's function checks and mutants, and its crossings
-alone, while fixing them, see ``top-signoff-1.rst``), and flat-1 (flat timing of both levels, see
-``flat-timing-1.rst``).
+alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of both levels, see
+``flat-timing-1.rst``), and handoff-1 and handoff-2 (the hand-off views of both levels read back against each
+level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``).
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3).
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1 and handoff-2).
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.
