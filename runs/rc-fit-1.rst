@@ -153,3 +153,37 @@ Not checked
 - CI has not run on these changes.
 - ``make fit-layer-rc`` gives ``flow/layer_rc.txt`` again byte for byte from chan-rc1's layout and
   extraction. That layout needs the kit's figures, that is the commit before this record.
+
+Refit on the redesigned grid (chan-rc4, chan-rc5)
+-------------------------------------------------
+
+The power grid redesign (record top-grid) widened the partition's M6 straps, which takes 72 of its M6
+tracks, and the outline froze at the RTL freeze's size. The partition built with the fit of chan-rc1 on
+that grid (chan-rc4) read worse: -45.3 ps, mean -6.2 ps, 18 of 200 endpoints over, the largest at the
+clock gate enables of the delay-code registers, whose nets now detour around the wider straps. With the
+kit's figures the same layout reads -79.5 ps and 26 over. ``make fit-layer-rc`` on chan-rc4 gives figures
+within 2 to 10% of the first (``flow/layer_rc.txt`` now names chan-rc4), and the partition built with
+them is chan-rc5:
+
+=========================== ============ ============
+figure                      chan-rc4     chan-rc5
+=========================== ============ ============
+layer RC                    fit of rc1   fit of rc4
+largest difference (ps)     -45.3        -31.6
+mean difference (ps)        -6.2         -7.2
+endpoints over 20 ps        18           4
+setup WNS, func SS (ps)     +55.2        +47.9
+hold WNS, func FF (ps)      +5.3         +5.2
+=========================== ============ ============
+
+.. code-block:: text
+
+   RC CORRELATION FAIL: largest difference -31.6 ps (target 20 ps) at
+   u_dly_regs.g_group[6].g_read.u_value.q[4]$_DFF_P_/D, estimated 131.3 against extracted 162.9;
+   mean -7.2 ps; 4 of 200 endpoints over the target, 0 untimed
+
+This is the third well-founded attempt (the fit weighted by length, by drive, and the drive-weighted fit
+made on the layout that ships), and the figure stays open at -31.6 ps with the cause above: the global
+route's lengths of short nets and of the clock tree, which per-layer figures can't separate. The
+partition's stage margins are set again from chan-rc5 (30, 7 and 2 ps): placement 33.0, tree 32.7 and
+global route 32.4 ps against a window of 17.9 to 47.9 ps.

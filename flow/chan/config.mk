@@ -58,13 +58,13 @@ export POST_DETAIL_PLACE_TCL  = $(CHAN_FLOW)/place_slack.tcl
 # stage margins (ps)
 # Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
 # A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, from run
-# chan-rc3 (61.9 ps), the first with the fitted layer RC. Placement times with ideal clocks,
-# so the bus inputs, whose budgets count from the mean clock arrival, read better there than
-# after the tree. No stage reads these, though the placement report also shows its slack
-# less CHAN_PLACE_SETUP_MARGIN.
-export CHAN_PLACE_SETUP_MARGIN        = 40
-export CHAN_TREE_SETUP_MARGIN         = 1
-export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 10
+# chan-rc5 (47.9 ps), with the layer RC fitted on the redesigned grid. Placement times with
+# ideal clocks, so the bus inputs, whose budgets count from the mean clock arrival, read
+# better there than after the tree. No stage reads these, though the placement report also
+# shows its slack less CHAN_PLACE_SETUP_MARGIN.
+export CHAN_PLACE_SETUP_MARGIN        = 30
+export CHAN_TREE_SETUP_MARGIN         = 7
+export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 2
 
 # repair targets (ps)
 # From the tree onwards the repairs aim at SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN. The
