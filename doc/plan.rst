@@ -287,6 +287,16 @@ die width           about 1,630 um                         1,630.1 um
 die height          73.2 um and two strips, about 80 um    73.71 um, two strips and margins, 81.8 um
 =================== ====================================== ====================================
 
+.. image:: images/top_routed.png
+   :width: 700
+   :alt: routed top: eight partitions in one row with the hub in the middle, under the M9 supply straps
+
+.. image:: images/top_routed_hub.png
+   :width: 700
+   :alt: routed top around the hub: the hub's cells between two partitions, under the M9 supply straps
+
+The pictures show the routed top with its M9 straps, whole and around the hub (``flow/top/image.tcl``, from the top's final DEF of the run named in the README's targets table).
+
 The hub is 22.5 um wide rather than 59 um because the top's own logic synthesized to about 5,000 cells, not 13,000. Its cells placed at 53.2% of its rows (run top-place-first). The partitions stand on a grid of 0.432 um, which is whole sites and whole M5 tracks, so the channels come out between 10.3 and 10.4 um. These sizes move with the partition's outline.
 
 Spine band
