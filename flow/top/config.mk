@@ -93,12 +93,12 @@ export TOP_BUS_OUTPUT_BUDGET  = 630
 # stage margins (ps)
 # Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
 # A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, from
-# run top-grid-3 (23.8 ps). Placement times with ideal clocks, while the partitions' views
-# carry their own insertion, so it reads about 130 ps better than after the tree. Global
-# route reads 40 ps worse than sign-off, before the routed repair. No stage repairs to these.
-export TOP_PLACE_SETUP_MARGIN        = 144
-export TOP_TREE_SETUP_MARGIN         = 23
-export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -25
+# run top-run3 (10.0 ps). Placement times with ideal clocks, while the partitions' views
+# carry their own insertion, so it reads about 75 ps better than sign-off. Global route
+# reads about 30 ps worse, before the routed repair. No stage repairs to these.
+export TOP_PLACE_SETUP_MARGIN        = 91
+export TOP_TREE_SETUP_MARGIN         = 20
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -14
 
 # repair targets (ps)
 # Placement repairs the bus paths to TOP_PLACE_REPAIR_MARGIN, and the later stages aim at
