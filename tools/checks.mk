@@ -38,9 +38,9 @@ check-x-chan: $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
 
 check-x-top: $(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
 	@mkdir -p $(XCHECK_DIR)
-	@$(call judged,$(CHECK_POPPY) tests/xcheck/xcheck_top.sv $(XCHECK_RTL_MODELS) $(TOP_SOURCES) \
+	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_RTL_MODELS) $(TOP_SOURCES) \
 	    $(filter-out rtl/lib/%,$(CHAN_SOURCES)) --top xcheck_top +view=rtl,$(XCHECK_DIR)/top_rtl.log,XCHECK)
-	@$(call judged,$(CHECK_POPPY) tests/xcheck/xcheck_top.sv $(XCHECK_NETLIST_MODELS) $(XCHECK_TOP_NETLIST) \
+	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_NETLIST_MODELS) $(XCHECK_TOP_NETLIST) \
 	    $(XCHECK_CHAN_NETLIST) --top xcheck_top -nospecify +view=netlist,$(XCHECK_DIR)/top_netlist.log,XCHECK)
 
 # the partition's RTL with the reset of the wck hold count taken out
@@ -143,7 +143,7 @@ scan_top_args = $$($(PYTHON) scripts/scan_top_args.py $(SCAN_TOP_NETLIST) $(SCAN
 
 check-scan-top: $(SCAN_TOP_INPUTS)
 	@mkdir -p $(SCAN_DIR)
-	@args=$(scan_top_args); $(call judged,$(CHECK_POPPY) +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
+	@args=$(scan_top_args); $(call judged,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
 	    $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAN_NETLIST) --top scan_top -nospecify $$args,$(SCAN_DIR)/top.log,SCAN)
 
 # the same netlists with the scan input of one flop in the middle of lane chain 0 left open in
@@ -157,6 +157,6 @@ check-scan-top-fails: $(SCAN_TOP_INPUTS)
 	$(PYTHON) tests/cases/scan_cut_link.py $(SCAN_TOP_CHAN_NETLIST) $(SCAN_CHAN_CHAINS) 0 $(SCAN_DIR)/chan_lane_cut.v
 	$(PYTHON) tests/cases/scan_cut_instance.py $(SCAN_TOP_NETLIST) $(SCAN_DIR)/chan_lane_cut.v $(SCAN_CUT_INSTANCE) \
 	    $(SCAN_DIR)/top_cut.v $(SCAN_DIR)/chan_lane_cut_renamed.v
-	@args=$(scan_top_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
+	@args=$(scan_top_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
 	    $(SCAN_DIR)/top_cut.v $(SCAN_TOP_CHAN_NETLIST) $(SCAN_DIR)/chan_lane_cut_renamed.v --top scan_top -nospecify $$args \
 	    ,$(SCAN_DIR)/top_cut.log,SCAN,"SCAN FAIL chain $(SCAN_CUT_CHAIN):" $(SCAN_CUT_PASSING))
