@@ -2,6 +2,7 @@
 # The partition's abstract and timing views are those that the top was built with
 # (flow/views.tcl), so only its netlist is written here.
 source $::env(TECH_TCL)
+source [file join [file dirname [info script]] handoff_constraints.tcl]
 set view $::env(HANDOFF_VIEW)
 set output $::env(HANDOFF_FILE)
 
@@ -89,20 +90,8 @@ foreach library [concat $tech($libraries) [list $tech(sram_lib)] $::env(HANDOFF_
 }
 
 # constraints without the driving cells
-# The driver at a port would be counted into every arc of the view and again by the
-# chip's own driver, so those lines are dropped from a copy of the functional SDC.
-set file [open $::env(HANDOFF_SDC)]
-set kept {}
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    lappend kept $line
-  }
-}
-close $file
 set sdc $output.sdc
-set file [open $sdc w]
-puts $file [join $kept "\n"]
-close $file
+write_sdc_without_drivers $::env(HANDOFF_SDC) $sdc
 
 # The constraints are read once more after the extracted wires, with the tree built, so
 # that the port budgets count from the mean clock arrival as at sign-off. The wires are

@@ -30,23 +30,7 @@ foreach net [[ord::get_db_block] getNets] {
 close $file
 
 # global route as the flow and the correlation check make it
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set config [open $root/flow/chan/config.mk]
-set found [regexp -line {^export\s+CHAN_GRT_LAYER_ADJUSTMENTS\s*[?:]?=\s*(.*)$} [read $config] -> adjustments]
-close $config
-if {!$found} {
-  puts "ERROR: no CHAN_GRT_LAYER_ADJUSTMENTS in the flow settings"
-  exit 1
-}
-set_routing_layers -signal $tech(min_signal_layer)-$tech(partition_max_layer) \
-  -clock $tech(min_clock_layer)-$tech(partition_max_layer)
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $root/scripts/global_route_setup.tcl
 global_route
 
 # The estimate is linear in the layer figures. With every fitted layer at zero it keeps only the

@@ -2,6 +2,7 @@
 # The first session (COMPARE_STEP own) times the level's netlist on its SPEF and writes
 # its figures, and the second reads the view alone under a wrapper with the same ports.
 source $::env(TECH_TCL)
+source [file join [file dirname [info script]] .. flow handoff_constraints.tcl]
 set step $::env(COMPARE_STEP)
 set level $::env(COMPARE_LEVEL)
 set corner $::env(COMPARE_CORNER)
@@ -67,18 +68,8 @@ if {$step eq "own"} {
   link_design $level
 
   # the functional constraints without driving cells, read as the view was written
-  set file [open $::env(COMPARE_SDC)]
-  set kept {}
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*set_driving_cell\s} $line]} {
-      lappend kept $line
-    }
-  }
-  close $file
   set sdc $figures_path.sdc
-  set file [open $sdc w]
-  puts $file [join $kept "\n"]
-  close $file
+  write_sdc_without_drivers $::env(COMPARE_SDC) $sdc
   read_sdc $sdc
   read_spef $::env(COMPARE_SPEF)
   set ::clock_tree_built 1

@@ -120,27 +120,10 @@ foreach lib [concat $tech(slow_libs) $tech(sram_lib)] {
 read_def $layout
 
 # parasitics
-# The estimate repeats the flow's global route on this layout. The router takes the detailed
-# wires for its result, so they are removed in this session first.
+# The estimate repeats the flow's global route on this layout.
 if {$::env(RC_PASS) eq "estimated"} {
   source $tech(set_rc)
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set config [open $root/flow/chan/config.mk]
-  set found [regexp -line {^export\s+CHAN_GRT_LAYER_ADJUSTMENTS\s*[?:]?=\s*(.*)$} [read $config] -> adjustments]
-  close $config
-  if {!$found} {
-    puts "ERROR: no CHAN_GRT_LAYER_ADJUSTMENTS in the flow settings"
-    exit 1
-  }
-  set_routing_layers -signal $tech(min_signal_layer)-$tech(partition_max_layer) \
-    -clock $tech(min_clock_layer)-$tech(partition_max_layer)
-  foreach {layer adjustment} $adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  source $root/scripts/global_route_setup.tcl
   global_route
   estimate_parasitics -global_routing
 } else {

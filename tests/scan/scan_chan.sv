@@ -7,14 +7,8 @@ module scan_chan;
   localparam int PATTERN_BITS = 200;
   localparam string DESIGN = "drumfish_chan";
 
-  logic         phy_clk = 1'b0;
-  logic         phy_rst_n = 1'b1;
-  logic         rclk0 = 1'b0;
-  logic         rclk1 = 1'b0;
   logic         scan_en = 1'b1;
   logic         scan_mode = 1'b1;
-  logic [3:0]   scan_in = '0;
-  logic [3:0]   scan_out;
 
   `include "chan_signals.svh"
 

@@ -7,54 +7,21 @@ module xcheck_chan;
   localparam int SETTLE_CYCLES = 4;
   localparam int CHECK_CYCLES = 64;
 
-  logic         phy_clk = 1'b0;
-  logic         phy_rst_n = 1'b1;
-  logic         rclk0 = 1'b0;
-  logic         rclk1 = 1'b0;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [3:0]   scan_in = '0;
-  logic [3:0]   scan_out;
 
   `include "chan_signals.svh"
 
   drumfish_chan dut (.*);
 
   // clocks
-  // The read clocks run at the phy_clk rate, each with a phase of its own.
   always #(PHY_HALF) phy_clk = !phy_clk;
 
-  initial begin
-    #0.2;
-    forever #(PHY_HALF) rclk0 = !rclk0;
-  end
+  `include "xcheck_sampling.svh"
 
-  initial begin
-    #0.35;
-    forever #(PHY_HALF) rclk1 = !rclk1;
-  end
-
-  // control outputs
+  // sampled outputs
   // The data buses (dfi_rddata, dfi_rddata_dbi, cl_rdata, txL_dq, txL_dmi) are left out,
   // because they can carry unwritten FIFO entries and memory words.
-  int unknown_samples [string];
-  int outputs = 0;
-  int unknown_at_start = 0;
-  bit checking = 1'b0;
-
-  task automatic sample(string name, logic [127:0] value);
-    if (!checking) begin
-      outputs++;
-      unknown_at_start += $isunknown(value);
-    end else if ($isunknown(value)) begin
-      if (!unknown_samples.exists(name)) begin
-        $display("XCHECK unknown %s = %h at %0t", name, value, $time);
-        unknown_samples[name] = 0;
-      end
-      unknown_samples[name]++;
-    end
-  endtask
-
   task automatic sample_all();
     sample("scan_out", scan_out);
     sample("dfi_rddata_valid", dfi_rddata_valid);
@@ -88,12 +55,6 @@ module xcheck_chan;
     sample("dly_ca", dly_ca);
     sample("dly_upd", dly_upd);
   endtask
-
-  always @(negedge phy_clk) begin
-    if (checking) begin
-      sample_all();
-    end
-  end
 
   // reset sequence
   // Every register starts unknown. Outputs are judged from the fourth cycle of the reset

@@ -3,61 +3,7 @@
 `define CHANNEL_SIGNALS(n) \
   logic         ch``n``_rclk0; \
   logic         ch``n``_rclk1; \
-  logic [13:0]  ch``n``_dfi_address = '0; \
-  logic [3:0]   ch``n``_dfi_cs = '0; \
-  logic         ch``n``_dfi_reset_n = 1'b0; \
-  logic         ch``n``_dfi_dram_clk_disable = 1'b0; \
-  logic         ch``n``_dfi_wrdata_en = 1'b0; \
-  logic [127:0] ch``n``_dfi_wrdata = '0; \
-  logic [15:0]  ch``n``_dfi_wrdata_mask = '0; \
-  logic         ch``n``_dfi_rddata_en = 1'b0; \
-  logic [127:0] ch``n``_dfi_rddata; \
-  logic [15:0]  ch``n``_dfi_rddata_dbi; \
-  logic         ch``n``_dfi_rddata_valid; \
-  logic         ch``n``_dfi_init_start = 1'b0; \
-  logic         ch``n``_dfi_init_complete; \
-  logic         ch``n``_dfi_ctrlupd_req = 1'b0; \
-  logic         ch``n``_dfi_ctrlupd_ack; \
-  logic         ch``n``_dfi_phyupd_req; \
-  logic [1:0]   ch``n``_dfi_phyupd_type; \
-  logic         ch``n``_dfi_phyupd_ack = 1'b0; \
-  logic         ch``n``_dfi_phymstr_req; \
-  logic [1:0]   ch``n``_dfi_phymstr_cs_state; \
-  logic [1:0]   ch``n``_dfi_phymstr_type; \
-  logic         ch``n``_dfi_phymstr_ack = 1'b0; \
-  logic         ch``n``_dfi_lp_ctrl_req = 1'b0; \
-  logic         ch``n``_dfi_lp_data_req = 1'b0; \
-  logic [3:0]   ch``n``_dfi_lp_wakeup = '0; \
-  logic         ch``n``_dfi_lp_ack; \
-  logic         ch``n``_dfi_error; \
-  logic [63:0]  ch``n``_rx0_dq = '0; \
-  logic [7:0]   ch``n``_rx0_dmi = '0; \
-  logic         ch``n``_rx0_valid = 1'b0; \
-  logic [63:0]  ch``n``_rx1_dq = '0; \
-  logic [7:0]   ch``n``_rx1_dmi = '0; \
-  logic         ch``n``_rx1_valid = 1'b0; \
-  logic [63:0]  ch``n``_tx0_dq; \
-  logic [7:0]   ch``n``_tx0_dmi; \
-  logic [7:0]   ch``n``_tx0_oe; \
-  logic [7:0]   ch``n``_tx0_wck; \
-  logic [7:0]   ch``n``_tx0_rden; \
-  logic [63:0]  ch``n``_tx1_dq; \
-  logic [7:0]   ch``n``_tx1_dmi; \
-  logic [7:0]   ch``n``_tx1_oe; \
-  logic [7:0]   ch``n``_tx1_wck; \
-  logic [7:0]   ch``n``_tx1_rden; \
-  logic [13:0]  ch``n``_ca_ca; \
-  logic [3:0]   ch``n``_ca_cs; \
-  logic         ch``n``_ca_ck_en; \
-  logic         ch``n``_ca_reset_n; \
-  logic [89:0]  ch``n``_dly_rd0; \
-  logic [89:0]  ch``n``_dly_wr0; \
-  logic [49:0]  ch``n``_dly_dqs0; \
-  logic [89:0]  ch``n``_dly_rd1; \
-  logic [89:0]  ch``n``_dly_wr1; \
-  logic [49:0]  ch``n``_dly_dqs1; \
-  logic [99:0]  ch``n``_dly_ca; \
-  logic [2:0]   ch``n``_dly_upd; \
+  `CHANNEL_PORTS(ch``n``_) \
   assign ch``n``_rclk0 = rclk0; \
   assign ch``n``_rclk1 = rclk1;
 
@@ -99,25 +45,12 @@ module xcheck_top;
   localparam int SETTLE_CYCLES = 3;
   localparam int CHECK_CYCLES = 8;
 
-  logic         phy_clk = 1'b0;
-  logic         phy_rst_n = 1'b1;
-  logic         pclk = 1'b0;
-  logic         presetn = 1'b1;
   logic         rclk0 = 1'b0;
   logic         rclk1 = 1'b0;
-  logic         apb_psel = 1'b0;
-  logic         apb_penable = 1'b0;
-  logic         apb_pwrite = 1'b0;
-  logic [17:0]  apb_paddr = '0;
-  logic [31:0]  apb_pwdata = '0;
-  logic [31:0]  apb_prdata;
-  logic         apb_pready;
-  logic         apb_pslverr;
-  logic         irq;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [33:0]  scan_in = '0;
-  logic [33:0]  scan_out;
+
+  `include "top_signals.svh"
 
   `CHANNEL_SIGNALS(0)
   `CHANNEL_SIGNALS(1)
@@ -134,37 +67,11 @@ module xcheck_top;
   always #(PHY_HALF) phy_clk = !phy_clk;
   always #(APB_HALF) pclk = !pclk;
 
-  initial begin
-    #0.2;
-    forever #(PHY_HALF) rclk0 = !rclk0;
-  end
+  `include "xcheck_sampling.svh"
 
-  initial begin
-    #0.35;
-    forever #(PHY_HALF) rclk1 = !rclk1;
-  end
-
-  // control outputs
+  // sampled outputs
   // The data buses (apb_prdata, chN_dfi_rddata, chN_dfi_rddata_dbi, chN_txL_dq, chN_txL_dmi)
   // are left out, as at the partition.
-  int unknown_samples [string];
-  int outputs = 0;
-  int unknown_at_start = 0;
-  bit checking = 1'b0;
-
-  task automatic sample(string name, logic [127:0] value);
-    if (!checking) begin
-      outputs++;
-      unknown_at_start += $isunknown(value);
-    end else if ($isunknown(value)) begin
-      if (!unknown_samples.exists(name)) begin
-        $display("XCHECK unknown %s = %h at %0t", name, value, $time);
-        unknown_samples[name] = 0;
-      end
-      unknown_samples[name]++;
-    end
-  endtask
-
   task automatic sample_all();
     sample("apb_pready", apb_pready);
     sample("apb_pslverr", apb_pslverr);
@@ -179,12 +86,6 @@ module xcheck_top;
     `CHANNEL_SAMPLES(6)
     `CHANNEL_SAMPLES(7)
   endtask
-
-  always @(negedge phy_clk) begin
-    if (checking) begin
-      sample_all();
-    end
-  end
 
   // reset sequence
   // Both resets are asserted together between clock edges, held for four pclk cycles and
