@@ -99,7 +99,8 @@ $(HANDOFF_TOP)/drumfish_top.lef: build/top/final/final.odb flow/handoff.tcl flow
 	$(call handoff_top_view,lef)
 
 $(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.lib: build/top/final/final.odb \
-    $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl constraints/top_func.sdc
+    $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/handoff_constraints.tcl \
+    constraints/top_func.sdc
 	$(call handoff_top_view,$*,$(CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
 
 # manifests: the source of every file and what the set rests on
