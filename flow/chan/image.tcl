@@ -19,5 +19,5 @@ gui::set_display_controls "Blockages/*" visible true
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -resolution 0.1 -area [list 0 0 [expr {[$die dx] / double($dbu)}] \
+save_image -resolution 0.25 -area [list 0 0 [expr {[$die dx] / double($dbu)}] \
   [expr {[$die dy] / double($dbu)}]] $::env(IMAGE_FILE)
