@@ -82,27 +82,22 @@ equiv-chan-fails: | $(CHAN_LAST_NETLIST) $(CHAN_SYNTH_NETLIST)
 	    status=$$?; grep -h "Verdict" run.log; test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT" run.log
 .PHONY: equiv-chan-fails
 
-# simulation: each bench lists its own files in tb/LEVEL/tb.f, and the RTL or netlist comes from here
+# simulation: each bench's file list includes the RTL, and TEST names the run (+test=)
 SEED ?= 1
-SIM_MODELS := models/asap7_cells_sim.v models/fakeram_256x64.v
+TEST ?= workload
 SIM_DIR := $(BUILD)/sim
-CHAN_BENCH_TOP ?= tb_chan
-TOP_BENCH_TOP ?= tb_top
+CHAN_BENCH_TOP ?= drumfish_chan_tb
+TOP_BENCH_TOP ?= drumfish_top_tb
 
 define bench_recipes
 sim-$(1):
 	@mkdir -p $(SIM_DIR)/$(1)
-	$(POPPY) sim -f tb/$(1)/tb.f $(SIM_MODELS) $(2) --top $(3) --seed $(SEED)
+	$(POPPY) sim -f tb/$(1)/files.f --top $(2) --seed $(SEED) +test=$(TEST) +seed=$(SEED)
 
 sim-$(1)-verilator:
 	@mkdir -p $(SIM_DIR)/$(1)/verilator
-	$(VERILATOR) --binary --timing -j 4 -Mdir $(SIM_DIR)/$(1)/verilator -f tb/$(1)/tb.f $(SIM_MODELS) $(2) \
-	    --top-module $(3) -o bench
-	$(SIM_DIR)/$(1)/verilator/bench +verilator+seed+$(SEED)
-
-gatesim-$(1): $(4) $(SIM_DIR)/cells/asap7_cells.v
-	$(POPPY) sim -f tb/$(1)/tb.f $(SIM_DIR)/cells/asap7_cells.v models/fakeram_256x64.v $(4) \
-	    --top $(3) --seed $(SEED) -nospecify
+	$(VERILATOR) --binary --timing -j 4 -Mdir $(SIM_DIR)/$(1)/verilator -f tb/$(1)/files.f --top-module $(2) -o bench
+	$(SIM_DIR)/$(1)/verilator/bench +verilator+seed+$(SEED) +test=$(TEST) +seed=$(SEED)
 endef
 
 # The kit's cell models are RVT only; a run-time copy holds them under the LVT and SLVT names,
@@ -117,6 +112,6 @@ $(SIM_DIR)/cells/asap7_cells.v: $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
 	{ $(call kit_cells,0,L); $(call kit_cells,1,SL); } > $@
 
-$(eval $(call bench_recipes,chan,$(CHAN_SOURCES),$(CHAN_BENCH_TOP),$(CHAN_LAST_NETLIST)))
-$(eval $(call bench_recipes,top,$(TOP_SOURCES) $(CHAN_SOURCES),$(TOP_BENCH_TOP),$(TOP_SYNTH_NETLIST) $(CHAN_LAST_NETLIST)))
-.PHONY: sim-chan sim-chan-verilator gatesim-chan sim-top sim-top-verilator gatesim-top
+$(eval $(call bench_recipes,chan,$(CHAN_BENCH_TOP)))
+$(eval $(call bench_recipes,top,$(TOP_BENCH_TOP)))
+.PHONY: sim-chan sim-chan-verilator sim-top sim-top-verilator
