@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``drumfish_top`` is delivered as one hard block of 1,630.9 by 81.8 um (run handoff-1), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on. The partition ``drumfish_chan`` is delivered with views of its own as well, for a chip team that places channels without the top.
+``drumfish_top`` is delivered as one hard block of 1,630.9 by 81.8 um (run top-run3), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on. The partition ``drumfish_chan`` is delivered with views of its own as well, for a chip team that places channels without the top.
 
-The design is not signed off. The partition passes the sign-off command (chan-run3), and the top's open items are listed under `Open items`_.
+The design is not signed off. The partition passes the sign-off command (chan-run4). The top passes every check of the command but two, which stand open under rows with a ``tool:`` reason, and the project's own checks that stand in for them pass (top-run3). The open items are listed under `Open items`_.
 
 Floorplan
 ---------
@@ -93,7 +93,7 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others, with a period of at least four ``phy_clk`` periods
 =================== ========== ===================================================================================
 
-The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-1). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-1; run flat-2 measures 539.0, 436.5 and 380.4 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
 ============== ====== ========== ==========
 clock          corner latency    tolerance
@@ -103,9 +103,9 @@ clock          corner latency    tolerance
 ``phy_clk``    FF     378 ps     10 ps
 ============== ====== ========== ==========
 
-The latest register sees ``phy_clk`` 568.6 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 67.0 ps (at most 100 ps), both from run flat-1. Inside one partition the mean arrival is 198.4 ps at SS and 123.3 ps at FF from its own ``phy_clk`` pin (run handoff-1). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
+The latest register sees ``phy_clk`` 564.9 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 53.7 ps (at most 100 ps), both from run flat-2. Inside one partition the mean arrival is 203.9 ps at SS and 127.9 ps at FF from its own ``phy_clk`` pin (run chan-run4). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
 
-Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 168.2 ps after the top's port (run flat-1).
+Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 168.4 ps after the top's port (run flat-2).
 
 ``pclk`` runs the APB slave and the interrupt. Its crossing to ``phy_clk`` passes toggles through two-flop synchronizers, and the reset behaviour in the interface specification assumes a ``pclk`` period of at least four ``phy_clk`` periods (3.75 ns).
 
@@ -153,7 +153,7 @@ ports               chain                                            length     
 ``[33]``            the top's ``phy_clk`` flops                      1,371        yes
 =================== ================================================ ============ ========
 
-The lengths of chains [4N] and [4N+1] count their lock-up latch, and the figures are those of run handoff-1 (N = 0 to 7, one layout for all eight partitions). ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 19 us.
+The lengths of chains [4N] and [4N+1] count their lock-up latch, and the figures are those of runs handoff-1 and top-run3, which agree (N = 0 to 7, one layout for all eight partitions). ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 19 us.
 
 Power
 -----
@@ -163,16 +163,15 @@ Supply and IR drop
 
 The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow corner). Its supply pins are its M9 straps. The static IR drop is at most 2%, of which the top level holds 1.5% and each partition 0.5%, because the drops of the levels add.
 
-=========== ======= ========= ================================ ===============================================
-level       share   at 0.7 V  measured                         power on the workload
-=========== ======= ========= ================================ ===============================================
-partition   0.5%    3.5 mV    0.28% (figures of run chan-run3) 32.1 mW, 12 mW of it in the four SRAMs at 3 mW each
-                                                               (figures of run chan-run3)
-top         1.5%    10.5 mV   4.49% VDD, 4.80% VSS, open       263.1 mW in all, of which the eight partitions
-                              (figures of run top-run2)        give 256.8 mW (figures of run top-run2)
-=========== ======= ========= ================================ ===============================================
+=========== ======= ========= =============================================== ==========================================
+level       share   at 0.7 V  measured                                        power on the workload
+=========== ======= ========= =============================================== ==========================================
+partition   0.5%    3.5 mV    0.29%, 2.1 mV (chan-run4)                       32.3 mW (chan-run4)
+top         1.5%    10.5 mV   0.71% drawn along the straps, 0.97% with the    264.9 mW in all, 258.4 mW of it in the
+                              partition, 2.35% by the command (top-run3)      eight partitions (top-run3)
+=========== ======= ========= =============================================== ==========================================
 
-The SRAM power and every figure that rests on it are estimates, since the SRAM's 3 mW is assumed.
+The sign-off command's analysis of the top puts each partition's current at the centres of its M6 straps, which reads high, and the project's own spread analysis (``make check-ir-spread``) draws it along the straps and adds the partition's own drop. The plan (Power grid) works out both. The SRAM power and every figure that rests on it are estimates, since the SRAM's 3 mW is assumed.
 
 Bump grid
 ~~~~~~~~~
@@ -186,17 +185,19 @@ bump pitch, each supply          40 um in both directions
 bump rows                        at 20 um and 60 um from the block's south edge
 VDD bumps                        x = 20 + 40i um
 VSS bumps                        x = 40 + 40i um
-M9 straps                        1.6 um wide, north-south, one over every bump column of its supply
-feed points                      one at each bump, on its M9 strap (82 VDD and 80 VSS)
-current                          about 4.6 mA at each VDD bump, 263.1 mW at 0.7 V over 82 points (figures of run top-run2)
+M9 straps                        two of 2.0 um under every bump column of their supply, their centre
+                                 lines 1.6 um either side of the column's, north-south
+feed points                      one at each bump on each of its two straps (164 VDD and 160 VSS
+                                 points for 82 and 80 bumps), as the sign-off configuration lists them
+current                          about 4.6 mA at each VDD bump, 264.9 mW at 0.7 V over 82 bumps (run top-run3)
 ================================ ==================================================================
 
-On the block of run handoff-1 this is 81 M9 straps, 41 for VDD and 40 for VSS.
+The block has 163 M9 straps, 82 for VDD and 81 for VSS, and each is a supply pin.
 
 Grids
 ~~~~~
 
-The grids are built by ``flow/chan/pdn.tcl`` and ``flow/top/pdn.tcl``. The partition's M6 straps stop below the spine band, so cells in the north third draw through M5 alone, which is why the M5 straps are wide and close. The partition's M6 straps are its supply pins, and the top joins them from its M7 straps. The grid between the levels is being reworked, so the strap figures of that joint are marked with their run.
+The grids are built by ``flow/chan/pdn.tcl`` and ``flow/top/pdn.tcl``, with ``flow/top/pdn_release.tcl`` adding the east strap of each M9 pair. The partition's M6 straps stop below the spine band, so cells in the north third draw through M5 alone, which is why the M5 straps are wide and close. The partition's M6 straps are its supply pins, and the top joins them from its M7 straps through V6 arrays of 14 cuts.
 
 ========= ===== ============================================= ===============================================
 level     layer straps                                        role
@@ -205,19 +206,22 @@ partition M1,   0.018 um rails on every row                   cell rails
           M2
 partition M5    0.216 um, pitch 2.16 um, north-south          feed the rails, and the SRAMs' M4 pins through
                                                               a macro grid
-partition M6    0.288 um pairs, pitch 5.4 um, east-west, in   supply pins (figures of run handoff-1)
-                the south two thirds only, 18 straps
+partition M6    0.544 um, VDD and VSS 0.096 um apart, pairs   supply pins
+                at 5.4 um, east-west, in the south two thirds
+                only, 18 straps
 top       M1,   0.018 um rails on every row                   cell rails of the hub, channels and strips
           M2
 top       M5    0.216 um, pitch 2.16 um, in the hub and the   feed the rails there
                 channels only
 top       M6    at the partitions' strap heights, in the hub  continue the partitions' M6 pins
                 and the channels
-top       M7    0.544 um, pitch 10.8 um, north-south          join the partitions' M6 pins and the strips'
-                                                              rails (figures of run handoff-1)
-top       M8    1.6 um, pitch 10.8 um, east-west              mesh
-top       M9    1.6 um, over the bump columns                 supply pins of the block
+top       M7    0.544 um, pitch 10.8 um a supply, north-      join the partitions' M6 pins and the strips'
+                south, and 5.4 um over the partitions         rails
+top       M8    1.6 um, pitch 5.4 um a supply, east-west      mesh
+top       M9    two 2.0 um straps under each bump column      supply pins of the block
 ========= ===== ============================================= ===============================================
+
+A chip that places partitions without the top gives each partition's M6 straps V6 arrays at least every 5.4 um of each supply along their length. The partition's IR figure assumes a feed along every strap.
 
 Port budgets
 ------------
@@ -326,7 +330,7 @@ read data clock-to-output from ``rclk``      450 ps  470 ps input delay
 read data minimum clock-to-output            200 ps  0 ps minimum input delay
 ============================================ ======= ==========================
 
-The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops, since the block's budget takes read data as changing no earlier than that clock edge at its flops. That insertion is 168.2 ps to the latest FIFO entry (run flat-1).
+The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops, since the block's budget takes read data as changing no earlier than that clock edge at its flops. That insertion is 168.4 ps to the latest FIFO entry (run flat-2).
 
 Views and limits
 ----------------
@@ -379,9 +383,9 @@ Each open item stands in ``signoff/pending`` with its figure.
 =================== ===================================================================================
 item                figure and cause
 =================== ===================================================================================
-top IR drop         4.49% on VDD and 4.80% on VSS against 1.5% (top-run2), at the centres of the partitions' M6 supply straps. The analysis draws each strap's share of the partition's current at one point, while the partition's cells draw it along the whole strap. The grid between the levels is being reworked.
-top DRC             2,818 markers of M4.W.3 (top-run1), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
-RC correlation      -35.0 ps on the worst 200 partition endpoints against 20 ps (chan-run3). The technology set-up's per-layer RC needs fitting to the extraction.
+top IR drop         ``tool:`` row. The sign-off command reads 2.08% on VDD and 2.35% on VSS against 1.5% (top-run3), at the centres of the partitions' M6 supply straps, because it puts each strap's share of the partition's current at that one point. ``make check-ir-spread``, which draws the current along the straps and adds the partition's own drop, reads 0.97% and 0.96% against 2%, and the plan (Power grid) works out both.
+top DRC             ``tool:`` row. 2,818 markers of M4.W.3 (top-run3), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
+RC correlation      -31.6 ps on the worst 200 partition endpoints against 20 ps, 4 of them over (chan-run4), after three fits of the estimation RC. The remaining error lies in the global route's lengths of short nets and of the clock tree.
 =================== ===================================================================================
 
-The hand-off views of runs handoff-1 and handoff-2 come from layouts rebuilt at commit 15aba03. Of the sign-off command, only the timing checks (slack, clocks, and for the partition electrical) have run on these layouts, and they gave the figures of chan-run3 and top-run2.
+The hand-off views of run handoff-3 come from the layouts of chan-run4 and top-run3, with their sign-off parasitics.

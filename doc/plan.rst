@@ -159,7 +159,7 @@ clock                            level     period    source
 
 ``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps), the lag of ``rclkL`` at the entries and marker behind ``phy_clk`` at the partition's registers, and 80 ps that a lane at the minimum offset keeps for drift. The bound is 812.5 ps, and the minimum offset of 2 relies on it.
 
-The lag was first taken as 100 ps. Flat timing measures it on the built trees of both levels, each tree counted from the partition's own clock pin, with the earliest ``phy_clk`` register of the partition standing in for the read registers. The latest FIFO entry trails that register by -23.7 ps at SS and -10.3 ps at FF, so the entries are clocked first (layouts of chan-run3 and top-run2 with the flow's extraction; every flat timing run measures it again). The bound allows 20 ps, and flat timing fails when a rebuilt tree lags by more, as it does on a partition SPEF whose ``rclk0`` pin wire is 16 times heavier (``make flat-lag-fails``). At the minimum offset of 2 the read register loads at the second ``phy_clk`` edge after the write, at least one period after it in the worst phase that training accepts. The data therefore settles within the bound, 125 ps before that edge: 25 ps for setup, 20 ps for the lag and 80 ps for drift, so the minimum offset of 2 holds.
+The lag was first taken as 100 ps. Flat timing measures it on the built trees of both levels, each tree counted from the partition's own clock pin, with the earliest ``phy_clk`` register of the partition standing in for the read registers. The latest FIFO entry trails that register by -33.8 ps at SS, -19.6 ps at TT and -10.8 ps at FF, so the entries are clocked first (run flat-2, on the sign-off runs chan-run4 and top-run3; every flat timing run measures it again). The bound allows 20 ps, and flat timing fails when a rebuilt tree lags by more, as it does on a partition SPEF whose ``rclk0`` pin wire is 16 times heavier (``make flat-lag-fails``). At the minimum offset of 2 the read register loads at the second ``phy_clk`` edge after the write, at least one period after it in the worst phase that training accepts. The data therefore settles within the bound, 125 ps before that edge: 25 ps for setup, 20 ps for the lag and 80 ps for drift, so the minimum offset of 2 holds.
 
 Resets
 ~~~~~~
@@ -322,7 +322,7 @@ The bus is registered at the hub and at each partition. The farthest partition p
 Power grid
 ~~~~~~~~~~
 
-The bumps feed M9, M8 and M7 form the top's mesh, and the mesh reaches each partition through V6 arrays on the partition's M6 straps, which are its supply pins. The hub and the channels have their own M1, M2, M5 and M6 grid under the mesh. The table gives the grid of both levels, with the grid before the redesign in parentheses.
+The bumps feed M9. M9, M8 and M7 form the top's mesh, which reaches each partition through V6 arrays on the partition's M6 straps, which are its supply pins. The hub and the channels have their own M1, M2, M5 and M6 grid under the mesh. The table gives the grid of both levels, with the grid before the redesign in parentheses.
 
 ===== ============================================================ ===================================================================
 layer partition                                                    top
@@ -361,7 +361,7 @@ total           9.8 (1.40%)     3.7 (0.53%)     62.8 (8.97%)    23.1 (3.31%)
 
 Drawn as the cells draw it, the grid before the redesign already dropped less than 1.5%, and the M9 span from the bumps was its largest term. Drawn as the command draws it, the partition's current crowds onto one M6 strap segment, one V6 array, two M7 straps and the M8 straps at one point. The redesign widens the partition's straps to the layer's widest table width, halves the M7 pitch over the partitions and the M8 pitch, and doubles the M9 under each bump. Each change lowers the drop in both ways. The north third of the partition keeps no M6, and the strips above and below the partitions keep the mesh's M7 pitch, so their stacks between M2 and M7 do not double. The cost is 72 of the partition's M6 tracks in its south two thirds (about 11%).
 
-The sign-off command's own figures follow the hand figures, about a fifth below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the grid before the redesign read 7.13% on VDD and 6.56% on VSS, and the redesigned grid reads 2.07% and 2.34% (run top-grid-2). The project's own check (``make check-ir-spread``) draws each partition's current at every crossing of its M5 and M6 straps, feeds the grid at the bumps and adds the partition's own drop. On the redesigned grid it reads 0.97% on VDD and 1.08% on VSS against the 2% of both levels together, with the top's part at 0.71% and 0.81%. The same check with the command's lumping reads 2.41% and 2.56%, close to the command's own figures, so the command's remaining miss comes from putting each strap's current at its centre (record of runs top-grid).
+The sign-off command's own figures follow the hand figures, about a fifth below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the grid before the redesign read 7.13% on VDD and 6.56% on VSS, and the redesigned grid reads 2.08% and 2.35% (run top-run3). The project's own check (``make check-ir-spread``) draws each partition's current at every crossing of its M5 and M6 straps, feeds the grid at the bumps and adds the partition's own drop. On the redesigned grid it reads 0.97% on VDD and 0.96% on VSS against the 2% of both levels together, with the top's part at 0.68% and 0.71% (run top-run3). The same check with the command's lumping reads 2.42% and 2.57%, close to the command's own figures, so the command's remaining miss comes from putting each strap's current at its centre (record of runs top-grid).
 
 Clock trees
 -----------
@@ -463,10 +463,10 @@ Static IR drop is at most 2% of the supply. The drops of the levels add, so the 
 ========== ======= ========================= ================================== ===========================================================
 level      share   at 0.7 V (typical)        measured                           fed from
 ========== ======= ========================= ================================== ===========================================================
-partition  0.5%    3.5 mV                    0.26%, 1.8 mV (top-grid-1)         all its M6 straps, which are its supply pins
-top        1.5%    10.5 mV                   0.81% spread, 2.34% lumped         the bump grid below, through M9, M8 and M7 to the partitions' straps
-                                             (top-grid-2)
-total      2%      14 mV                     1.08% spread (top-grid-2)
+partition  0.5%    3.5 mV                    0.29%, 2.1 mV (chan-run4)          all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   0.71% spread, 2.35% lumped         the bump grid below, through M9, M8 and M7 to the partitions' straps
+                                             (top-run3)
+total      2%      14 mV                     0.97% spread (top-run3)
 ========== ======= ========================= ================================== ===========================================================
 
 A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid. The figures are the worse rail's. "Spread" draws each partition's current along its straps and "lumped" at their centres, as the sign-off command does (see `Power grid`_).
@@ -496,24 +496,24 @@ stage margins                             WNS with margin at placement, clock tr
 Partition results
 ~~~~~~~~~~~~~~~~~
 
-The partition was routed from the layout scripts of commit 5e716b7, and the sign-off command ran on that layout as run chan-run1. The run did not give SIGNOFF PASS, so its figures are the best so far, not the signed-off ones. Paths through the SRAM rest on its typical-only view and are estimates, as is the SRAM's share of the power.
+The first routed partition came from the layout scripts of commit 5e716b7 (run chan-run1), which did not give SIGNOFF PASS. The partition of the clean ``make signoff`` run at commit f547ebf (run chan-run4) signs off. Paths through the SRAM rest on its typical-only view and are estimates, as is the SRAM's share of the power.
 
-================================== ======================= ==================================================
-figure                             target                  routed partition (chan-run1)
-================================== ======================= ==================================================
-setup WNS, func, SS                at least 0              +171.6 ps
-hold WNS, func, FF                 at least 0              +5.6 ps (+14.9 ps at SS)
-``phy_clk`` insertion and skew     about 250 ps, 50 ps     228 ps, 16.9 ps
-``rclk0``, ``rclk1`` insertion     about 150 ps            167 ps, 160 ps
-clock slew, TT                                             38.6 ps
-static IR drop                     0.5%                    0.29% (2.0 mV)
-power on the workload                                      32.6 mW
-read and write throughput          153.6 Gb/s each way     153.6 Gb/s each way
-DRC                                0                       0
-hold buffers                                               1,452
-RC correlation                     within 20 ps            fails, open (see `RC correlation`_)
-stage margins                      within 30 ps            passes (see `Stage margins`_)
-================================== ======================= ==================================================
+================================== ======================= ========================= =========================
+figure                             target                  first route (chan-run1)   signed off (chan-run4)
+================================== ======================= ========================= =========================
+setup WNS, func, SS                at least 0              +171.6 ps                 +47.9 ps
+hold WNS, func, FF                 at least 0              +5.6 ps (+14.9 ps at SS)  +5.2 ps (+15.4 ps at SS)
+``phy_clk`` insertion and skew     about 250 ps, 50 ps     228 ps, 16.9 ps           225 ps, 22.8 ps
+``rclk0``, ``rclk1`` insertion     about 150 ps            167 ps, 160 ps            150 ps, 140 ps
+clock slew, TT                                             38.6 ps                   44.3 ps
+static IR drop                     0.5%                    0.29% (2.0 mV)            0.29% (2.1 mV)
+power on the workload                                      32.6 mW                   32.3 mW
+read and write throughput          153.6 Gb/s each way     153.6 Gb/s each way       153.6 Gb/s each way
+DRC                                0                       0                         0
+hold buffers                                               1,452                     not counted
+RC correlation                     within 20 ps            fails, open               -31.6 ps, open (see `RC correlation`_)
+stage margins                      within 30 ps            passes                    passes (see `Stage margins`_)
+================================== ======================= ========================= =========================
 
 Of the hold buffers, 768 stand on scan inputs and 621 on port paths, and none on an SRAM input (see `Memories`_). In the shift mode chan-run1 missed removal from ``phy_rst_n`` by up to 19 ps and hold into the FIFO read register and the restart marker's synchronizer by up to 16 ps. In shift ``scan_mode`` holds every reset synchronizer released and ``scan_en`` holds every scan flop on its scan input, so these paths capture nothing, and the shift constraints now set them aside with that reason. The chains' own crossing behind the lock-up latch keeps its check.
 
@@ -522,19 +522,18 @@ Stage margins
 
 Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level (``flow/chan/config.mk`` for the partition). A stage's margin is its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window. The first margins were 30, 20 and 20 ps. On the routed partition every stage read 15 to 19 ps worse than sign-off (run chan-run1, WNS +171.6 ps), and the margins went to near zero.
 
-The margins rest on the layer RC of the estimates, so they are set again whenever it changes. With the fitted layer RC (see `RC correlation`_) the sign-off slack rose by 23 ps and placement's by 11 ps, and the margins of chan-run2 (66, 1 and 6 ps) left placement 11.2 ps below the window. They are now set from run chan-rc3.
+The margins rest on the layer RC of the estimates, so they are set again whenever it changes. With the fitted layer RC (see `RC correlation`_) they were set from run chan-rc3, and then from chan-rc5 once the fit was made again on the redesigned power grid. The top's margins are held by the same check (``make check-margins-top``), which the clean ``make signoff`` run failed at first: its placement stood 38.1 ps below the window, because the top's margins had been set on a build with the earlier fit. They were set again from that run (top-run3). The margins are reported only, so the layout did not change. The table gives both levels on the clean run (chan-run4 and top-run3).
 
-================ ========== ============= ================= ================
-stage            WNS        setup margin  WNS with margin   hold margin
-================ ========== ============= ================= ================
-placement        86.7 ps    40 ps         46.7 ps
-clock tree       48.0 ps    1 ps          47.0 ps           6 ps
-global route     56.8 ps    10 ps         46.8 ps           6 ps
-detailed route                                              6 ps
-sign-off         61.9 ps
-================ ========== ============= ================= ================
+================ ================== ================== ================== ==================
+stage            partition WNS      partition margin   top WNS            top margin
+================ ================== ================== ================== ==================
+placement        63.0 ps            30 ps              85.9 ps            91 ps
+clock tree       39.7 ps            7 ps               15.1 ps            20 ps
+global route     34.4 ps            2 ps               -18.7 ps           -14 ps
+sign-off         47.9 ps                               10.0 ps
+================ ================== ================== ================== ==================
 
-Every margined figure lies in the window from 31.9 to 61.9 ps, and ``scripts/check_margins.py`` passes on chan-rc3. The check is seen to fail on a settings file with wrong margins (``tests/cases/margins_bad.mk``). The margins must be measured again on the run that signs off.
+Every margined figure lies in its window (17.9 to 47.9 ps for the partition, -20.0 to 10.0 ps for the top), so ``scripts/check_margins.py`` passes at both levels. The check is seen to fail on settings files with wrong margins (``tests/cases/margins_bad.mk``, ``tests/cases/margins_top_bad.mk``). The top's placement reads better than sign-off because it times with ideal clocks while the partitions' views carry their own insertion, and its global route reads worse because it comes before the routed repair.
 
 Hold is repaired from the clock tree onwards to a margin of 6 ps, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps. Setup repair aims at 20 ps from the clock tree onwards.
 
@@ -560,9 +559,9 @@ signal     32.3      23.2      0.173     0.169
 clock      19.3      23.1      0.172     0.142
 ========== ========= ========= ========= ========= ============ ==============
 
-The fit is that of run chan-rc1. The kit's clock figures were those of M5, where the tree's long runs go. On the layout it was fitted to, the estimate now reads 6.0% more signal capacitance than extraction and the same resistance. Nets from 5 to 100 um read within 4% of extraction on average, and nets under 2 um still read 75% high, about a tenth of a femtofarad each. A fit on the layout built with these figures (run chan-rc3) gives capacitance within 3% of them.
+The table gives the fit of run chan-rc1. The kit's clock figures were those of M5, where the tree's long runs go. On the layout it was fitted to, the estimate now reads 6.0% more signal capacitance than extraction and the same resistance. Nets from 5 to 100 um read within 4% of extraction on average, and nets under 2 um still read 75% high, about a tenth of a femtofarad each. A fit on the layout built with these figures (run chan-rc3) gives capacitance within 3% of them.
 
-The partition built with the fitted figures (run chan-rc3) still misses the target. The largest difference is -36.0 ps and the mean -4.9 ps, and the 3 endpoints beyond 20 ps are ``u_train.u_update.moved[11]`` to ``[13]``, as before. Their paths run through a chain of eleven full adders joined by short nets, whose load the estimate reads about a tenth high, so each stage reads 1 to 2.5 ps slow. The estimated clock also arrives 28 ps late at the launching register and 18 ps late at the capturing one. Layer figures cannot take out these errors without moving other endpoints the other way. A first fit weighted by length alone, with 0.121 fF/um on M2 and 0.142 fF/um on M5, brought these endpoints to -15 ps, but the partition built with it (run chan-rc2) read +48.8 ps at the delay-code read registers ``u_dly_regs.g_group[5].g_read``, and 14 endpoints lay beyond the target. On those paths the nets of the read multiplexer extract more per micron than the layer average: the launching register's output net, 55 um long, extracts 10.3 fF where that estimate gave 8.0 fF. The figure stays open. The remaining error lies in the global route's lengths of short nets and of the clock tree rather than in the layer figures.
+The partition built with the fitted figures (run chan-rc3) still misses the target. The largest difference is -36.0 ps and the mean -4.9 ps, and the 3 endpoints beyond 20 ps are ``u_train.u_update.moved[11]`` to ``[13]``, as before. Their paths run through a chain of eleven full adders joined by short nets, whose load the estimate reads about a tenth high, so each stage reads 1 to 2.5 ps slow. The estimated clock also arrives 28 ps late at the launching register and 18 ps late at the capturing one. Layer figures cannot take out these errors without moving other endpoints the other way. A first fit weighted by length alone, with 0.121 fF/um on M2 and 0.142 fF/um on M5, brought these endpoints to -15 ps, but the partition built with it (run chan-rc2) read +48.8 ps at the delay-code read registers ``u_dly_regs.g_group[5].g_read``, and 14 endpoints lay beyond the target. On those paths the nets of the read multiplexer extract more per micron than the layer average: the launching register's output net, 55 um long, extracts 10.3 fF where that estimate gave 8.0 fF. The power grid redesign then widened the partition's M6 straps, which takes 72 of its M6 tracks (see `Power grid`_). On that grid the fit of chan-rc1 read -45.3 ps with 18 endpoints beyond the target (run chan-rc4), the largest at the clock gate enables of the delay-code registers, and the kit's figures read -79.5 ps on the same layout. The fit made again on chan-rc4 came within 2 to 10% of the first on every layer, and the partition built with it reads -31.6 ps, with a mean of -7.2 ps and 4 endpoints beyond the target (run chan-rc5). ``flow/layer_rc.txt`` holds that fit. This is the third fit, each well founded, and the figure stays open at -31.6 ps. The remaining error lies in the global route's lengths of short nets and of the clock tree rather than in the layer figures.
 
 Vt mix
 ~~~~~~

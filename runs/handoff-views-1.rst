@@ -102,3 +102,25 @@ The following were not checked:
   ``drumfish_chan``, and an empty ``fakeram_256x64``).
 
 The views of the SRAM paths rest on its typical-only view and are estimates.
+
+Views of the signed-off layouts (handoff-3)
+-------------------------------------------
+
+After the clean ``make signoff`` run, ``make handoff HANDOFF_CHAN_SIGNOFF=build/signoff/drumfish_chan
+HANDOFF_TOP_SIGNOFF=build/signoff/drumfish_top`` wrote both sets from its layouts at commit 9b24f5c, on a
+copy of that run's build. The flow settings had changed only in report-only margins, so the top was built
+again to the same DEF, whose checksum the target matched against the sign-off run before it took the run's
+parasitics. The sets hold 13 files for the partition and 17 for the top, each with a manifest beside them:
+
+.. code-block:: text
+
+   drumfish_chan: .gds .lef .v, _slow/_typical/_fast .lib and .spef, _slow/_fast .clocks, _func/_shift .sdc
+   drumfish_top:  .gds .lef .v, _slow/_typical/_fast .lib and .spef, _func/_shift .sdc,
+                  slice_ca, slice_dq, slice_strobe .lef and .lib
+   MANIFEST PASS drumfish_top: 17 files in build/handoff/drumfish_top
+   HANDOFF PASS every level and corner
+
+``make check-handoff`` read every Liberty view back and compared its arcs with the level's own timing at the
+same corner, with the 5% derate and propagated clocks. The largest difference was 4.9 ps (partition, SS),
+3.5 ps (partition, TT), 2.6 ps (partition, FF), and 0.8, 1.0 and 0.9 ps at the top. The shift mode was not
+compared, as before.
