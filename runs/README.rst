@@ -18,21 +18,41 @@ top-place-2            fdd0b0e       top         placement -41   --    -7.7     
 top-route-1            f017256       top         route     -30   -30   -44.1     248   18       2,299 (18,308)
 top-route-2            aaaa6f4       top         route     +6.6  0     +3.3      250   0        2,825 (24,611)
 chan-run3              c110d89       partition   sign-off  +38.6 0     +5.3      0     0        4,549 (25,888)
-top-route-3            c110d89       top         route     +7.2  0     +1.9      --    0        2,826 (24,294)
-top-route-4            799998f       top         route     +18.8 0     +5.8      --    0        2,734 (23,340)
-top-run1               799998f       top         sign-off  +18.1 0     +5.5      --    2,818    2,734 (23,347)
-top-run2               0589d30       top         sign-off  +18.1 0     +5.5      --    2,818    2,734 (23,347)
+top-route-3            c110d89       top         route     +7.2  0     +1.9      n.r.  0        2,826 (24,294)
+top-route-4            799998f       top         route     +18.8 0     +5.8      209   0        2,734 (23,340)
+top-run1               799998f       top         sign-off  +18.1 0     +5.5      209   2,818    2,734 (23,347)
+top-run2               0589d30       top         sign-off  +18.1 0     +5.5      209   2,818    2,734 (23,347)
+chan-rc1               15aba03       partition   timing    +38.6 0     +5.3      --    --       --
+chan-rc2               edec31d+      partition   timing    +48.5 0     +4.9      --    --       --
+chan-rc3               edec31d       partition   timing    +61.9 0     +3.9      --    --       --
+top-grid-0             15aba03       top         route     +18.8 0     +5.8      209   0        2,734 (23,340)
+top-grid-1             7af38a7+      top         route     +11.5 0     +3.1      179   0        2,801 (24,217)
+top-grid-2             7af38a7       top         route     +16.1 0     +5.6      234   0        2,829 (24,383)
+chan-rc4               c28ec2b       partition   timing    +55.2 0     +5.3      --    --       --
+top-grid-3             c28ec2b       top         timing    +23.8 0     +2.9      207   --       2,801 (23,885)
+chan-rc5               e0dd32d       partition   timing    +47.9 0     +5.2      --    --       --
+chan-run4              f547ebf       partition   sign-off  +47.9 0     +5.2      --    0        4,573 (26,291)
+top-run3               f547ebf       top         sign-off  +10.0 0     +4.1      164   2,818    2,779 (23,997)
+chan-rel1              e950ae9       partition   release   +47.9 0     +5.2      --    0        4,573 (26,291)
+top-rel1               be0c272       top         release   +10.0 0     +4.1      164   2,818    2,779 (23,997)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
 
-Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
+The overflow column is the top's global-route overflow after its last pass. It was not recorded for
+top-route-3 (n.r.). The figure of top-route-4, top-run1 and top-run2 comes from the same layout built
+again at commit 15aba03, whose flow, constraints and RTL equal those of commit 20385ca that built it.
+"Timing" runs are the sign-off command's parasitics and slack checks alone on the built layout, and
+"route" rows of the top-grid runs give the flow's final report. A commit with a "+" is that commit with
+the trial change that the run's record describes, which was not committed as such.
+
+The clean ``make signoff`` run at commit f547ebf built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run4, top-run3) and every own check, flat timing among them (flat-2). chan-rel1 and top-rel1 are the sign-off command's release runs on that build. Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
 partition's first build of the second review's RTL, which failed only in crossings, see
 ``chan-signoff-3.rst``), top-mut and top-xing (the top's function checks and mutants, and its crossings
 alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of both levels, see
 ``flat-timing-1.rst``), and handoff-1 and handoff-2 (the hand-off views of both levels read back against each
 level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``).
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1 and handoff-2).
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3).
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.
