@@ -2,7 +2,7 @@
 # The partition's abstract and timing views are those that the top was built with
 # (flow/views.tcl), so only its netlist is written here.
 source $::env(TECH_TCL)
-source [file join [file dirname [info script]] handoff_constraints.tcl]
+source [file join [file dirname [info script]] view_procs.tcl]
 set view $::env(HANDOFF_VIEW)
 set output $::env(HANDOFF_FILE)
 
@@ -121,39 +121,6 @@ foreach library $::env(HANDOFF_LIBS) {
   }
 }
 
-proc constant_level {net} {
-  set inverted 0
-  while {$net ne "NULL"} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      }
-    }
-    if {[llength $drivers] != 1} {
-      return ""
-    }
-    set driver [lindex $drivers 0]
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^TIE(HI|LO)} $master -> level]} {
-      return [expr {($level eq "HI") ^ $inverted}]
-    }
-    set pin [[$driver getMTerm] getName]
-    if {$master eq "drumfish_chan" && [dict exists $::partition_constants $pin]} {
-      return [expr {[dict get $::partition_constants $pin] ^ $inverted}]
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return ""
-    }
-    if {[string match INV* $master]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 set file [open $output]
 set text [read $file]
 close $file
@@ -176,7 +143,7 @@ foreach bterm [$block getBTerms] {
   if {[string first "timing()" [string range $text $at $end]] >= 0} {
     continue
   }
-  set level [constant_level [$bterm getNet]]
+  set level [tied_level [$bterm getNet] [dict create drumfish_chan $partition_constants]]
   if {$level eq ""} {
     lappend bare $name
     continue

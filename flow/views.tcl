@@ -5,6 +5,7 @@
 # timed on its extracted wires with the clock tree propagated, so that every arc and the
 # clock insertion are those of the built tree.
 source $::env(TECH_TCL)
+source [file join [file dirname [info script]] view_procs.tcl]
 set view $::env(VIEW)
 set design drumfish_chan
 
@@ -138,18 +139,8 @@ foreach library [concat $tech($libraries) [list $tech(sram_lib)]] {
 # constraints without the driving cells
 # The driver at a port would be counted into every arc of the view and again at the
 # top, so those lines are dropped from a copy of the functional SDC.
-set file [open $::env(VIEW_SDC)]
-set kept {}
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    lappend kept $line
-  }
-}
-close $file
 set sdc $::env(VIEW_FILE).sdc
-set file [open $sdc w]
-puts $file [join $kept "\n"]
-close $file
+write_sdc_without_drivers $::env(VIEW_SDC) $sdc
 read_sdc $sdc
 
 # parasitics: extracted on a routed database, else estimated on a placed one
@@ -184,33 +175,6 @@ file delete $sdc
 # The model gives them no arc, so the top would see its ports behind them as unconstrained.
 # Each gets its constant as the pin's function, which the top's timer propagates. The tie
 # may stand behind buffers and inverters.
-proc tied_level {net} {
-  set inverted 0
-  while {$net ne "NULL"} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      }
-    }
-    if {[llength $drivers] != 1} {
-      return ""
-    }
-    set inst [[lindex $drivers 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^TIE(HI|LO)} $master -> level]} {
-      return [expr {($level eq "HI") ^ $inverted}]
-    }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return ""
-    }
-    if {[string match INV* $master]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
 set constants {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {

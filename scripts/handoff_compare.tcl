@@ -2,7 +2,7 @@
 # The first session (COMPARE_STEP own) times the level's netlist on its SPEF and writes
 # its figures, and the second reads the view alone under a wrapper with the same ports.
 source $::env(TECH_TCL)
-source [file join [file dirname [info script]] .. flow handoff_constraints.tcl]
+source [file join [file dirname [info script]] .. flow view_procs.tcl]
 set step $::env(COMPARE_STEP)
 set level $::env(COMPARE_LEVEL)
 set corner $::env(COMPARE_CORNER)
