@@ -24,7 +24,7 @@ chan_view = mkdir -p $(@D) && TECH_TCL=build/tech/tech.tcl VIEW=$(1) VIEW_DB=$(C
 
 views-chan: $(CHAN_VIEW_FILES)
 
-$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) flow/views.tcl constraints/chan_func.sdc build/tech/tech.tcl
+$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) flow/views.tcl flow/view_procs.tcl constraints/chan_func.sdc build/tech/tech.tcl
 
 $(CHAN_LEF):
 	$(call chan_view,lef)

@@ -89,17 +89,17 @@ $(filter $(HANDOFF_TOP)/slice_%,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/%: views/%
 	$(handoff_copy)
 
 # netlists, and the top's abstract and timing views, each in a session of its own
-$(HANDOFF_CHAN)/drumfish_chan.v: build/chan/final/final.odb flow/handoff.tcl flow/handoff_constraints.tcl
+$(HANDOFF_CHAN)/drumfish_chan.v: build/chan/final/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(handoff_netlist)
 
-$(HANDOFF_TOP)/drumfish_top.v: build/top/final/final.odb flow/handoff.tcl flow/handoff_constraints.tcl
+$(HANDOFF_TOP)/drumfish_top.v: build/top/final/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(handoff_netlist)
 
-$(HANDOFF_TOP)/drumfish_top.lef: build/top/final/final.odb flow/handoff.tcl flow/handoff_constraints.tcl
+$(HANDOFF_TOP)/drumfish_top.lef: build/top/final/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(call handoff_top_view,lef)
 
 $(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.lib: build/top/final/final.odb \
-    $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/handoff_constraints.tcl \
+    $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/view_procs.tcl \
     constraints/top_func.sdc
 	$(call handoff_top_view,$*,$(CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
 
