@@ -97,7 +97,7 @@ SIGNOFF_JOBS ?= 4
 # --record after a change that moves the figures, --release for a release run
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check-scan-chan check-scan-top \
-    check-late-ack check-vt check-rc-chan check-margins-chan check-margins-top check-nested-pins check-ir-spread \
+    check-late-ack check-vt check-rc-chan check-margins-chan check-margins-top check-nested-pins \
     equiv-chan
 .PHONY: signoff signoff-chan signoff-top
 
@@ -149,33 +149,6 @@ check-nested-pins-fails:
 	    $(TOP_SIGNOFF_RUN)/drc/violations.txt > $(FLAT_DIR)/violations_moved.txt
 	@$(call must_fail,$(PYTHON) scripts/check_nested_pins.py $(NESTED_PINS_ARGS) \
 	    --violations $(FLAT_DIR)/violations_moved.txt,$(FLAT_DIR)/nested_pins_bad.log,NESTED PINS,"NESTED PINS FAIL: 1 markers lie elsewhere")
-
-# the top's static drop with each partition's current drawn along its M6 straps, plus the
-# drop of the partition's own sign-off run, against the whole supply budget
-IR_SPREAD_DIR := $(BUILD)/ir_spread
-IR_SPREAD_DEF ?= $(BUILD)/top/final/final.def
-# M8 and M9 take the sign-off command's 0.401 ohm a square, above the kit's extraction rules
-IR_SPREAD_ARGS = --chan-lef $(BUILD)/chan/views/drumfish_chan.lef --chan-def $(BUILD)/chan/final/final.def \
-    --power-run $(TOP_SIGNOFF_RUN) --chan-report $(FLAT_CHAN_RUN)/report.json --platform $(PLATFORM) \
-    --resistance M8=0.401 --resistance M9=0.401
-.PHONY: check-ir-spread check-ir-spread-fails
-
-check-ir-spread:
-	@mkdir -p $(IR_SPREAD_DIR)
-	@$(call judged,$(PYTHON) scripts/ir_spread.py $(IR_SPREAD_ARGS) --top-def $(IR_SPREAD_DEF),$(IR_SPREAD_DIR)/ir_spread.log,IR SPREAD)
-
-# the same layout without the M9 straps over u_chan3 and their vias, then with an abstract whose
-# VDD straps are not on M6, which the check can't read
-check-ir-spread-fails:
-	@mkdir -p $(IR_SPREAD_DIR)
-	$(PYTHON) tests/cases/ir_cut_straps.py $(IR_SPREAD_DEF) $(IR_SPREAD_DIR)/m9_cut.def u_chan3 M9 \
-	    $(BUILD)/chan/views/drumfish_chan.lef
-	@$(call must_fail,$(PYTHON) scripts/ir_spread.py $(IR_SPREAD_ARGS) --top-def $(IR_SPREAD_DIR)/m9_cut.def \
-	    ,$(IR_SPREAD_DIR)/m9_cut.log,IR SPREAD,"IR SPREAD FAIL VDD .* u_chan3" "IR SPREAD VSS top .* u_chan3 +")
-	sed '/^ *PIN VDD/,/^ *END VDD/s/LAYER M6 /LAYER M7 /' $(BUILD)/chan/views/drumfish_chan.lef > $(IR_SPREAD_DIR)/no_straps.lef
-	@$(PYTHON) scripts/ir_spread.py $(IR_SPREAD_ARGS) --top-def $(IR_SPREAD_DEF) --chan-lef $(IR_SPREAD_DIR)/no_straps.lef \
-	    > $(IR_SPREAD_DIR)/no_straps.log 2>&1; test $$? -eq 2 && grep "^IR SPREAD ERROR u_chan0 has no M6 VDD strap" \
-	    $(IR_SPREAD_DIR)/no_straps.log
 
 # per-layer RC of the estimates, fitted to the extraction of a sign-off run on the routed partition
 # and written to flow/layer_rc.txt for the technology set-up

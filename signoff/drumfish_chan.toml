@@ -145,6 +145,7 @@ reason = "the specification leaves the wake-up time unused by the partition"
 # 27   lost reset of the drift step count. A calculation that a reset cuts short runs on to
 #      step 21, and the training FSM, reset with it, takes no result before it has started
 #      a new calculation, which restarts the count.
+# The SRAM's Liberty gives 3.0 mW a macro on the workload (2.998 mW in power/instances.tsv),
+# which is the specification's assumption, so no macro power is added to it.
 [power]
 workload = "test=workload"
-macro_mw.fakeram_256x64 = 3.0
