@@ -338,7 +338,7 @@ Views and limits
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` builds both levels from the checkout and writes each level's views from its final database into ``build/handoff/LEVEL``, where ``LEVEL`` is ``drumfish_top`` or ``drumfish_chan``. A ``manifest.txt`` beside each set names every file, the database or source it came from, the commit of the checkout and what the set rests on. ``make check-handoff`` reads every timing view back in the timer and compares it with the level's own timing at the same corner.
+``make handoff`` builds both levels from the checkout and writes each level's views from its final database into ``build/handoff/LEVEL``, where ``LEVEL`` is ``drumfish_top`` or ``drumfish_chan``. A ``manifest.txt`` beside each set names every file, the database or source it came from, the commit of the checkout and what the set rests on. ``make check-handoff`` reads every timing view back in the timer and compares it with the level's own timing at the same corner. It also times the set's netlist and SPEF with each SDC file in a timer session that loads nothing of the sign-off command, and compares the worst setup and hold slack of every port and every endpoint with the same netlist and SPEF under the level's own constraints.
 
 The views for the chip are made after ``make signoff``, with ``make handoff HANDOFF_CHAN_SIGNOFF=build/signoff/drumfish_chan HANDOFF_TOP_SIGNOFF=build/signoff/drumfish_top``. The sets then carry the sign-off runs' parasitics, and the top's timing views are written on them. The target stops when a run read another layout. On the flow's own extraction, which the target takes otherwise, the top's arcs read up to 32 ps off on the channels west of the hub and up to 138 ps off on APB against the sign-off command's extraction. With the sign-off runs' parasitics the views of both levels give the level's own timing within 3.1 ps (run handoff-2).
 
@@ -354,16 +354,21 @@ clock arrivals      ``drumfish_chan_slow.clocks``,                the partition'
 netlist             ``LEVEL.v``                                   gate-level simulation and flat timing. Without tap, fill and decoupling cells or supply pins.
 SPEF                ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,  flat timing with the netlists
                     ``LEVEL_fast.spef``
-SDC                 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``       the constraints of the functional and shift modes
+SDC                 ``LEVEL_func_CORNER.sdc``,                    the constraints of the functional and shift modes at each corner
+                    ``LEVEL_shift_CORNER.sdc``
 slices              ``slice_dq``, ``slice_strobe``,               the project's estimated slice views, in the top's set
                     ``slice_ca`` (LEF and Liberty)
 =================== ============================================= ======================================================
 
-The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C.
+The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C, and ``CORNER`` in a file name is ``slow``, ``typical`` or ``fast``.
 
 A chip-level timing run with the Liberty views must propagate its clocks, because each view gives its level's clock insertion as clock tree arcs on its clock pins, which count only on a propagated clock. It must also derate cell delays by 5% early and late, as the specification's on-chip variation asks. The views' delay and clock tree arcs are written without that derate and their setup and hold arcs with it, so the derate applies once either way. With both, the views give the level's own timing within a few ps (runs handoff-1 and handoff-2). Exceptions of the constraints with ``-through`` or ``-to`` are not carried into the views, so a path under such an exception can read tighter in a view than in the level.
 
-The three SPEF files of a set hold the same wires, because the kit has one set of extraction rules. For flat timing, read the top's netlist and SPEF and each partition's with ``-path u_chanN``, as ``make flat-timing`` does. The SDC files count their budgets from the mean clock arrival through the sign-off command's helper (``at_mean_arrival``), which a chip-level timer must provide, or replace by a reference at the same latency.
+The three SPEF files of a set hold the same wires, because the kit has one set of extraction rules. For flat timing, read the top's netlist and SPEF and each partition's with ``-path u_chanN``, as ``make flat-timing`` does.
+
+The SDC files are plain SDC that any timer reads. Each is written from the level's constraints on the routed netlist of the set with the SPEF of its corner and the clock tree propagated, read as the sign-off command reads them at that corner, and then written out by the timer. Every port budget therefore counts from the clock arrival at a named register (``-reference_pin``), the one whose arrival lies nearest the mean arrival at the level's own registers at that corner (at the top, those outside the partitions, as the sign-off command counts them). The register differs from corner to corner, so each mode has a file for each corner. The mode's case analysis on ``scan_en`` and ``scan_mode`` is set outright. With ``HANDOFF_CHAN_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` the files are written on the sign-off runs' parasitics, as the SPEF files are.
+
+The SDC files keep the driving cells of the inputs (``BUFx4_ASAP7_75t_L``), while the timing views are written without them. A timing view's arcs would carry the driver, and the chip's own driver would then be counted twice. The SDC serves to time the level alone on its netlist and SPEF, where the driving cell stands for the driver outside it that the budgets assume (for a partition, the top's port buffer), and the sign-off command times the level with the same lines. A chip-level run that times the level inside the chip uses the chip's own drivers and constraints instead of these lines.
 
 Estimates
 ~~~~~~~~~

@@ -1,10 +1,68 @@
-# hand-off views from a level's final database, one view a session
+# hand-off views from a level's final database or netlist, one view a session
 # The partition's abstract and timing views are those that the top was built with
 # (flow/views.tcl), so only its netlist is written here.
 source $::env(TECH_TCL)
 source [file join [file dirname [info script]] view_procs.tcl]
 set view $::env(HANDOFF_VIEW)
 set output $::env(HANDOFF_FILE)
+
+if {$view eq "sdc"} {
+  # constraints of one mode at one corner, as plain SDC
+  # The constraints are read as the sign-off command reads them, with the tree built, so
+  # that write_sdc gives each port budget the register at the mean clock arrival as its
+  # reference pin. The LEF views are read although timing needs none, because the helper
+  # finds the blocks whose clock pins it leaves out there.
+  set corner $::env(HANDOFF_CORNER)
+  read_lef $tech(tech_lef)
+  foreach lef [concat $tech(cell_lefs) [list $tech(sram_lef)] $::env(HANDOFF_LEFS)] {
+    read_lef $lef
+  }
+  set libraries [dict get {slow slow_libs fast fast_libs typical typical_libs} $corner]
+  foreach library [concat $tech($libraries) [list $tech(sram_lib)] $::env(HANDOFF_LIBS)] {
+    read_liberty $library
+  }
+  set design [file rootname [file tail $::env(HANDOFF_NETLIST)]]
+  read_verilog $::env(HANDOFF_NETLIST)
+  link_design $design
+
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(HANDOFF_SPEF)
+
+  set draft $output.draft
+  write_sdc -no_timestamp -digits 6 $draft
+  set file [open $draft]
+  set text [read $file]
+  close $file
+  file delete $draft
+
+  # The tool's banner and rules give way to a note of where the file came from.
+  set kept {}
+  foreach line [split [string trimright $text] "\n"] {
+    if {![regexp {^#+$|^# Created by write_sdc} $line]} {
+      lappend kept $line
+    }
+  }
+  set units [lmap quantity {time capacitance} {
+    string cat [sta::unit_scale_abbreviation $quantity] [sta::unit_suffix $quantity]
+  }]
+  set file [open $output w]
+  puts $file "# $design, $::env(HANDOFF_MODE) mode, $corner corner"
+  puts $file "# Written by make handoff from $::env(HANDOFF_SDC) on the routed netlist and its SPEF"
+  puts $file "# of this corner, with the clock tree propagated. Port budgets count from the clock arrival"
+  puts $file "# at their reference pin."
+  puts $file "set_units -time [lindex $units 0] -capacitance [lindex $units 1]"
+  puts $file [join $kept "\n"]
+  close $file
+
+  set delays [regexp -all -line {^set_(input|output)_delay } $text]
+  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  puts "constraints: $design, $::env(HANDOFF_MODE) mode, $corner corner, $delays port delays against\
+    [llength $references] reference pins"
+  exit
+}
 
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]

@@ -1,6 +1,9 @@
-# timing views read back against their level's own timing at one corner
-# The first session (COMPARE_STEP own) times the level's netlist on its SPEF and writes
-# its figures, and the second reads the view alone under a wrapper with the same ports.
+# hand-off views read back against their level's own timing at one corner
+# For a timing view the first session (COMPARE_STEP own) times the level's netlist on its
+# SPEF and writes its figures, and the second (view) reads the view alone under a wrapper
+# with the same ports. For the SDC of a mode the first session (constraints) times the
+# netlist and SPEF with the level's constraints as the sign-off command reads them, and
+# the second (delivered) with the hand-off SDC alone.
 source $::env(TECH_TCL)
 source [file join [file dirname [info script]] .. flow view_procs.tcl]
 set step $::env(COMPARE_STEP)
@@ -10,9 +13,49 @@ set ports $::env(COMPARE_PORTS)
 set figures_path $::env(COMPARE_FIGURES)
 set tolerance $::env(COMPARE_TOLERANCE)
 
+set case "$level $corner"
+if {[info exists ::env(COMPARE_MODE)] && $::env(COMPARE_MODE) ne ""} {
+  append case " $::env(COMPARE_MODE)"
+}
+
 proc fail {message} {
-  puts "HANDOFF FAIL $::level $::corner: $message"
+  puts "HANDOFF FAIL $::case: $message"
   exit 1
+}
+
+# the level's netlist with the libraries of the corner alone
+proc read_level {} {
+  global tech
+  set libraries [dict get {slow slow_libs fast fast_libs typical typical_libs} $::corner]
+  foreach library [concat $tech($libraries) [list $tech(sram_lib)] $::env(COMPARE_LIBS)] {
+    read_liberty $library
+  }
+  read_verilog $::env(COMPARE_NETLIST)
+  link_design $::level
+}
+
+# worst setup and hold slack of every port and of every timed endpoint in each path group
+proc slack_table {} {
+  set table {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    dict set table [list port $name setup] [get_property $port slack_max]
+    dict set table [list port $name hold] [get_property $port slack_min]
+  }
+  foreach {side check} {max setup min hold} {
+    with_output_to_variable text [list report_checks -path_delay $side -group_path_count 10000000 \
+      -endpoint_path_count 1 -digits 3 -format end]
+    set group ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (.+)$} $line -> group]} {
+        continue
+      }
+      if {[regexp {^(\S+) \(.*\)\s+\S+\s+\S+\s+(\S+) \((?:MET|VIOLATED)\)$} $line -> endpoint slack]} {
+        dict set table [list endpoint "$group: $endpoint" $check] $slack
+      }
+    }
+  }
+  return $table
 }
 
 # one figure from the timer's report of a single path
@@ -58,14 +101,129 @@ proc measure {clock_of} {
   return $found
 }
 
-if {$step eq "own"} {
-  # the level as built, with the libraries of the corner alone
-  set libraries [dict get {slow slow_libs fast fast_libs typical typical_libs} $corner]
-  foreach library [concat $tech($libraries) [list $tech(sram_lib)] $::env(COMPARE_LIBS)] {
-    read_liberty $library
+if {$step eq "constraints"} {
+  # The LEF views come first in this timer, because the helper leaves out the clock pins of
+  # the blocks that it finds in them, as at sign-off.
+  read_lef $tech(tech_lef)
+  foreach lef [concat $tech(cell_lefs) [list $tech(sram_lef)] $::env(COMPARE_LEFS)] {
+    read_lef $lef
   }
-  read_verilog $::env(COMPARE_NETLIST)
-  link_design $level
+  read_level
+  read_spef $::env(COMPARE_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(COMPARE_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(COMPARE_SPEF)
+
+  set table [slack_table]
+  set file [open $figures_path w]
+  dict for {key value} $table {
+    puts $file [list {*}$key $value]
+  }
+  close $file
+  puts "HANDOFF CONSTRAINTS $case: [dict size $table] slacks of $::env(COMPARE_SDC)"
+  exit 0
+}
+
+if {$step eq "delivered"} {
+  # the hand-off SDC as a timer without the sign-off command reads it
+  set sdc $::env(COMPARE_VIEW)
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  foreach {pattern found} {
+    {(?n)^\s*source\M} "sources a file"
+    {::env|\$env\(} "reads the environment"
+    {at_mean_arrival|mean_clock_arrival} "calls the sign-off command's helper"
+  } {
+    if {[regexp $pattern $text]} {
+      fail "$sdc $found"
+    }
+  }
+
+  read_level
+  set queries [regexp -all {\[get_(?:ports|pins|cells|nets|lib_cells) } $text]
+  set found [regexp -all -inline {\[get_(ports|pins|cells|nets|lib_cells) \{([^\}]*)\}\]} $text]
+  if {[llength $found] != 3 * $queries} {
+    fail "$sdc names objects in a form that this check does not read"
+  }
+  set missing {}
+  set names {}
+  foreach {- kind list} $found {
+    foreach name $list {
+      if {[dict exists $names $kind $name]} {
+        continue
+      }
+      dict set names $kind $name 1
+      if {[llength [get_$kind -quiet $name]] == 0} {
+        lappend missing "$kind $name"
+      }
+    }
+  }
+  if {[llength $missing] > 0} {
+    fail "[llength $missing] objects of $sdc are not in the netlist, [lindex $missing 0] first"
+  }
+  set objects [tcl::mathop::+ {*}[lmap kind [dict keys $names] {dict size [dict get $names $kind]}]]
+
+  read_sdc $sdc
+  read_spef $::env(COMPARE_SPEF)
+  if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
+    fail "the sign-off command's helper was loaded"
+  }
+  set delivered [slack_table]
+
+  set own {}
+  set file [open $figures_path]
+  while {[gets $file line] >= 0} {
+    dict set own [lrange $line 0 2] [lindex $line 3]
+  }
+  close $file
+
+  # table of the differences beyond the tolerance, then the verdict
+  set failed {}
+  set largest 0.0
+  dict for {key value} $own {
+    if {![dict exists $delivered $key]} {
+      lappend failed [list $key $value none]
+      continue
+    }
+    set other [dict get $delivered $key]
+    # An unconstrained port reads INF, which must match exactly.
+    if {[regexp {^-?[0-9.]+$} $value] && [regexp {^-?[0-9.]+$} $other]} {
+      set difference [expr {abs($other - $value)}]
+      set largest [expr {max($largest, $difference)}]
+      if {$difference > $tolerance} {
+        lappend failed [list $key $value $other]
+      }
+    } elseif {$value ne $other} {
+      lappend failed [list $key $value $other]
+    }
+  }
+  dict for {key value} $delivered {
+    if {![dict exists $own $key]} {
+      lappend failed [list $key none $value]
+    }
+  }
+  set port_slacks [llength [lsearch -all -index 0 [dict keys $own] port]]
+  set endpoint_slacks [expr {[dict size $own] - $port_slacks}]
+  if {[llength $failed] > 0} {
+    puts [format "%-8s %-60s %-6s %10s %10s" kind name check level hand-off]
+    foreach row [lrange $failed 0 19] {
+      lassign $row key value other
+      puts [format "%-8s %-60s %-6s %10s %10s" {*}$key $value $other]
+    }
+    lassign [lindex $failed 0] key value other
+    fail "[llength $failed] of [dict size $own] slacks differ by more than $tolerance ps or are missing,\
+      [join $key] first ($value against $other)"
+  }
+  puts [format "HANDOFF PASS %s: %s read alone, %d objects all in the netlist; %d port and %d endpoint\
+    slacks within %s ps (largest difference %.3f ps)" $case [file tail $sdc] $objects $port_slacks $endpoint_slacks \
+    $tolerance $largest]
+  exit 0
+}
+
+if {$step eq "own"} {
+  read_level
 
   # the functional constraints without driving cells, read as the view was written
   set sdc $figures_path.sdc

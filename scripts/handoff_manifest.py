@@ -12,6 +12,14 @@ LEVEL_FOLDERS = {"drumfish_chan": "chan", "drumfish_top": "top"}
 CORNERS = {"slow": "SS, 0.63 V, 100 C", "typical": "TT, 0.7 V, 25 C", "fast": "FF, 0.77 V, 0 C"}
 MODES = {"func": "functional mode", "shift": "shift mode (scan shift at 100 MHz)"}
 
+SDC_NOTE = (
+    "The SDC files are plain SDC, one for each mode and corner. Each is written from the level's constraints on "
+    "the routed netlist with the SPEF of its corner and the clock tree propagated, as the sign-off command reads "
+    "them, so every port budget counts from the clock arrival at a named register (-reference_pin), the one "
+    "nearest the mean arrival at that corner. The mode's case analysis is set outright, and the driving cells "
+    "of the inputs are kept."
+)
+
 RESTS_ON = {
     "drumfish_chan": [
         "The SRAM (fakeram_256x64) has a typical view only. Its timing carries a 10% derate at every corner, so "
@@ -27,8 +35,7 @@ RESTS_ON = {
         "Outputs that a tie cell holds carry their constant as the pin's function and have no arc.",
         "The .clocks files give the partition's phy_clk, rclk0 and rclk1 arrivals at its registers (count, mean, "
         "earliest and latest, ps), which the top's tree is balanced to.",
-        "The constraints count the port budgets from the mean clock arrival through the sign-off command's "
-        "helper (at_mean_arrival), which a chip-level timer must provide or replace by the same reference.",
+        SDC_NOTE,
     ],
     "drumfish_top": [
         "Each of the eight partitions is read through the partition's abstract and its timing view of the same "
@@ -47,8 +54,7 @@ RESTS_ON = {
         "do for the partitions, and then reads the level's own timing within a few ps (run handoff-1).",
         "Outputs held constant by a tie cell or by a partition's constant output carry the constant as the pin's "
         "function and have no arc.",
-        "The constraints count the port budgets from the mean clock arrival through the sign-off command's "
-        "helper (at_mean_arrival), which a chip-level timer must provide or replace by the same reference.",
+        SDC_NOTE,
         "The slice views (slice_dq, slice_strobe, slice_ca) are the project's own estimates, slow corner only, "
         "until the slice designers' views replace them.",
     ],
@@ -74,6 +80,11 @@ def sources(level, name, signoff_run=None):
             return f"build/chan/views/{name}", "copied from the views that the top was built with"
         return f"{final}/final.odb", "abstract written from the final database"
     corner = stem.split("_")[-1].split(".")[0]
+    if stem.endswith(".sdc"):
+        mode = stem.split("_")[1]
+        spef = f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef" if signoff_run else f"{final}/final.spef"
+        return (f"constraints/{folder}_{mode}.sdc",
+                f"{MODES[mode]} at {CORNERS[corner]}, written on the netlist of the set with {spef}")
     if stem.endswith(".lib"):
         if level == "drumfish_chan":
             return f"build/chan/views/{name}", f"{CORNERS[corner]}, copied from the views that the top was built with"
@@ -86,9 +97,6 @@ def sources(level, name, signoff_run=None):
             return (f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef",
                     f"{CORNERS[corner]}, the sign-off run's extraction of the final layout")
         return f"{final}/final.spef", f"{CORNERS[corner]}, the flow's extraction of the final database"
-    if stem.endswith(".sdc"):
-        mode = corner
-        return f"constraints/{folder}_{mode}.sdc", f"{MODES[mode]}, copied"
     raise ValueError(f"no source known for {name}")
 
 
