@@ -6,7 +6,8 @@ PYTHON ?= python3
 # abstract and timing views are copies of those that the top was built with. The SPEF of
 # every corner is the flow's own extraction, or with HANDOFF_CHAN_SIGNOFF or
 # HANDOFF_TOP_SIGNOFF naming a sign-off run folder of the same layout, that run's, and the
-# top's timing views are then written on it too.
+# top's timing views are then written on it too. The SDC of each mode and corner is written
+# on the netlist and SPEF of the set.
 HANDOFF_CHAN_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF  ?=
 HANDOFF_SIGNOFF_chan  = $(HANDOFF_CHAN_SIGNOFF)
@@ -18,11 +19,13 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))
+
 HANDOFF_CHAN_FILES := $(addprefix $(HANDOFF_CHAN)/drumfish_chan, .gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach corner,slow fast,_$(corner).clocks) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(HANDOFF_SDC_FILES))
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/drumfish_top, .gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(HANDOFF_SDC_FILES)) \
   $(addprefix $(HANDOFF_TOP)/,$(notdir $(wildcard views/slice_*.lef views/slice_*.lib)))
 
 .PHONY: handoff handoff-views
@@ -52,6 +55,16 @@ handoff_top_view = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.t
   $(LAYPNR) -exit -no_init flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; \
   tail -1 $(HANDOFF_LOGS)/$(@F).log
 
+# constraints of a level in one mode at one corner, read in openroad as the sign-off command
+# reads them; $(1) chan or top, $(2) mode, $(3) corner, $(4) further LEF views, $(5) further
+# libraries
+handoff_sdc = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=sdc HANDOFF_MODE=$(2) \
+  HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/drumfish_$(1)/drumfish_$(1).v \
+  HANDOFF_SPEF=$(HANDOFF)/drumfish_$(1)/drumfish_$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+  HANDOFF_LEFS='$(4)' HANDOFF_LIBS='$(5)' HANDOFF_FILE=$@ \
+  $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 \
+  || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; tail -1 $(HANDOFF_LOGS)/$(@F).log
+
 handoff_netlist = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=netlist HANDOFF_DB=$< HANDOFF_FILE=$@ \
   $(LAYPNR) -exit -no_init flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; \
   tail -1 $(HANDOFF_LOGS)/$(@F).log
@@ -72,18 +85,12 @@ $(filter %.spef,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.spef: bu
     $(HANDOFF)/signoff_chan.pass
 	mkdir -p $(@D) && cp $(call handoff_spef,chan,$*) $@
 
-$(filter %.sdc,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.sdc: constraints/chan_%.sdc
-	$(handoff_copy)
-
 $(HANDOFF_TOP)/drumfish_top.gds: build/top/final/final.gds
 	$(handoff_copy)
 
 $(filter %.spef,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.spef: build/top/final/final.spef \
     $(HANDOFF)/signoff_top.pass
 	mkdir -p $(@D) && cp $(call handoff_spef,top,$*) $@
-
-$(filter %.sdc,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.sdc: constraints/top_%.sdc
-	$(handoff_copy)
 
 $(filter $(HANDOFF_TOP)/slice_%,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/%: views/%
 	$(handoff_copy)
@@ -102,6 +109,25 @@ $(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)
     $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/view_procs.tcl \
     constraints/top_func.sdc
 	$(call handoff_top_view,$*,$(CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
+
+# constraints by mode and corner
+HANDOFF_SDC_SOURCES := $(TECH_DIR)/tech.tcl flow/handoff.tcl
+
+$(HANDOFF_CHAN)/drumfish_chan_func_%.sdc: $(HANDOFF_CHAN)/drumfish_chan.v $(HANDOFF_CHAN)/drumfish_chan_%.spef \
+    constraints/chan_func.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,chan,func,$*)
+
+$(HANDOFF_CHAN)/drumfish_chan_shift_%.sdc: $(HANDOFF_CHAN)/drumfish_chan.v $(HANDOFF_CHAN)/drumfish_chan_%.spef \
+    constraints/chan_shift.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,chan,shift,$*)
+
+$(HANDOFF_TOP)/drumfish_top_func_%.sdc: $(HANDOFF_TOP)/drumfish_top.v $(HANDOFF_TOP)/drumfish_top_%.spef \
+    $(HANDOFF_CHAN)/drumfish_chan.lef $(HANDOFF_CHAN)/drumfish_chan_%.lib constraints/top_func.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,top,func,$*,$(HANDOFF_CHAN)/drumfish_chan.lef,$(HANDOFF_CHAN)/drumfish_chan_$*.lib)
+
+$(HANDOFF_TOP)/drumfish_top_shift_%.sdc: $(HANDOFF_TOP)/drumfish_top.v $(HANDOFF_TOP)/drumfish_top_%.spef \
+    $(HANDOFF_CHAN)/drumfish_chan.lef $(HANDOFF_CHAN)/drumfish_chan_%.lib constraints/top_shift.sdc $(HANDOFF_SDC_SOURCES)
+	$(call handoff_sdc,top,shift,$*,$(HANDOFF_CHAN)/drumfish_chan.lef,$(HANDOFF_CHAN)/drumfish_chan_$*.lib)
 
 # manifests: the source of every file and what the set rests on
 $(HANDOFF_CHAN)/manifest.txt: $(HANDOFF_CHAN_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_chan.pass
