@@ -362,7 +362,7 @@ Timers. Each channel has a drift timer and a retrain timer that count ``phy_clk`
 
 Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. Window 9 writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1. Each partition's ``cl_ack`` reaches the hub on its own wire, and only ``cl_rdata`` is ORed into one collect return on each side of the hub. The hub registers the acknowledges and keeps each one until the request ends, which is when every partition that the request selects has acknowledged. An acknowledge from a partition that the request in flight does not select is ignored. A request whose ``bc_sel`` lines are 1 in cycle n is acknowledged in cycle n+3 and ends in cycle n+4. With ``BCAST_MASK`` at 0 a window 9 write ends at once without a bus request. The top sends bus requests at least six cycles apart.
 
-Bus time-out. A partition acknowledges every request exactly three cycles after it, because its bus endpoint is a fixed pipeline that takes a request in every cycle and never stalls. An access of the training memories, or of a register, that a running step owns is not held until the step ends. It is dropped with ``ERR.bus_collision`` and acknowledged on time. The worst-case acknowledge latency is therefore 3 cycles, and 4 cycles from the select to the hub's register. A request that some selected partition has not acknowledged by cycle n+15 ends in cycle n+16, after four times that bound. ``BUS_TIMEOUT`` then records the time-out and the channels that did not acknowledge, and an APB access that the request carried ends with PSLVERR and ``apb_prdata`` = 0. A sequencer or timer request that times out counts as sent. Only a partition that is in reset, or that leaves reset later than the top's ``phy_clk`` logic, can fail to answer.
+Bus time-out. A partition acknowledges every request exactly three cycles after it, because its bus endpoint is a fixed pipeline that takes a request in every cycle and never stalls. An access of the training memories, or of a register, that a running step owns is not held until the step ends. It is dropped with ``ERR.bus_collision`` and acknowledged on time. The worst-case acknowledge latency is therefore 3 cycles, and 4 cycles from the select to the hub's register. A request that some selected partition has not acknowledged by cycle n+15 ends in cycle n+16, after four times that bound. ``BUS_TIMEOUT`` then records the time-out and the channels that did not acknowledge, and an APB access that the request carried ends with PSLVERR and ``apb_prdata`` = 0. A sequencer or timer request that times out counts as sent. Only a partition that is in reset, or that leaves reset later than the top's ``phy_clk`` logic, can fail to answer. No input of the top makes one partition answer late, so the time-out, ``BUS_TIMEOUT`` and its clear are tested by the late-acknowledge bench, which forces one selected partition's acknowledge late by up to 12 cycles and past the time-out (``make check-late-ack``).
 
 Resets of the top
 -----------------

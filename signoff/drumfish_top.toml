@@ -150,6 +150,18 @@ reason = "hardened partition, its mutants are drawn and caught at its own level"
 # 104  u_apb_slave.u_data_gate.en stuck at 1. apb_prdata is loaded in every cycle, so it
 #      reads 0 outside the apb_pready cycle instead of holding the last read. The
 #      specification, as APB3, leaves it undefined there (Interface, APB address map).
+#
+# Survivors of the top's own bench that no input of the top can reach. Each needs one
+# partition to acknowledge a bus request late, but every partition acknowledges exactly
+# three cycles after a request and all of them share phy_rst_n, and a bench may not reach
+# inside the design. The late-acknowledge bench below forces one partition's acknowledge
+# late, catches all three, and stays their test (Interface, Bus time-out). It counts on
+# the sign-off run, and a release counts the top's own bench only.
+# 0    u_regs.bus_timeout_clear: the BUS_TIMEOUT write condition stuck at 0, so a write of
+#      1 no longer clears a recorded time-out.
+# 22   u_regs.index[3] stuck at 0 in the BUS_TIMEOUT address compare, with the same effect.
+# 95   u_bus.acked: '!rst_n' inverted in '!rst_n | (state != COLLECT)'. The record of the
+#      partitions that have answered differs only while some answer and some do not.
 
 # one partition's acknowledge forced late, so that a bus request times out
 [[extra_bench]]
