@@ -20,18 +20,20 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # scan controls
-# The layout flow sets SDC_SCAN_FREE and times both controls as inputs, so that shift paths get hold repair.
+# The layout flow sets SDC_SCAN_FREE and leaves both controls free, so that shift paths get hold repair.
 if {![info exists ::env(SDC_SCAN_FREE)]} {
     # functional mode: the chains never shift
     set_case_analysis 0 [get_ports scan_en]
     # functional mode: the reset synchronizers drive the resets
     set_case_analysis 0 [get_ports scan_mode]
 } else {
-    # scan_mode is constant in every mode, and both sign-off modes hold it by case analysis. Left
-    # free, it would start a phy_clk path through the reset synchronizers' outputs to apb_pready
-    # and apb_pslverr, which the phy_clk to pclk crossing bound then reads against the APB
-    # output budget.
-    set_false_path -from [get_ports scan_mode]
+    # Both controls are constant in each sign-off mode, which holds them by case analysis, and
+    # only their own paths are cut here: with scan_en free the flow still times both inputs of
+    # every scan flop. Left free, scan_mode would start a phy_clk path through the reset
+    # synchronizers' outputs to apb_pready and apb_pslverr, and scan_en one to the scan enables
+    # of the pclk flops near the west edge, both of which the phy_clk to pclk crossing bound
+    # then reads.
+    set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # drivers and loads

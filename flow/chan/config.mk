@@ -57,22 +57,20 @@ export POST_DETAIL_PLACE_TCL  = $(CHAN_FLOW)/place_slack.tcl
 
 # stage margins (ps)
 # Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
-# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, from run
-# chan-rc5 (47.9 ps), with the layer RC fitted on the redesigned grid. Placement times with
-# ideal clocks, so the bus inputs, whose budgets count from the mean clock arrival, read
-# better there than after the tree. No stage reads these, though the placement report also
-# shows its slack less CHAN_PLACE_SETUP_MARGIN.
-export CHAN_PLACE_SETUP_MARGIN        = 30
-export CHAN_TREE_SETUP_MARGIN         = 7
-export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 2
+# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, and the
+# setup repairs of the tree and global route stages aim at theirs. Placement does not
+# repair setup: it times with ideal clocks, so the bus inputs, whose budgets count from the
+# mean clock arrival, read better there than after the tree, and the tree stage repairs
+# them on real clocks.
+export CHAN_PLACE_SETUP_MARGIN        = 49
+export CHAN_TREE_SETUP_MARGIN         = -7
+export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 3
 
-# repair targets (ps)
-# From the tree onwards the repairs aim at SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN. The
-# hold margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat
-# timing than alone; a wider one pads nearly every scan input, whose slack lies mostly
+# hold repair target (ps)
+# The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat
+# timing than alone. A wider one pads nearly every scan input, whose slack lies mostly
 # between 5 and 20 ps.
-export SETUP_SLACK_MARGIN      = 20
-export HOLD_SLACK_MARGIN       = 6
+export HOLD_SLACK_MARGIN = 6
 
 export NUM_CORES = 4
 

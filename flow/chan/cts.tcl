@@ -67,7 +67,7 @@ report_clock_trees $::env(REPORTS_DIR)/4_cts_clock_trees.rpt
 
 # setup repair, then hold repair with a count of what the buffers serve
 set before [instance_names]
-repair_timing_helper -setup
+repair_timing_helper -setup -setup_margin $::env(CHAN_TREE_SETUP_MARGIN)
 set needy [report_hold_ends $::env(REPORTS_DIR)/4_cts_hold_before.rpt $::env(HOLD_SLACK_MARGIN)]
 repair_timing_helper -hold {*}[env_var_or_empty CHAN_HOLD_REPAIR_ARGS]
 detailed_placement

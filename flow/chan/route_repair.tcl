@@ -11,7 +11,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_timing_helper -setup -setup_margin $::env(CHAN_GLOBAL_ROUTE_SETUP_MARGIN)
 set needy [report_hold_ends $::env(REPORTS_DIR)/5_grt_hold_before.rpt $::env(HOLD_SLACK_MARGIN)]
 repair_timing_helper -hold {*}[env_var_or_empty CHAN_HOLD_REPAIR_ARGS]
 global_route -start_incremental

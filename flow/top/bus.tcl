@@ -94,6 +94,45 @@ proc bus_pin_x {iterm} {
   return [bus_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
+# APB in the south strip
+# APB runs along the south strip from the west edge to the hub, and keeps to
+# TOP_APB_LAYERS, which the slices' upright drops leave free there. Its nets are followed
+# from the ports through every buffer and inverter, so that the nets of the repairs' own
+# buffers keep these layers too.
+proc apb_layers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(apb_|presetn$|irq$)} [$bterm getName]]} {
+      continue
+    }
+    set front [list [$bterm getNet]]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $found [$net getName]]} {
+          continue
+        }
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  keep_net_layers $::env(TOP_APB_LAYERS) [get_nets [dict keys $found]]
+  puts "APB: [dict size $found] nets kept to $::env(TOP_APB_LAYERS)"
+}
+
 # the nets of each kind
 # A broadcast tree starts at the first driver ahead of its repeaters and runs through
 # them to the partitions. A return runs from a partition's collect or status pin through
@@ -172,8 +211,9 @@ proc bus_layers {} {
 # its return through a repeater beside it.
 
 # Some 140 repeaters share a site. They are laid out from the start in a block of rows
-# at the site, five abreast in a channel and ten rows deep in the strip, so that legalizing
-# moves none of them far along the line.
+# at the site, five abreast in a channel and TOP_BUS_STRIP_ROWS deep in the strip, so that
+# legalizing moves none of them far along the line. A strip block wider than deep spreads
+# the repeaters' drops into the band over many M7 tracks.
 proc bus_insert {loads x y name} {
   set site [format "%.3f %.3f" $x $y]
   set k [expr {[dict exists $::bus_site_use $site] ? [dict get $::bus_site_use $site] : 0}]
@@ -183,9 +223,10 @@ proc bus_insert {loads x y name} {
     set x [expr {$x + ($k % 5 - 2) * $pitch}]
     set y [expr {$y - ($k / 5) * 0.27}]
   } else {
-    set column [expr {$k / 10}]
+    set rows $::env(TOP_BUS_STRIP_ROWS)
+    set column [expr {$k / $rows}]
     set x [expr {$x + ($column % 2 ? 1 : -1) * (($column + 1) / 2) * $pitch}]
-    set y [expr {$y + ($k % 10) * 0.27}]
+    set y [expr {$y + ($k % $rows) * 0.27}]
   }
   set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set inst [insert_buffer -buffer_cell $::env(TOP_BUS_REPEATER) -load_pins $pins -location [list $x $y] \

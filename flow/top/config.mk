@@ -69,6 +69,10 @@ export TOP_M9_SPLIT     = 1.6
 # Port buffers are the BUFx4 in LVT that the partition's port budgets count on.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_L
 export PLACE_DENSITY          = 0.62
+# The trunk's latency to the partition pins at the slow corner, which placement assumes
+# before the tree (plan, Clock trees). The hub's registers are then timed at this plus
+# the partition's own mean insertion from its view.
+export TOP_TRUNK_LATENCY      = 325
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/top/scan_stitch.tcl
@@ -85,6 +89,7 @@ export TOP_BUS_LAYERS         = M6-M7
 export TOP_BUS_REPEATER       = BUFx16f_ASAP7_75t_SL
 export TOP_BUS_REPEATER_DEPTH = 2
 export TOP_BUS_STRIP_HEIGHT   = 1.0
+export TOP_BUS_STRIP_ROWS     = 3
 export TOP_BUS_REPEATER_GAP   = 30
 export TOP_APB_LAYERS         = M2-M4
 export TOP_BUS_INPUT_BUDGET   = 620
@@ -92,22 +97,17 @@ export TOP_BUS_OUTPUT_BUDGET  = 630
 
 # stage margins (ps)
 # Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
-# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, from
-# run top-run3 (10.0 ps). Placement times with ideal clocks, while the partitions' views
-# carry their own insertion, so it reads about 75 ps better than sign-off. Global route
-# reads about 30 ps worse, before the routed repair. No stage repairs to these.
-export TOP_PLACE_SETUP_MARGIN        = 91
-export TOP_TREE_SETUP_MARGIN         = 20
-export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -14
+# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, and the
+# stage's setup repair aims at it. Global route does not repair (see below), and reads
+# worse than sign-off because it comes before the repair on extracted wires.
+export TOP_PLACE_SETUP_MARGIN        = 47
+export TOP_TREE_SETUP_MARGIN         = 10
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = 31
 
-# repair targets (ps)
-# Placement repairs the bus paths to TOP_PLACE_REPAIR_MARGIN, and the later stages aim at
-# SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN. A hold margin over 0 pads thousands of top
-# ports whose hold path is a partition output, a port buffer and a few microns of wire,
-# and which meet hold by a few ps.
-export TOP_PLACE_REPAIR_MARGIN = 30
-export SETUP_SLACK_MARGIN      = 20
-export HOLD_SLACK_MARGIN       = 0
+# hold repair target (ps)
+# A hold margin over 0 pads thousands of top ports whose hold path is a partition output,
+# a port buffer and a few microns of wire, and which meet hold by a few ps.
+export HOLD_SLACK_MARGIN = 0
 
 export NUM_CORES = 4
 
@@ -128,7 +128,8 @@ export POST_CTS_TCL           = $(TOP_FLOW)/top/cts.tcl
 export TOP_TRUNK_BUFFER       = BUFx24_ASAP7_75t_SL
 export TOP_TRUNK_ROOT_BUFFER  = BUFx24_ASAP7_75t_SL
 export TOP_TRUNK_LAYERS       = M6-M7
-export TOP_TRUNK_HEIGHT       = 1.6
+# The trunk runs 2.6 um above the partitions, clear of the strip's bus repeater blocks.
+export TOP_TRUNK_HEIGHT       = 2.6
 export TOP_TRUNK_SPAN         = 140
 export TOP_TRUNK_MATCH        = 2
 export TOP_TRUNK_LATE_DERATE  = 1.13
@@ -145,6 +146,7 @@ export TOP_CLOCK_HUB_LEAD     = 2
 export TOP_RCLK_BUFFER        = BUFx12_ASAP7_75t_L
 export TOP_RCLK_BUFFER_HEIGHT = 2.0
 export TOP_PCLK_BUFFER        = BUFx12_ASAP7_75t_L
+export TOP_PCLK_HEIGHT        = 1.2
 
 # hold repair
 # The set-up's delay cells are freed for hold repair alone, after the tree and after
@@ -153,11 +155,15 @@ export TOP_HOLD_CELLS          = $(TECH_HOLD_CELLS)
 export TOP_HOLD_BUFFER_PERCENT = 40
 
 # global route
-# No repair runs here. The global routes read the trunk's skew about twice its extracted
-# figure, and a hold repair against them padded some 6,000 ends that met hold after
-# extraction.
+# Neither setup nor hold is repaired here. The global routes read the trunk's skew about
+# twice its extracted figure, so setup reads some 30 ps worse than sign-off, and a hold
+# repair against them padded some 6,000 ends that met hold after extraction. The repair on
+# extracted wires after detailed routing takes their place.
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/top/route.tcl
+# Every layer keeps a quarter of its tracks for pin access, but M6, which no cell pin or
+# partition pin stands on at this level, keeps a tenth, as in the partition.
 export TOP_GRT_ADJUSTMENT      = 0.25
+export TOP_GRT_M6_ADJUSTMENT   = 0.10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/top/route_report.tcl
 

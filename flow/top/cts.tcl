@@ -249,7 +249,8 @@ foreach bterm [$block getBTerms] {
 # APB clock
 # pclk enters on the west edge, some 800 um from the root of the hub's pclk tree, which the
 # tree builder leaves to the port's driver. A buffer at the port and repeaters along the
-# strip keep its slew.
+# south strip keep its slew.
+set y $::env(TOP_PCLK_HEIGHT)
 set pclk_port [$block findBTerm pclk]
 set loads {}
 set sum 0.0
@@ -283,7 +284,7 @@ bus_budgets
 report_clock $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_stage_slack $::env(REPORTS_DIR)/4_cts_slack_before.rpt
 report_hold_ends $::env(REPORTS_DIR)/4_cts_hold_before.rpt
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_TREE_SETUP_MARGIN)
 
 # Hold at the partitions' lane inputs needs about the partition's own lane clock tree, some
 # 80 ps at the fast corner on each of 1,168 inputs, because the top times read data from

@@ -166,3 +166,19 @@ dict for {stage pair} $collect_channels {
 
 # pins
 source [file join [file dirname [info script]] pins.tcl]
+
+# phy_clk latency before the tree
+# Until the tree is built the top times with ideal clocks, while each partition's view
+# carries its own insertion behind its pin. The partition pins get the trunk's latency and
+# the hub's registers the partitions' mean arrival, as the tree gives them at the slow
+# corner, so that placement times the paths across the partitions' edge as sign-off will.
+# These lines go no further than placement, since the tree stage reads the constraints
+# afresh.
+source [file join [file dirname [info script]] reports.tcl]
+read_partition_insertion
+set trunk_latency $::env(TOP_TRUNK_LATENCY)
+set hub_latency [expr {$trunk_latency + [dict get $::partition_insertion slow] - $::env(TOP_CLOCK_HUB_LEAD)}]
+set_clock_latency $hub_latency [get_clocks phy_clk]
+set_clock_latency $trunk_latency [get_pins u_chan*/phy_clk]
+puts [format "top: phy_clk latency before the tree %.1f ps at the hub's registers, %.1f ps at the partition pins" \
+  $hub_latency $trunk_latency]

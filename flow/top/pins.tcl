@@ -74,20 +74,22 @@ foreach side [list $west_side $east_side] step {-0.192 0.192} {
   }
 }
 
-# west edge, north half
-# APB, its clock and reset and the interrupt stand one below the other from the north
-# strip down, on M4, and run to the hub in the north strip.
+# west edge, south half
+# APB, its clock and reset and the interrupt stand one above the other from the south
+# strip up, on M4, and run to the hub in the south strip. The north strip's tracks are
+# taken by the bus repeaters' wires and the DFI port buffers, while the slices' drops
+# cross the south strip upright and leave its horizontal tracks free.
 set west [list pclk presetn apb_psel apb_penable apb_pwrite {*}[bits apb_paddr 17 0] \
   {*}[bits apb_pwdata 31 0] {*}[bits apb_prdata 31 0] apb_pready apb_pslverr irq]
-set y [expr {floor(($die_height - $::env(CORE_MARGIN) - 0.012) / $track) * $track + 0.012}]
+set y [expr {ceil(($::env(CORE_MARGIN) - 0.012) / $track) * $track + 0.012}]
 foreach name $west {
-  if {$y < $die_height / 2.0} {
-    utl::error FLW 962 "the west ports do not fit the north half of the edge"
+  if {$y > $die_height / 2.0} {
+    utl::error FLW 962 "the west ports do not fit the south half of the edge"
   }
   place_pin -pin_name $name -layer M4 -location [list 0.096 $y] -pin_size {0.192 0.024} \
     -force_to_die_boundary
   dict set placed $name 1
-  set y [expr {$y - 4 * $track}]
+  set y [expr {$y + 4 * $track}]
 }
 
 # every port once

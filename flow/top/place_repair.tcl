@@ -30,43 +30,12 @@ source [file join [file dirname [info script]] bus.tcl]
 bus_build
 bus_layers
 
-# APB in the north strip
-# APB runs along the north strip from the west edge to the hub. It keeps to M2 to M4
-# there, because on M6 it pushes the west half of the clock trunk onto detours that made
-# the west partitions' clock 70 ps later than the east ones'.
-set west_nets {}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(apb_|presetn$|irq$)} [$bterm getName]]} {
-    continue
-  }
-  set front [list [$bterm getNet]]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      if {[dict exists $west_nets [$net getName]]} {
-        continue
-      }
-      dict set west_nets [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[bus_is_repeater $inst]} {
-          foreach other [$inst getITerms] {
-            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-}
-keep_net_layers $::env(TOP_APB_LAYERS) [get_nets [dict keys $west_nets]]
-puts "place: [dict size $west_nets] APB nets kept to $::env(TOP_APB_LAYERS)"
+apb_layers
 
 # repair against the partitions' bus budgets
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 bus_budgets
-repair_timing -setup -setup_margin $::env(TOP_PLACE_REPAIR_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN)
 release_repeaters
+apb_layers

@@ -9,10 +9,13 @@ proc microns {value} {
 }
 
 # setup slack at placement
-# Slack is read at the slow corner with the SDC's derates and uncertainty and ideal clocks.
-# Less the placement margin it stands against the signed-off slack in the margin record.
-# The stock detailed placement step reads the platform's wire RC, so the technology
-# set-up's is read again first.
+# Slack is read at the slow corner with the SDC's derates and uncertainty, the clock
+# latencies assumed before the tree, and the bus budgets, as the placement's repair and the
+# later stages read it. Less the placement margin it stands against the signed-off slack
+# in the margin record. The stock detailed placement step reads the platform's wire RC, so
+# the technology set-up's is read again first.
+source [file join [file dirname [info script]] bus.tcl]
+bus_budgets
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set margin $::env(TOP_PLACE_SETUP_MARGIN)
@@ -314,10 +317,10 @@ if {$band_bottom ne ""} {
   set band_height [expr {[microns [expr {$row_top - $row_bottom}]] - $band_bottom}]
 }
 set tracks [expr {int($band_height / 0.064)}]
-set usable [expr {int($tracks * 0.75)}]
+set usable [expr {int($tracks * (1 - $::env(TOP_GRT_M6_ADJUSTMENT)))}]
 puts $report ""
-puts $report [format "spine band %.2f um tall: %d M6 tracks, %d usable after the 25%% adjustment" \
-  $band_height $tracks $usable]
+puts $report [format "spine band %.2f um tall: %d M6 tracks, %d usable after the %.0f%% adjustment" \
+  $band_height $tracks $usable [expr {100 * $::env(TOP_GRT_M6_ADJUSTMENT)}]]
 puts $report [format "%-8s %10s %10s %8s" segment "bus wires" "usable" use]
 foreach inst $partitions {
   set box [$inst getBBox]
@@ -339,9 +342,7 @@ foreach inst $partitions {
 }
 
 # bus budgets
-# With ideal clocks the partitions' insertion plays no part yet.
-source [file join [file dirname [info script]] bus.tcl]
-bus_budgets
+# Before the tree the budgets' use counts from the edge.
 set worst [bus_report $::env(REPORTS_DIR)/3_place_bus.rpt 0]
 set file [open $::env(REPORTS_DIR)/3_place_bus.rpt]
 puts $report ""

@@ -24,7 +24,7 @@ foreach box [[[lindex $partitions 0] getMaster] getObstructions] {
   }
 }
 set tracks [expr {int(([$row yMax] - $band_bottom) / double([$m6 getPitch]))}]
-set usable [expr {int($tracks * (1 - $::env(TOP_GRT_ADJUSTMENT)))}]
+set usable [expr {int($tracks * (1 - $::env(TOP_GRT_M6_ADJUSTMENT)))}]
 
 set bus {}
 foreach net [bus_nets] {
@@ -42,7 +42,7 @@ foreach net [$block getNets] {
 }
 set report [open $::env(REPORTS_DIR)/5_grt_band.rpt w]
 puts $report [format "band %.2f um tall: %d M6 tracks, %d usable after the %.0f%% adjustment" \
-  [bus_microns [expr {[$row yMax] - $band_bottom}]] $tracks $usable [expr {100 * $::env(TOP_GRT_ADJUSTMENT)}]]
+  [bus_microns [expr {[$row yMax] - $band_bottom}]] $tracks $usable [expr {100 * $::env(TOP_GRT_M6_ADJUSTMENT)}]]
 puts $report [format "%-8s %10s %10s %10s %8s" segment "M6 nets" "bus nets" usable use]
 set worst 0
 foreach inst $partitions {
