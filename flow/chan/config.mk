@@ -56,15 +56,15 @@ export POST_RESIZE_TCL        = $(CHAN_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(CHAN_FLOW)/place_slack.tcl
 
 # stage margins (ps)
-# Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
-# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, and the
-# setup repairs of the tree and global route stages aim at theirs. Placement does not
-# repair setup: it times with ideal clocks, so the bus inputs, whose budgets count from the
-# mean clock arrival, read better there than after the tree, and the tree stage repairs
-# them on real clocks.
-export CHAN_PLACE_SETUP_MARGIN        = 49
-export CHAN_TREE_SETUP_MARGIN         = -7
-export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 3
+# Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS. A
+# margin is the stage's measured optimism against the signed-off WNS plus 15 ps, fitted on
+# run chan-fit-1, and the setup repairs of the tree and global route stages aim at theirs.
+# Placement does not repair setup: it times with ideal clocks, so the bus inputs, whose
+# budgets count from the mean clock arrival, read better there than after the tree, and
+# the later stages repair them on real clocks.
+export CHAN_PLACE_SETUP_MARGIN        = 51
+export CHAN_TREE_SETUP_MARGIN         = -5
+export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 6
 
 # hold repair target (ps)
 # The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat

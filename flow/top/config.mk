@@ -96,13 +96,13 @@ export TOP_BUS_INPUT_BUDGET   = 620
 export TOP_BUS_OUTPUT_BUDGET  = 630
 
 # stage margins (ps)
-# Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS.
-# A margin is the stage's measured optimism against the signed-off WNS plus 15 ps, and the
-# stage's setup repair aims at it. Global route does not repair (see below), and reads
-# worse than sign-off because it comes before the repair on extracted wires.
-export TOP_PLACE_SETUP_MARGIN        = 47
-export TOP_TREE_SETUP_MARGIN         = 10
-export TOP_GLOBAL_ROUTE_SETUP_MARGIN = 31
+# Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS. A
+# margin is the stage's measured optimism against the signed-off WNS plus 15 ps, fitted on
+# run top-fit-1, and the stage's setup repair aims at it. Global route does not repair
+# (see below).
+export TOP_PLACE_SETUP_MARGIN        = 33
+export TOP_TREE_SETUP_MARGIN         = 16
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = 16
 
 # hold repair target (ps)
 # A hold margin over 0 pads thousands of top ports whose hold path is a partition output,
