@@ -35,6 +35,26 @@ chan-run4              f547ebf       partition   sign-off  +47.9 0     +5.2     
 top-run3               f547ebf       top         sign-off  +10.0 0     +4.1      164   2,818    2,779 (23,997)
 chan-rel1              e950ae9       partition   release   +47.9 0     +5.2      --    0        4,573 (26,291)
 top-rel1               be0c272       top         release   +10.0 0     +4.1      164   2,818    2,779 (23,997)
+chan-pwr-1             f283452+      partition   power     --    --    --        --    --       --
+top-pwr-1              f283452+      top         power     --    --    --        --    --       --
+chan-rc6               f283452+      partition   timing    +29.2 0     +5.1      --    --       --
+top-grt-0              f283452       top         gl. route -18.7 -38.4 -22.6     164   --       --
+top-grt-1              f283452+      top         gl. route -12.2 -30.8 -24.2     3,456 --       --
+top-grt-2              f283452+      top         gl. route +2.0  0     -13.9     375   --       --
+top-grt-3              f283452+      top         gl. route -17.6 -115  -7.0      302   --       --
+top-grt-4              f283452+      top         gl. route -17.3 -167  -10.3     159   --       --
+top-grt-5              f283452+      top         gl. route +7.6  0     -17.7     24    --       --
+top-grt-6              f283452+      top         gl. route +7.6  0     -17.7     24    --       --
+top-grt-7              f283452+      top         gl. route +4.8  0     -21.7     11    --       --
+top-grt-8              f283452+      top         gl. route +25.7 0     -21.5     3     --       --
+top-grt-9              e3d4078+      top         gl. route +18.6 0     -7.6      5     --       --
+top-grt-10             e3d4078       top         gl. route +35.0 0     -10.1     1     --       --
+chan-fit-1             e3d4078       partition   timing    +26.9 0     +5.0      --    --       --
+top-fit-1              e3d4078       top         timing    +34.0 0     +3.4      1     --       --
+chan-fit-2             c3f8e6f       partition   timing    +29.1 0     +4.9      --    --       --
+top-fit-2              c3f8e6f       top         timing    +32.3 0     +3.3      5     --       --
+chan-run5              c3f8e6f       partition   sign-off  +29.1 0     +4.9      --    0        4,575 (26,331)
+top-run4               c3f8e6f       top         sign-off  +32.3 0     +3.3      5     2,666    2,753 (23,361)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
@@ -46,13 +66,13 @@ again at commit 15aba03, whose flow, constraints and RTL equal those of commit 2
 "route" rows of the top-grid runs give the flow's final report. A commit with a "+" is that commit with
 the trial change that the run's record describes, which was not committed as such.
 
-The clean ``make signoff`` run at commit f547ebf built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run4, top-run3) and every own check, flat timing among them (flat-2). chan-rel1 and top-rel1 are the sign-off command's release runs on that build. Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
+The clean ``make signoff`` run at commit c3f8e6f built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run5, top-run4) and every own check, flat timing among them (flat-3), and chan-rel2 and top-rel2 are the release runs on that build. "Power" runs are the sign-off command's power and IR checks alone, and "gl. route" rows give the top's flow report at global route, where the top does not repair. The clean ``make signoff`` run at commit f547ebf built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run4, top-run3) and every own check, flat timing among them (flat-2). chan-rel1 and top-rel1 are the sign-off command's release runs on that build. Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
 partition's first build of the second review's RTL, which failed only in crossings, see
 ``chan-signoff-3.rst``), top-mut and top-xing (the top's function checks and mutants, and its crossings
 alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of both levels, see
 ``flat-timing-1.rst``), and handoff-1 and handoff-2 (the hand-off views of both levels read back against each
 level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``).
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3).
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3), ``power-count-1.rst`` (chan-pwr-1, top-pwr-1), ``top-overflow-1.rst`` (top-grt-0 to top-grt-10), ``rc-correlation-2.rst`` (chan-rc6), ``stage-margins-2.rst`` (chan-fit-1, top-fit-1, chan-fit-2, top-fit-2), ``signoff-clean-2.rst`` (chan-run5, top-run4, flat-3, chan-rel2, top-rel2).
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.

@@ -4,32 +4,32 @@ drumfish_chan,bench_rd_gbps,153.6
 drumfish_chan,bench_workload_end_ns,2224.2
 drumfish_chan,bench_workload_start_ns,244.2
 drumfish_chan,bench_wr_gbps,153.6
-drumfish_chan,cell_area_um2,4572.99
+drumfish_chan,cell_area_um2,4575.35
 drumfish_chan,core_area_um2,13310.4
 drumfish_chan,die_area_um2,13871.5
 drumfish_chan,excepted_endpoints,484
 drumfish_chan,exceptions,18
-drumfish_chan,hold_slack_ns,0.005229
+drumfish_chan,hold_slack_ns,0.004872
 drumfish_chan,max_delays_ns,4.8125
 drumfish_chan,period_ns,0.9375
-drumfish_chan,power_mw,32.3
-drumfish_chan,setup_slack_ns,0.047917
+drumfish_chan,power_mw,20.3
+drumfish_chan,setup_slack_ns,0.029113
 drumfish_chan,synth_cells,22002
 drumfish_chan,timed_endpoints,32916
-drumfish_chan,wire_length_um,223338
+drumfish_chan,wire_length_um,223326
 drumfish_top,bench_cycles,4698
 drumfish_top,bench_rd_gbps,153.5
 drumfish_top,bench_wr_gbps,153.5
-drumfish_top,cell_area_um2,2778.66
+drumfish_top,cell_area_um2,2752.6
 drumfish_top,core_area_um2,131572
 drumfish_top,die_area_um2,133420
 drumfish_top,excepted_endpoints,340
 drumfish_top,exceptions,18
-drumfish_top,hold_slack_ns,0.004082
+drumfish_top,hold_slack_ns,0.003325
 drumfish_top,max_delays_ns,16.8125
 drumfish_top,period_ns,0.9375
-drumfish_top,power_mw,264.891
-drumfish_top,setup_slack_ns,0.009985
-drumfish_top,synth_cells,5251
+drumfish_top,power_mw,168.964
+drumfish_top,setup_slack_ns,0.032326
+drumfish_top,synth_cells,5074
 drumfish_top,timed_endpoints,26708
-drumfish_top,wire_length_um,359198
+drumfish_top,wire_length_um,354928

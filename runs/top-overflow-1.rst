@@ -90,4 +90,9 @@ the lane clock's root buffer and two port buffers share the M5 tracks between th
 was there on top-run3 as well. Keeping a tenth of M7 as well did not move it, and it stays, one track
 over at one gcell edge, for detailed routing to clear.
 
-Not checked: the trials' sign-off timing. The clean run's own overflow is in the runs table.
+With the margins fitted, the placement's repair aims at 33 ps rather than 47 ps, and the clean run of release
+1.1 (top-run4) ends its global route with 5 tracks over: four at rows 80.4 and 80.9 um, where the trunk
+passes the repeater block over ``u_chan2``, and the one under ``u_chan2``. The overflow therefore stays open
+at 5 tracks, against 164 before, and detailed routing clears it with no violation left.
+
+Not checked: the trials' sign-off timing, except top-grt-10's (top-fit-1).
