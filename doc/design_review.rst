@@ -35,8 +35,8 @@ Findings
    * - DR-4
      - The top's M6 band over the innermost partition has 369 tracks, 277 after the router's 25% adjustment. West of the hub it carried the broadcast bus (49 wires), four collect buses (164) and APB with ``pclk`` and ``presetn`` (at least 83), which is 296 wires or 107% of the usable tracks.
      - high
-     - APB runs in the north strip, outside the band. Each side has one collect return, a chain of OR stages in the channels, with ``cl_status`` point to point (114 wires over the innermost partition at the estimate). The band is the north third, so that the SRAMs' supply reaches M6 straps.
-     - run top-place-first: the band wires counted per segment at placement, at most 146 of 287 usable tracks (51%). The count is repeated at the top's global route, and the CI floorplan check holds the partition's abstract free of M6 in the band.
+     - APB runs outside the band, in the north strip at first and in the south strip from release 1.1 (record top-overflow-1). Each side has one collect return, a chain of OR stages in the channels, with ``cl_status`` point to point (114 wires over the innermost partition at the estimate). The band is the north third, so that the SRAMs' supply reaches M6 straps.
+     - run top-place-first: the band wires counted per segment at placement, at most 146 of 287 usable tracks (51%), of 344 since M6 keeps a tenth of its tracks at the top's global route. The count is repeated at the top's global route, and the CI floorplan check holds the partition's abstract free of M6 in the band.
    * - DR-5
      - A write eye centred at code 1020 passes 1023 and wraps to 0, launching the pin one CK early, so the window is cut and the centre lands about 15 ps early. Drift tracking of +10 from 1020 gives 6, which moves every write beat on that pin by a whole CK.
      - medium
@@ -104,6 +104,31 @@ A second reading of the plan, again with nothing run, gave five further cases. E
      - high
      - Every load of active codes happens inside a granted DFI window once no data enable has been seen for 16 cycles and no read is outstanding, and the window is held for 8 cycles after the new codes appear. Writes sent before the grant still complete.
      - partition bench assertion in every run on each code change, and ``test=align`` and ``test=drift`` with positions crossing the tap end during traffic
+
+Release 1.1 review
+------------------
+
+The work of release 1.1 was read against the requirements before its clean run. It gave two further cases, each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Stage margins fitted before the changes that move them go stale. Release 1.1 changes the estimation set-up that both levels share, the top's routing and the top's clock latency before the tree. An earlier refit already moved the top's placement figure from 152.5 to 85.9 ps, and the top's placement margin of 91 ps, kept after the latency change, would have left placement about 60 ps pessimistic.
+     - medium
+     - The changes that move the layouts come first. The margins of both levels are then fitted, up or down, on one build of that flow, and held unchanged on the clean run.
+     - ``make check-margins-chan`` and ``make check-margins-top`` on the clean run of release 1.1 (record signoff-clean-2)
+   * - DR-19
+     - Top mutants 0 and 22 (the clear of ``BUS_TIMEOUT``) and 95 (the bus master's record of answers in reset) survive the top's own bench. Each needs one partition to answer late, but every partition answers three cycles after a request, all of them share ``phy_rst_n``, and a bench may not reach inside the design.
+     - medium
+     - They are listed in the top's sign-off configuration as out of reach from the top's ports, with that reason. The late-acknowledge bench stays their test, as the interface specification says under the bus time-out. The design and the draw are unchanged.
+     - the late-acknowledge bench (``make check-late-ack``) and the top's release run with the survivors listed
 
 Lesser observations
 -------------------

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``drumfish_top`` is delivered as one hard block of 1,630.9 by 81.8 um (run top-run3), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on. The partition ``drumfish_chan`` is delivered with views of its own as well, for a chip team that places channels without the top.
+``drumfish_top`` is delivered as one hard block of 1,630.9 by 81.8 um (run top-run4), with its eight channel partitions inside it. The memory controller connects on its north edge, the byte and CA slices of each channel stand outside it along its south edge, and APB enters on its west edge. The block routes signals on M1 to M7 and carries power on M8 and M9. The behaviour at every port is specified in the interface specification, and the plan gives the clocking and the budgets that these notes rest on. The partition ``drumfish_chan`` is delivered with views of its own as well, for a chip team that places channels without the top.
 
-The design is not signed off. The partition passes the sign-off command (chan-run4). The top passes every check of the command but two, which stand open under rows with a ``tool:`` reason, and the project's own checks that stand in for them pass (top-run3). The open items are listed under `Open items`_.
+The design is not signed off. The partition passes the sign-off command (chan-run5). The top passes every check of the command but one, its DRC, which stands open under a row with a ``tool:`` reason, and the project's own check that stands in for it passes (top-run4). The open items are listed under `Open items`_.
 
 Floorplan
 ---------
@@ -19,7 +19,7 @@ north middle ``phy_clk``, ``phy_rst_n``, ``scan_en``, ``scan_mode``,        abov
              ``scan_in[33:32]``, ``scan_out[33:32]``
 south        ``ch<N>_rx*``, ``ch<N>_tx*``, ``ch<N>_ca_*``, ``ch<N>_dly_*``, below ``u_chanN``, in slice order
              ``ch<N>_rclk0``, ``ch<N>_rclk1``
-west         ``pclk``, ``presetn``, ``apb_*``, ``irq``                      y = 64.1 to 81.2 um, on M4
+west         ``pclk``, ``presetn``, ``apb_*``, ``irq``                      y = 0.5 to 17.6 um, on M4
 east         none
 ============ ============================================================== =====================================================
 
@@ -93,19 +93,19 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others, with a period of at least four ``phy_clk`` periods
 =================== ========== ===================================================================================
 
-The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-1; run flat-2 measures 539.0, 436.5 and 380.4 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-3, on the layouts of release 1.1; release 1.0's flat-2 measured 539.0, 436.5 and 380.4 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
 ============== ====== ========== ==========
 clock          corner latency    tolerance
 ============== ====== ========== ==========
-``phy_clk``    SS     536 ps     10 ps
-``phy_clk``    TT     434 ps     10 ps
-``phy_clk``    FF     378 ps     10 ps
+``phy_clk``    SS     522 ps     10 ps
+``phy_clk``    TT     423 ps     10 ps
+``phy_clk``    FF     368 ps     10 ps
 ============== ====== ========== ==========
 
-The latest register sees ``phy_clk`` 564.9 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 53.7 ps (at most 100 ps), both from run flat-2. Inside one partition the mean arrival is 203.9 ps at SS and 127.9 ps at FF from its own ``phy_clk`` pin (run chan-run4). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
+The latest register sees ``phy_clk`` 534.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 28.9 ps (at most 100 ps), both from run flat-3. Inside one partition the mean arrival is 204.1 ps at SS and 128.0 ps at FF from its own ``phy_clk`` pin (run chan-run5). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
 
-Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 168.4 ps after the top's port (run flat-2).
+Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 169.1 ps after the top's port (run flat-3).
 
 ``pclk`` runs the APB slave and the interrupt. Its crossing to ``phy_clk`` passes toggles through two-flop synchronizers, and the reset behaviour in the interface specification assumes a ``pclk`` period of at least four ``phy_clk`` periods (3.75 ns).
 
@@ -153,7 +153,7 @@ ports               chain                                            length     
 ``[33]``            the top's ``phy_clk`` flops                      1,371        yes
 =================== ================================================ ============ ========
 
-The lengths of chains [4N] and [4N+1] count their lock-up latch, and the figures are those of runs handoff-1 and top-run3, which agree (N = 0 to 7, one layout for all eight partitions). ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 19 us.
+The lengths of chains [4N] and [4N+1] count their lock-up latch, and the figures are those of runs handoff-1 and top-run3, which agree with the scan shift check of release 1.1's clean run (N = 0 to 7, one layout for all eight partitions). ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 19 us.
 
 Power
 -----
@@ -166,12 +166,12 @@ The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow corn
 =========== ======= ========= =============================================== ==========================================
 level       share   at 0.7 V  measured                                        power on the workload
 =========== ======= ========= =============================================== ==========================================
-partition   0.5%    3.5 mV    0.29%, 2.1 mV (chan-run4)                       32.3 mW (chan-run4)
-top         1.5%    10.5 mV   0.71% drawn along the straps, 0.97% with the    264.9 mW in all, 258.4 mW of it in the
-                              partition, 2.35% by the command (top-run3)      eight partitions (top-run3)
+partition   0.5%    3.5 mV    0.28%, 1.9 mV (chan-run5)                       20.3 mW (chan-run5)
+top         1.5%    10.5 mV   1.48%, 10.3 mV on VSS and 1.31% on VDD          169.0 mW in all, 162.4 mW of it in the
+                              (top-run4)                                      eight partitions (top-run4)
 =========== ======= ========= =============================================== ==========================================
 
-The sign-off command's analysis of the top puts each partition's current at the centres of its M6 straps, which reads high, and the project's own spread analysis (``make check-ir-spread``) draws it along the straps and adds the partition's own drop. The plan (Power grid) works out both. The SRAM power and every figure that rests on it are estimates, since the SRAM's 3 mW is assumed.
+The sign-off command's analysis of the top puts each partition's current at the centres of its M6 straps, which reads high, and still passes. The plan (Power grid) works out the drop by hand. Each SRAM counts at the 3 mW that the specification assumes, which is what its Liberty gives on the workload, so the SRAM power and every figure that rests on it are estimates.
 
 Bump grid
 ~~~~~~~~~
@@ -189,7 +189,7 @@ M9 straps                        two of 2.0 um under every bump column of their 
                                  lines 1.6 um either side of the column's, north-south
 feed points                      one at each bump on each of its two straps (164 VDD and 160 VSS
                                  points for 82 and 80 bumps), as the sign-off configuration lists them
-current                          about 4.6 mA at each VDD bump, 264.9 mW at 0.7 V over 82 bumps (run top-run3)
+current                          about 2.9 mA at each VDD bump, 169.0 mW at 0.7 V over 82 bumps (run top-run4)
 ================================ ==================================================================
 
 The block has 163 M9 straps, 82 for VDD and 81 for VSS, and each is a supply pin.
@@ -388,9 +388,8 @@ Each open item stands in ``signoff/pending`` with its figure.
 =================== ===================================================================================
 item                figure and cause
 =================== ===================================================================================
-top IR drop         ``tool:`` row. The sign-off command reads 2.08% on VDD and 2.35% on VSS against 1.5% (top-run3), at the centres of the partitions' M6 supply straps, because it puts each strap's share of the partition's current at that one point. ``make check-ir-spread``, which draws the current along the straps and adds the partition's own drop, reads 0.97% and 0.96% against 2%, and the plan (Power grid) works out both.
-top DRC             ``tool:`` row. 2,818 markers of M4.W.3 (top-run3), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
-RC correlation      -31.6 ps on the worst 200 partition endpoints against 20 ps, 4 of them over (chan-run4), after three fits of the estimation RC. The remaining error lies in the global route's lengths of short nets and of the clock tree.
+top DRC             ``tool:`` row. 2,666 markers of M4.W.3 on the windows that the command sampled (top-run4), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
+RC correlation      +28.6 ps on the worst 200 partition endpoints against 20 ps, 20 of them over (chan-run5), after three fits of the estimation RC and a fourth attempt on the global route's short nets and the clock nets. The largest error lies on delay-code read paths whose nets have more neighbours than the layer average, which the estimate reads fast.
 =================== ===================================================================================
 
-The hand-off views of run handoff-3 come from the layouts of chan-run4 and top-run3, with their sign-off parasitics.
+The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics.

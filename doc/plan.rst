@@ -159,7 +159,7 @@ clock                            level     period    source
 
 ``rclkL`` is mesochronous to ``phy_clk`` and is timed as asynchronous. Only the FIFO entries, the write pointer, the restart marker and the first stages of crossings into ``rclkL`` are on it. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. The FIFO data bound is one ``phy_clk`` period less the read register's setup (25 ps), the lag of ``rclkL`` at the entries and marker behind ``phy_clk`` at the partition's registers, and 80 ps that a lane at the minimum offset keeps for drift. The bound is 812.5 ps, and the minimum offset of 2 relies on it.
 
-The lag was first taken as 100 ps. Flat timing measures it on the built trees of both levels, each tree counted from the partition's own clock pin, with the earliest ``phy_clk`` register of the partition standing in for the read registers. The latest FIFO entry trails that register by -33.8 ps at SS, -19.6 ps at TT and -10.8 ps at FF, so the entries are clocked first (run flat-2, on the sign-off runs chan-run4 and top-run3; every flat timing run measures it again). The bound allows 20 ps, and flat timing fails when a rebuilt tree lags by more, as it does on a partition SPEF whose ``rclk0`` pin wire is 16 times heavier (``make flat-lag-fails``). At the minimum offset of 2 the read register loads at the second ``phy_clk`` edge after the write, at least one period after it in the worst phase that training accepts. The data therefore settles within the bound, 125 ps before that edge: 25 ps for setup, 20 ps for the lag and 80 ps for drift, so the minimum offset of 2 holds.
+The lag was first taken as 100 ps. Flat timing measures it on the built trees of both levels, each tree counted from the partition's own clock pin, with the earliest ``phy_clk`` register of the partition standing in for the read registers. The latest FIFO entry trails that register by -32.8 ps at SS, -19.9 ps at TT and -10.8 ps at FF, so the entries are clocked first (run flat-3, on the sign-off runs chan-run5 and top-run4; every flat timing run measures it again). The bound allows 20 ps, and flat timing fails when a rebuilt tree lags by more, as it does on a partition SPEF whose ``rclk0`` pin wire is 16 times heavier (``make flat-lag-fails``). At the minimum offset of 2 the read register loads at the second ``phy_clk`` edge after the write, at least one period after it in the worst phase that training accepts. The data therefore settles within the bound, 125 ps before that edge: 25 ps for setup, 20 ps for the lag and 80 ps for drift, so the minimum offset of 2 holds.
 
 Resets
 ~~~~~~
@@ -271,7 +271,7 @@ Top floorplan
 Row and die
 ~~~~~~~~~~~
 
-The eight partitions stand in one row, ``u_chan0`` to ``u_chan3`` west of the hub and ``u_chan4`` to ``u_chan7`` east of it, each in R0 with its slices below it. Plain channels of at most 12 um separate them, and one more stands at each end of the row, so there are ten. The west end channel carries APB to the north strip. The hub holds the top's own logic at 52% of its synthesized area. Strips of 13 rows (3.5 um) along the north and south edges hold the top's port buffers, inside a core margin of 0.54 um.
+The eight partitions stand in one row, ``u_chan0`` to ``u_chan3`` west of the hub and ``u_chan4`` to ``u_chan7`` east of it, each in R0 with its slices below it. Plain channels of at most 12 um separate them, and one more stands at each end of the row, so there are ten. APB enters at the south end of the west edge and runs to the hub in the south strip. The hub holds the top's own logic at 52% of its synthesized area. Strips of 13 rows (3.5 um) along the north and south edges hold the top's port buffers, inside a core margin of 0.54 um.
 
 The table gives the estimate beside the first placement of the top (run top-place-first), which used the partition's outline of the first placement (187.87 by 73.71 um).
 
@@ -302,20 +302,25 @@ The hub is 22.5 um wide rather than 59 um because the top's own logic synthesize
 Spine band
 ~~~~~~~~~~
 
-The broadcast bus, the collect returns and each partition's ``cl_status`` run east and west from the hub in the north third of the partitions on M6, and drop to each partition's north pins on M7. The band is 73.71 / 3 = 24.57 um tall, which holds 383 M6 tracks at a pitch of 0.064 um, or 287 after the router's 25% adjustment (the estimated height of 71 um gave 369 and 277). APB, ``pclk``, ``presetn``, ``phy_rst_n``, ``scan_en`` and ``scan_mode`` run in the north strip, outside the band.
+The broadcast bus, the collect returns and each partition's ``cl_status`` run east and west from the hub in the north third of the partitions on M6, and drop to each partition's north pins on M7. The band is 73.71 / 3 = 24.57 um tall, which holds 383 M6 tracks at a pitch of 0.064 um, or 344 after the router's 10% adjustment (the estimated height of 71 um gave 369 and 332). M6 keeps a smaller reserve than the other layers because no pin of a cell or a partition stands on it at the top. ``phy_rst_n``, ``scan_en`` and ``scan_mode`` run in the north strip, outside the band, and APB, ``pclk`` and ``presetn`` in the south strip.
 
 Each segment of the band carries the broadcast bus (``bc_write``, ``bc_addr``, ``bc_wdata``, 45 wires), a ``bc_sel`` for each partition still ahead, one collect return ORed from the partitions on that side (``cl_ack`` and ``cl_rdata``, 33 wires) and 8 ``cl_status`` wires for each partition still ahead. Each side's collect return is one chain of OR stages, with one stage fenced at the north end of each of the three channels between that side's partitions. The first stage joins the returns of the two outermost partitions, and each later stage adds the return of the next partition inwards. The east side is the mirror of the west. The table gives the estimated wires of each segment and the count of the top's first placement (run top-place-first) on each side.
 
 ================== ========= ======== ======== =========== ========= ============ ============ ==========
 segment over       broadcast selects  collect  cl_status   estimate  placed, west placed, east usable
 ================== ========= ======== ======== =========== ========= ============ ============ ==========
-u_chan3, u_chan4   45        4        33       32          114       139 (48%)    146 (51%)    287
-u_chan2, u_chan5   45        3        33       24          105       130 (45%)    137 (48%)    287
-u_chan1, u_chan6   45        2        33       16          96        121 (42%)    128 (45%)    287
-u_chan0, u_chan7   45        1        33       8           87        87 (30%)     87 (30%)     287
+u_chan3, u_chan4   45        4        33       32          114       139 (40%)    146 (42%)    344
+u_chan2, u_chan5   45        3        33       24          105       130 (38%)    137 (40%)    344
+u_chan1, u_chan6   45        2        33       16          96        121 (35%)    128 (37%)    344
+u_chan0, u_chan7   45        1        33       8           87        87 (25%)     87 (25%)     344
 ================== ========= ======== ======== =========== ========= ============ ============ ==========
 
-Over ``u_chan1`` to ``u_chan6`` the counts at placement are higher than the estimate, because the estimate counts only the chain and leaves out the partition's own return, which runs from its north pins back to the stage in the channel on its outer side, over part of the partition. The worst segment uses 51% of the usable tracks. The global route of the top counts every band segment against its capacity again, and the CI floorplan check holds the partition's abstract free of M6 in the band.
+Over ``u_chan1`` to ``u_chan6`` the counts at placement are higher than the estimate, because the estimate counts only the chain and leaves out the partition's own return, which runs from its north pins back to the stage in the channel on its outer side, over part of the partition. The worst segment uses 42% of the usable tracks. The global route of the top counts every band segment against its capacity again, and the CI floorplan check holds the partition's abstract free of M6 in the band.
+
+North strip
+~~~~~~~~~~~
+
+The north strip holds the DFI port buffers, the phy_clk trunk and the bus repeaters that stand over each partition's bus pins, three rows deep from 1 um above the partitions and spread along the pins so that their drops to the band reach many M7 tracks. The trunk runs 2.6 um above the partitions, clear of these blocks. Its horizontal tracks carry the trunk and the wires between these repeaters and the collect stages. Its M6 also loses a track at each M7 supply strap to the stacks that feed the strip's rails. With APB in this strip as well, the top's global route ended with 164 tracks of overflow there (run top-run3, record top-overflow-1), so APB runs in the south strip, whose horizontal tracks the slices' upright drops leave free.
 
 The bus is registered at the hub and at each partition. The farthest partition pins are about 710 um from the hub's bus registers: three and a half partitions (658 um), four channels (41 um) and about 11 um inside the hub. The budgets below were derived for 714 um and still cover it.
 
@@ -340,28 +345,28 @@ M9    none                                                         two straps of
 Drop through the grid
 ^^^^^^^^^^^^^^^^^^^^^
 
-The drop is worked out by hand from the kit's resistances: 0.38 ohm a square on M6, 0.401 on M7 to M9, and 8.2 ohm a V6 cut. A partition draws 32.1 mW on the workload (run chan-run3), which is 45.9 mA on each rail at 0.7 V, or 5.1 mA on each of its nine straps of a rail. A V6 array on a 0.288 um strap has 6 cuts and one on a 0.544 um strap 14.
+The drop is worked out by hand from the kit's resistances: 0.38 ohm a square on M6, 0.401 on M7 to M9, and 8.2 ohm a V6 cut. A partition draws 20.3 mW on the workload (run chan-pwr-1), which is 29.0 mA on each rail at 0.7 V, or 3.2 mA on each of its nine straps of a rail. Of it, 12.0 mW is its four SRAMs, each at the 3 mW that the requirements assume. That is what the SRAM's Liberty gives on the workload (2.998 mW), so the sign-off configuration adds no macro power of its own. A V6 array on a 0.288 um strap has 6 cuts and one on a 0.544 um strap 14.
 
-The partition's cells draw their current all along each strap, through the partition's M5 straps. Between two V6 arrays of its supply a distance p apart, a strap of width w then drops (I/L) p\ :sup:`2`/8 times 0.38/w, with I/L = 5.1 mA over 186 um. Each array carries I p/L. The M8 straps carry each column's current sideways to the M9 straps 40 um apart, an even load of 45.9 mA over the partition's 188 um, so they drop (45.9 mA/188 um) 40\ :sup:`2`/8 times 0.401/W\ :sub:`8`, with W\ :sub:`8` the M8 width of a rail over the die's height. M9 carries the current north and south from the two bump rows. Its worst span is the 21.8 um between the north row and the die's edge, which carries its share of a 40 um column's current (9.2 mA of the top's 376 mA) as an even load, and drops half of that share times the span's resistance.
+The partition's cells draw their current all along each strap, through the partition's M5 straps. Between two V6 arrays of its supply a distance p apart, a strap of width w then drops (I/L) p\ :sup:`2`/8 times 0.38/w, with I/L = 3.2 mA over 186 um. Each array carries I p/L. The M8 straps carry each column's current sideways to the M9 straps 40 um apart, an even load of 29.0 mA over the partition's 188 um, so they drop (29.0 mA/188 um) 40\ :sup:`2`/8 times 0.401/W\ :sub:`8`, with W\ :sub:`8` the M8 width of a rail over the die's height. M9 carries the current north and south from the two bump rows. Its worst span is the 21.8 um between the north row and the die's edge, which carries its share of a 40 um column's current (5.9 mA of the top's 241 mA) as an even load, and drops half of that share times the span's resistance.
 
-The sign-off command's analysis does not draw it so. It puts each strap's share at the strap's centre, so that all nine shares of a rail enter at the partition's centre line. Each share then runs sideways along M6 to the two nearest V6 arrays of its supply, d\ :sub:`1` and d\ :sub:`2` away, and drops 5.1 mA times 0.38/w times d\ :sub:`1`\ d\ :sub:`2`/(d\ :sub:`1` + d\ :sub:`2`). The nearer array carries most of it. The two M7 straps there carry nearly all of the partition's 45.9 mA to M8, and M8 carries it sideways to the two M9 straps, e\ :sub:`1` and e\ :sub:`2` away, which drops 45.9 mA times 0.401/W\ :sub:`8` times e\ :sub:`1`\ e\ :sub:`2`/40 um. The distances differ from partition to partition, since the partitions' pitch of 198.288 um is no multiple of the M7 pitch or the bump pitch.
+The sign-off command's analysis does not draw it so. It puts each strap's share at the strap's centre, so that all nine shares of a rail enter at the partition's centre line. Each share then runs sideways along M6 to the two nearest V6 arrays of its supply, d\ :sub:`1` and d\ :sub:`2` away, and drops 3.2 mA times 0.38/w times d\ :sub:`1`\ d\ :sub:`2`/(d\ :sub:`1` + d\ :sub:`2`). The nearer array carries most of it. The two M7 straps there carry nearly all of the partition's 29.0 mA to M8, and M8 carries it sideways to the two M9 straps, e\ :sub:`1` and e\ :sub:`2` away, which drops 29.0 mA times 0.401/W\ :sub:`8` times e\ :sub:`1`\ e\ :sub:`2`/40 um. The distances differ from partition to partition, since the partitions' pitch of 198.288 um is no multiple of the M7 pitch or the bump pitch.
 
 The table gives both ways for the grid before and after the redesign, in mV, with the feed at the bumps, for the worst partition (``u_chan5`` before and ``u_chan6`` after, in the command's way).
 
 =============== =============== =============== =============== ===============
 term            cells, before   cells, after    command, before command, after
 =============== =============== =============== =============== ===============
-M6 sideways     0.53            0.07            16.7            4.7
-V6              0.40            0.09            4.5             1.7
-M7              0.38            0.05            4.3             0.9
-M8              1.74            0.81            12.6            6.5
-M9 from bumps   6.72            2.69            24.7            9.3
-total           9.8 (1.40%)     3.7 (0.53%)     62.8 (8.97%)    23.1 (3.31%)
+M6 sideways     0.34            0.04            10.6            3.0
+V6              0.25            0.06            2.8             1.1
+M7              0.24            0.03            2.7             0.6
+M8              1.10            0.51            8.0             4.1
+M9 from bumps   4.31            1.72            15.8            6.0
+total           6.2 (0.89%)     2.4 (0.34%)     39.9 (5.70%)    14.8 (2.11%)
 =============== =============== =============== =============== ===============
 
 Drawn as the cells draw it, the grid before the redesign already dropped less than 1.5%, and the M9 span from the bumps was its largest term. Drawn as the command draws it, the partition's current crowds onto one M6 strap segment, one V6 array, two M7 straps and the M8 straps at one point. The redesign widens the partition's straps to the layer's widest table width, halves the M7 pitch over the partitions and the M8 pitch, and doubles the M9 under each bump. Each change lowers the drop in both ways. The north third of the partition keeps no M6, and the strips above and below the partitions keep the mesh's M7 pitch, so their stacks between M2 and M7 do not double. The cost is 72 of the partition's M6 tracks in its south two thirds (about 11%).
 
-The sign-off command's own figures follow the hand figures, about a fifth below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the grid before the redesign read 7.13% on VDD and 6.56% on VSS, and the redesigned grid reads 2.08% and 2.35% (run top-run3). The project's own check (``make check-ir-spread``) draws each partition's current at every crossing of its M5 and M6 straps, feeds the grid at the bumps and adds the partition's own drop. On the redesigned grid it reads 0.97% on VDD and 0.96% on VSS against the 2% of both levels together, with the top's part at 0.68% and 0.71% (run top-run3). The same check with the command's lumping reads 2.42% and 2.57%, close to the command's own figures, so the command's remaining miss comes from putting each strap's current at its centre (record of runs top-grid).
+The sign-off command's own figures follow the hand figures, about 30% below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the redesigned grid reads 1.31% on VDD and 1.48% on VSS, within the top's 1.5%, on the layouts of release 1.0 (run top-pwr-1) and of release 1.1 (run top-run4) alike. Release 1.0 counted each SRAM twice (6 mW), at which the grid read 2.08% and 2.35% (run top-run3), and the grid before the redesign 7.13% and 6.56% (record power-count-1 and the record of runs top-grid).
 
 Clock trees
 -----------
@@ -463,13 +468,12 @@ Static IR drop is at most 2% of the supply. The drops of the levels add, so the 
 ========== ======= ========================= ================================== ===========================================================
 level      share   at 0.7 V (typical)        measured                           fed from
 ========== ======= ========================= ================================== ===========================================================
-partition  0.5%    3.5 mV                    0.29%, 2.1 mV (chan-run4)          all its M6 straps, which are its supply pins
-top        1.5%    10.5 mV                   0.71% spread, 2.35% lumped         the bump grid below, through M9, M8 and M7 to the partitions' straps
-                                             (top-run3)
-total      2%      14 mV                     0.97% spread (top-run3)
+partition  0.5%    3.5 mV                    0.28%, 1.9 mV (chan-run5)          all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   1.48%, 10.3 mV (top-run4)          the bump grid below, through M9, M8 and M7 to the partitions' straps
+total      2%      14 mV                     1.76%
 ========== ======= ========================= ================================== ===========================================================
 
-A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid. The figures are the worse rail's. "Spread" draws each partition's current along its straps and "lumped" at their centres, as the sign-off command does (see `Power grid`_).
+A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid. The figures are the worse rail's, from the sign-off command, which puts each partition's current at the centres of its straps (see `Power grid`_).
 
 The top's IR analysis assumes this bump grid, which chip integration must confirm:
 
@@ -477,7 +481,7 @@ The top's IR analysis assumes this bump grid, which chip integration must confir
 - VDD bumps stand at x = 20 + 40i um and VSS bumps at x = 40 + 40i um, so the two supplies alternate every 20 um along a row;
 - two M9 straps of 2.0 um run north-south under every bump column of their supply, 1.6 um either side of its centre line, and each bump is one feed point on each of them.
 
-On the placed die of 1,630.1 by 81.8 um (run top-place-first) this is 82 VDD and 80 VSS bumps, which the sign-off command's configuration lists as 164 and 160 feed points. The first estimate was about 210 mW in all (1.6 W/mm2, of which 96 mW is the 32 SRAMs), or about 3.7 mA at each VDD bump. The routed partition draws 32.6 mW on the workload, 12 mW of it in its four SRAMs at the assumed 3 mW (run chan-run1). Eight partitions therefore draw about 260 mW before the top's own logic is counted, about 2.0 W/mm2 over 0.133 mm2 and at least 4.5 mA at each VDD bump. The SRAM power and the top's share are estimates, which the top's power and IR runs with these feed points replace.
+On the placed die of 1,630.1 by 81.8 um (run top-place-first) this is 82 VDD and 80 VSS bumps, which the sign-off command's configuration lists as 164 and 160 feed points. The first estimate was about 210 mW in all (1.6 W/mm2, of which 96 mW is the 32 SRAMs), or about 3.7 mA at each VDD bump. The routed partition draws 20.3 mW on the workload, 12 mW of it in its four SRAMs at the assumed 3 mW (run chan-pwr-1). Eight partitions therefore draw about 162 mW before the top's own logic is counted, about 1.2 W/mm2 over 0.133 mm2 and about 2.9 mA at each VDD bump. The SRAM power and the top's share are estimates, which the top's power and IR runs with these feed points replace.
 
 Timing targets and margins
 --------------------------
@@ -498,44 +502,48 @@ Partition results
 
 The first routed partition came from the layout scripts of commit 5e716b7 (run chan-run1), which did not give SIGNOFF PASS. The partition of the clean ``make signoff`` run at commit f547ebf (run chan-run4) signs off. Paths through the SRAM rest on its typical-only view and are estimates, as is the SRAM's share of the power.
 
-================================== ======================= ========================= =========================
-figure                             target                  first route (chan-run1)   signed off (chan-run4)
-================================== ======================= ========================= =========================
-setup WNS, func, SS                at least 0              +171.6 ps                 +47.9 ps
-hold WNS, func, FF                 at least 0              +5.6 ps (+14.9 ps at SS)  +5.2 ps (+15.4 ps at SS)
-``phy_clk`` insertion and skew     about 250 ps, 50 ps     228 ps, 16.9 ps           225 ps, 22.8 ps
-``rclk0``, ``rclk1`` insertion     about 150 ps            167 ps, 160 ps            150 ps, 140 ps
-clock slew, TT                                             38.6 ps                   44.3 ps
-static IR drop                     0.5%                    0.29% (2.0 mV)            0.29% (2.1 mV)
-power on the workload                                      32.6 mW                   32.3 mW
-read and write throughput          153.6 Gb/s each way     153.6 Gb/s each way       153.6 Gb/s each way
-DRC                                0                       0                         0
-hold buffers                                               1,452                     not counted
-RC correlation                     within 20 ps            fails, open               -31.6 ps, open (see `RC correlation`_)
-stage margins                      within 30 ps            passes                    passes (see `Stage margins`_)
-================================== ======================= ========================= =========================
+================================== ======================= ========================= ========================= =========================
+figure                             target                  first route (chan-run1)   release 1.0 (chan-run4)   release 1.1 (chan-run5)
+================================== ======================= ========================= ========================= =========================
+setup WNS, func, SS                at least 0              +171.6 ps                 +47.9 ps                  +29.1 ps
+hold WNS, func, FF                 at least 0              +5.6 ps (+14.9 ps at SS)  +5.2 ps (+15.4 ps at SS)  +4.9 ps (+15.3 ps at SS)
+``phy_clk`` insertion and skew     about 250 ps, 50 ps     228 ps, 16.9 ps           225 ps, 22.8 ps           225 ps, 25.4 ps
+``rclk0``, ``rclk1`` insertion     about 150 ps            167 ps, 160 ps            150 ps, 140 ps            151 ps, 140 ps
+clock slew, TT                                             38.6 ps                   44.3 ps                   53.9 ps
+static IR drop                     0.5%                    0.29% (2.0 mV)            0.29% (2.1 mV)            0.28% (1.9 mV)
+power on the workload                                      32.6 mW                   32.3 mW                   20.3 mW
+read and write throughput          153.6 Gb/s each way     153.6 Gb/s each way       153.6 Gb/s each way       153.6 Gb/s each way
+DRC                                0                       0                         0                         0
+hold buffers                                               1,452                     not counted               not counted
+RC correlation                     within 20 ps            fails, open               -31.6 ps, open            +28.6 ps, open (see `RC correlation`_)
+stage margins                      within 30 ps            passes                    passes                    passes (see `Stage margins`_)
+================================== ======================= ========================= ========================= =========================
+
+Releases 1.0 and earlier counted each SRAM's 3 mW twice, so their power and IR drop read high (record power-count-1). Release 1.1's repairs aim at the stage margins, so its partition signs off with less setup slack than release 1.0's.
 
 Of the hold buffers, 768 stand on scan inputs and 621 on port paths, and none on an SRAM input (see `Memories`_). In the shift mode chan-run1 missed removal from ``phy_rst_n`` by up to 19 ps and hold into the FIFO read register and the restart marker's synchronizer by up to 16 ps. In shift ``scan_mode`` holds every reset synchronizer released and ``scan_en`` holds every scan flop on its scan input, so these paths capture nothing, and the shift constraints now set them aside with that reason. The chains' own crossing behind the lock-up latch keeps its check.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level (``flow/chan/config.mk`` for the partition). A stage's margin is its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window. The first margins were 30, 20 and 20 ps. On the routed partition every stage read 15 to 19 ps worse than sign-off (run chan-run1, WNS +171.6 ps), and the margins went to near zero.
+Each stage's WNS is reduced by its margin, so that the figure is never more optimistic than the signed-off WNS. The margins are written in the flow settings of each level. A stage's margin is its measured optimism against the signed-off WNS plus 15 ps, which puts the margined figure in the middle of the 30 ps window, and the stage's setup repair aims at it, so that each stage leaves about 15 ps of predicted sign-off slack. The partition's placement does not repair setup, because with ideal clocks its bus inputs read better there than after the tree. The top's global route does not repair, because it reads the trunk's skew at about twice its extracted figure.
 
-The margins rest on the layer RC of the estimates, so they are set again whenever it changes. With the fitted layer RC (see `RC correlation`_) they were set from run chan-rc3, and then from chan-rc5 once the fit was made again on the redesigned power grid. The top's margins are held by the same check (``make check-margins-top``), which the clean ``make signoff`` run failed at first: its placement stood 38.1 ps below the window, because the top's margins had been set on a build with the earlier fit. They were set again from that run (top-run3). The margins are reported only, so the layout did not change. The table gives both levels on the clean run (chan-run4 and top-run3).
+Before the tree the top times the partition pins at the trunk's latency (325 ps) and the hub's registers at that plus the partition's own mean insertion from its view, which is what the tree gives them at the slow corner. Timed with ideal clocks instead, the top's placement read 76 ps better than sign-off (top-run3), because the partitions' views carry their own insertion.
+
+The margins rest on the layer RC of the estimates and on everything that moves a layout, so they are fitted on a build that has all of it, and held unchanged on the clean run. The margins of release 1.1 were fitted on runs chan-fit-1 and top-fit-1 and checked on a build with the fitted margins (record stage-margins-2):
 
 ================ ================== ================== ================== ==================
 stage            partition WNS      partition margin   top WNS            top margin
 ================ ================== ================== ================== ==================
-placement        63.0 ps            30 ps              85.9 ps            91 ps
-clock tree       39.7 ps            7 ps               15.1 ps            20 ps
-global route     34.4 ps            2 ps               -18.7 ps           -14 ps
-sign-off         47.9 ps                               10.0 ps
+placement        63.0 ps            51 ps              46.5 ps            33 ps
+clock tree       7.0 ps             -5 ps              32.0 ps            16 ps
+global route     17.4 ps            6 ps               20.3 ps            16 ps
+sign-off         29.1 ps                               32.3 ps
 ================ ================== ================== ================== ==================
 
-Every margined figure lies in its window (17.9 to 47.9 ps for the partition, -20.0 to 10.0 ps for the top), so ``scripts/check_margins.py`` passes at both levels. The check is seen to fail on settings files with wrong margins (``tests/cases/margins_bad.mk``, ``tests/cases/margins_top_bad.mk``). The top's placement reads better than sign-off because it times with ideal clocks while the partitions' views carry their own insertion, and its global route reads worse because it comes before the routed repair.
+The WNS columns are those of the check build (chan-fit-2, top-fit-2). Every margined figure lies in its window (-0.9 to 29.1 ps for the partition, 2.3 to 32.3 ps for the top), so ``scripts/check_margins.py`` passes at both levels. The check is seen to fail on settings files with wrong margins (``tests/cases/margins_bad.mk``, ``tests/cases/margins_top_bad.mk``).
 
-Hold is repaired from the clock tree onwards to a margin of 6 ps, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps. Setup repair aims at 20 ps from the clock tree onwards.
+Hold is repaired from the clock tree onwards to a margin of 6 ps in the partition and 0 ps at the top, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps, and at the top thousands of ports whose hold path is a partition output and a port buffer.
 
 RC correlation
 ~~~~~~~~~~~~~~
@@ -562,6 +570,12 @@ clock      19.3      23.1      0.172     0.142
 The table gives the fit of run chan-rc1. The kit's clock figures were those of M5, where the tree's long runs go. On the layout it was fitted to, the estimate now reads 6.0% more signal capacitance than extraction and the same resistance. Nets from 5 to 100 um read within 4% of extraction on average, and nets under 2 um still read 75% high, about a tenth of a femtofarad each. A fit on the layout built with these figures (run chan-rc3) gives capacitance within 3% of them.
 
 The partition built with the fitted figures (run chan-rc3) still misses the target. The largest difference is -36.0 ps and the mean -4.9 ps, and the 3 endpoints beyond 20 ps are ``u_train.u_update.moved[11]`` to ``[13]``, as before. Their paths run through a chain of eleven full adders joined by short nets, whose load the estimate reads about a tenth high, so each stage reads 1 to 2.5 ps slow. The estimated clock also arrives 28 ps late at the launching register and 18 ps late at the capturing one. Layer figures cannot take out these errors without moving other endpoints the other way. A first fit weighted by length alone, with 0.121 fF/um on M2 and 0.142 fF/um on M5, brought these endpoints to -15 ps, but the partition built with it (run chan-rc2) read +48.8 ps at the delay-code read registers ``u_dly_regs.g_group[5].g_read``, and 14 endpoints lay beyond the target. On those paths the nets of the read multiplexer extract more per micron than the layer average: the launching register's output net, 55 um long, extracts 10.3 fF where that estimate gave 8.0 fF. The power grid redesign then widened the partition's M6 straps, which takes 72 of its M6 tracks (see `Power grid`_). On that grid the fit of chan-rc1 read -45.3 ps with 18 endpoints beyond the target (run chan-rc4), the largest at the clock gate enables of the delay-code registers, and the kit's figures read -79.5 ps on the same layout. The fit made again on chan-rc4 came within 2 to 10% of the first on every layer, and the partition built with it reads -31.6 ps, with a mean of -7.2 ps and 4 endpoints beyond the target (run chan-rc5). ``flow/layer_rc.txt`` holds that fit. This is the third fit, each well founded, and the figure stays open at -31.6 ps. The remaining error lies in the global route's lengths of short nets and of the clock tree rather than in the layer figures.
+
+The fourth attempt went after those two causes rather than the layer figures (record rc-correlation-2). The check's estimate routes on gcells of 15 track pitches, 0.57 um here, and joins every pin to the centre of its gcell. Nets under 1 um therefore get 2.5 times their drawn length, 0.17 fF each against 0.08 fF extracted, and nets of 1 to 2 um 1.6 times, while nets of 5 to 100 um come within 2% in capacitance. In the drift tracker this makes the carry of each full adder read 0.1 to 0.2 fF high, and its data path 28 to 30 ps slow. The clock nets route with twice the signal spacing and extract 0.146 fF per drawn micron, against 0.183 fF for signal nets of 40 to 100 um. The estimate prices a wire by its layer alone, so the clock nets read 15% more capacitance than extraction, and the estimated clock arrives 14 to 26 ps late at the 200 worst endpoints, about 4 ps later at the launching register than at the capturing one.
+
+Neither cause can be given figures of its own in the technology set-up. The global-route estimate takes only the layer and via figures, the routing layers and their capacity, and a net's own rule. The gcell is fixed at 15 track pitches, and the pins join their gcell on M1, which carries no capacitance already. ``set_wire_rc -clock`` is not read by the global-route estimate, and the clock nets share M4 to M6 with signal nets. How far the two causes reach was measured instead, by handing the estimate the extraction of the nets concerned with everything else as estimated. With both taken out, the mean difference comes within 2.4 ps on both layouts measured, but the largest difference stays: -24.9 ps on chan-run4, and +41.5 ps on the first build of release 1.1 (run chan-rc6), against +39.8 ps as estimated. It lies on single nets of the delay-code read paths whose neighbours differ from the layer average, up to 74% of whose capacitance is coupling against 52% for the median net of their length, and which the estimate therefore reads up to 41.5 ps fast. A perfect estimate of short nets and clock nets would not meet the target, so the set-up is left as it is. On the signed-off partition of release 1.1 the check reads +28.6 ps, with a mean of -3.6 ps and 20 of the 200 endpoints beyond the target (run chan-run5), and the figure stays open.
+
+Each repair of release 1.1 aims at its stage's margin, so the partition signs off with less slack than before (+29.1 ps against +47.9 ps), and the 200 worst endpoints now take in the delay-code read paths that the estimate reads fast. That, not the set-up, moved the largest difference from -31.6 ps to the positive side.
 
 Vt mix
 ~~~~~~
