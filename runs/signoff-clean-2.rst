@@ -99,5 +99,23 @@ The top's global route ends with 5 tracks of overflow, four of them where the tr
 block over ``u_chan2`` (x = 540 to 565 um) and one at the lane clock under ``u_chan2`` (record
 top-overflow-1), which detailed routing clears.
 
-Not checked here: the hand-off views, which ``make handoff`` and ``make check-handoff`` made and read after
-the release runs (run handoff-4, in the README).
+Release runs and hand-off
+-------------------------
+
+The release runs ran on the same build from a clone of commit 2ba4e16, whose ``runs/signoff.csv`` holds this
+run's record:
+
+.. code-block:: text
+
+   SIGNOFF PASS drumfish_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL drumfish_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+A first partition release run from c3f8e6f failed ``record`` on power (20.3 against the recorded 32.3 mW)
+and setup slack, because that commit still held release 1.0's record. At the release the top's mutants
+count its own bench only, and survivors 0, 22 and 95 stand there as listed in its configuration.
+
+``make handoff`` with the sign-off runs' parasitics wrote 17 files for the partition and 21 for the top, each
+set with its manifest (run handoff-4), and ``make check-handoff`` passed every level, corner and mode. Each
+hand-off SDC, timed alone, gave every port and endpoint slack of its level's own constraints within
+0.001 ps. ``make check-handoff-sdc-fails`` failed on the partition's SDC with one output budget changed by
+20 ps.
