@@ -42,12 +42,12 @@ top-grt-1    clock latency before the tree, strip repeaters three rows deep,  3,
 top-grt-2    the same without the capacity cut                                375      +2.0 ps
 top-grt-3    APB's layers kept on the nets of its repair buffers              302      -17.6 ps
 top-grt-4    bus nets on M4 to M7 (three rows deep; ten rows deep: 186)       159      -17.3 ps
-top-grt-5    APB in the south strip (bus on M4 to M7: 131)                    24       +7.6 ps
+top-grt-5    APB in the south strip, bus on M6 and M7 (on M4 to M7: 131)      24       +7.6 ps
 top-grt-6    the same, with twice the router's congestion iterations          24       +7.6 ps
 top-grt-7    M6 keeps 15% of its tracks for the global route, not 25%         11       +4.8 ps
              (with the strip repeaters 1.6 um above the partitions: 7)
 top-grt-8    M6 keeps 10%                                                     3        +25.7 ps
-top-grt-9    scan_en left out of the flow's timing, as scan_mode (constraints) 5        +18.6 ps
+top-grt-9    scan_en left out of the flow's timing, as scan_mode was          5        +18.6 ps
 top-grt-10   the trunk 2.6 um above the partitions, not 1.6 um                1        +35.0 ps
 ============ ================================================================ ======== ============
 
