@@ -3,33 +3,16 @@
 # (flow/views.tcl), so only its netlist is written here.
 source $::env(TECH_TCL)
 source [file join [file dirname [info script]] view_procs.tcl]
+source [file join [file dirname [info script]] handoff_procs.tcl]
 set view $::env(HANDOFF_VIEW)
 set output $::env(HANDOFF_FILE)
 
 if {$view eq "sdc"} {
   # constraints of one mode at one corner, as plain SDC
-  # The constraints are read as the sign-off command reads them, with the tree built, so
-  # that write_sdc gives each port budget the register at the mean clock arrival as its
-  # reference pin. The LEF views are read although timing needs none, because the helper
-  # finds the blocks whose clock pins it leaves out there.
   set corner $::env(HANDOFF_CORNER)
-  read_lef $tech(tech_lef)
-  foreach lef [concat $tech(cell_lefs) [list $tech(sram_lef)] $::env(HANDOFF_LEFS)] {
-    read_lef $lef
-  }
-  set libraries [dict get {slow slow_libs fast fast_libs typical typical_libs} $corner]
-  foreach library [concat $tech($libraries) [list $tech(sram_lib)] $::env(HANDOFF_LIBS)] {
-    read_liberty $library
-  }
   set design [file rootname [file tail $::env(HANDOFF_NETLIST)]]
-  read_verilog $::env(HANDOFF_NETLIST)
-  link_design $design
-
-  read_spef $::env(HANDOFF_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(HANDOFF_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(HANDOFF_SPEF)
+  read_signed_off $design $::env(HANDOFF_NETLIST) $corner $::env(HANDOFF_LEFS) $::env(HANDOFF_LIBS) \
+    $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)
 
   set draft $output.draft
   write_sdc -no_timestamp -digits 6 $draft

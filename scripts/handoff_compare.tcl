@@ -6,6 +6,7 @@
 # the second (delivered) with the hand-off SDC alone.
 source $::env(TECH_TCL)
 source [file join [file dirname [info script]] .. flow view_procs.tcl]
+source [file join [file dirname [info script]] .. flow handoff_procs.tcl]
 set step $::env(COMPARE_STEP)
 set level $::env(COMPARE_LEVEL)
 set corner $::env(COMPARE_CORNER)
@@ -23,15 +24,8 @@ proc fail {message} {
   exit 1
 }
 
-# the level's netlist with the libraries of the corner alone
 proc read_level {} {
-  global tech
-  set libraries [dict get {slow slow_libs fast fast_libs typical typical_libs} $::corner]
-  foreach library [concat $tech($libraries) [list $tech(sram_lib)] $::env(COMPARE_LIBS)] {
-    read_liberty $library
-  }
-  read_verilog $::env(COMPARE_NETLIST)
-  link_design $::level
+  read_corner_netlist $::level $::env(COMPARE_NETLIST) $::corner $::env(COMPARE_LIBS)
 }
 
 # worst setup and hold slack of every port and of every timed endpoint in each path group
@@ -102,18 +96,8 @@ proc measure {clock_of} {
 }
 
 if {$step eq "constraints"} {
-  # The LEF views come first in this timer, because the helper leaves out the clock pins of
-  # the blocks that it finds in them, as at sign-off.
-  read_lef $tech(tech_lef)
-  foreach lef [concat $tech(cell_lefs) [list $tech(sram_lef)] $::env(COMPARE_LEFS)] {
-    read_lef $lef
-  }
-  read_level
-  read_spef $::env(COMPARE_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(COMPARE_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(COMPARE_SPEF)
+  read_signed_off $level $::env(COMPARE_NETLIST) $corner $::env(COMPARE_LEFS) $::env(COMPARE_LIBS) \
+    $::env(COMPARE_SPEF) $::env(COMPARE_SDC)
 
   set table [slack_table]
   set file [open $figures_path w]
