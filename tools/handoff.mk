@@ -111,7 +111,7 @@ $(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)
 	$(call handoff_top_view,$*,$(CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
 
 # constraints by mode and corner
-HANDOFF_SDC_SOURCES := $(TECH_DIR)/tech.tcl flow/handoff.tcl
+HANDOFF_SDC_SOURCES := $(TECH_DIR)/tech.tcl flow/handoff.tcl flow/handoff_procs.tcl
 
 $(HANDOFF_CHAN)/drumfish_chan_func_%.sdc: $(HANDOFF_CHAN)/drumfish_chan.v $(HANDOFF_CHAN)/drumfish_chan_%.spef \
     constraints/chan_func.sdc $(HANDOFF_SDC_SOURCES)
