@@ -49,12 +49,15 @@ top-grt-7              f283452+      top         gl. route +4.8  0     -21.7    
 top-grt-8              f283452+      top         gl. route +25.7 0     -21.5     3     --       --
 top-grt-9              e3d4078+      top         gl. route +18.6 0     -7.6      5     --       --
 top-grt-10             e3d4078       top         gl. route +35.0 0     -10.1     1     --       --
+top-fit-0a             f283452+      top         timing    +10.1 0     +4.5      3     --       --
+top-fit-0b             f283452+      top         timing    +9.6  0     +3.9      1     --       --
 chan-fit-1             e3d4078       partition   timing    +26.9 0     +5.0      --    --       --
 top-fit-1              e3d4078       top         timing    +34.0 0     +3.4      1     --       --
 chan-fit-2             c3f8e6f       partition   timing    +29.1 0     +4.9      --    --       --
 top-fit-2              c3f8e6f       top         timing    +32.3 0     +3.3      5     --       --
 chan-run5              c3f8e6f       partition   sign-off  +29.1 0     +4.9      --    0        4,575 (26,331)
 top-run4               c3f8e6f       top         sign-off  +32.3 0     +3.3      5     2,666    2,753 (23,361)
+chan-rel2-first        c3f8e6f       partition   release   +29.1 0     +4.9      --    0        4,575 (26,331)
 chan-rel2              2ba4e16       partition   release   +29.1 0     +4.9      --    0        4,575 (26,331)
 top-rel2               2ba4e16       top         release   +32.3 0     +3.3      5     2,666    2,753 (23,361)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
@@ -68,7 +71,7 @@ again at commit 15aba03, whose flow, constraints and RTL equal those of commit 2
 "route" rows of the top-grid runs give the flow's final report. A commit with a "+" is that commit with
 the trial change that the run's record describes, which was not committed as such.
 
-The clean ``make signoff`` run at commit c3f8e6f built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run5, top-run4) and every own check, flat timing among them (flat-3), and chan-rel2 and top-rel2 are the release runs on that build, from commit 2ba4e16, whose ``runs/signoff.csv`` holds that run's record. handoff-4 is ``make handoff`` and ``make check-handoff`` on that build. "Power" runs are the sign-off command's power and IR checks alone, and "gl. route" rows give the top's flow report at global route, where the top does not repair. The clean ``make signoff`` run at commit f547ebf built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run4, top-run3) and every own check, flat timing among them (flat-2). chan-rel1 and top-rel1 are the sign-off command's release runs on that build. Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
+The clean ``make signoff`` run at commit c3f8e6f built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run5, top-run4) and every own check, flat timing among them (flat-3), and chan-rel2 and top-rel2 are the release runs on that build, from commit 2ba4e16, whose ``runs/signoff.csv`` holds that run's record. handoff-4 is ``make handoff`` and ``make check-handoff`` on that build. chan-rel2-first failed only ``record``, because commit c3f8e6f still held release 1.0's record (``signoff-clean-2.rst``). top-fit-0a and top-fit-0b are the top's slack check on the first two builds of the margin fit, before the flow's constraints left ``scan_en`` out and the trunk moved up, with the margins 30, 20 and -14 ps and then 47, 10 and 31 ps (``stage-margins-2.rst`` takes the fit from top-fit-1). "Power" runs are the sign-off command's power and IR checks alone, and "gl. route" rows give the top's flow report at global route, where the top does not repair. The clean ``make signoff`` run at commit f547ebf built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run4, top-run3) and every own check, flat timing among them (flat-2). chan-rel1 and top-rel1 are the sign-off command's release runs on that build. Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
 partition's first build of the second review's RTL, which failed only in crossings, see
 ``chan-signoff-3.rst``), top-mut and top-xing (the top's function checks and mutants, and its crossings
 alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of both levels, see
