@@ -601,3 +601,52 @@ top       33      ``phy_clk`` flops                                          abo
 The partition's chains are those of the routed layout (run chan-run1), and the top's those of its first placement (run top-place-first). The top's chain 33 is shorter than planned because the top's own logic is about 5,000 cells rather than 13,000. At depth 12 each lane has 889 ``rclkL`` flops, and chains 0 and 1 are filled up with ``phy_clk`` flops to the length of the others. The six flops of the reset synchronizers are not scanned.
 
 The lock-up latch (DLLx1) is clocked by the ``rclkL`` of the last capture flop. It is transparent while ``rclkL`` is low and holds its bit while ``rclkL`` is high, so a bit launched at a rising ``rclkL`` edge reaches the first ``phy_clk`` flop half a shift cycle later, and either clock may arrive up to half a cycle ahead of the other. The top's scan ports carry the partitions' chains as ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``. The longest chain (1,867 flops) shifts in about 19 us at 100 MHz.
+
+ECO: programmable training command words
+----------------------------------------
+
+Release 1.2 makes the training commands programmable, so that the partition can train a device that decodes its own command encoding. The function is specified in the interface specification of the ECO (section "Training command table" and the registers ``CMD_WORD``, ``MRW_ADDR_POS``, ``MRR_ADDR_POS``, ``MRW_DATA_POS0`` and ``MRW_DATA_POS1``). The change is made as an ECO on release 1.1's routed partition, which keeps its placement, clock tree, grid, pins and outline. The top keeps its layout and takes the partition's new GDS and views.
+
+Function and size
+~~~~~~~~~~~~~~~~~
+
+Each of the seven training commands has two command words of 18 bits (``ca_ca`` and ``ca_cs`` of one cycle). A command always takes two cycles in the generator, and a second word of 0 with no operand in it sends nothing in the second cycle, so no length bit is needed. An operand bit is placed by a 5-bit position (cycle and ``ca_ca`` bit), which reaches every bit of both cycles. MRW and MRR each have their own six address positions, and MRW has eight data positions. The mode register address has 6 bits, because the steps use only addresses 15, 20, 32, 35 and 36 and a device's mode register address has 6 bits. The registers reset to the release 1.1 table, so a partition that is never programmed behaves exactly as before.
+
+============================================ ========= ================
+part                                         flops     cells (estimate)
+============================================ ========= ================
+command words, 14 of 18 bits                 252       252 and 14 clock gates
+operand positions, 20 of 5 bits              100       100 and 4 clock gates
+word select and operand placement            0         about 600
+read-back, address decode, collision         0         about 400
+total added                                  352       about 1,400
+============================================ ========= ================
+
+The partition as released holds 26,331 placed cells and 7,511 registers (run chan-run5), so the ECO adds about 5% of its cells and 4.7% of its flops. The cells of the old cones that the new ones replace are removed.
+
+ECO stage
+~~~~~~~~~
+
+The patch (RTL, interface specification, reference model and tests) stands in ``eco/`` and is applied by make to a copy of the sources. Release 1.1's RTL and scripts are unchanged, so make still rebuilds its database. The ECO is one scripted stage on the partition's routed database, in this order:
+
+#. Synthesis of the patched RTL with release 1.1's synthesis script.
+#. The registers whose next state differs from the routed netlist's, and the new registers, are found by simulating both netlists from the same register and port values. Their fan-in cones are copied into the database, down to nets that the routed netlist already carries (found by the same simulation). Release 1.1's registers keep their names, and the new ones take their RTL names. The gates that no longer drive anything are removed.
+#. Each new flop is a scan flop (SDFHx1, scan enable on ``scan_en``). The new flops are ``phy_clk`` flops, so they are spliced into the ``phy_clk`` part of the four chains, each at the link nearest to where it is placed. The chains stay within 2% of each other in length and under 2,000 flops each (20 us of shift at 100 MHz).
+#. Each new clock gate joins the clock net that drives the nearest of release 1.1's register clock gates, so it stands at the same depth of the tree, and drives its own flops. The skew at the new flops must stay within the partition's share of 50 ps at the slow corner, as measured across all ``phy_clk`` flops by the sign-off command's clock figures.
+#. New cells are placed near their loads. Release 1.1's cells are locked while the legalizer runs, so only new cells and cells resized by the repair move.
+#. Timing is repaired in the functional constraints with ``scan_en`` free, as in release 1.1's flow, so the new scan links get hold repair too. Repair cells are placed as new cells.
+#. The nets whose pins changed are rerouted incrementally, then the layout is filled, extracted and written as GDS, DEF, netlist and views by release 1.1's final stage.
+
+The ECO writes a new chain list, which the scan shift checks of both levels shift. The scan check counts every scan flop of the layout and fails when one is on no chain.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,500), the cells moved (at most 200) and the nets rerouted (at most 4,000). The top's configuration keeps its own netlist and layout and names the partition's ECO GDS, views and sign-off report. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
+
+Risks of the ECO
+~~~~~~~~~~~~~~~~
+
+- The word select and operand placement lie between the training FSM and the command register, whose inputs had 70 ps of setup slack at the slow corner in release 1.1 (run chan-run5). That worst path comes from ``dfi_phymstr_ack`` through the decision to send, which selects between the words. The words themselves come from registers and need not pass the port's path, so the RTL keeps the selection by the send decision last.
+- The read-back of the new registers joins the bus read multiplexer, which is in the partition's worst setup group (the delay-code read registers).
+- The router may move neighbouring wires, so the nets rerouted are counted and bounded.
