@@ -3,45 +3,11 @@
 import re
 import sys
 
-BLOCK = "drumfish_chan"
-FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
-LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_(L|R|SL)$")
+from scan_chain_args import BLOCK, FLOP, LATCH, count_flops, netlist_flops, plain, read_chain_file
+
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
-
-
-def plain(name):
-    return name.replace("\\", "").strip()
-
-
-def read_chain_file(path):
-    chains = {}
-    current = None
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words:
-                continue
-            header = re.fullmatch(r"chain (\d+) length (\d+) inversions (\d+)", " ".join(words))
-            if header:
-                current = int(header.group(1))
-                chains[current] = {"length": int(header.group(2)), "inversions": int(header.group(3)),
-                                   "flops": [], "latches": 0}
-            elif current is not None and len(words) == 2 and FLOP.match(words[1]):
-                chains[current]["flops"].append(plain(words[0]))
-            elif current is not None and len(words) == 2 and LATCH.match(words[1]):
-                chains[current]["latches"] += 1
-            else:
-                sys.exit(f"{path}:{number}: not a chain header or a scan flop or lock-up latch: {line.strip()}")
-
-    # every scan flop drives QN only, so each one inverts
-    for chain, record in chains.items():
-        flops = len(record["flops"])
-        if flops + record["latches"] != record["length"] or flops != record["inversions"] or flops == 0:
-            sys.exit(f"{path}: chain {chain} lists {flops} flops and {record['latches']} latches, "
-                     f"but its header gives length {record['length']} and {record['inversions']} inversions")
-    return chains
 
 
 def split_bits(expression):
@@ -86,7 +52,7 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin in ("A", "SI", "D") or pin.startswith("scan_in["):
                 loads.setdefault(net, []).append((cell, name, pin))
-    return int(width.group(1)) + 1, instances, loads
+    return int(width.group(1)) + 1, top.group(1), instances, loads
 
 
 def next_stage(net, loads, instances, chain):
@@ -147,13 +113,24 @@ def trace(chain, instances, loads, partition_chains):
 # A chain that enters a partition takes that partition chain's flops from the partition's chain file.
 # A chain of the top's own must hold exactly the flops of the top's chain file, in their order.
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: scan_top_args.py TOP_NETLIST TOP_CHAIN_FILE PARTITION_CHAIN_FILE")
-    netlist_path, top_path, partition_path = sys.argv[1:]
+    if len(sys.argv) != 5:
+        sys.exit("usage: scan_top_args.py TOP_NETLIST TOP_CHAIN_FILE PARTITION_CHAIN_FILE PARTITION_NETLIST")
+    netlist_path, top_path, partition_path, partition_netlist_path = sys.argv[1:]
     top_chains = read_chain_file(top_path)
     partition_chains = read_chain_file(partition_path)
-    count, instances, loads = read_netlist(netlist_path)
+    count, module, instances, loads = read_netlist(netlist_path)
     per_block = len(partition_chains)
+
+    # scan flops of the top and of the partition netlist that every instance takes
+    top_flops = netlist_flops(netlist_path, module)
+    partition_flops = netlist_flops(partition_netlist_path, BLOCK)
+    faults = count_flops(module, top_flops, netlist_path, top_chains, top_path)
+    faults += count_flops(BLOCK, partition_flops, partition_netlist_path, partition_chains, partition_path)
+    if faults:
+        sys.exit("\n".join(faults))
+    copies = sum(1 for cell, _ in instances.values() if cell == BLOCK)
+    print(f"SCAN COUNT {module}: {len(top_flops)} scan flops of its own and {len(partition_flops)} in each of "
+          f"{copies} instances of {BLOCK}, each on one chain", file=sys.stderr)
 
     arguments = []
     blocks = {}
