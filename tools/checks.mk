@@ -20,7 +20,8 @@ $(1) > $(2) 2>&1; status=$$?; grep -h "^$(3) \|^ERROR" $(2); \
     for line in $(4); do grep -q "$$line" $(2) || { echo "missing: $$line"; exit 1; }; done
 endef
 
-.PHONY: check-x-chan check-x-top check-x-fails check-vt check-vt-fails check-scan-chan check-scan-fails
+.PHONY: check-x-chan check-x-top check-x-fails check-vt check-vt-fails check-scan-chan check-scan-fails \
+    check-scan-count-fails
 
 # four-state reset: RTL and netlist from unknown registers
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
@@ -39,7 +40,7 @@ check-x-chan: $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
 check-x-top: $(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
 	@mkdir -p $(XCHECK_DIR)
 	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_RTL_MODELS) $(TOP_SOURCES) \
-	    $(filter-out rtl/lib/%,$(CHAN_SOURCES)) --top xcheck_top +view=rtl,$(XCHECK_DIR)/top_rtl.log,XCHECK)
+	    $(filter-out $(TOP_SOURCES),$(CHAN_SOURCES)) --top xcheck_top +view=rtl,$(XCHECK_DIR)/top_rtl.log,XCHECK)
 	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_NETLIST_MODELS) $(XCHECK_TOP_NETLIST) \
 	    $(XCHECK_CHAN_NETLIST) --top xcheck_top -nospecify +view=netlist,$(XCHECK_DIR)/top_netlist.log,XCHECK)
 
@@ -81,18 +82,43 @@ $(SCAN_DIR)/chan.v: $(SCAN_CHAN_DEF) scripts/def_to_verilog.tcl $(TECH_DIR)/tech
 	    $(OPENROAD) -exit -no_init -no_splash scripts/def_to_verilog.tcl > $(SCAN_DIR)/chan_netlist.log 2>&1 \
 	    || { tail -20 $(SCAN_DIR)/chan_netlist.log; exit 1; }
 
-scan_args = $$($(PYTHON) scripts/scan_chain_args.py $(SCAN_CHAN_CHAINS) 4) || exit 1
+# $(1) netlist whose scan flops are counted against the chain list
+scan_args = $$($(PYTHON) scripts/scan_chain_args.py $(SCAN_CHAN_CHAINS) 4 $(1)) || exit 1
 
 check-scan-chan: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_cells.v
-	@args=$(scan_args); $(call judged,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_chan.sv \
+	@args=$(call scan_args,$<); $(call judged,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_chan.sv \
 	    $(XCHECK_NETLIST_MODELS) $< --top scan_chan -nospecify $$args,$(SCAN_DIR)/chan.log,SCAN)
 
 # the same netlist with the scan input of one flop in the middle of chain 2 left open
 check-scan-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS) $(SIM_DIR)/cells/asap7_cells.v
 	$(PYTHON) tests/cases/scan_cut_link.py $< $(SCAN_CHAN_CHAINS) 2 $(SCAN_DIR)/chan_cut.v
-	@args=$(scan_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_chan.sv \
+	@args=$(call scan_args,$(SCAN_DIR)/chan_cut.v); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_chan.sv \
 	    $(XCHECK_NETLIST_MODELS) $(SCAN_DIR)/chan_cut.v --top scan_chan -nospecify $$args \
 	    ,$(SCAN_DIR)/chan_cut.log,SCAN,"SCAN FAIL chain 2" "SCAN PASS chain 0" "SCAN PASS chain 1" "SCAN PASS chain 3")
+
+# A case prints the flop that it changed, and the count must fail naming it.
+# $(1) case, $(2) count, $(3) log, $(4) message after the flop's name
+define must_name
+flop=$$($(1)) || exit 1; $(call must_fail,$(2),$(3),SCAN,); \
+    grep -qF -- "flop $$flop $(4)" $(3) || { echo "missing: flop $$flop $(4)"; exit 1; }
+endef
+
+# the flop count on edited copies of the netlist and chain list
+# One flop of chain 2 is taken off its chain and its neighbours are joined, so every chain
+# still shifts and only the count can see it. Then one flop is listed twice, and one renamed.
+SCAN_COUNT_DIR := $(SCAN_DIR)/count
+check-scan-count-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS)
+	@mkdir -p $(SCAN_COUNT_DIR)
+	@$(call must_name,$(PYTHON) tests/cases/scan_off_chain.py $< $(SCAN_CHAN_CHAINS) 2 \
+	    $(SCAN_COUNT_DIR)/chan_off.v $(SCAN_COUNT_DIR)/chan_off.txt \
+	    ,$(PYTHON) scripts/scan_chain_args.py $(SCAN_COUNT_DIR)/chan_off.txt 4 $(SCAN_COUNT_DIR)/chan_off.v \
+	    ,$(SCAN_COUNT_DIR)/chan_off.log,is on no chain)
+	@$(call must_name,$(PYTHON) tests/cases/scan_list_edit.py $(SCAN_CHAN_CHAINS) twice $(SCAN_COUNT_DIR)/chan_twice.txt \
+	    ,$(PYTHON) scripts/scan_chain_args.py $(SCAN_COUNT_DIR)/chan_twice.txt 4 $< \
+	    ,$(SCAN_COUNT_DIR)/chan_twice.log,is listed 2 times)
+	@$(call must_name,$(PYTHON) tests/cases/scan_list_edit.py $(SCAN_CHAN_CHAINS) renamed $(SCAN_COUNT_DIR)/chan_renamed.txt \
+	    ,$(PYTHON) scripts/scan_chain_args.py $(SCAN_COUNT_DIR)/chan_renamed.txt 4 $< \
+	    ,$(SCAN_COUNT_DIR)/chan_renamed.log,of $(SCAN_COUNT_DIR)/chan_renamed.txt is not in)
 
 # flow figures of the partition against a sign-off run of the same layout
 CHAN_SIGNOFF_RUN ?= build/signoff/drumfish_chan
@@ -138,8 +164,8 @@ SCAN_TOP_INPUTS = $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAN_NETLIST) $(SCAN_TOP_CHAINS
     $(SIM_DIR)/cells/asap7_cells.v
 .PHONY: check-scan-top check-scan-top-fails
 
-scan_top_args = $$($(PYTHON) scripts/scan_top_args.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CHAN_CHAINS)) \
-    || exit 1
+scan_top_args = $$($(PYTHON) scripts/scan_top_args.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_CHAN_CHAINS) \
+    $(SCAN_TOP_CHAN_NETLIST)) || exit 1
 
 check-scan-top: $(SCAN_TOP_INPUTS)
 	@mkdir -p $(SCAN_DIR)
@@ -147,7 +173,8 @@ check-scan-top: $(SCAN_TOP_INPUTS)
 	    $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAN_NETLIST) --top scan_top -nospecify $$args,$(SCAN_DIR)/top.log,SCAN)
 
 # the same netlists with the scan input of one flop in the middle of lane chain 0 left open in
-# partition 5 only, which is chain 20 at the top
+# partition 5 only, which is chain 20 at the top, then the flop count with one flop taken off a
+# partition chain and one off top chain 33
 SCAN_CUT_INSTANCE := u_chan5
 SCAN_CUT_CHAIN := 20
 SCAN_CUT_PASSING := $(foreach chain,$(filter-out $(SCAN_CUT_CHAIN),$(shell seq 0 33)),"SCAN PASS chain $(chain):")
@@ -160,3 +187,12 @@ check-scan-top-fails: $(SCAN_TOP_INPUTS)
 	@args=$(scan_top_args); $(call must_fail,$(CHECK_POPPY) +incdir+tests/xcheck +incdir+tests/scan tests/scan/scan_top.sv $(XCHECK_NETLIST_MODELS) \
 	    $(SCAN_DIR)/top_cut.v $(SCAN_TOP_CHAN_NETLIST) $(SCAN_DIR)/chan_lane_cut_renamed.v --top scan_top -nospecify $$args \
 	    ,$(SCAN_DIR)/top_cut.log,SCAN,"SCAN FAIL chain $(SCAN_CUT_CHAIN):" $(SCAN_CUT_PASSING))
+	@mkdir -p $(SCAN_COUNT_DIR)
+	@$(call must_name,$(PYTHON) tests/cases/scan_off_chain.py $(SCAN_TOP_CHAN_NETLIST) $(SCAN_CHAN_CHAINS) 2 \
+	    $(SCAN_COUNT_DIR)/top_chan_off.v $(SCAN_COUNT_DIR)/top_chan_off.txt \
+	    ,$(PYTHON) scripts/scan_top_args.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_COUNT_DIR)/top_chan_off.txt \
+	    $(SCAN_COUNT_DIR)/top_chan_off.v,$(SCAN_COUNT_DIR)/top_chan_off.log,is on no chain)
+	@$(call must_name,$(PYTHON) tests/cases/scan_off_chain.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) 33 \
+	    $(SCAN_COUNT_DIR)/top_off.v $(SCAN_COUNT_DIR)/top_off.txt \
+	    ,$(PYTHON) scripts/scan_top_args.py $(SCAN_COUNT_DIR)/top_off.v $(SCAN_COUNT_DIR)/top_off.txt $(SCAN_CHAN_CHAINS) \
+	    $(SCAN_TOP_CHAN_NETLIST),$(SCAN_COUNT_DIR)/top_off.log,is on no chain)
