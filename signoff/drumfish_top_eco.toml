@@ -1,0 +1,25 @@
+include = ["signoff/drumfish_top.limits.toml", "signoff/drumfish_top.common.toml"]
+design = "build/eco/src/designs/drumfish_top.json"
+
+# release 1.2: release 1.1's top layout, unchanged, with the partition of the ECO
+[vars]
+chan_views = "build/eco/chan/views"
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/final/final.def"
+gds = "build/top/final/final.gds"
+
+# the partition's ECO layout, views and sign-off run
+[[macro]]
+name = "drumfish_chan"
+lef = "$chan_views/drumfish_chan.lef"
+gds = "build/eco/chan/final/final.gds"
+lib = { slow = "$chan_views/drumfish_chan_slow.lib", typical = "$chan_views/drumfish_chan_typical.lib", fast = "$chan_views/drumfish_chan_fast.lib" }
+report = "build/signoff/drumfish_chan_eco/report.json"
+
+# the top's own netlist and layout are release 1.1's
+[frozen]
+start = "build/top/final/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO changes only the partition, and the top keeps its layout"
