@@ -42,6 +42,7 @@ equiv-chan: $(BUILD)/chan/equiv/pass
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 
 ifeq ($(wildcard tools/flow.mk),)
 floorplan-chan place-chan:
@@ -107,11 +108,38 @@ signoff-chan: final-chan
 signoff-top: final-top
 	signoff run signoff/drumfish_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-chan-eco: eco-chan
+	signoff run signoff/drumfish_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco: final-top views-eco
+	signoff run signoff/drumfish_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# the same checks on release 1.2, whose partition is the ECO's
+ECO_CHECK_VARS = CHAN_SOURCES="$(ECO_CHAN_SOURCES)" TOP_SOURCES="$(ECO_TOP_SOURCES)" \
+    XCHECK_TOP_NETLIST=$(TOP_BUILD)/final/final.v CHECKS_DIR=$(ECO_DIR)/checks FLAT_DIR=$(ECO_DIR)/flat \
+    FLAT_CHAN_RUN=build/signoff/drumfish_chan_eco FLAT_TOP_RUN=build/signoff/drumfish_top_eco \
+    TOP_SIGNOFF_RUN=build/signoff/drumfish_top_eco XCHECK_CHAN_NETLIST=$(ECO_FINAL)/final.v \
+    SCAN_CHAN_DEF=$(ECO_FINAL)/final.def SCAN_CHAN_CHAINS=$(ECO_CHAN)/scan_chains.txt \
+    SCAN_TOP_CHAN_NETLIST=$(ECO_FINAL)/final.v
+ECO_SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check-scan-chan check-scan-top \
+    check-nested-pins equiv-eco check-eco-frozen
+.PHONY: signoff-chan-eco signoff-top-eco signoff-eco-checks
+
+signoff-eco-checks:
+	@failed=""; \
+	    for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) \
+	    || failed="$$failed $$check"; done; \
+	    if test -n "$$failed"; then echo "signoff-eco-checks: failed:$$failed"; exit 1; fi
+
+# release 1.1's database and sign-off first, then the ECO's, the partition before the top
 signoff:
 	@failed=""; \
 	    $(MAKE) --no-print-directory signoff-chan || failed="$$failed signoff-chan"; \
 	    $(MAKE) --no-print-directory views-chan signoff-top || failed="$$failed signoff-top"; \
 	    for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    $(MAKE) --no-print-directory signoff-chan-eco || failed="$$failed signoff-chan-eco"; \
+	    $(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco"; \
+	    $(MAKE) --no-print-directory signoff-eco-checks || failed="$$failed signoff-eco-checks"; \
 	    if test -n "$$failed"; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
 
 # the top's SPEF with the wire to one partition's phy_clk pin made 100 times heavier
