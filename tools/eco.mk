@@ -1,0 +1,130 @@
+# release 1.2 ECO: programmable training command words, on release 1.1's routed partition
+# The patch in eco/ is applied to a copy of the sources. Release 1.1's RTL, scripts and
+# database stay as they are, and every ECO file stands under build/eco.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := $(CHAN_SOURCES) $(sort $(wildcard rtl/top/*.sv)) $(wildcard tb/*/*) doc/interface.rst \
+    designs/drumfish_chan.json designs/drumfish_top.json
+ECO_ADDED   :=
+ECO_CHAN_SOURCES := $(addprefix $(ECO_SRC)/,$(sort $(CHAN_SOURCES) $(ECO_ADDED)))
+ECO_TOP_SOURCES  := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+ECO_CHAN    := $(ECO_DIR)/chan
+
+.PHONY: eco-src synth-eco eco-chan views-eco signoff-chan-eco signoff-top-eco
+
+# patched sources
+STAGE_INPUTS_eco-src = $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(STAMPS)/eco-src.sum
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_designs.py $(ECO_SRC) $(ECO_SRC)/designs/*.json
+	touch $@
+
+# synthesis of the patched partition, with release 1.1's script
+ECO_SYNTH_DIR := $(ECO_CHAN)/synth
+STAGE_INPUTS_synth-eco = $(ECO_CHAN_SOURCES) constraints/chan_func.sdc tools/synth_chan.tcl tools/synth_common.tcl \
+    $(TECH_FILES)
+STAGE_SETTINGS_synth-eco = $(TOOL_VERSIONS)
+$(STAMPS)/synth-eco.sum: | $(ECO_SRC)/applied $(TECH_DIR)/tech.tcl
+synth-eco: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_SYNTH_DIR)/synth.v: $(STAMPS)/synth-eco.sum
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(GATESYN) tools/synth_chan.tcl $(ECO_SYNTH_DIR) $(ECO_CHAN_SOURCES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+	@cat $(ECO_SYNTH_DIR)/vt.rpt
+
+# the routed netlist and the database edits of the patch
+$(ECO_CHAN)/routed.v: $(CHAN_BUILD)/route.odb
+	@mkdir -p $(@D)
+	$(call chan_views,$<,$(ECO_CHAN)/routed.def,VERILOG_FILE=$@) > $(ECO_CHAN)/routed.log 2>&1 \
+	    || { tail -20 $(ECO_CHAN)/routed.log; exit 1; }
+
+$(ECO_CHAN)/edits.tcl: $(ECO_CHAN)/routed.v $(ECO_SYNTH_DIR)/synth.v scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --routed $(ECO_CHAN)/routed.v --new $(ECO_SYNTH_DIR)/synth.v \
+	    --liberty $(call tech_list,SLOW_LIBS) $(call tech_list,SRAM_LIB) --edits $@.new --report $(ECO_CHAN)/patch.rpt
+	mv $@.new $@
+
+# the ECO stage on the routed database, then release 1.1's detailed route and final stages
+# The router's options and hooks are those of the partition's own layout. laypnr's repair
+# moves neighbouring cells to make room unless given -skip_cell_moves, which the ECO needs,
+# because release 1.1's cells must stay where they are.
+ECO_REPAIR_ARGS := -skip_cell_moves
+ECO_LAYOUT  := $(abspath $(ECO_CHAN))/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/drumfish_chan/base
+ECO_REPORTS := $(ECO_LAYOUT)/reports/asap7/drumfish_chan/base
+ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_LAYOUT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(CHAN_CONFIG)) WORK_HOME=$(ECO_LAYOUT) OPENROAD_EXE=$(LAYPNR) \
+  SDC_FILE=$(abspath $(CHAN_SDC)) CHAN_TREE_LIMITS='$(CHAN_TREE_LIMITS)' \
+  CHAN_HOLD_REPAIR_ARGS='$(CHAN_HOLD_REPAIR_ARGS)' POST_DETAIL_ROUTE_TCL=$(CHAN_ROUTED_REPAIR_TCL) \
+  ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' NUM_CORES=$(CHAN_ROUTE_CORES)
+ECO_FINAL := $(ECO_CHAN)/final
+
+eco-chan: $(ECO_FINAL)/final.def
+
+$(ECO_CHAN)/eco_grt.odb: $(ECO_CHAN)/edits.tcl $(CHAN_BUILD)/route.odb $(CHAN_BUILD)/scan_chains.txt flow/chan/eco.tcl \
+    flow/chan/reports.tcl flow/chan/port_budgets.tcl flow/supplies.tcl
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(CHAN_BUILD)/route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(CHAN_BUILD)/route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/chan/eco.tcl) ECO_EDITS=$(abspath $<) \
+	    ECO_CHAINS_IN=$(abspath $(CHAN_BUILD)/scan_chains.txt) ECO_CHAINS_OUT=$(abspath $(ECO_CHAN)/scan_chains.txt) \
+	    > $(ECO_CHAN)/eco.log 2>&1 || { tail -30 $(ECO_CHAN)/eco.log; exit 1; }
+	grep "^ECO: " $(ECO_CHAN)/eco.log
+	cp $(ECO_RESULTS)/5_1_grt.odb $@
+
+$(ECO_FINAL)/final.def: $(ECO_CHAN)/eco_grt.odb
+	mkdir -p $(ECO_FINAL) $(ECO_CHAN)/reports
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
+	    > $(ECO_CHAN)/route.log 2>&1 || { tail -30 $(ECO_CHAN)/route.log; exit 1; }
+	cp $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/5_route_drc.rpt $(ECO_REPORTS)/6_*.rpt $(ECO_CHAN)/reports/
+	for kind in odb v spef gds def; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/final.$$kind || exit 1; done
+
+# the partition's views for the top, from the ECO's database and extraction
+ECO_VIEWS := $(ECO_CHAN)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/drumfish_chan,.lef _slow.lib _fast.lib _typical.lib)
+views-eco: $(ECO_VIEW_FILES)
+
+$(ECO_VIEW_FILES): $(ECO_FINAL)/final.def flow/views.tcl flow/view_procs.tcl constraints/chan_func.sdc build/tech/tech.tcl
+	mkdir -p $(@D)
+	view=$$(basename $@ | sed 's/drumfish_chan_\{0,1\}//; s/\.lib$$//; s/^\.lef$$/lef/'); \
+	    TECH_TCL=build/tech/tech.tcl VIEW=$$view VIEW_DB=$(ECO_FINAL)/final.odb VIEW_SPEF=$(ECO_FINAL)/final.spef \
+	    VIEW_SDC=constraints/chan_func.sdc VIEW_FILE=$@ $(LAYPNR) -exit -no_init flow/views.tcl \
+	    > $@.log 2>&1 || { tail -20 $@.log; exit 1; }; tail -1 $@.log
+
+# the [frozen] table of the partition's ECO configuration, written from the patch report, and
+# a check that the committed table is the one that this build's patch gives
+.PHONY: eco-frozen check-eco-frozen
+eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_CHAN)/patch.rpt signoff/drumfish_chan_eco.frozen.toml
+
+check-eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_CHAN)/patch.rpt $(ECO_CHAN)/frozen.toml
+	diff signoff/drumfish_chan_eco.frozen.toml $(ECO_CHAN)/frozen.toml \
+	    && echo "ECO FROZEN PASS: the committed table is this build's" \
+	    || { echo "ECO FROZEN FAIL: the committed table differs from this build's"; exit 1; }
+
+# the ECO's routed netlist against the patched RTL, with release 1.1's job
+ECO_EQ_DIR := $(ECO_DIR)/equiv
+.PHONY: equiv-eco
+equiv-eco: $(ECO_EQ_DIR)/pass
+
+$(ECO_EQ_DIR)/pass: CHAN_SOURCES := $(ECO_CHAN_SOURCES)
+$(ECO_EQ_DIR)/pass: CHAN_SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_EQ_DIR)/pass: $(ECO_FINAL)/final.def $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqcheck_chan_x.txt \
+    tools/remove_port.tcl
+	$(call chan_equiv_setup,$(ECO_EQ_DIR))
+	tclsh tools/remove_port.tcl scan_out $(ECO_FINAL)/final.v $(ECO_EQ_DIR)/in/net.v
+	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { grep -h "Verdict" run.log; exit 1; }
+	@grep -h "Verdict" $(ECO_EQ_DIR)/run.log
+	touch $@
