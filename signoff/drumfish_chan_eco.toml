@@ -23,5 +23,86 @@ max = 0
 figure = "nets_rerouted"
 max = 4000
 
+
+# The ECO's mutants are drawn in the two modules that it changes, the register file and the
+# training command generator, with the gated register that holds the new words. The other
+# modules are release 1.1's, whose configuration draws and catches their mutants.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "sram_256x64"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_ca_path"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_dfi_ctrl"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_dly_regs"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_gated_data"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_rd_fifo"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_rd_path"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train_drift"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train_edge"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train_fsm"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train_lane"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train_prbs"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_train_update"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "chan_wr_path"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+[[mutants.keep]]
+module = "drumfish_chan"
+reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
+
+
 [power]
 workload = "test=workload"
