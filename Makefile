@@ -115,7 +115,8 @@ signoff-top-eco: final-top views-eco
 	signoff run signoff/drumfish_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the same checks on release 1.2, whose partition is the ECO's
-ECO_CHECK_VARS = CHAN_SOURCES="$(ECO_CHAN_SOURCES)" TOP_SOURCES="$(ECO_TOP_SOURCES)" \
+# Only the checks' own variables are set, so that no stage's stamp sees other sources.
+ECO_CHECK_VARS = XCHECK_CHAN_SOURCES="$(ECO_CHAN_SOURCES)" XCHECK_TOP_SOURCES="$(ECO_TOP_SOURCES)" \
     XCHECK_TOP_NETLIST=$(TOP_BUILD)/final/final.v CHECKS_DIR=$(ECO_DIR)/checks FLAT_DIR=$(ECO_DIR)/flat \
     FLAT_CHAN_RUN=build/signoff/drumfish_chan_eco FLAT_TOP_RUN=build/signoff/drumfish_top_eco \
     TOP_SIGNOFF_RUN=build/signoff/drumfish_top_eco XCHECK_CHAN_NETLIST=$(ECO_FINAL)/final.v \

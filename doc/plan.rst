@@ -610,7 +610,7 @@ Release 1.2 makes the training commands programmable, so that the partition can 
 Function and size
 ~~~~~~~~~~~~~~~~~
 
-Each of the seven training commands has two command words of 18 bits (``ca_ca`` and ``ca_cs`` of one cycle). A command always takes two cycles in the generator, and a second word of 0 with no operand in it sends nothing in the second cycle, so no length bit is needed. An operand bit is placed by a 5-bit position (cycle and ``ca_ca`` bit), which reaches every bit of both cycles. MRW and MRR each have their own six address positions, and MRW has eight data positions. The mode register address has 6 bits, because the steps use only addresses 15, 20, 32, 35 and 36 and a device's mode register address has 6 bits. The registers reset to the release 1.1 table, so a partition that is never programmed behaves exactly as before.
+Each of the seven training commands has two command words of 18 bits (``ca_ca`` and ``ca_cs`` of one cycle). A command always takes two cycles in the generator, and a second word of 0 with no operand in it sends nothing in the second cycle, so no length bit is needed. An operand bit is placed by a 5-bit position (cycle and ``ca_ca`` bit), which reaches every bit of both cycles. MRW and MRR each have their own six address positions, and MRW has eight data positions. The mode register address has 6 bits, because the steps use only addresses 15, 20, 32, 35 and 36, so a seventh address bit would always be 0. The registers reset to the release 1.1 table, so a partition that is never programmed behaves exactly as before.
 
 ============================================ ========= ================
 part                                         flops     cells (estimate)
@@ -631,18 +631,18 @@ The patch (RTL, interface specification, reference model and tests) stands in ``
 
 #. Synthesis of the patched RTL with release 1.1's synthesis script.
 #. The registers whose next state differs from the routed netlist's, and the new registers, are found by simulating both netlists from the same register and port values. Their fan-in cones are copied into the database, down to nets that the routed netlist already carries (found by the same simulation). Release 1.1's registers keep their names, and the new ones take their RTL names. The gates that no longer drive anything are removed.
-#. Each new flop is a scan flop (SDFHx1, scan enable on ``scan_en``). The new flops are ``phy_clk`` flops, so they are spliced into the ``phy_clk`` part of the four chains, each at the link nearest to where it is placed. The chains stay within 2% of each other in length and under 2,000 flops each (20 us of shift at 100 MHz).
-#. Each new clock gate joins the clock net that drives the nearest of release 1.1's register clock gates, so it stands at the same depth of the tree, and drives its own flops. The skew at the new flops must stay within the partition's share of 50 ps at the slow corner, as measured across all ``phy_clk`` flops by the sign-off command's clock figures.
-#. New cells are placed near their loads. Release 1.1's cells are locked while the legalizer runs, so only new cells and cells resized by the repair move.
+#. The filler and decoupling cells are removed, and the new cells are placed at the mean place of the cells they connect to and legalized. Release 1.1's cells are locked while the legalizer runs, so only new cells move.
+#. Each new flop is a scan flop (SDFHx1, scan enable on ``scan_en``). The new flops are ``phy_clk`` flops. Each is spliced ahead of the nearest ``phy_clk`` flop of the chain that is shortest at that moment, so the four chains come out within one flop of each other, under 2,000 flops each (20 us of shift at 100 MHz). A new flop is never spliced ahead of a synchronizer's second stage, a lock-up latch or a scan output.
+#. Each new clock gate joins the clock net that drives the nearest of release 1.1's ``phy_clk`` clock gates, so it stands at the same depth of the tree, and drives its own flops. Its test enable joins the ``scan_en`` net of that gate. The skew at the new flops must stay within the partition's share of 50 ps at the slow corner, as measured across all ``phy_clk`` flops by the sign-off command's clock figures.
 #. Timing is repaired in the functional constraints with ``scan_en`` free, as in release 1.1's flow, so the new scan links get hold repair too. Repair cells are placed as new cells.
-#. The nets whose pins changed are rerouted incrementally, then the layout is filled, extracted and written as GDS, DEF, netlist and views by release 1.1's final stage.
+#. The wires of every net whose pins changed are removed, and those nets are routed again, globally and then in detail, with release 1.1's layers, its M6 obstruction over the north third (which the database holds) and its antenna repair. Release 1.1's routed repair then mends the hold ends that extraction takes below the margin. The layout is filled, extracted and written as GDS, DEF, netlist and views by release 1.1's final stage.
 
 The ECO writes a new chain list, which the scan shift checks of both levels shift. The scan check counts every scan flop of the layout and fails when one is on no chain.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,500), the cells moved (at most 200) and the nets rerouted (at most 4,000). The top's configuration keeps its own netlist and layout and names the partition's ECO GDS, views and sign-off report. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
+Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,500), the cells moved (at most 200) and the nets rerouted (at most 4,000). The top's configuration keeps its own netlist and layout with a ``[frozen]`` table of its own that starts from release 1.1's top, and names the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
 
 Risks of the ECO
 ~~~~~~~~~~~~~~~~
