@@ -28,19 +28,21 @@ XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_CHAN_NETLIST ?= $(CHAN_SYNTH_NETLIST)
 XCHECK_TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
 XCHECK_RTL_MODELS := models/asap7_cells_sim.v models/fakeram_256x64.v
+XCHECK_CHAN_SOURCES ?= $(CHAN_SOURCES)
+XCHECK_TOP_SOURCES ?= $(TOP_SOURCES)
 XCHECK_NETLIST_MODELS := $(SIM_DIR)/cells/asap7_cells.v models/fakeram_256x64.v
 
 check-x-chan: $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
 	@mkdir -p $(XCHECK_DIR)
 	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_chan.sv $(XCHECK_RTL_MODELS) \
-	    $(CHAN_SOURCES) --top xcheck_chan +view=rtl,$(XCHECK_DIR)/chan_rtl.log,XCHECK)
+	    $(XCHECK_CHAN_SOURCES) --top xcheck_chan +view=rtl,$(XCHECK_DIR)/chan_rtl.log,XCHECK)
 	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_chan.sv $(XCHECK_NETLIST_MODELS) \
 	    $(XCHECK_CHAN_NETLIST) --top xcheck_chan -nospecify +view=netlist,$(XCHECK_DIR)/chan_netlist.log,XCHECK)
 
 check-x-top: $(XCHECK_TOP_NETLIST) $(XCHECK_CHAN_NETLIST) $(SIM_DIR)/cells/asap7_cells.v
 	@mkdir -p $(XCHECK_DIR)
-	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_RTL_MODELS) $(TOP_SOURCES) \
-	    $(filter-out $(TOP_SOURCES),$(CHAN_SOURCES)) --top xcheck_top +view=rtl,$(XCHECK_DIR)/top_rtl.log,XCHECK)
+	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_RTL_MODELS) $(XCHECK_TOP_SOURCES) \
+	    $(filter-out $(XCHECK_TOP_SOURCES),$(XCHECK_CHAN_SOURCES)) --top xcheck_top +view=rtl,$(XCHECK_DIR)/top_rtl.log,XCHECK)
 	@$(call judged,$(CHECK_POPPY) +incdir+tests/xcheck tests/xcheck/xcheck_top.sv $(XCHECK_NETLIST_MODELS) $(XCHECK_TOP_NETLIST) \
 	    $(XCHECK_CHAN_NETLIST) --top xcheck_top -nospecify +view=netlist,$(XCHECK_DIR)/top_netlist.log,XCHECK)
 
