@@ -130,6 +130,86 @@ The work of release 1.1 was read against the requirements before its clean run. 
      - They are listed in the top's sign-off configuration as out of reach from the top's ports, with that reason. The late-acknowledge bench stays their test, as the interface specification says under the bus time-out. The design and the draw are unchanged.
      - the late-acknowledge bench (``make check-late-ack``) and the top's release run with the survivors listed
 
+Release 1.2 review
+------------------
+
+Release 1.2 makes the training command words programmable by an ECO on release 1.1's layout. The work was read against the requirements before the ECO was planned, which gave DR-15 to DR-17. The ECO's plan (plan, section "ECO: programmable training command words") was then reviewed by a reviewer who had no part in it and had only the requirements and that plan, which gave DR-20 to DR-29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - An ECO that adds flops leaves them off the scan chains. The frozen flow swaps and stitches flops at placement, which an ECO on the routed database does not run, and the scan shift check passes anyway because it shifts only the frozen chain list.
+     - high
+     - The ECO makes each new flop a scan flop on ``scan_en``, splices it into a ``phy_clk`` chain beside where it is placed and writes a new chain list. The scan check counts every scan flop of the netlist against the chain list.
+     - ``make check-scan-count-fails`` (a flop taken off its chain, listed twice or renamed), and ``make check-scan-chan`` and ``check-scan-top`` on the ECO's layout (record eco-1)
+   * - DR-16
+     - The frozen table cannot hold as first asked. Each new register has its own clock gate, so the clock tree gains gates and sinks, and swept gates change the placement. A repair after fill would leave its buffers unplaced and unrouted.
+     - high
+     - Ports, pins, pin order and outline are kept whole, and the clock tree and placement are kept with the new registers, their gates and buffers and the swept gates listed as exceptions, written from the ECO's patch report. The repair runs before the touched nets are routed, and fill and extraction follow.
+     - the partition ECO configuration's ``frozen`` check (run chan-eco-1), and ``make check-eco-frozen``
+   * - DR-17
+     - The top's ECO sign-off would read the released partition's run and lose its tool rows, because pending rows are keyed by configuration name.
+     - high
+     - The top's ECO configuration names the partition ECO's report, views, GDS and patched RTL, and the pending list carries its ``tool:`` row under its own name. ``make signoff`` runs the partition's ECO sign-off before the top's.
+     - the top's ECO sign-off, open only on its ``tool:`` row (run top-eco-1)
+   * - DR-20
+     - Splicing and clock hook-up by nearest place before the new cells are placed puts every flop on one link and every gate on one net, and the routed database's filler leaves no free site.
+     - high
+     - Fillers are removed first, the new cells are placed and legalized, and only then are the chains spliced and the gates hung on the tree.
+     - the ECO stage's log (record eco-1)
+   * - DR-21
+     - Splicing each flop at its nearest link can put all 352 new flops on one chain, 2,230 flops long.
+     - high
+     - Each flop goes to the shortest chain at that moment, ahead of the nearest ``phy_clk`` flop of that chain, never ahead of a synchronizer's second stage, a lock-up latch or a scan output.
+     - the chain list of the ECO (1,965, 1,965, 1,965 and 1,964 cells) and ``make check-scan-chan``
+   * - DR-22
+     - The reset values reproduce release 1.1's table, so a simulation from reset values finds the command register unchanged, and nets matched by simulated values alone can differ in function.
+     - high
+     - The new registers are simulated from random values, and a register that new registers reach through logic counts as changed. Cones are copied down to registers, ports and macro pins, reusing only routed gates of the same kind on the same inputs. The first ECO build, which matched nets by value, was found unequal by the equivalence check and was replaced.
+     - ``make equiv-eco`` and the sign-off command's ``equiv`` and ``rtl`` checks (run chan-eco-1, record eco-1)
+   * - DR-23
+     - The top's reserve of M6 over the partition's north third is lost by an incremental route.
+     - high
+     - The reserve is an obstruction in the partition's database, which the ECO keeps, and the ECO stage applies release 1.1's routing layers and reserves before routing.
+     - the partition's ``routing`` check and the top's DRC and LVS on the ECO's GDS (runs chan-eco-1, top-eco-1)
+   * - DR-24
+     - A new gate that drives its flops directly clocks them one buffer stage away from their neighbours, and several gates on one net load it.
+     - medium
+     - Each gate drives its flops through one BUFx24, as release 1.1's register gates do, and is hung on the ``phy_clk`` tree net within 40 um whose arrival brings its flops nearest the mean arrival of release 1.1's flops.
+     - the ECO stage's log, and the partition's ``clocks`` check and skew (run chan-eco-1)
+   * - DR-25
+     - The scan flop has no reset pin, so the reset values must load through the gate, and a gate whose test enable is not on ``scan_en`` stops shift.
+     - medium
+     - The gated register loads on reset as well as on a write, and each new gate's test enable joins the ``scan_en`` net of the gate beside it.
+     - ``make check-x-chan`` and ``make check-scan-chan`` on the ECO's layout, and partition bench ``test=cmdword``
+   * - DR-26
+     - Repair before routing only, with no antenna step, leaves extracted misses and antennas.
+     - medium
+     - The ECO routes through release 1.1's detailed route stage, with its antenna repair and its routed hold repair on extracted wires.
+     - the partition ECO sign-off's ``slack`` and ``routing`` checks (run chan-eco-1)
+   * - DR-27
+     - The 70 ps setup path through the send decision rests on the order of the RTL, which synthesis may change.
+     - medium
+     - The word select and operand placement are kept nets ahead of the send decision, and the repair runs on the ECO before routing.
+     - the partition ECO sign-off's ``slack`` check (run chan-eco-1)
+   * - DR-28
+     - The frozen table's exceptions miss whole classes of cells, and the top's configuration has no frozen table.
+     - medium
+     - The ECO locks every cell of release 1.1, so no start cell moves or changes size, and the exceptions are the new clock tree cells and the swept gates. The top's ECO configuration keeps its whole layout frozen against release 1.1's.
+     - the ``frozen`` checks of both ECO configurations (runs chan-eco-1, top-eco-1)
+   * - DR-29
+     - The specification put a mode register address in ``ca_ca[12:7]`` for every command, and gave no rule for ``ca_cs``.
+     - low
+     - The address sentence names MRW and MRR only, the 6-bit address is justified by the steps' addresses, and operands are placed in ``ca_ca`` only.
+     - the interface specification of the ECO
+
 Lesser observations
 -------------------
 

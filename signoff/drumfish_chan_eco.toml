@@ -99,10 +99,6 @@ reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 module = "chan_wr_path"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
-[[mutants.keep]]
-module = "drumfish_chan"
-reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
-
 
 [power]
 workload = "test=workload"
