@@ -113,17 +113,19 @@ check-eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
 	    && echo "ECO FROZEN PASS: the committed table is this build's" \
 	    || { echo "ECO FROZEN FAIL: the committed table differs from this build's"; exit 1; }
 
-# the ECO's routed netlist against the patched RTL, with release 1.1's job
+# the ECO's synthesized netlist against the patched RTL, with release 1.1's job
+# The routed ECO netlist is proved equal to this netlist by the sign-off command's equiv check.
+# eqcheck's own proof of the routed netlist against the RTL found no difference and no proof in
+# 1,500 s (record eco-1), so the proof runs in these two steps.
 ECO_EQ_DIR := $(ECO_DIR)/equiv
 .PHONY: equiv-eco
 equiv-eco: $(ECO_EQ_DIR)/pass
 
 $(ECO_EQ_DIR)/pass: CHAN_SOURCES := $(ECO_CHAN_SOURCES)
 $(ECO_EQ_DIR)/pass: CHAN_SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_EQ_DIR)/pass: $(ECO_FINAL)/final.def $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqcheck_chan_x.txt \
-    tools/remove_port.tcl
+$(ECO_EQ_DIR)/pass: $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqcheck_chan_x.txt tools/remove_port.tcl
 	$(call chan_equiv_setup,$(ECO_EQ_DIR))
-	tclsh tools/remove_port.tcl scan_out $(ECO_FINAL)/final.v $(ECO_EQ_DIR)/in/net.v
+	tclsh tools/remove_port.tcl scan_out $(ECO_SYNTH_DIR)/synth.v $(ECO_EQ_DIR)/in/net.v
 	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	    || { grep -h "Verdict" run.log; exit 1; }
 	@grep -h "Verdict" $(ECO_EQ_DIR)/run.log
