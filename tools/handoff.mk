@@ -12,7 +12,11 @@ HANDOFF_CHAN_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF  ?=
 HANDOFF_SIGNOFF_chan  = $(HANDOFF_CHAN_SIGNOFF)
 HANDOFF_SIGNOFF_top   = $(HANDOFF_TOP_SIGNOFF)
-HANDOFF      := $(BUILD)/handoff
+# the partition's final layout and views, release 1.1's unless a make for the ECO names its own
+HANDOFF_FINAL_chan ?= build/chan/final
+HANDOFF_FINAL_top  := build/top/final
+HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
+HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_CHAN := $(HANDOFF)/drumfish_chan
 HANDOFF_TOP  := $(HANDOFF)/drumfish_top
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -36,18 +40,28 @@ handoff:
 	$(MAKE) --no-print-directory final-chan
 	$(MAKE) --no-print-directory views-chan final-top
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff-eco HANDOFF_FINAL_chan=$(ECO_FINAL) \
+	    HANDOFF_CHAN_VIEWS=$(ECO_VIEWS) HANDOFF_CHAN_SIGNOFF=$(HANDOFF_ECO_CHAN_SIGNOFF)
+
+# the sign-off run of the ECO partition whose parasitics its hand-off takes
+HANDOFF_ECO_CHAN_SIGNOFF ?=
 
 handoff-views: $(HANDOFF_CHAN)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 
 # parasitics of a level at a corner; $(1) chan or top, $(2) slow, typical or fast
 handoff_spef = $(if $(HANDOFF_SIGNOFF_$(1)),$(HANDOFF_SIGNOFF_$(1))/parasitics/$(patsubst \
-  slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(2)))).spef,build/$(1)/final/final.spef)
+  slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(2)))).spef,$(HANDOFF_FINAL_$(1))/final.spef)
 
 # A sign-off run's parasitics serve only if the run read this final layout.
-$(HANDOFF)/signoff_%.pass: build/%/final/final.def FORCE
-	mkdir -p $(@D)
-	$(if $(HANDOFF_SIGNOFF_$*),$(PYTHON) scripts/handoff_manifest.py --verify-run $(HANDOFF_SIGNOFF_$*) --def $<)
-	echo '$(HANDOFF_SIGNOFF_$*)' > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+define handoff_signoff_pass
+$(HANDOFF)/signoff_$(1).pass: $(HANDOFF_FINAL_$(1))/final.def FORCE
+	mkdir -p $$(@D)
+	$$(if $$(HANDOFF_SIGNOFF_$(1)),$$(PYTHON) scripts/handoff_manifest.py --verify-run $$(HANDOFF_SIGNOFF_$(1)) --def $$<)
+	echo '$$(HANDOFF_SIGNOFF_$(1))' > $$@.new; cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+$(eval $(call handoff_signoff_pass,chan))
+$(eval $(call handoff_signoff_pass,top))
 
 # the top's views from its final database; $(1) view, $(2) further libraries, $(3) SPEF
 handoff_top_view = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=$(1) HANDOFF_DB=build/top/final/final.odb \
@@ -72,16 +86,16 @@ handoff_netlist = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tc
 # copies
 handoff_copy = mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_CHAN)/drumfish_chan.gds: build/chan/final/final.gds
+$(HANDOFF_CHAN)/drumfish_chan.gds: $(HANDOFF_FINAL_chan)/final.gds
 	$(handoff_copy)
 
-$(HANDOFF_CHAN)/drumfish_chan.lef: $(CHAN_VIEWS)/drumfish_chan.lef
+$(HANDOFF_CHAN)/drumfish_chan.lef: $(HANDOFF_CHAN_VIEWS)/drumfish_chan.lef
 	$(handoff_copy)
 
-$(filter %.lib %.clocks,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/%: $(CHAN_VIEWS)/%
+$(filter %.lib %.clocks,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/%: $(HANDOFF_CHAN_VIEWS)/%
 	$(handoff_copy)
 
-$(filter %.spef,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.spef: build/chan/final/final.spef \
+$(filter %.spef,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.spef: $(HANDOFF_FINAL_chan)/final.spef \
     $(HANDOFF)/signoff_chan.pass
 	mkdir -p $(@D) && cp $(call handoff_spef,chan,$*) $@
 
@@ -96,7 +110,7 @@ $(filter $(HANDOFF_TOP)/slice_%,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/%: views/%
 	$(handoff_copy)
 
 # netlists, and the top's abstract and timing views, each in a session of its own
-$(HANDOFF_CHAN)/drumfish_chan.v: build/chan/final/final.odb flow/handoff.tcl flow/view_procs.tcl
+$(HANDOFF_CHAN)/drumfish_chan.v: $(HANDOFF_FINAL_chan)/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(handoff_netlist)
 
 $(HANDOFF_TOP)/drumfish_top.v: build/top/final/final.odb flow/handoff.tcl flow/view_procs.tcl
@@ -106,9 +120,9 @@ $(HANDOFF_TOP)/drumfish_top.lef: build/top/final/final.odb flow/handoff.tcl flow
 	$(call handoff_top_view,lef)
 
 $(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.lib: build/top/final/final.odb \
-    $(HANDOFF_TOP)/drumfish_top_%.spef $(CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/view_procs.tcl \
+    $(HANDOFF_TOP)/drumfish_top_%.spef $(HANDOFF_CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/view_procs.tcl \
     constraints/top_func.sdc
-	$(call handoff_top_view,$*,$(CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
+	$(call handoff_top_view,$*,$(HANDOFF_CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
 
 # constraints by mode and corner
 HANDOFF_SDC_SOURCES := $(TECH_DIR)/tech.tcl flow/handoff.tcl flow/handoff_procs.tcl
