@@ -202,8 +202,8 @@ Release 1.2 makes the training command words programmable by an ECO on release 1
    * - DR-28
      - The frozen table's exceptions miss whole classes of cells, and the top's configuration has no frozen table.
      - medium
-     - The ECO locks every cell of release 1.1, so no start cell moves or changes size, and the exceptions are the new clock tree cells and the swept gates. The top's ECO configuration keeps its whole layout frozen against release 1.1's.
-     - the ``frozen`` checks of both ECO configurations (runs chan-eco-1, top-eco-1)
+     - The ECO locks every cell of release 1.1, so no start cell moves or changes size, and the exceptions are the new clock tree cells and the swept gates. The top's ECO configuration names release 1.1's own top netlist and layout files, so the top is the same layout by construction. It has no frozen table, because the sign-off command takes no start that is the final layout itself.
+     - the partition ECO configuration's ``frozen`` check (run chan-eco-1)
    * - DR-29
      - The specification put a mode register address in ``ca_ca[12:7]`` for every command, and gave no rule for ``ca_cs``.
      - low

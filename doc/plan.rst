@@ -642,7 +642,7 @@ The ECO writes a new chain list, which the scan shift checks of both levels shif
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,500), the cells moved (at most 200) and the nets rerouted (at most 4,000). The top's configuration keeps its own netlist and layout with a ``[frozen]`` table of its own that starts from release 1.1's top, and names the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
+Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,000: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,000). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
 
 Risks of the ECO
 ~~~~~~~~~~~~~~~~

@@ -24,9 +24,10 @@ figure = "nets_rerouted"
 max = 4000
 
 
-# The ECO's mutants are drawn in the two modules that it changes, the register file and the
-# training command generator, with the gated register that holds the new words. The other
-# modules are release 1.1's, whose configuration draws and catches their mutants.
+# The ECO's mutants are drawn in the modules that it changes: the register file, the training
+# command generator, the training block and partition that carry the new words, and the gated
+# register that holds them. The other modules are release 1.1's, whose configuration draws and
+# catches their mutants.
 [[mutants.keep]]
 module = "clock_gate"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
@@ -37,10 +38,6 @@ reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
 [[mutants.keep]]
 module = "sram_256x64"
-reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "sync_2ff"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
 [[mutants.keep]]
@@ -68,16 +65,9 @@ module = "chan_rd_path"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
 [[mutants.keep]]
-module = "chan_train"
+module = "chan_wr_path"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
-[[mutants.keep]]
-module = "chan_train_drift"
-reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "chan_train_edge"
-reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
 [[mutants.keep]]
 module = "chan_train_fsm"
@@ -88,17 +78,8 @@ module = "chan_train_lane"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
 [[mutants.keep]]
-module = "chan_train_prbs"
-reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
-
-[[mutants.keep]]
 module = "chan_train_update"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
-
-[[mutants.keep]]
-module = "chan_wr_path"
-reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
-
 
 [power]
 workload = "test=workload"

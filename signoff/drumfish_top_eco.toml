@@ -5,6 +5,8 @@ design = "build/eco/src/designs/drumfish_top.json"
 [vars]
 chan_views = "build/eco/chan/views"
 
+# The top's own netlist and layout are release 1.1's files, so no frozen table compares them:
+# the sign-off command takes no start that is the final layout itself.
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/final/final.def"
@@ -17,9 +19,3 @@ lef = "$chan_views/drumfish_chan.lef"
 gds = "build/eco/chan/final/final.gds"
 lib = { slow = "$chan_views/drumfish_chan_slow.lib", typical = "$chan_views/drumfish_chan_typical.lib", fast = "$chan_views/drumfish_chan_fast.lib" }
 report = "build/signoff/drumfish_chan_eco/report.json"
-
-# the top's own netlist and layout are release 1.1's
-[frozen]
-start = "build/top/final/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the partition, and the top keeps its layout"
