@@ -111,7 +111,7 @@ signoff-top: final-top
 signoff-chan-eco: eco-chan
 	signoff run signoff/drumfish_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: final-top views-eco
+signoff-top-eco: final-top views-eco gds-top-eco
 	signoff run signoff/drumfish_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the same checks on release 1.2, whose partition is the ECO's

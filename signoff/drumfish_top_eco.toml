@@ -6,11 +6,12 @@ design = "build/eco/src/designs/drumfish_top.json"
 chan_views = "build/eco/chan/views"
 
 # The top's own netlist and layout are release 1.1's files, so no frozen table compares them:
-# the sign-off command takes no start that is the final layout itself.
+# the sign-off command takes no start that is the final layout itself. Its GDS is release
+# 1.1's layout with the ECO partition's GDS merged in.
 [files]
 synth = "build/top/synth/synth.v"
 def = "build/top/final/final.def"
-gds = "build/top/final/final.gds"
+gds = "build/eco/top/final.gds"
 
 # the partition's ECO layout, views and sign-off run
 [[macro]]
