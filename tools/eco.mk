@@ -89,6 +89,22 @@ $(ECO_FINAL)/final.def: $(ECO_CHAN)/eco_grt.odb
 	cp $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/5_route_drc.rpt $(ECO_REPORTS)/6_*.rpt $(ECO_CHAN)/reports/
 	for kind in odb v spef gds def; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/final.$$kind || exit 1; done
 
+# the top's GDS with the ECO partition merged in, from release 1.1's top layout unchanged
+ECO_TOP         := $(ECO_DIR)/top
+ECO_TOP_LAYOUT  := $(abspath $(ECO_TOP))/layout
+ECO_TOP_RESULTS := $(ECO_TOP_LAYOUT)/results/asap7/drumfish_top/base
+.PHONY: gds-top-eco
+gds-top-eco: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/final.gds: $(TOP_BUILD)/final/final.def $(ECO_FINAL)/final.def
+	rm -rf $(ECO_TOP_LAYOUT)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LAYOUT)/logs/asap7/drumfish_top/base
+	cp $(TOP_BUILD)/final/final.def $(ECO_TOP_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -C $(ECO_TOP_LAYOUT) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+	    WORK_HOME=$(ECO_TOP_LAYOUT) OPENROAD_EXE=$(LAYPNR) ADDITIONAL_GDS=$(abspath $(ECO_FINAL)/final.gds) do-gds \
+	    > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
 # the partition's views for the top, from the ECO's database and extraction
 ECO_VIEWS := $(ECO_CHAN)/views
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/drumfish_chan,.lef _slow.lib _fast.lib _typical.lib)
