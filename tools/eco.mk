@@ -146,3 +146,10 @@ $(ECO_EQ_DIR)/pass: $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqche
 	    || { grep -h "Verdict" run.log; exit 1; }
 	@grep -h "Verdict" $(ECO_EQ_DIR)/run.log
 	touch $@
+
+# a picture of the ECO partition's cells, the ECO's own highlighted
+.PHONY: image-eco
+image-eco: $(ECO_CHAN)/eco_cells.png
+
+$(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/eco_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/chan/eco_image.tcl
