@@ -117,7 +117,7 @@ signoff-top-eco: final-top views-eco gds-top-eco
 # the same checks on release 1.2, whose partition is the ECO's
 # Only the checks' own variables are set, so that no stage's stamp sees other sources.
 ECO_CHECK_VARS = XCHECK_CHAN_SOURCES="$(ECO_CHAN_SOURCES)" XCHECK_TOP_SOURCES="$(ECO_TOP_SOURCES)" \
-    XCHECK_TOP_NETLIST=$(TOP_BUILD)/final/final.v CHECKS_DIR=$(ECO_DIR)/checks FLAT_DIR=$(ECO_DIR)/flat \
+    CHECKS_DIR=$(ECO_DIR)/checks FLAT_DIR=$(ECO_DIR)/flat \
     FLAT_CHAN_RUN=build/signoff/drumfish_chan_eco FLAT_TOP_RUN=build/signoff/drumfish_top_eco \
     TOP_SIGNOFF_RUN=build/signoff/drumfish_top_eco XCHECK_CHAN_NETLIST=$(ECO_FINAL)/final.v \
     SCAN_CHAN_DEF=$(ECO_FINAL)/final.def SCAN_CHAN_CHAINS=$(ECO_CHAN)/scan_chains.txt \
