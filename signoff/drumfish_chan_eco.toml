@@ -81,5 +81,20 @@ reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 module = "chan_train_update"
 reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 
+# Survivors of the ECO's draw, each without an effect at the ports that the specification
+# defines, by a reading of the RTL:
+# 4    '!mem_lane' stuck at 1 in u_train.err0_ce (release 1.1's survivor 14). A bus read of
+#      lane 1's error memory also reads lane 0's at the same address, which has no side effect
+#      and whose data nothing takes.
+# 6    'req_wdata[2:0] != 3'd0' stuck at 1 in u_regs.train_start. The training FSM starts a
+#      step in its idle state only for codes 1 to 6, so a TRAIN_CMD write of code 0 still
+#      starts nothing (the bench's idle step codes check passes on it).
+# 23   scan_en stuck at 0 at the test enable of command word 0's clock gate. It shows only in
+#      scan shift, where scan_en is 1, and the bench runs the functional mode; the scan shift
+#      check of the layout shifts these flops.
+# 28   rst_n stuck at 1 in the reset of u_train.u_cmd.wr_valid alone. wr_count still resets,
+#      so wr_valid can be 1 only in the first reset cycle, where it steers the write path's
+#      data register, whose valid bits reset in the same cycles, so no tx pin shows it.
+
 [power]
 workload = "test=workload"
