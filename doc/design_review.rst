@@ -153,12 +153,12 @@ Release 1.2 makes the training command words programmable by an ECO on release 1
      - The frozen table cannot hold as first asked. Each new register has its own clock gate, so the clock tree gains gates and sinks, and swept gates change the placement. A repair after fill would leave its buffers unplaced and unrouted.
      - high
      - Ports, pins, pin order and outline are kept whole, and the clock tree and placement are kept with the new registers, their gates and buffers and the swept gates listed as exceptions, written from the ECO's patch report. The repair runs before the touched nets are routed, and fill and extraction follow.
-     - the partition ECO configuration's ``frozen`` check (run chan-eco-1), and ``make check-eco-frozen``
+     - the partition ECO configuration's ``frozen`` check (run chan-eco-2), and ``make check-eco-frozen``
    * - DR-17
      - The top's ECO sign-off would read the released partition's run and lose its tool rows, because pending rows are keyed by configuration name.
      - high
      - The top's ECO configuration names the partition ECO's report, views, GDS and patched RTL, and the pending list carries its ``tool:`` row under its own name. ``make signoff`` runs the partition's ECO sign-off before the top's.
-     - the top's ECO sign-off, open only on its ``tool:`` row (run top-eco-1)
+     - the top's ECO sign-off, open only on its ``tool:`` row (run top-eco-2)
    * - DR-20
      - Splicing and clock hook-up by nearest place before the new cells are placed puts every flop on one link and every gate on one net, and the routed database's filler leaves no free site.
      - high
@@ -173,17 +173,17 @@ Release 1.2 makes the training command words programmable by an ECO on release 1
      - The reset values reproduce release 1.1's table, so a simulation from reset values finds the command register unchanged, and nets matched by simulated values alone can differ in function.
      - high
      - The new registers are simulated from random values, and a register that new registers reach through logic counts as changed. Cones are copied down to registers, ports and macro pins, reusing only routed gates of the same kind on the same inputs. The first ECO build, which matched nets by value, was found unequal by the equivalence check and was replaced.
-     - ``make equiv-eco`` and the sign-off command's ``equiv`` and ``rtl`` checks (run chan-eco-1, record eco-1)
+     - ``make equiv-eco`` and the sign-off command's ``equiv`` and ``rtl`` checks (run chan-eco-2, record eco-1)
    * - DR-23
      - The top's reserve of M6 over the partition's north third is lost by an incremental route.
      - high
      - The reserve is an obstruction in the partition's database, which the ECO keeps, and the ECO stage applies release 1.1's routing layers and reserves before routing.
-     - the partition's ``routing`` check and the top's DRC and LVS on the ECO's GDS (runs chan-eco-1, top-eco-1)
+     - the partition's ``routing`` check and the top's DRC and LVS on the ECO's GDS (runs chan-eco-2, top-eco-2)
    * - DR-24
      - A new gate that drives its flops directly clocks them one buffer stage away from their neighbours, and several gates on one net load it.
      - medium
      - Each gate drives its flops through one BUFx24, as release 1.1's register gates do, and is hung on the ``phy_clk`` tree net within 40 um whose arrival brings its flops nearest the mean arrival of release 1.1's flops.
-     - the ECO stage's log, and the partition's ``clocks`` check and skew (run chan-eco-1)
+     - the ECO stage's log, and the partition's ``clocks`` check and skew (run chan-eco-2)
    * - DR-25
      - The scan flop has no reset pin, so the reset values must load through the gate, and a gate whose test enable is not on ``scan_en`` stops shift.
      - medium
@@ -193,17 +193,17 @@ Release 1.2 makes the training command words programmable by an ECO on release 1
      - Repair before routing only, with no antenna step, leaves extracted misses and antennas.
      - medium
      - The ECO routes through release 1.1's detailed route stage, with its antenna repair and its routed hold repair on extracted wires.
-     - the partition ECO sign-off's ``slack`` and ``routing`` checks (run chan-eco-1)
+     - the partition ECO sign-off's ``slack`` and ``routing`` checks (run chan-eco-2)
    * - DR-27
      - The 70 ps setup path through the send decision rests on the order of the RTL, which synthesis may change.
      - medium
      - The word select and operand placement are kept nets ahead of the send decision, and the repair runs on the ECO before routing.
-     - the partition ECO sign-off's ``slack`` check (run chan-eco-1)
+     - the partition ECO sign-off's ``slack`` check (run chan-eco-2)
    * - DR-28
      - The frozen table's exceptions miss whole classes of cells, and the top's configuration has no frozen table.
      - medium
      - The ECO locks every cell of release 1.1, so no start cell moves or changes size, and the exceptions are the new clock tree cells and the swept gates. The top's ECO configuration names release 1.1's own top netlist and layout files, so the top is the same layout by construction. It has no frozen table, because the sign-off command takes no start that is the final layout itself.
-     - the partition ECO configuration's ``frozen`` check (run chan-eco-1)
+     - the partition ECO configuration's ``frozen`` check (run chan-eco-2)
    * - DR-29
      - The specification put a mode register address in ``ca_ca[12:7]`` for every command, and gave no rule for ``ca_cs``.
      - low

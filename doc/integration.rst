@@ -93,17 +93,17 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others, with a period of at least four ``phy_clk`` periods
 =================== ========== ===================================================================================
 
-The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-3, on the layouts of release 1.1; release 1.0's flat-2 measured 539.0, 436.5 and 380.4 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-eco-1, on the layouts of release 1.2; release 1.1's flat-3 measured 522.3, 422.8 and 368.3 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
 ============== ====== ========== ==========
 clock          corner latency    tolerance
 ============== ====== ========== ==========
-``phy_clk``    SS     522 ps     10 ps
-``phy_clk``    TT     423 ps     10 ps
-``phy_clk``    FF     368 ps     10 ps
+``phy_clk``    SS     526 ps     10 ps
+``phy_clk``    TT     426 ps     10 ps
+``phy_clk``    FF     371 ps     10 ps
 ============== ====== ========== ==========
 
-The latest register sees ``phy_clk`` 534.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 28.9 ps (at most 100 ps), both from run flat-3. Inside one partition the mean arrival is 204.1 ps at SS and 128.0 ps at FF from its own ``phy_clk`` pin (run chan-run5). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
+The latest register sees ``phy_clk`` 555.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 46.9 ps (at most 100 ps), both from run flat-eco-1 (534.7 and 28.9 ps in release 1.1). The latest registers are release 1.2's new command words, whose clock gates hang on the partition's tree beside release 1.1's. Inside one partition the mean arrival is 207.8 ps at SS and 130.5 ps at FF from its own ``phy_clk`` pin (the ECO partition's views). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
 
 Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 169.1 ps after the top's port (run flat-3).
 
@@ -143,17 +143,17 @@ The block has 34 scan chains, each with its own ``scan_in`` and ``scan_out`` por
 =================== ================================================ ============ ========
 ports               chain                                            length       inverts
 =================== ================================================ ============ ========
-``[4N]``            ``ch<N>_rclk0`` flops, a lock-up latch, then     1,877        no
+``[4N]``            ``ch<N>_rclk0`` flops, a lock-up latch, then     1,965        no
                     ``phy_clk`` flops of partition N
-``[4N+1]``          ``ch<N>_rclk1`` flops, a lock-up latch, then     1,877        no
+``[4N+1]``          ``ch<N>_rclk1`` flops, a lock-up latch, then     1,965        no
                     ``phy_clk`` flops of partition N
-``[4N+2]``          ``phy_clk`` flops of partition N                 1,876        no
-``[4N+3]``          ``phy_clk`` flops of partition N                 1,877        yes
+``[4N+2]``          ``phy_clk`` flops of partition N                 1,965        yes
+``[4N+3]``          ``phy_clk`` flops of partition N                 1,964        no
 ``[32]``            the top's ``pclk`` flops                         106          no
 ``[33]``            the top's ``phy_clk`` flops                      1,371        yes
 =================== ================================================ ============ ========
 
-The lengths of chains [4N] and [4N+1] count their lock-up latch, and the figures are those of runs handoff-1 and top-run3, which agree with the scan shift check of release 1.1's clean run (N = 0 to 7, one layout for all eight partitions). ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 19 us.
+The lengths of chains [4N] and [4N+1] count their lock-up latch. The partition's chains are those of release 1.2, whose ECO spliced its 352 new flops into them (record eco-1), as the scan shift check of the ECO's layout shifts them (N = 0 to 7, one layout for all eight partitions). Release 1.1's partition had 1,877, 1,877, 1,876 and 1,877 cells on them. ASAP7's scan flop has an inverting output only, so a chain with an odd number of flops delivers the complement of its input, and the chip's patterns must allow for that. Every chain ends on a ``phy_clk`` flop except chain 32, which is on ``pclk`` throughout. A chip that joins chains end to end puts a lock-up latch between two chains whose clocks differ, as the partition does inside chains 0 and 1, clocked by the clock of the chain that ends there. In the shift mode the block's constraints give every scan port 4 ns, 40% of the 10 ns period, on each side, and the longest chain shifts in about 20 us.
 
 Power
 -----
@@ -388,8 +388,8 @@ Each open item stands in ``signoff/pending`` with its figure.
 =================== ===================================================================================
 item                figure and cause
 =================== ===================================================================================
-top DRC             ``tool:`` row. 2,666 markers of M4.W.3 on the windows that the command sampled (top-run4), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
+top DRC             ``tool:`` row. 2,666 markers of M4.W.3 on the windows that the command sampled (top-run4, and top-eco-2 for release 1.2), all on the partitions' via pads over the SRAMs' M4 power pins, which the top's run leaves undrawn inside each partition's GDS. The partition's own DRC passes. ``make check-nested-pins`` confirms that every marker lies on such a pin.
 RC correlation      +28.6 ps on the worst 200 partition endpoints against 20 ps, 20 of them over (chan-run5), after three fits of the estimation RC and a fourth attempt on the global route's short nets and the clock nets. The largest error lies on delay-code read paths whose nets have more neighbours than the layer average, which the estimate reads fast.
 =================== ===================================================================================
 
-The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics.
+The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics. Release 1.2's set (``build/handoff-eco``, run handoff-eco-1) comes from the ECO partition of chan-eco-2 and the top of top-eco-2, with their sign-off parasitics; the top's layout is release 1.1's, and its timing views are written again on the ECO partition's views.

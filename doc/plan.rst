@@ -624,7 +624,7 @@ total added                                  352       about 1,400
 
 The partition as released holds 26,331 placed cells and 7,511 registers (run chan-run5), so the ECO adds about 5% of its cells and 4.7% of its flops. The cells of the old cones that the new ones replace are removed.
 
-Synthesis of the patched RTL gives 1,014 cells more than release 1.1's, with 352 new flops and 18 new clock gates. The ECO itself adds the cones that it copies whole, down to registers and ports, rather than the synthesized difference: 1,634 cells, of which 370 are flops and clock gates, while it removes 277 cells of the replaced cones. With one clock buffer for each new gate and the repair's 286 cells, 1,938 cells are added in all (run chan-eco-1, record eco-1).
+Synthesis of the patched RTL gives 1,014 cells more than release 1.1's, with 352 new flops and 18 new clock gates. The ECO itself adds the cones that it copies whole, down to registers and ports, rather than the synthesized difference: 1,634 cells, of which 370 are flops and clock gates, while it removes 277 cells of the replaced cones. With one clock buffer for each new gate and the repair's 286 cells, 1,938 cells are added in all (run chan-eco-2, record eco-1).
 
 ECO stage
 ~~~~~~~~~

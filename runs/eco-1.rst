@@ -1,5 +1,5 @@
-ECO of the programmable training command words (eco-dev-1 to eco-dev-4, chan-eco-1)
-====================================================================================
+ECO of the programmable training command words (eco-dev-1 to eco-dev-4, chan-eco-1 and -2, top-eco-1 and -2)
+==================================================================================================================
 
 The ECO takes release 1.1's routed partition (the database of run chan-run5) to the patched RTL of
 ``eco/training_words.patch``. Synthesis of the patched RTL gives 23,020 cells, 1,014 more than release 1.1's,
@@ -53,7 +53,7 @@ The ECO
 -------
 
 =============================== ============================
-figure                          chan-eco-1
+figure                          chan-eco-1 and chan-eco-2
 =============================== ============================
 registers rewired               52: ``cmd_ca`` (14), ``cmd_cs`` (4), ``cmd_valid``, the read value (30), ``err[3]``, ``err[7]``, ``dfi_error``
 registers and clock gates added 352 and 18
@@ -70,7 +70,7 @@ Release 1.1's signed-off figures beside the ECO's sign-off run:
 
 =============================== ==================== ====================
 figure                          release 1.1          release 1.2 ECO
-                                (chan-run5)          (chan-eco-1)
+                                (chan-run5)          (chan-eco-2)
 =============================== ==================== ====================
 setup WNS (SS)                  +29.1 ps             +10.7 ps
 hold WNS (FF)                   +4.9 ps              +4.9 ps
@@ -87,5 +87,38 @@ ECO routes did not occur.
 
 Run chan-eco-1 failed only on its mutants (23 of 30, against 26) and on ``record``, which needs a recorded
 row. Its mutants then came from the register file and the gated register alone, because the kept module
-``chan_train`` held the command generator out of the draw; the keep list was corrected and the survivors
-got tests.
+``chan_train`` held the command generator out of the draw. With the keep list corrected the draw caught 20
+of 30. The partition bench then got checks of step codes 0 and 7, of writes that a step does not hold, of
+the held low half of ``PAT_DATA``, of ``STATUS.error``, of ``UNREACH`` and the lanes' restart after
+``phy_rst_n``, and a sweep of every operand position of MRW and MRR; each was seen to fail on its mutant in a
+copy of the RTL. The four survivors left (4, 6, 23 and 28) have no effect at the ports that the
+specification defines, and stand in the configuration with their reasons.
+
+Sign-off
+--------
+
+Both ECO configurations then ran from a checkout of c295f8d, with ``--record`` (runs chan-eco-2 and
+top-eco-2). The partition's layout is the one of chan-eco-1, since only the benches had changed.
+
+.. code-block:: text
+
+   SIGNOFF PASS drumfish_chan_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN drumfish_top_eco (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's mutants caught 26 of 30 and all 20 in control logic, and its coverage is 99.2% of lines
+and branches. The top's first ECO run (top-eco-1) failed LVS, because release 1.1's top GDS still held
+release 1.1's partition; the top's ECO GDS is now release 1.1's top DEF merged with the ECO partition's
+GDS by the flow's own GDS step, and LVS passes on it. A second run was stopped during its DRC so that the
+partition could finish first, which ``levels`` needs. The top's DRC gives the 2,666 M4.W.3 markers of
+release 1.1 (``tool:`` row).
+
+=============================== ==================== ====================
+figure                          release 1.1          release 1.2
+                                (top-run4)           (top-eco-2)
+=============================== ==================== ====================
+top setup WNS (SS)              +32.3 ps             +25.2 ps
+top hold WNS (FF)               +3.3 ps              +3.3 ps
+power                           169.0 mW             169.7 mW
+IR drop                         1.48%                1.48%
+DRC markers (tool row)          2,666                2,666
+=============================== ==================== ====================
