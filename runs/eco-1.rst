@@ -30,6 +30,11 @@ through one BUFx24, as release 1.1's register gates do, and is hung on the tree 
 arrival brings its flops nearest the mean arrival of release 1.1's ``phy_clk`` flops. Skew over all
 ``phy_clk`` registers went from 96.4 ps to 37.9 ps (eco-dev-3).
 
+A make call of the first equivalence attempt overrode the partition's source list, which rewrote the
+synthesis stamp, so that the next call built release 1.1's synthesis, floorplan and placement again. They
+came out the same (the clock tree's stamp, which hashes the placed DEF, did not move), and the ECO's checks
+now set only variables of their own.
+
 The repair moved 19 cells of release 1.1 to make room for its buffers, which the frozen placement fails.
 The ECO stage now locks every cell of release 1.1 from the start and checks after each step that none
 moved or changed size; it moved none in every later build.

@@ -64,20 +64,21 @@ RESTS_ON = {
 SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
-def sources(level, name, signoff_run=None):
+def sources(level, name, signoff_run=None, final=None, views=None, gds=None):
     """The file that a hand-off file is taken or written from, and how."""
     folder = LEVEL_FOLDERS[level]
-    final = f"build/{folder}/final"
+    final = final or f"build/{folder}/final"
+    views = views or "build/chan/views"
     stem = name[len(level):] if name.startswith(level) else name
     if name.startswith("slice_"):
         return f"views/{name}", "the project's estimated slice view, copied"
     if stem == ".gds":
-        return f"{final}/final.gds", "copied from the final stage of the layout flow"
+        return gds or f"{final}/final.gds", "copied from the final stage of the layout flow"
     if stem == ".v":
         return f"{final}/final.odb", "written from the final database without tap, fill and decoupling cells"
     if stem == ".lef":
         if level == "drumfish_chan":
-            return f"build/chan/views/{name}", "copied from the views that the top was built with"
+            return f"{views}/{name}", "copied from the views that the top was built with"
         return f"{final}/final.odb", "abstract written from the final database"
     corner = stem.split("_")[-1].split(".")[0]
     if stem.endswith(".sdc"):
@@ -87,11 +88,11 @@ def sources(level, name, signoff_run=None):
                 f"{MODES[mode]} at {CORNERS[corner]}, written on the netlist of the set with {spef}")
     if stem.endswith(".lib"):
         if level == "drumfish_chan":
-            return f"build/chan/views/{name}", f"{CORNERS[corner]}, copied from the views that the top was built with"
+            return f"{views}/{name}", f"{CORNERS[corner]}, copied from the views that the top was built with"
         spef = f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef" if signoff_run else f"{final}/final.spef"
         return f"{final}/final.odb", f"{CORNERS[corner]}, written from the final database with {spef}"
     if stem.endswith(".clocks"):
-        return f"build/chan/views/{name}", f"{CORNERS[corner]}, register clock arrivals beside the timing view"
+        return f"{views}/{name}", f"{CORNERS[corner]}, register clock arrivals beside the timing view"
     if stem.endswith(".spef"):
         if signoff_run:
             return (f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef",
@@ -140,6 +141,9 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVEL_FOLDERS))
     parser.add_argument("--folder", type=pathlib.Path)
     parser.add_argument("--build", type=pathlib.Path)
+    parser.add_argument("--final", help="the level's final layout folder, if not the build's own")
+    parser.add_argument("--views", help="the partition's views folder, if not the build's own")
+    parser.add_argument("--gds", help="the level's GDS, if not its final layout's")
     parser.add_argument("files", nargs="*", type=pathlib.Path)
     arguments = parser.parse_args()
 
@@ -160,7 +164,8 @@ def main():
         if not path.is_file() or path.stat().st_size == 0:
             missing.append(str(path))
             continue
-        source, how = sources(arguments.level, path.name, arguments.signoff_run)
+        source, how = sources(arguments.level, path.name, arguments.signoff_run, arguments.final, arguments.views,
+                              arguments.gds)
         source_path = pathlib.Path(source)
         if source.startswith("build/"):
             source_path = arguments.build / source[len("build/"):]
