@@ -123,11 +123,20 @@ $(ECO_VIEW_FILES): $(ECO_FINAL)/final.def flow/views.tcl flow/view_procs.tcl con
 eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py $(ECO_CHAN)/patch.rpt signoff/drumfish_chan_eco.frozen.toml
 
+# $(1) patch report, $(2) table written from it
+eco_frozen_compare = $(PYTHON) scripts/eco_frozen.py $(1) $(2) && diff signoff/drumfish_chan_eco.frozen.toml $(2) \
+    && echo "ECO FROZEN PASS: the committed table is this build's" \
+    || { echo "ECO FROZEN FAIL: the committed table differs from this build's"; exit 1; }
+
 check-eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py $(ECO_CHAN)/patch.rpt $(ECO_CHAN)/frozen.toml
-	diff signoff/drumfish_chan_eco.frozen.toml $(ECO_CHAN)/frozen.toml \
-	    && echo "ECO FROZEN PASS: the committed table is this build's" \
-	    || { echo "ECO FROZEN FAIL: the committed table differs from this build's"; exit 1; }
+	$(call eco_frozen_compare,$(ECO_CHAN)/patch.rpt,$(ECO_CHAN)/frozen.toml)
+
+# the same with one removed cell left out of the patch report
+.PHONY: check-eco-frozen-fails
+check-eco-frozen-fails: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
+	awk '/^  removed / && !dropped { dropped = 1; next } { print }' $(ECO_CHAN)/patch.rpt > $(ECO_CHAN)/patch_bad.rpt
+	@$(call must_fail,$(call eco_frozen_compare,$(ECO_CHAN)/patch_bad.rpt,$(ECO_CHAN)/frozen_bad.toml) \
+	    ,$(ECO_CHAN)/frozen_bad.log,ECO FROZEN,"ECO FROZEN FAIL")
 
 # the ECO's synthesized netlist against the patched RTL, with release 1.1's job
 # The routed ECO netlist is proved equal to this netlist by the sign-off command's equiv check.

@@ -16,6 +16,7 @@ HANDOFF_SIGNOFF_top   = $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_FINAL_chan ?= build/chan/final
 HANDOFF_FINAL_top  := build/top/final
 HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
+HANDOFF_TOP_GDS    ?= build/top/final/final.gds
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_CHAN := $(HANDOFF)/drumfish_chan
 HANDOFF_TOP  := $(HANDOFF)/drumfish_top
@@ -40,12 +41,14 @@ handoff:
 	$(MAKE) --no-print-directory final-chan
 	$(MAKE) --no-print-directory views-chan final-top
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory views-eco
+	$(MAKE) --no-print-directory views-eco gds-top-eco
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff-eco HANDOFF_FINAL_chan=$(ECO_FINAL) \
-	    HANDOFF_CHAN_VIEWS=$(ECO_VIEWS) HANDOFF_CHAN_SIGNOFF=$(HANDOFF_ECO_CHAN_SIGNOFF)
+	    HANDOFF_CHAN_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_GDS=$(ECO_TOP)/final.gds HANDOFF_CHAN_SIGNOFF=$(HANDOFF_ECO_CHAN_SIGNOFF) \
+	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_ECO_TOP_SIGNOFF)
 
-# the sign-off run of the ECO partition whose parasitics its hand-off takes
+# the sign-off runs of the ECO whose parasitics its hand-off takes
 HANDOFF_ECO_CHAN_SIGNOFF ?=
+HANDOFF_ECO_TOP_SIGNOFF  ?=
 
 handoff-views: $(HANDOFF_CHAN)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 
@@ -99,7 +102,7 @@ $(filter %.spef,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.spef: $(
     $(HANDOFF)/signoff_chan.pass
 	mkdir -p $(@D) && cp $(call handoff_spef,chan,$*) $@
 
-$(HANDOFF_TOP)/drumfish_top.gds: build/top/final/final.gds
+$(HANDOFF_TOP)/drumfish_top.gds: $(HANDOFF_TOP_GDS)
 	$(handoff_copy)
 
 $(filter %.spef,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.spef: build/top/final/final.spef \
@@ -146,8 +149,9 @@ $(HANDOFF_TOP)/drumfish_top_shift_%.sdc: $(HANDOFF_TOP)/drumfish_top.v $(HANDOFF
 # manifests: the source of every file and what the set rests on
 $(HANDOFF_CHAN)/manifest.txt: $(HANDOFF_CHAN_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_chan.pass
 	$(PYTHON) scripts/handoff_manifest.py --level drumfish_chan --folder $(@D) --build $(BUILD) \
+	  --final $(HANDOFF_FINAL_chan) --views $(HANDOFF_CHAN_VIEWS) \
 	  $(if $(HANDOFF_CHAN_SIGNOFF),--signoff-run $(HANDOFF_CHAN_SIGNOFF)) $(HANDOFF_CHAN_FILES)
 
 $(HANDOFF_TOP)/manifest.txt: $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_top.pass
-	$(PYTHON) scripts/handoff_manifest.py --level drumfish_top --folder $(@D) --build $(BUILD) \
+	$(PYTHON) scripts/handoff_manifest.py --level drumfish_top --folder $(@D) --build $(BUILD) --gds $(HANDOFF_TOP_GDS) \
 	  $(if $(HANDOFF_TOP_SIGNOFF),--signoff-run $(HANDOFF_TOP_SIGNOFF)) $(HANDOFF_TOP_FILES)
