@@ -124,9 +124,9 @@ eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py $(ECO_CHAN)/patch.rpt signoff/drumfish_chan_eco.frozen.toml
 
 # $(1) patch report, $(2) table written from it
-eco_frozen_compare = $(PYTHON) scripts/eco_frozen.py $(1) $(2) && diff signoff/drumfish_chan_eco.frozen.toml $(2) \
-    && echo "ECO FROZEN PASS: the committed table is this build's" \
-    || { echo "ECO FROZEN FAIL: the committed table differs from this build's"; exit 1; }
+eco_frozen_compare = { $(PYTHON) scripts/eco_frozen.py $(1) $(2) && diff signoff/drumfish_chan_eco.frozen.toml $(2) \
+    && echo "ECO FROZEN PASS: the committed table is this build's"; } \
+    || { echo "ECO FROZEN FAIL: the committed table differs from this build's"; false; }
 
 check-eco-frozen: $(ECO_CHAN)/edits.tcl scripts/eco_frozen.py
 	$(call eco_frozen_compare,$(ECO_CHAN)/patch.rpt,$(ECO_CHAN)/frozen.toml)
