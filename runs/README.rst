@@ -84,7 +84,7 @@ partition's first build of the second review's RTL, which failed only in crossin
 ``chan-signoff-3.rst``), top-mut and top-xing (the top's function checks and mutants, and its crossings
 alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of both levels, see
 ``flat-timing-1.rst``), and handoff-1 and handoff-2 (the hand-off views of both levels read back against each
-level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``).
+level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``), flat-eco-1 (flat timing of release 1.2, see ``eco-1.rst``), and handoff-eco-1 (release 1.2's hand-off set, with the sign-off parasitics of chan-eco-2 and top-eco-2).
 
 Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3), ``power-count-1.rst`` (chan-pwr-1, top-pwr-1), ``top-overflow-1.rst`` (top-grt-0 to top-grt-10), ``rc-correlation-2.rst`` (chan-rc6), ``stage-margins-2.rst`` (chan-fit-1, top-fit-1, chan-fit-2, top-fit-2), ``signoff-clean-2.rst`` (chan-run5, top-run4, flat-3, chan-rel2, top-rel2), ``eco-1.rst`` (eco-dev-1 to eco-dev-4, chan-eco-1, chan-eco-2, top-eco-1, top-eco-2, flat-eco-1).
 

@@ -127,3 +127,26 @@ power                           169.0 mW             169.7 mW
 IR drop                         1.48%                1.48%
 DRC markers (tool row)          2,666                2,666
 =============================== ==================== ====================
+
+Checks on the ECO's layouts
+---------------------------
+
+``make signoff-eco-checks`` passed on chan-eco-2 and top-eco-2. Flat timing of both levels (flat-eco-1)
+passed every case:
+
+.. code-block:: text
+
+   flat: clock phy_clk registers 50023 mean 526.3 earliest 508.8 latest 555.7 (u_chan2/u_regs.g_cmd_word[8].u_word.q[16]) skew 46.9
+   flat: worst setup slack 21.3 ps      (slow func)
+   flat: worst hold slack 4.7 ps        (fast func)
+   LATENCY PASS
+   SCAN COUNT drumfish_chan: 7857 scan flops, each on one chain
+   SCAN PASS every chain of drumfish_top
+   NESTED PINS PASS
+   Verdict: EQUIVALENT (exit 0)       (the ECO's synthesis against the patched RTL)
+   ECO FROZEN PASS: the committed table is this build's
+
+The latest registers at the top are the new command words, whose gates hang on leaf nets of the partition's
+tree; the skew of 46.9 ps stays within 100 ps and the latest insertion of 555.7 ps within 595 ps. Release
+1.2's hand-off set (handoff-eco-1) was written by ``make handoff-views`` on the ECO partition and the top's
+merged GDS with both sign-off runs' parasitics; ``make check-handoff`` was not run on it.
