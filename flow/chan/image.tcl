@@ -15,6 +15,17 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Blockages/*" visible true
+
+# cells only, with those that IMAGE_HIGHLIGHT names highlighted
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach pattern $::env(IMAGE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
 # an explicit area, because an offscreen window has no size of its own
 set block [ord::get_db_block]
 set die [$block getDieArea]
