@@ -160,5 +160,6 @@ $(ECO_EQ_DIR)/pass: $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqche
 .PHONY: image-eco
 image-eco: $(ECO_CHAN)/eco_cells.png
 
-$(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/eco_image.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/chan/eco_image.tcl
+$(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_HIGHLIGHT='eco_* u_regs.g_cmd_word* u_regs.u_mrw_* u_regs.u_mrr_*' \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/chan/image.tcl
