@@ -55,10 +55,13 @@ puts "ECO: [llength $eco_new_cells] cells added, [llength $eco_removed_cells] re
 
 # new cells start at the mean place of the placed cells that they connect to
 # Cells that touch only new cells take the mean of those, over a few rounds.
-set new_insts [lmap name $eco_new_cells { $block findInst $name }]
+set new_insts {}
+foreach name $eco_new_cells {
+  dict set new_insts [$block findInst $name] 1
+}
 set placed {}
 foreach round {1 2 3 4 5 6 7 8} {
-  foreach inst $new_insts {
+  foreach inst [dict keys $new_insts] {
     if {[dict exists $placed $inst]} {
       continue
     }
@@ -71,7 +74,7 @@ foreach round {1 2 3 4 5 6 7 8} {
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || ([lsearch -exact $new_insts $neighbour] >= 0 && ![dict exists $placed $neighbour])} {
+        if {$neighbour eq $inst || ([dict exists $new_insts $neighbour] && ![dict exists $placed $neighbour])} {
           continue
         }
         lassign [$neighbour getLocation] x y
@@ -88,8 +91,8 @@ foreach round {1 2 3 4 5 6 7 8} {
     }
   }
 }
-if {[dict size $placed] != [llength $new_insts]} {
-  utl::error FLW 931 "[expr {[llength $new_insts] - [dict size $placed]}] new cells connect to no placed cell"
+if {[dict size $placed] != [dict size $new_insts]} {
+  utl::error FLW 931 "[expr {[dict size $new_insts] - [dict size $placed]}] new cells connect to no placed cell"
 }
 
 # Release 1.1's cells are locked from here on, so that neither the legalizer nor the
@@ -100,16 +103,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# With spread set, the cells are first spread by global placement at the flow's density,
-# because the cells around the register file leave no room for the ECO's cells beside
-# their loads, and packed there they overflow the routing.
-proc place_only {spread} {
-  if {$spread} {
-    global_placement -incremental -density $::env(PLACE_DENSITY)
-  }
-  detailed_placement
-}
-place_only 1
+# The new cells are spread by global placement at the flow's density before they are
+# legalized, because the cells around the register file leave no room for them beside their
+# loads, and packed there they overflow the routing.
+global_placement -incremental -density $::env(PLACE_DENSITY)
+detailed_placement
 moved_cells placement
 
 # clock of a net: the port at the root of its tree, or the clock gate that drives it
@@ -149,6 +147,7 @@ proc nearest {inst candidates} {
 # stand at its depth of the tree; new flops without a gate join the nearest ungated leaf
 set old_gates {}
 set old_leaves {}
+set old_leaf_set {}
 dict for {name place} $start_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -159,6 +158,7 @@ dict for {name place} $start_cells {
     lappend old_gates $inst
   } elseif {[string match SDFH* $master] && [clock_source [[$inst findITerm CLK] getNet]] eq "phy_clk"} {
     lappend old_leaves $inst
+    dict set old_leaf_set $inst 1
   }
 }
 foreach name $eco_new_gates {
@@ -185,9 +185,8 @@ foreach name $eco_new_gates {
   lassign [$gate getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict set placed $buffer 1
 }
-place_only 0
+detailed_placement
 moved_cells "clock buffers"
 
 # clock arrival of each new gate's flops at the tree's mean
@@ -284,7 +283,7 @@ dict for {chain names} $chains {
       utl::error FLW 932 "chain $chain names $name, which the layout lacks"
     }
     if {[string match SDFH* [[$inst getMaster] getName]] && ![string match *stage2* $name]
-        && [lsearch -exact $old_leaves $inst] >= 0} {
+        && [dict exists $old_leaf_set $inst]} {
       lappend points $inst
     }
   }
@@ -347,7 +346,7 @@ set repaired 0
 foreach inst [$block getInsts] {
   incr repaired [expr {![dict exists $before [$inst getName]]}]
 }
-place_only 0
+detailed_placement
 moved_cells "repair placement"
 puts "ECO: $repaired repair cells placed"
 
