@@ -150,10 +150,7 @@ $(ECO_EQ_DIR)/pass: CHAN_SOURCES := $(ECO_CHAN_SOURCES)
 $(ECO_EQ_DIR)/pass: CHAN_SYNTH_DIR := $(ECO_SYNTH_DIR)
 $(ECO_EQ_DIR)/pass: $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqcheck_chan_x.txt tools/remove_port.tcl
 	$(call chan_equiv_setup,$(ECO_EQ_DIR))
-	tclsh tools/remove_port.tcl scan_out $(ECO_SYNTH_DIR)/synth.v $(ECO_EQ_DIR)/in/net.v
-	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	    || { grep -h "Verdict" run.log; exit 1; }
-	@grep -h "Verdict" $(ECO_EQ_DIR)/run.log
+	$(call chan_equiv_run,$(ECO_EQ_DIR),$(ECO_SYNTH_DIR)/synth.v)
 	touch $@
 
 # a picture of the ECO partition's cells, the ECO's own highlighted

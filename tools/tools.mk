@@ -61,12 +61,17 @@ grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/findings.txt | LC_ALL=C 
 cp -r $(CHAN_SYNTH_DIR)/hints $(1)/in/hints
 endef
 
+# the job in $(1) on a copy of the netlist $(2) without scan_out; only exit 0 passes
+define chan_equiv_run
+tclsh tools/remove_port.tcl scan_out $(2) $(1)/in/net.v
+cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+    || { grep -h "Verdict" run.log; exit 1; }
+@grep -h "Verdict" $(1)/run.log
+endef
+
 $(CHAN_EQ_DIR)/pass: $(STAMPS)/equiv-chan.sum
 	$(call chan_equiv_setup,$(CHAN_EQ_DIR))
-	tclsh tools/remove_port.tcl scan_out $(CHAN_LAST_NETLIST) $(CHAN_EQ_DIR)/in/net.v
-	cd "$$(realpath $(CHAN_EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	    || { grep -h "Verdict" run.log; exit 1; }
-	@grep -h "Verdict" $(CHAN_EQ_DIR)/run.log
+	$(call chan_equiv_run,$(CHAN_EQ_DIR),$(CHAN_LAST_NETLIST))
 	touch $@
 
 # The check must find a difference in a copy of the last netlist with the gate before lane 0's
