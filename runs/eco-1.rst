@@ -50,7 +50,7 @@ clock gate enables matched to release 1.1 nets that differed only on rare writes
 register as changed wherever new registers reach it through logic, copies cones down to registers, ports
 and macro pins, and reuses only routed gates of the same kind on the same inputs. With that patch the
 synthesized netlist proves equal to the patched RTL in 8 s, and the sign-off command proves the routed
-netlist equal to the synthesized one and to the RTL (run chan-eco-1). eqcheck's own proof of the routed
+netlist equal to the synthesized one and to the RTL (run chan-eco-1). The equivalence checker's own proof of the routed
 netlist against the RTL found neither a difference nor a proof in 1,500 s, so the project's check proves
 the synthesized netlist and the sign-off command the step from there.
 
