@@ -2,13 +2,23 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DELETE_ON_ERROR:
 
-BUILD := build
+# speed grade: empty for the LPDDR5X-8533 grade of releases 1.1 and 1.2; GRADE=9600 builds the
+# LPDDR5X-9600 grade in a folder of its own, from its own constraints, flow settings and sign-off
+# configurations (tools/grade.mk runs any target so as TARGET-9600)
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
 STAMPS := $(BUILD)/stamps
 TECH_DIR := $(BUILD)/tech
+# the project's scripts find the set-up of the build folder through it
+export TECH_DIR
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-CHAN_SOURCES := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
-TOP_SOURCES := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# The grade's sources are release 1.2's, patched in its build folder (tools/eco.mk).
+RTL_CHAN_SOURCES := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
+RTL_TOP_SOURCES := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+CHAN_SOURCES = $(if $(GRADE),$(ECO_CHAN_SOURCES),$(RTL_CHAN_SOURCES))
+TOP_SOURCES = $(if $(GRADE),$(ECO_TOP_SOURCES),$(RTL_TOP_SOURCES))
 CHAN_SYNTH_NETLIST := $(BUILD)/chan/synth/synth.v
 TOP_SYNTH_NETLIST := $(BUILD)/top/synth/synth.v
 
@@ -51,17 +61,23 @@ floorplan-chan place-chan:
 endif
 
 # A stage runs again only when the content of its inputs or its settings change: each stamp is
-# rewritten only then, so its date moves only then.
+# rewritten only then, so its date moves only then. Paths stand relative to the checkout, so that
+# a checkout in another folder finds the same stamps. The stamps are brought up to date under
+# make -n too, which then lists only the stages that would run; a stamp whose inputs are not
+# built yet is left as it is there.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 $(STAMPS)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(STAGE_INPUTS_$*)) && echo '$(STAGE_SETTINGS_$*)'; } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	+@mkdir -p $(@D); inputs="$(sort $(patsubst $(CURDIR)/%,%,$(STAGE_INPUTS_$*)))"; \
+	    if test -n "$(DRY_RUN)" && ! ls $$inputs > /dev/null 2>&1; then echo "$*: inputs not built yet"; exit 0; fi; \
+	    { sha256sum $$inputs && echo '$(subst $(CURDIR)/,,$(STAGE_SETTINGS_$*))'; } > $@.new \
+	    || { rm -f $@.new; exit 1; }; \
+	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 FORCE:
 
 # flat timing of both levels from the sign-off runs' netlists and parasitics
-FLAT_CHAN_RUN ?= build/signoff/drumfish_chan
-FLAT_TOP_RUN ?= build/signoff/drumfish_top
+FLAT_CHAN_RUN ?= build/signoff/drumfish_chan$(GRADE_SUFFIX)
+FLAT_TOP_RUN ?= build/signoff/drumfish_top$(GRADE_SUFFIX)
 FLAT_DIR := $(BUILD)/flat
 FLAT_CASES := slow:SS:func fast:FF:func slow:SS:shift fast:FF:shift typical:TT:func
 .PHONY: flat-timing flat-timing-fails
@@ -103,10 +119,10 @@ SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check
 .PHONY: signoff signoff-chan signoff-top
 
 signoff-chan: final-chan
-	signoff run signoff/drumfish_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/drumfish_chan$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top
-	signoff run signoff/drumfish_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/drumfish_top$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-chan-eco: eco-chan
 	signoff run signoff/drumfish_chan_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -132,16 +148,29 @@ signoff-eco-checks:
 	    || failed="$$failed $$check"; done; \
 	    if test -n "$$failed"; then echo "signoff-eco-checks: failed:$$failed"; exit 1; fi
 
-# release 1.1's database and sign-off first, then the ECO's, the partition before the top
-signoff:
+# one grade's levels and checks in its build folder, the partition before the top
+.PHONY: signoff-levels
+signoff-levels:
 	@failed=""; \
 	    $(MAKE) --no-print-directory signoff-chan || failed="$$failed signoff-chan"; \
 	    $(MAKE) --no-print-directory views-chan signoff-top || failed="$$failed signoff-top"; \
 	    for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    if test -n "$$failed"; then echo "signoff-levels$(GRADE_SUFFIX): failed:$$failed"; exit 1; fi
+
+# release 1.1's database and sign-off first, then the ECO's, then the LPDDR5X-9600 grade's
+signoff:
+	@failed=""; \
+	    $(MAKE) --no-print-directory signoff-levels || failed="$$failed signoff-levels"; \
 	    $(MAKE) --no-print-directory signoff-chan-eco || failed="$$failed signoff-chan-eco"; \
 	    $(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco"; \
 	    $(MAKE) --no-print-directory signoff-eco-checks || failed="$$failed signoff-eco-checks"; \
+	    $(MAKE) --no-print-directory signoff-levels-9600 || failed="$$failed signoff-levels-9600"; \
 	    if test -n "$$failed"; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
+
+# the LPDDR5X-9600 grade: any target in the grade's build folder, from its own constraints,
+# settings and configurations, as TARGET-9600
+%-9600:
+	@$(MAKE) --no-print-directory $* GRADE=9600
 
 # the top's SPEF with the wire to one partition's phy_clk pin made 100 times heavier
 flat-timing-fails: $(TECH_DIR)/tech.tcl
@@ -161,7 +190,7 @@ flat-lag-fails: $(TECH_DIR)/tech.tcl
 
 # the top's DRC markers that stand on the SRAM power pins inside the partitions, whose GDS
 # leaves the SRAMs empty at the top (signoff/pending, drumfish_top:drc)
-TOP_SIGNOFF_RUN ?= build/signoff/drumfish_top
+TOP_SIGNOFF_RUN ?= build/signoff/drumfish_top$(GRADE_SUFFIX)
 NESTED_PINS_ARGS = --report $(TOP_SIGNOFF_RUN)/report.json --top-def $(TOP_SIGNOFF_RUN)/layout/final.def \
     --chan-def $(FLAT_CHAN_RUN)/layout/final.def --sram-lef $(PLATFORM)/lef/fakeram_256x64.lef
 .PHONY: check-nested-pins check-nested-pins-fails

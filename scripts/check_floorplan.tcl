@@ -1,6 +1,9 @@
 # openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_DEF set to the placed
-# DEF and CHECK_CONFIG to the flow settings of the partition
+# DEF and CHECK_CONFIG to the flow settings of the partition: one file, or a release's file and
+# a grade's after it, whose settings then stand
 set root [file normalize [file join [file dirname [info script]] ..]]
+# the technology set-up of the build folder that make names, the release's by default
+set tech_dir [file join $root [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]]
 set failures 0
 
 proc fail {message} {
@@ -28,8 +31,11 @@ proc read_make {path} {
   return $values
 }
 
-set tech_make [read_make $root/build/tech/tech.mk]
-set settings [read_make $::env(CHECK_CONFIG)]
+set tech_make [read_make $tech_dir/tech.mk]
+set settings [dict create]
+foreach path $::env(CHECK_CONFIG) {
+  set settings [dict merge $settings [read_make $path]]
+}
 proc setting {name} {
   global settings tech_make
   if {![dict exists $settings $name]} {
@@ -48,7 +54,7 @@ proc setting {name} {
 }
 
 # design
-source $root/build/tech/tech.tcl
+source $tech_dir/tech.tcl
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(sram_lef)] {
   read_lef $lef
@@ -120,10 +126,19 @@ set target [setting CORE_UTILIZATION]
 if {$target ne 52} {
   fail "flow setting CORE_UTILIZATION is $target, not 52"
 }
-if {abs($start - 52.0) <= 2.0} {
-  pass [format "utilization at start %.1f%%, after placement %.1f%%, %d cells" $start $placed [llength $cells]]
+# A speed grade in the same outline states its own starting figure and a ceiling.
+set stated 52.0
+set ceiling ""
+if {[dict exists $settings CHAN_START_UTILIZATION]} {
+  set stated [setting CHAN_START_UTILIZATION]
+  set ceiling [setting CHAN_START_UTILIZATION_MAX]
+}
+if {abs($start - $stated) > 2.0} {
+  fail [format "utilization at start %.1f%%, not within 2 points of %s%%" $start $stated]
+} elseif {$ceiling ne "" && $start > $ceiling} {
+  fail [format "utilization at start %.1f%%, above the grade's %s%%" $start $ceiling]
 } else {
-  fail [format "utilization at start %.1f%%, not within 2 points of 52%%" $start]
+  pass [format "utilization at start %.1f%%, after placement %.1f%%, %d cells" $start $placed [llength $cells]]
 }
 
 # SRAM macros

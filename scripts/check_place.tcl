@@ -3,6 +3,8 @@
 # for hardened blocks. Exit 1 on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply pin.
 set root [file normalize [file join [file dirname [info script]] ..]]
+# the technology set-up of the build folder that make names, the release's by default
+set tech_dir [file join $root [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]]
 set failures 0
 
 proc fail {message} {
@@ -12,7 +14,7 @@ proc fail {message} {
 }
 
 # design
-source $root/build/tech/tech.tcl
+source $tech_dir/tech.tcl
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(sram_lef)] {
   read_lef $lef

@@ -1,5 +1,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-source $root/build/tech/tech.tcl
+# the technology set-up of the build folder that make names, the release's by default
+set tech_dir [file join $root [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]]
+source $tech_dir/tech.tcl
 set layout $::env(RC_DEF)
 set spef $::env(RC_SPEF)
 set report $::env(RC_REPORT)

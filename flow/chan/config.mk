@@ -4,7 +4,9 @@ export PLATFORM        = asap7
 
 CHAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CHAN_FLOW := $(CHAN_ROOT)/flow
-include $(CHAN_ROOT)/build/tech/tech.mk
+# a speed grade (GRADE on make's command line) builds in a folder of its own
+CHAN_BUILD_DIR := $(CHAN_ROOT)/build$(if $(GRADE),/$(GRADE))
+include $(CHAN_BUILD_DIR)/tech/tech.mk
 
 # libraries and corners
 export ASAP7_USE_VT   = LVT SLVT
@@ -29,8 +31,8 @@ export MAX_ROUTING_LAYER     = $(TECH_PARTITION_MAX_LAYER)
 
 # netlist and constraints
 # scan_en and scan_mode stay free in the layout, so that shift paths get hold repair.
-export SYNTH_NETLIST_FILES ?= $(CHAN_ROOT)/build/chan/synth/synth.v
-export SDC_FILE            ?= $(CHAN_ROOT)/constraints/chan_func.sdc
+export SYNTH_NETLIST_FILES ?= $(CHAN_BUILD_DIR)/chan/synth/synth.v
+export SDC_FILE            ?= $(CHAN_ROOT)/constraints/chan_func$(if $(GRADE),_$(GRADE)).sdc
 export SDC_SCAN_FREE        = 1
 
 # floorplan

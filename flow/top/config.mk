@@ -4,9 +4,11 @@ export PLATFORM        = asap7
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow
-TOP_CHAN_VIEWS := $(TOP_ROOT)/build/chan/views
+# a speed grade (GRADE on make's command line) builds in a folder of its own
+TOP_BUILD_DIR  := $(TOP_ROOT)/build$(if $(GRADE),/$(GRADE))
+TOP_CHAN_VIEWS := $(TOP_BUILD_DIR)/chan/views
 
-include $(TOP_ROOT)/build/tech/tech.mk
+include $(TOP_BUILD_DIR)/tech/tech.mk
 
 # libraries and corners
 # The partitions are hardened blocks, read through their abstract and one timing view a corner.
@@ -37,8 +39,8 @@ export MAX_ROUTING_LAYER     = $(TECH_TOP_MAX_LAYER)
 
 # netlist and constraints
 # scan_en and scan_mode stay free in the layout, so that shift paths get hold repair.
-export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/top/synth/synth.v
-export SDC_FILE            ?= $(TOP_ROOT)/constraints/top_func.sdc
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD_DIR)/top/synth/synth.v
+export SDC_FILE            ?= $(TOP_ROOT)/constraints/top_func$(if $(GRADE),_$(GRADE)).sdc
 export SDC_SCAN_FREE        = 1
 export TOP_SDC_FILE        := $(SDC_FILE)
 
@@ -179,4 +181,4 @@ export TOP_ROUTED_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 # cell stays empty in the top's GDS. The kit's SRAM abstract inside it has no layout.
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/top/final_report.tcl
 export GDS_ALLOW_EMPTY       = fakeram_256x64|drumfish_chan
-export ADDITIONAL_GDS        = $(wildcard $(TOP_ROOT)/build/chan/final/final.gds)
+export ADDITIONAL_GDS        = $(wildcard $(TOP_BUILD_DIR)/chan/final/final.gds)

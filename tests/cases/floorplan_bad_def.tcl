@@ -1,7 +1,9 @@
 # openroad -exit -no_init tests/cases/floorplan_bad_def.tcl, with DEF_FILE set to the
 # placed DEF and BAD_DEF_FILE to the copy with one SRAM rotated and one DFI pin moved south
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-source $root/build/tech/tech.tcl
+# the technology set-up of the build folder that make names, the release's by default
+set tech_dir [file join $root [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]]
+source $tech_dir/tech.tcl
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(sram_lef)] {
   read_lef $lef

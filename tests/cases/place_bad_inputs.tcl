@@ -1,7 +1,9 @@
 # openroad -exit -no_init tests/cases/place_bad_inputs.tcl, with DEF_FILE and SDC_FILE set to
 # the placed DEF and its constraints, and BAD_DEF_FILE and BAD_SDC_FILE to the copies
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-source $root/build/tech/tech.tcl
+# the technology set-up of the build folder that make names, the release's by default
+set tech_dir [file join $root [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]]
+source $tech_dir/tech.tcl
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(sram_lef)] {
   read_lef $lef

@@ -1,0 +1,4 @@
+# the top at the LPDDR5X-9600 speed grade: release 1.1's settings, with the grade's own where
+# it differs; make passes GRADE=9600, which points the build folder, the partition's views and
+# the constraints to the grade's
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
