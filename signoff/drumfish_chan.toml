@@ -1,4 +1,4 @@
-include = ["signoff/drumfish_chan.limits.toml", "signoff/drumfish_chan.common.toml"]
+include = ["signoff/drumfish_chan.limits.toml", "signoff/drumfish_chan.common.toml", "signoff/drumfish_chan.grade_8533.toml"]
 design = "designs/drumfish_chan.json"
 
 [files]

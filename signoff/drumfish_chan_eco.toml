@@ -1,4 +1,4 @@
-include = ["signoff/drumfish_chan.limits.toml", "signoff/drumfish_chan.common.toml", "signoff/drumfish_chan_eco.frozen.toml"]
+include = ["signoff/drumfish_chan.limits.toml", "signoff/drumfish_chan.common.toml", "signoff/drumfish_chan.grade_8533.toml", "signoff/drumfish_chan_eco.frozen.toml"]
 design = "build/eco/src/designs/drumfish_chan.json"
 
 # release 1.2: release 1.1's routed partition with the ECO of the programmable training

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/top_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
@@ -21,15 +13,6 @@ load_ff = 4
 name = "irq"
 modes = ["func"]
 output_ns = [0.0, 4.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# scan ports stand on the north edge with the dfi
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

@@ -1,0 +1,19 @@
+# the LPDDR5X-8533 grade of releases 1.1 and 1.2: its constraints and the scan ports' functional
+# budgets; the other functional budgets stand in the limits
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top_shift.sdc"]
+
+# scan ports stand on the north edge with the dfi
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
