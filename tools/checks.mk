@@ -123,7 +123,7 @@ check-scan-count-fails: $(SCAN_DIR)/chan.v $(SCAN_CHAN_CHAINS)
 	    ,$(SCAN_COUNT_DIR)/chan_renamed.log,of $(SCAN_COUNT_DIR)/chan_renamed.txt is not in)
 
 # flow figures of the partition against a sign-off run of the same layout
-CHAN_SIGNOFF_RUN ?= build/signoff/drumfish_chan
+CHAN_SIGNOFF_RUN ?= build/signoff/drumfish_chan$(GRADE_SUFFIX)
 .PHONY: check-rc-chan check-rc-chan-fails check-margins-chan check-margins-fails
 
 check-rc-chan: $(CHAN_BUILD)/final/final.def
@@ -140,7 +140,7 @@ check-margins-fails: $(CHAN_BUILD)/final/final.def
 	@$(call must_fail,$(PYTHON) scripts/check_margins.py --config tests/cases/margins_bad.mk --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins_bad.log,MARGINS,"placement optimistic by" "clock tree pessimistic by")
 
 # the same figures of the top against its own sign-off run
-TOP_MARGINS_RUN ?= build/signoff/drumfish_top
+TOP_MARGINS_RUN ?= build/signoff/drumfish_top$(GRADE_SUFFIX)
 .PHONY: check-margins-top check-margins-top-fails
 
 check-margins-top: $(TOP_BUILD)/final/final.def

@@ -2,19 +2,22 @@
 # The patch in eco/ is applied to a copy of the sources. Release 1.1's RTL, scripts and
 # database stay as they are, and every ECO file stands under build/eco.
 ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := $(CHAN_SOURCES) $(sort $(wildcard rtl/top/*.sv)) $(wildcard tb/*/*) doc/interface.rst \
+# A speed grade's sources are the ECO's, with the grade's own patches from grade/GRADE/ applied
+# after it, in the grade's build folder; its design descriptions get the grade's period.
+ECO_SRC     := $(if $(GRADE),$(BUILD)/src,$(ECO_DIR)/src)
+GRADE_PATCHES := $(if $(GRADE),$(sort $(wildcard grade/$(GRADE)/*.patch)))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(GRADE_PATCHES)
+ECO_COPIED  := $(RTL_CHAN_SOURCES) $(sort $(wildcard rtl/top/*.sv)) $(wildcard tb/*/*) doc/interface.rst \
     designs/drumfish_chan.json designs/drumfish_top.json
 ECO_ADDED   :=
-ECO_CHAN_SOURCES := $(addprefix $(ECO_SRC)/,$(sort $(CHAN_SOURCES) $(ECO_ADDED)))
-ECO_TOP_SOURCES  := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+ECO_CHAN_SOURCES := $(addprefix $(ECO_SRC)/,$(sort $(RTL_CHAN_SOURCES) $(ECO_ADDED)))
+ECO_TOP_SOURCES  := $(addprefix $(ECO_SRC)/,$(RTL_TOP_SOURCES))
 ECO_CHAN    := $(ECO_DIR)/chan
 
 .PHONY: eco-src synth-eco eco-chan views-eco signoff-chan-eco signoff-top-eco
 
 # patched sources
-STAGE_INPUTS_eco-src = $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py
+STAGE_INPUTS_eco-src = $(ECO_PATCHES) $(ECO_COPIED) scripts/eco_designs.py $(if $(GRADE),scripts/grade_designs.py)
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(STAMPS)/eco-src.sum
@@ -24,6 +27,7 @@ $(ECO_SRC)/applied: $(STAMPS)/eco-src.sum
 	cp --parents -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_designs.py $(ECO_SRC) $(ECO_SRC)/designs/*.json
+	$(if $(GRADE),$(PYTHON) scripts/grade_designs.py $(GRADE) $(ECO_SRC)/designs/*.json)
 	touch $@
 
 # synthesis of the patched partition, with release 1.1's script
@@ -160,3 +164,8 @@ image-eco: $(ECO_CHAN)/eco_cells.png
 $(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_HIGHLIGHT='eco_* u_regs.g_cmd_word* u_regs.u_mrw_* u_regs.u_mrr_*' \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/chan/image.tcl
+
+# a speed grade synthesizes and proves its patched sources
+ifneq ($(GRADE),)
+$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum: | $(ECO_SRC)/applied
+endif

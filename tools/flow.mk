@@ -1,10 +1,12 @@
 LAYPNR   ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 
-CHAN_BUILD   := build/chan
+CHAN_BUILD   := $(BUILD)/chan
 CHAN_NETLIST ?= $(CHAN_BUILD)/synth/synth.v
-CHAN_SDC     ?= constraints/chan_func.sdc
-CHAN_CONFIG  := flow/chan/config.mk
+CHAN_SDC     ?= constraints/chan_func$(GRADE_SUFFIX).sdc
+CHAN_CONFIG  := flow/chan/config$(GRADE_SUFFIX).mk
+# a grade's settings file includes the release's, and both count
+CHAN_CONFIG_FILES := $(sort flow/chan/config.mk $(CHAN_CONFIG))
 CHAN_WORK    := $(abspath $(CHAN_BUILD))/orfs
 CHAN_RESULTS := $(CHAN_WORK)/results/asap7/drumfish_chan/base
 
@@ -12,7 +14,7 @@ CHAN_ORFS = $(MAKE) --no-print-directory -C $(CHAN_WORK) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(abspath $(CHAN_CONFIG)) WORK_HOME=$(CHAN_WORK) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(CHAN_NETLIST)) SDC_FILE=$(abspath $(CHAN_SDC))
 
-CHAN_FLOORPLAN_SOURCES := build/tech/tech.mk $(CHAN_CONFIG) $(addprefix flow/, chan/floorplan.tcl \
+CHAN_FLOORPLAN_SOURCES := $(TECH_DIR)/tech.mk $(CHAN_CONFIG_FILES) $(addprefix flow/, chan/floorplan.tcl \
   chan/pins.tcl chan/pdn.tcl scan_swap.tcl)
 
 chan_views = ODB_FILE=$(1) DEF_FILE=$(2) $(3) $(LAYPNR) -exit -no_init tools/hooks/write_views.tcl
@@ -70,7 +72,7 @@ check-place-chan-fails: $(CHAN_BUILD)/placed.def
 	grep -q "^FAIL supply pin scan_lockup0/VDD is not on a POWER net" $(CHAN_BUILD)/bad_place_check.log
 
 check-floorplan-chan: $(CHAN_BUILD)/placed.def
-	CHECK_DEF=$< CHECK_CONFIG=$(CHAN_CONFIG) $(OPENROAD) -exit -no_init -no_splash \
+	CHECK_DEF=$< CHECK_CONFIG='$(CHAN_CONFIG_FILES)' $(OPENROAD) -exit -no_init -no_splash \
 	  scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design with one SRAM rotated and one DFI pin
@@ -78,7 +80,7 @@ check-floorplan-chan: $(CHAN_BUILD)/placed.def
 check-floorplan-chan-fails: $(CHAN_BUILD)/placed.def
 	DEF_FILE=$< BAD_DEF_FILE=$(CHAN_BUILD)/bad_floorplan.def $(OPENROAD) -exit -no_init -no_splash \
 	  tests/cases/floorplan_bad_def.tcl > $(CHAN_BUILD)/bad_floorplan.log 2>&1
-	CHECK_DEF=$(CHAN_BUILD)/bad_floorplan.def CHECK_CONFIG=$(CHAN_CONFIG) $(OPENROAD) -exit -no_init \
+	CHECK_DEF=$(CHAN_BUILD)/bad_floorplan.def CHECK_CONFIG='$(CHAN_CONFIG_FILES)' $(OPENROAD) -exit -no_init \
 	  -no_splash scripts/check_floorplan.tcl > $(CHAN_BUILD)/bad_floorplan.log 2>&1; test $$? -eq 1
 	grep -q "FAIL pat0 is placed R0, not MY" $(CHAN_BUILD)/bad_floorplan.log
 	grep -q "dfi_wrdata\[0\] (south)" $(CHAN_BUILD)/bad_floorplan.log
@@ -119,7 +121,7 @@ CHAN_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(CHAN_LAYOUT) -f $(FLOW_HOME
 # the router's version and the settings of one stage, as they stand in the flow settings,
 # continued lines joined
 CHAN_LAYPNR_VERSION = $(shell $(LAYPNR) --version)
-chan_stage_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(CHAN_CONFIG) | grep -E '^export +($(1)) ')
+chan_stage_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(CHAN_CONFIG_FILES) | grep -E '^export +($(1)) ')
 
 STAGE_INPUTS_chan-cts = $(CHAN_BUILD)/placed.def flow/chan/cts_prepare.tcl flow/chan/cts.tcl flow/chan/port_budgets.tcl \
   flow/chan/reports.tcl flow/supplies.tcl $(CHAN_SDC)

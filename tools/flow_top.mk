@@ -5,18 +5,18 @@ OPENROAD ?= $(shell command -v openroad)
 # They are written from the partition's routed database with its extracted wires once it
 # exists, and until then from its placed database or its floorplan. Each timing view has a
 # session of its own.
-CHAN_VIEWS     := build/chan/views
-CHAN_FINAL_DB  := build/chan/final/final.odb
-CHAN_VIEW_DB   ?= $(firstword $(wildcard $(CHAN_FINAL_DB) build/chan/placed.odb) build/chan/floorplan.odb)
-CHAN_VIEW_SPEF ?= $(if $(filter $(CHAN_FINAL_DB),$(CHAN_VIEW_DB)),build/chan/final/final.spef)
+CHAN_VIEWS     := $(BUILD)/chan/views
+CHAN_FINAL_DB  := $(BUILD)/chan/final/final.odb
+CHAN_VIEW_DB   ?= $(firstword $(wildcard $(CHAN_FINAL_DB) $(BUILD)/chan/placed.odb) $(BUILD)/chan/floorplan.odb)
+CHAN_VIEW_SPEF ?= $(if $(filter $(CHAN_FINAL_DB),$(CHAN_VIEW_DB)),$(BUILD)/chan/final/final.spef)
 CHAN_LEF       := $(CHAN_VIEWS)/drumfish_chan.lef
 CHAN_SLOW_VIEW ?= $(CHAN_VIEWS)/drumfish_chan_slow.lib
 CHAN_FAST_VIEW := $(CHAN_VIEWS)/drumfish_chan_fast.lib
 CHAN_TYP_VIEW  := $(CHAN_VIEWS)/drumfish_chan_typical.lib
 CHAN_VIEW_FILES := $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) $(CHAN_TYP_VIEW)
 
-chan_view = mkdir -p $(@D) && TECH_TCL=build/tech/tech.tcl VIEW=$(1) VIEW_DB=$(CHAN_VIEW_DB) \
-  VIEW_SPEF=$(CHAN_VIEW_SPEF) VIEW_SDC=constraints/chan_func.sdc VIEW_FILE=$@ \
+chan_view = mkdir -p $(@D) && TECH_TCL=$(TECH_DIR)/tech.tcl VIEW=$(1) VIEW_DB=$(CHAN_VIEW_DB) \
+  VIEW_SPEF=$(CHAN_VIEW_SPEF) VIEW_SDC=$(CHAN_SDC) VIEW_FILE=$@ \
   $(LAYPNR) -exit -no_init flow/views.tcl \
   > $@.log 2>&1 || { tail -20 $@.log; exit 1; }; tail -1 $@.log
 
@@ -24,7 +24,7 @@ chan_view = mkdir -p $(@D) && TECH_TCL=build/tech/tech.tcl VIEW=$(1) VIEW_DB=$(C
 
 views-chan: $(CHAN_VIEW_FILES)
 
-$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) flow/views.tcl flow/view_procs.tcl constraints/chan_func.sdc build/tech/tech.tcl
+$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) flow/views.tcl flow/view_procs.tcl $(CHAN_SDC) $(TECH_DIR)/tech.tcl
 
 $(CHAN_LEF):
 	$(call chan_view,lef)
@@ -42,10 +42,11 @@ $(CHAN_TYP_VIEW):
 $(STAMPS)/synth-top.sum: | $(CHAN_SLOW_VIEW)
 
 # top layout
-TOP_BUILD   := build/top
+TOP_BUILD   := $(BUILD)/top
 TOP_NETLIST ?= $(TOP_BUILD)/synth/synth.v
-TOP_SDC     ?= constraints/top_func.sdc
-TOP_CONFIG  := flow/top/config.mk
+TOP_SDC     ?= constraints/top_func$(GRADE_SUFFIX).sdc
+TOP_CONFIG  := flow/top/config$(GRADE_SUFFIX).mk
+TOP_CONFIG_FILES := $(sort flow/top/config.mk $(TOP_CONFIG))
 TOP_WORK    := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/drumfish_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/drumfish_top/base
@@ -58,7 +59,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC))
 
-TOP_FLOORPLAN_SOURCES := build/tech/tech.mk $(TOP_CONFIG) $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) \
+TOP_FLOORPLAN_SOURCES := $(TECH_DIR)/tech.mk $(TOP_CONFIG_FILES) $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) \
   $(addprefix flow/, top/floorplan.tcl top/pins.tcl top/pdn.tcl \
   top/pdn_release.tcl top/scan_swap.tcl scan_swap.tcl)
 
@@ -122,7 +123,7 @@ top_quiet = printf 'read_db %s\nset_signoff_parts -noise_cures 0\nwrite_db %s\n'
   $(LAYPNR) -exit -no_init $(1).tcl > $(1).log 2>&1 || { tail -5 $(1).log; exit 1; }
 
 # settings of the flow as they stand in the flow settings, continued lines joined
-top_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(TOP_CONFIG) | grep -E '^export +($(1)) ')
+top_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(TOP_CONFIG_FILES) | grep -E '^export +($(1)) ')
 TOP_LAYPNR_VERSION = $(shell $(LAYPNR) --version)
 
 TOP_VIEWS := $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) $(CHAN_VIEWS)/drumfish_chan_slow.clocks \

@@ -2,7 +2,11 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file normalize [lindex $argv 0]]
 set sources [lrange $argv 1 end]
-source $root/build/tech/tech.tcl
+# the technology set-up and constraints come from the make include, as the release's by default
+proc from_env {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+source [file join $root [from_env SYNTH_TECH_TCL build/tech/tech.tcl]]
 source $root/tools/synth_common.tcl
 file mkdir $out
 set_thread_count 4
@@ -23,7 +27,7 @@ set_clock_gating -cells $tech(clock_gate) -not_behind_gates
 
 # design
 read_rtl -top drumfish_chan {*}$sources
-read_sdc -read_dir /opt/signoff $root/constraints/chan_func.sdc
+read_sdc -read_dir /opt/signoff [file join $root [from_env SYNTH_SDC constraints/chan_func.sdc]]
 keep_reset_bypass
 
 synthesize -stages $out/stages

@@ -3,7 +3,11 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file normalize [lindex $argv 0]]
 set partition_view [lindex $argv 1]
 set sources [lrange $argv 2 end]
-source $root/build/tech/tech.tcl
+# the technology set-up and constraints come from the make include, as the release's by default
+proc from_env {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+source [file join $root [from_env SYNTH_TECH_TCL build/tech/tech.tcl]]
 source $root/tools/synth_common.tcl
 file mkdir $out
 set_thread_count 4
@@ -38,7 +42,7 @@ if {$partition_view eq "none"} {
 } else {
     read_rtl -top drumfish_top {*}$top_sources
 }
-read_sdc -read_dir /opt/signoff $root/constraints/top_func.sdc
+read_sdc -read_dir /opt/signoff [file join $root [from_env SYNTH_SDC constraints/top_func.sdc]]
 keep_reset_bypass
 
 synthesize -stages $out/stages

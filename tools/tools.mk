@@ -8,16 +8,22 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version; $(POPPY) --v
 # slow-corner libraries of the technology set-up, read when a recipe runs
 tech_list = $$(sed -n 's/^TECH_$(1) := //p' $(TECH_DIR)/tech.mk)
 
+# the technology set-up and constraints that a synthesis script reads, $(1) the constraints
+synth_env = SYNTH_TECH_TCL=$(TECH_DIR)/tech.tcl SYNTH_SDC=$(1)
+
+# the partition's ports, which the top's synthesis reads with the partition a black box
+CHAN_PORTS_RTL = $(if $(GRADE),$(ECO_SRC)/rtl/chan/drumfish_chan.sv,rtl/chan/drumfish_chan.sv)
+
 # partition synthesis
 CHAN_SYNTH_DIR := $(BUILD)/chan/synth
-STAGE_INPUTS_synth-chan = $(CHAN_SOURCES) constraints/chan_func.sdc tools/synth_chan.tcl tools/synth_common.tcl \
+STAGE_INPUTS_synth-chan = $(CHAN_SOURCES) $(CHAN_SDC) tools/synth_chan.tcl tools/synth_common.tcl \
     $(TECH_FILES) /opt/signoff/sdc.tcl
 STAGE_SETTINGS_synth-chan = $(TOOL_VERSIONS)
 $(STAMPS)/synth-chan.sum: | $(TECH_DIR)/tech.tcl
 
 $(CHAN_SYNTH_NETLIST): $(STAMPS)/synth-chan.sum
 	@mkdir -p $(CHAN_SYNTH_DIR)
-	$(GATESYN) tools/synth_chan.tcl $(CHAN_SYNTH_DIR) $(CHAN_SOURCES) > $(CHAN_SYNTH_DIR)/synth.log 2>&1 \
+	$(call synth_env,$(CHAN_SDC)) $(GATESYN) tools/synth_chan.tcl $(CHAN_SYNTH_DIR) $(CHAN_SOURCES) > $(CHAN_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(CHAN_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(CHAN_SYNTH_DIR)/synth.log
 	@cat $(CHAN_SYNTH_DIR)/vt.rpt
@@ -25,14 +31,14 @@ $(CHAN_SYNTH_NETLIST): $(STAMPS)/synth-chan.sum
 # top synthesis: the partition is a black box until its slow-corner view is named by CHAN_SLOW_VIEW
 TOP_SYNTH_DIR := $(BUILD)/top/synth
 CHAN_SLOW_VIEW ?=
-STAGE_INPUTS_synth-top = $(TOP_SOURCES) rtl/chan/drumfish_chan.sv $(CHAN_SLOW_VIEW) constraints/top_func.sdc \
+STAGE_INPUTS_synth-top = $(TOP_SOURCES) $(CHAN_PORTS_RTL) $(CHAN_SLOW_VIEW) $(TOP_SDC) \
     tools/synth_top.tcl tools/synth_common.tcl $(TECH_FILES) /opt/signoff/sdc.tcl
 STAGE_SETTINGS_synth-top = $(TOOL_VERSIONS)
 $(STAMPS)/synth-top.sum: | $(TECH_DIR)/tech.tcl
 
 $(TOP_SYNTH_NETLIST): $(STAMPS)/synth-top.sum
 	@mkdir -p $(TOP_SYNTH_DIR)
-	$(GATESYN) tools/synth_top.tcl $(TOP_SYNTH_DIR) $(or $(CHAN_SLOW_VIEW),none) $(TOP_SOURCES) rtl/chan/drumfish_chan.sv \
+	$(call synth_env,$(TOP_SDC)) $(GATESYN) tools/synth_top.tcl $(TOP_SYNTH_DIR) $(or $(CHAN_SLOW_VIEW),none) $(TOP_SOURCES) $(CHAN_PORTS_RTL) \
 	    > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(TOP_SYNTH_DIR)/synth.log
 	@cat $(TOP_SYNTH_DIR)/vt.rpt
