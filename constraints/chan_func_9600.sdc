@@ -52,13 +52,12 @@ set dfi_in_budget [expr {$dfi_budget + 105}]
 set slice_in_budget [expr {470 + $top_port_path}]
 set slice_out_budget [expr {420 + $top_port_path}]
 
-# The bus is registered at the hub, 714 um from the farthest partition. The top's first routed
-# run measured about 450 ps of repeated M6 wire to it at SS, which the first estimate of 300 ps
-# missed. Each side also allows the 100 ps skew budget of phy_clk between hub and partition.
-set bus_wire 450
-set hub_skew 100
-set bc_budget [expr {70 + $bus_wire + $hub_skew}]
-set cl_budget [expr {$bus_wire + 60 + 20 + $hub_skew}]
+# The bus keeps its cycles, so its period is split between the levels from the top's measured
+# arrivals at the grade. The top's trial route brought broadcast data to the farthest partition
+# 550 ps after its mean clock arrival, and 30 ps more cover sign-off's extraction. Collect data
+# leaves the 8533 grade's 630 ps to the top, which used 567 ps of it.
+set bc_budget [expr {550 + 30}]
+set cl_budget 630
 
 # dfi, north edge
 set dfi_in [get_ports -filter "direction == input" dfi_*]

@@ -33,12 +33,12 @@ output_ns = [0.0, 0.465]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# bus budgets come from the farthest partition, about 714 um from the hub, with the wire
-# delay measured on the top's first routed run
+# bus budgets come from the farthest partition, with the top's arrivals measured on the
+# grade's trial route
 [[timing.port]]
 name = "bc_*"
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.0, 0.580]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

@@ -2,3 +2,12 @@
 # it differs; make passes GRADE=9600, which points the build folder, the partition's views and
 # the constraints to the grade's
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# bus budgets at the grade, split from the trial's arrivals (see the partition's constraints)
+export TOP_BUS_INPUT_BUDGET = 580
+
+# stage margins (ps)
+# Release 1.1's placement and tree margins lie in the check's window at the grade. Global
+# route does not repair, and reads the grade's dfi input paths about 40 ps worse than
+# sign-off, so only its margin is fitted again.
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -28
