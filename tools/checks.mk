@@ -127,14 +127,18 @@ CHAN_SIGNOFF_RUN ?= build/signoff/drumfish_chan$(GRADE_SUFFIX)
 .PHONY: check-rc-chan check-rc-chan-fails check-margins-chan check-margins-fails
 
 check-rc-chan: $(CHAN_BUILD)/final/final.def
-	@$(call judged,RC_DEF=$< RC_SPEF=$(CHAN_SIGNOFF_RUN)/parasitics/SS.spef RC_SIGNOFF_REPORT=$(CHAN_SIGNOFF_RUN)/report.json RC_REPORT=$(CHAN_BUILD)/rc_correlation.rpt $(OPENROAD) -exit -no_init -no_splash scripts/rc_correlation.tcl,$(CHAN_BUILD)/rc_correlation.log,RC CORRELATION)
+	@$(call judged,RC_SDC=$(CHAN_SDC) RC_DEF=$< RC_SPEF=$(CHAN_SIGNOFF_RUN)/parasitics/SS.spef RC_SIGNOFF_REPORT=$(CHAN_SIGNOFF_RUN)/report.json RC_REPORT=$(CHAN_BUILD)/rc_correlation.rpt $(OPENROAD) -exit -no_init -no_splash scripts/rc_correlation.tcl,$(CHAN_BUILD)/rc_correlation.log,RC CORRELATION)
 
 check-rc-chan-fails: $(CHAN_BUILD)/final/final.def
 	$(PYTHON) tests/cases/rc_scaled_spef.py $(CHAN_SIGNOFF_RUN)/parasitics/SS.spef $(CHAN_BUILD)/rc_scaled.spef 2
 	@$(call must_fail,RC_DEF=$< RC_SPEF=$(CHAN_BUILD)/rc_scaled.spef RC_REPORT=$(CHAN_BUILD)/rc_scaled.rpt $(OPENROAD) -exit -no_init -no_splash scripts/rc_correlation.tcl,$(CHAN_BUILD)/rc_scaled.log,RC CORRELATION,"RC CORRELATION FAIL: largest difference +")
 
+# the build folder's stage reports and settings, the release's or a grade's
+CHAN_MARGIN_INPUTS = --config $(CHAN_CONFIG) --placement $(CHAN_BUILD)/placed_slack.rpt \
+    --clock-tree $(CHAN_BUILD)/reports/4_cts_slack.rpt --global-route $(CHAN_BUILD)/reports/5_grt_slack.rpt
+
 check-margins-chan: $(CHAN_BUILD)/final/final.def
-	@$(call judged,$(PYTHON) scripts/check_margins.py --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins.log,MARGINS)
+	@$(call judged,$(PYTHON) scripts/check_margins.py $(CHAN_MARGIN_INPUTS) --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins.log,MARGINS)
 
 check-margins-fails: $(CHAN_BUILD)/final/final.def
 	@$(call must_fail,$(PYTHON) scripts/check_margins.py --config tests/cases/margins_bad.mk --signoff $(CHAN_SIGNOFF_RUN)/report.json --layout $<,$(CHAN_BUILD)/margins_bad.log,MARGINS,"placement optimistic by" "clock tree pessimistic by")
@@ -143,8 +147,11 @@ check-margins-fails: $(CHAN_BUILD)/final/final.def
 TOP_MARGINS_RUN ?= build/signoff/drumfish_top$(GRADE_SUFFIX)
 .PHONY: check-margins-top check-margins-top-fails
 
+TOP_MARGIN_INPUTS = --config $(TOP_CONFIG) --placement $(TOP_BUILD)/placed.rpt \
+    --clock-tree $(TOP_BUILD)/reports/4_cts_slack.rpt --global-route $(TOP_BUILD)/reports/5_grt_slack.rpt
+
 check-margins-top: $(TOP_BUILD)/final/final.def
-	@$(call judged,$(PYTHON) scripts/check_margins.py --level top --signoff $(TOP_MARGINS_RUN)/report.json --layout $<,$(TOP_BUILD)/margins.log,MARGINS)
+	@$(call judged,$(PYTHON) scripts/check_margins.py --level top $(TOP_MARGIN_INPUTS) --signoff $(TOP_MARGINS_RUN)/report.json --layout $<,$(TOP_BUILD)/margins.log,MARGINS)
 
 check-margins-top-fails: $(TOP_BUILD)/final/final.def
 	@$(call must_fail,$(PYTHON) scripts/check_margins.py --level top --config tests/cases/margins_top_bad.mk --signoff $(TOP_MARGINS_RUN)/report.json --layout $<,$(TOP_BUILD)/margins_bad.log,MARGINS,"placement pessimistic by" "global route optimistic by")
