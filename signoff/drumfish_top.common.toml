@@ -73,20 +73,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped after the floorplan and stitched by location after global placement; its two scan outputs are tied low in the RTL"
 
-[power]
-workload = "test=workload,seed=1"
-# the bump grid of the plan (IR drop): each supply's bumps 40 um apart in rows at 20 and 60 um,
-# VDD from x = 20 um and VSS from x = 40 um; each bump lands on the two M9 straps under it,
-# 1.6 um either side of its column, so it feeds each of them at one point
-sources.VDD = [
-    ["M9", 18.4, 20.0], ["M9", 21.6, 20.0], ["M9", 58.4, 20.0], ["M9", 61.6, 20.0], ["M9", 98.4, 20.0], ["M9", 101.6, 20.0], ["M9", 138.4, 20.0], ["M9", 141.6, 20.0], ["M9", 178.4, 20.0], ["M9", 181.6, 20.0], ["M9", 218.4, 20.0], ["M9", 221.6, 20.0], ["M9", 258.4, 20.0], ["M9", 261.6, 20.0], ["M9", 298.4, 20.0], ["M9", 301.6, 20.0], ["M9", 338.4, 20.0], ["M9", 341.6, 20.0], ["M9", 378.4, 20.0], ["M9", 381.6, 20.0], ["M9", 418.4, 20.0], ["M9", 421.6, 20.0], ["M9", 458.4, 20.0], ["M9", 461.6, 20.0], ["M9", 498.4, 20.0], ["M9", 501.6, 20.0], ["M9", 538.4, 20.0], ["M9", 541.6, 20.0], ["M9", 578.4, 20.0], ["M9", 581.6, 20.0], ["M9", 618.4, 20.0], ["M9", 621.6, 20.0], ["M9", 658.4, 20.0], ["M9", 661.6, 20.0], ["M9", 698.4, 20.0], ["M9", 701.6, 20.0], ["M9", 738.4, 20.0], ["M9", 741.6, 20.0], ["M9", 778.4, 20.0], ["M9", 781.6, 20.0], ["M9", 818.4, 20.0], ["M9", 821.6, 20.0], ["M9", 858.4, 20.0], ["M9", 861.6, 20.0], ["M9", 898.4, 20.0], ["M9", 901.6, 20.0], ["M9", 938.4, 20.0], ["M9", 941.6, 20.0], ["M9", 978.4, 20.0], ["M9", 981.6, 20.0], ["M9", 1018.4, 20.0], ["M9", 1021.6, 20.0], ["M9", 1058.4, 20.0], ["M9", 1061.6, 20.0], ["M9", 1098.4, 20.0], ["M9", 1101.6, 20.0], ["M9", 1138.4, 20.0], ["M9", 1141.6, 20.0], ["M9", 1178.4, 20.0], ["M9", 1181.6, 20.0], ["M9", 1218.4, 20.0], ["M9", 1221.6, 20.0], ["M9", 1258.4, 20.0], ["M9", 1261.6, 20.0], ["M9", 1298.4, 20.0], ["M9", 1301.6, 20.0], ["M9", 1338.4, 20.0], ["M9", 1341.6, 20.0], ["M9", 1378.4, 20.0], ["M9", 1381.6, 20.0], ["M9", 1418.4, 20.0], ["M9", 1421.6, 20.0], ["M9", 1458.4, 20.0], ["M9", 1461.6, 20.0], ["M9", 1498.4, 20.0], ["M9", 1501.6, 20.0], ["M9", 1538.4, 20.0], ["M9", 1541.6, 20.0], ["M9", 1578.4, 20.0], ["M9", 1581.6, 20.0], ["M9", 1618.4, 20.0], ["M9", 1621.6, 20.0],
-    ["M9", 18.4, 60.0], ["M9", 21.6, 60.0], ["M9", 58.4, 60.0], ["M9", 61.6, 60.0], ["M9", 98.4, 60.0], ["M9", 101.6, 60.0], ["M9", 138.4, 60.0], ["M9", 141.6, 60.0], ["M9", 178.4, 60.0], ["M9", 181.6, 60.0], ["M9", 218.4, 60.0], ["M9", 221.6, 60.0], ["M9", 258.4, 60.0], ["M9", 261.6, 60.0], ["M9", 298.4, 60.0], ["M9", 301.6, 60.0], ["M9", 338.4, 60.0], ["M9", 341.6, 60.0], ["M9", 378.4, 60.0], ["M9", 381.6, 60.0], ["M9", 418.4, 60.0], ["M9", 421.6, 60.0], ["M9", 458.4, 60.0], ["M9", 461.6, 60.0], ["M9", 498.4, 60.0], ["M9", 501.6, 60.0], ["M9", 538.4, 60.0], ["M9", 541.6, 60.0], ["M9", 578.4, 60.0], ["M9", 581.6, 60.0], ["M9", 618.4, 60.0], ["M9", 621.6, 60.0], ["M9", 658.4, 60.0], ["M9", 661.6, 60.0], ["M9", 698.4, 60.0], ["M9", 701.6, 60.0], ["M9", 738.4, 60.0], ["M9", 741.6, 60.0], ["M9", 778.4, 60.0], ["M9", 781.6, 60.0], ["M9", 818.4, 60.0], ["M9", 821.6, 60.0], ["M9", 858.4, 60.0], ["M9", 861.6, 60.0], ["M9", 898.4, 60.0], ["M9", 901.6, 60.0], ["M9", 938.4, 60.0], ["M9", 941.6, 60.0], ["M9", 978.4, 60.0], ["M9", 981.6, 60.0], ["M9", 1018.4, 60.0], ["M9", 1021.6, 60.0], ["M9", 1058.4, 60.0], ["M9", 1061.6, 60.0], ["M9", 1098.4, 60.0], ["M9", 1101.6, 60.0], ["M9", 1138.4, 60.0], ["M9", 1141.6, 60.0], ["M9", 1178.4, 60.0], ["M9", 1181.6, 60.0], ["M9", 1218.4, 60.0], ["M9", 1221.6, 60.0], ["M9", 1258.4, 60.0], ["M9", 1261.6, 60.0], ["M9", 1298.4, 60.0], ["M9", 1301.6, 60.0], ["M9", 1338.4, 60.0], ["M9", 1341.6, 60.0], ["M9", 1378.4, 60.0], ["M9", 1381.6, 60.0], ["M9", 1418.4, 60.0], ["M9", 1421.6, 60.0], ["M9", 1458.4, 60.0], ["M9", 1461.6, 60.0], ["M9", 1498.4, 60.0], ["M9", 1501.6, 60.0], ["M9", 1538.4, 60.0], ["M9", 1541.6, 60.0], ["M9", 1578.4, 60.0], ["M9", 1581.6, 60.0], ["M9", 1618.4, 60.0], ["M9", 1621.6, 60.0],
-]
-sources.VSS = [
-    ["M9", 38.4, 20.0], ["M9", 41.6, 20.0], ["M9", 78.4, 20.0], ["M9", 81.6, 20.0], ["M9", 118.4, 20.0], ["M9", 121.6, 20.0], ["M9", 158.4, 20.0], ["M9", 161.6, 20.0], ["M9", 198.4, 20.0], ["M9", 201.6, 20.0], ["M9", 238.4, 20.0], ["M9", 241.6, 20.0], ["M9", 278.4, 20.0], ["M9", 281.6, 20.0], ["M9", 318.4, 20.0], ["M9", 321.6, 20.0], ["M9", 358.4, 20.0], ["M9", 361.6, 20.0], ["M9", 398.4, 20.0], ["M9", 401.6, 20.0], ["M9", 438.4, 20.0], ["M9", 441.6, 20.0], ["M9", 478.4, 20.0], ["M9", 481.6, 20.0], ["M9", 518.4, 20.0], ["M9", 521.6, 20.0], ["M9", 558.4, 20.0], ["M9", 561.6, 20.0], ["M9", 598.4, 20.0], ["M9", 601.6, 20.0], ["M9", 638.4, 20.0], ["M9", 641.6, 20.0], ["M9", 678.4, 20.0], ["M9", 681.6, 20.0], ["M9", 718.4, 20.0], ["M9", 721.6, 20.0], ["M9", 758.4, 20.0], ["M9", 761.6, 20.0], ["M9", 798.4, 20.0], ["M9", 801.6, 20.0], ["M9", 838.4, 20.0], ["M9", 841.6, 20.0], ["M9", 878.4, 20.0], ["M9", 881.6, 20.0], ["M9", 918.4, 20.0], ["M9", 921.6, 20.0], ["M9", 958.4, 20.0], ["M9", 961.6, 20.0], ["M9", 998.4, 20.0], ["M9", 1001.6, 20.0], ["M9", 1038.4, 20.0], ["M9", 1041.6, 20.0], ["M9", 1078.4, 20.0], ["M9", 1081.6, 20.0], ["M9", 1118.4, 20.0], ["M9", 1121.6, 20.0], ["M9", 1158.4, 20.0], ["M9", 1161.6, 20.0], ["M9", 1198.4, 20.0], ["M9", 1201.6, 20.0], ["M9", 1238.4, 20.0], ["M9", 1241.6, 20.0], ["M9", 1278.4, 20.0], ["M9", 1281.6, 20.0], ["M9", 1318.4, 20.0], ["M9", 1321.6, 20.0], ["M9", 1358.4, 20.0], ["M9", 1361.6, 20.0], ["M9", 1398.4, 20.0], ["M9", 1401.6, 20.0], ["M9", 1438.4, 20.0], ["M9", 1441.6, 20.0], ["M9", 1478.4, 20.0], ["M9", 1481.6, 20.0], ["M9", 1518.4, 20.0], ["M9", 1521.6, 20.0], ["M9", 1558.4, 20.0], ["M9", 1561.6, 20.0], ["M9", 1598.4, 20.0], ["M9", 1601.6, 20.0],
-    ["M9", 38.4, 60.0], ["M9", 41.6, 60.0], ["M9", 78.4, 60.0], ["M9", 81.6, 60.0], ["M9", 118.4, 60.0], ["M9", 121.6, 60.0], ["M9", 158.4, 60.0], ["M9", 161.6, 60.0], ["M9", 198.4, 60.0], ["M9", 201.6, 60.0], ["M9", 238.4, 60.0], ["M9", 241.6, 60.0], ["M9", 278.4, 60.0], ["M9", 281.6, 60.0], ["M9", 318.4, 60.0], ["M9", 321.6, 60.0], ["M9", 358.4, 60.0], ["M9", 361.6, 60.0], ["M9", 398.4, 60.0], ["M9", 401.6, 60.0], ["M9", 438.4, 60.0], ["M9", 441.6, 60.0], ["M9", 478.4, 60.0], ["M9", 481.6, 60.0], ["M9", 518.4, 60.0], ["M9", 521.6, 60.0], ["M9", 558.4, 60.0], ["M9", 561.6, 60.0], ["M9", 598.4, 60.0], ["M9", 601.6, 60.0], ["M9", 638.4, 60.0], ["M9", 641.6, 60.0], ["M9", 678.4, 60.0], ["M9", 681.6, 60.0], ["M9", 718.4, 60.0], ["M9", 721.6, 60.0], ["M9", 758.4, 60.0], ["M9", 761.6, 60.0], ["M9", 798.4, 60.0], ["M9", 801.6, 60.0], ["M9", 838.4, 60.0], ["M9", 841.6, 60.0], ["M9", 878.4, 60.0], ["M9", 881.6, 60.0], ["M9", 918.4, 60.0], ["M9", 921.6, 60.0], ["M9", 958.4, 60.0], ["M9", 961.6, 60.0], ["M9", 998.4, 60.0], ["M9", 1001.6, 60.0], ["M9", 1038.4, 60.0], ["M9", 1041.6, 60.0], ["M9", 1078.4, 60.0], ["M9", 1081.6, 60.0], ["M9", 1118.4, 60.0], ["M9", 1121.6, 60.0], ["M9", 1158.4, 60.0], ["M9", 1161.6, 60.0], ["M9", 1198.4, 60.0], ["M9", 1201.6, 60.0], ["M9", 1238.4, 60.0], ["M9", 1241.6, 60.0], ["M9", 1278.4, 60.0], ["M9", 1281.6, 60.0], ["M9", 1318.4, 60.0], ["M9", 1321.6, 60.0], ["M9", 1358.4, 60.0], ["M9", 1361.6, 60.0], ["M9", 1398.4, 60.0], ["M9", 1401.6, 60.0], ["M9", 1438.4, 60.0], ["M9", 1441.6, 60.0], ["M9", 1478.4, 60.0], ["M9", 1481.6, 60.0], ["M9", 1518.4, 60.0], ["M9", 1521.6, 60.0], ["M9", 1558.4, 60.0], ["M9", 1561.6, 60.0], ["M9", 1598.4, 60.0], ["M9", 1601.6, 60.0],
-]
-
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]

@@ -17,3 +17,7 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# the workload run of the grade's bench
+[power]
+workload = "test=workload,seed=1"

@@ -11,3 +11,8 @@ export TOP_BUS_INPUT_BUDGET = 580
 # route does not repair, and reads the grade's dfi input paths about 40 ps worse than
 # sign-off, so only its margin is fitted again.
 export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -28
+
+# power grid
+# Four M9 straps under each bump column, in place of two, for the grade's higher current
+# (plan, Power and IR drop at the grade); the sign-off configuration feeds each at the bump.
+export TOP_M9_OFFSETS = -4.6 -1.6 1.6 4.6

@@ -11,9 +11,12 @@ foreach obstruction [$block getObstructions] {
 puts "pdn: $removed temporary M6 blockages removed"
 
 # east M9 straps
-# Each bump column's west M9 strap, its pin and its V8 arrays are copied 2 x TOP_M9_SPLIT east.
+# Each bump column's west M9 strap, its pin and its V8 arrays are copied to the column's
+# other strap offsets: 2 x TOP_M9_SPLIT east, or those of TOP_M9_OFFSETS.
 set dbu [$block getDbUnitsPerMicron]
-set shift [expr {round(2 * $::env(TOP_M9_SPLIT) * $dbu)}]
+set m9_offsets [expr {[info exists ::env(TOP_M9_OFFSETS)] ? $::env(TOP_M9_OFFSETS) : \
+  [list -$::env(TOP_M9_SPLIT) $::env(TOP_M9_SPLIT)]}]
+set shifts [lmap offset [lrange $m9_offsets 1 end] {expr {round(($offset - [lindex $m9_offsets 0]) * $dbu)}}]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -31,20 +34,25 @@ foreach net_name {VDD VSS} {
         lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    foreach strap $straps {
-      lassign $strap x1 y1 x2 y2
-      odb::dbSBox_create $swire $m9 [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 STRIPE
-      incr copied
-    }
-    foreach entry $vias {
-      lassign $entry via x y
-      odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+    foreach shift $shifts {
+      foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        odb::dbSBox_create $swire $m9 [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 STRIPE
+        incr copied
+      }
+      foreach entry $vias {
+        lassign $entry via x y
+        odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+      }
     }
   }
   set port [lindex [$net getBTerms] 0]
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getName] eq "M9"} {
+      if {[[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      foreach shift $shifts {
         set twin [odb::dbBPin_create $port]
         odb::dbBox_create $twin $m9 [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]
         $twin setPlacementStatus FIRM

@@ -183,7 +183,9 @@ foreach inst $partitions {
 }
 
 # supplies
-# Every M9 strap stands under a bump of its own supply, one on each side of the column.
+# Every M9 strap stands under a bump of its own supply, at one of the column's offsets.
+set m9_offsets [expr {[info exists ::env(TOP_M9_OFFSETS)] ? $::env(TOP_M9_OFFSETS) : \
+  [list -$::env(TOP_M9_SPLIT) $::env(TOP_M9_SPLIT)]}]
 foreach net {VDD VSS} bump [list $::env(TOP_VDD_BUMP_X) $::env(TOP_VSS_BUMP_X)] {
   set off_bump 0
   set count 0
@@ -192,13 +194,14 @@ foreach net {VDD VSS} bump [list $::env(TOP_VDD_BUMP_X) $::env(TOP_VSS_BUMP_X)] 
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         incr count
         set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set offset [expr {fmod($centre - $bump + $::env(TOP_M9_SPLIT), $::env(TOP_BUMP_PITCH))}]
-        set twin [expr {fmod($centre - $bump - $::env(TOP_M9_SPLIT), $::env(TOP_BUMP_PITCH))}]
-        set near {}
-        foreach value [list $offset $twin] {
-          lappend near [expr {abs($value) < 0.001 || abs(abs($value) - $::env(TOP_BUMP_PITCH)) < 0.001}]
+        set near 0
+        foreach offset $m9_offsets {
+          set value [expr {fmod($centre - $bump - $offset, $::env(TOP_BUMP_PITCH))}]
+          if {abs($value) < 0.001 || abs(abs($value) - $::env(TOP_BUMP_PITCH)) < 0.001} {
+            set near 1
+          }
         }
-        if {![lindex $near 0] && ![lindex $near 1]} {
+        if {!$near} {
           incr off_bump
         }
       }
