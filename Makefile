@@ -7,6 +7,7 @@ SHELL := /bin/bash
 # configurations (tools/grade.mk runs any target so as TARGET-9600)
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_PERIOD_NS := $(if $(filter 9600,$(GRADE)),0.8333)
 BUILD := build$(if $(GRADE),/$(GRADE))
 STAMPS := $(BUILD)/stamps
 TECH_DIR := $(BUILD)/tech
@@ -84,7 +85,7 @@ FLAT_CASES := slow:SS:func fast:FF:func slow:SS:shift fast:FF:shift typical:TT:f
 
 # $(1) corner, $(2) mode, $(3) the top's SPEF, $(4) the partition's SPEF
 flat_sta = TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-    FLAT_SDC="constraints/top_$(2).sdc constraints/flat_crossings.sdc" \
+    FLAT_SDC="constraints/top_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc constraints/flat_crossings.sdc" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
     FLAT_TOP_SPEF=$(3) FLAT_CHAN_SPEF=$(4) sta -no_init -exit scripts/flat_timing.tcl
 
@@ -102,7 +103,7 @@ flat-timing: $(TECH_DIR)/tech.tcl
 .PHONY: check-clock-latency check-clock-latency-fails
 
 check-clock-latency:
-	@$(call judged,$(PYTHON) scripts/check_clock_latency.py --flat $(FLAT_DIR),$(FLAT_DIR)/latency.log,LATENCY)
+	@$(call judged,$(PYTHON) scripts/check_clock_latency.py --flat $(FLAT_DIR) $(if $(GRADE),--grade $(GRADE)),$(FLAT_DIR)/latency.log,LATENCY)
 
 check-clock-latency-fails:
 	sed 's/^``phy_clk``  *SS  *\([0-9.]*\) ps/``phy_clk``  SS  1\1 ps/' doc/integration.rst > $(FLAT_DIR)/integration_bad.rst
@@ -116,6 +117,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing check-clock-latency check-x-chan check-x-top check-scan-chan check-scan-top \
     check-late-ack check-vt check-rc-chan check-margins-chan check-margins-top check-nested-pins \
     equiv-chan
+# a grade's placed partition is held to its own starting utilization as well
+GRADE_CHECKS := $(if $(GRADE),check-floorplan-chan)
 .PHONY: signoff signoff-chan signoff-top
 
 signoff-chan: final-chan
@@ -154,7 +157,7 @@ signoff-levels:
 	@failed=""; \
 	    $(MAKE) --no-print-directory signoff-chan || failed="$$failed signoff-chan"; \
 	    $(MAKE) --no-print-directory views-chan signoff-top || failed="$$failed signoff-top"; \
-	    for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	    for check in $(SIGNOFF_CHECKS) $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	    if test -n "$$failed"; then echo "signoff-levels$(GRADE_SUFFIX): failed:$$failed"; exit 1; fi
 
 # release 1.1's database and sign-off first, then the ECO's, then the LPDDR5X-9600 grade's

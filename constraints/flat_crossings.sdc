@@ -1,6 +1,8 @@
 # the partitions' own crossings in the top's clock names, read after the top's constraints
-# for flat timing across both levels; bounds and reasons as in the partition's constraints
-set crossing_bound [expr {937.5 - 25 - 20 - 80}]
+# for flat timing across both levels; bounds and reasons as in the partition's constraints, at
+# the functional period of the grade that the top's constraints set
+set phy_period [get_property [get_clocks phy_clk] period]
+set crossing_bound [expr {$phy_period - 25 - 20 - 80}]
 set shift [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"}]
 set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
 
@@ -8,7 +10,7 @@ set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_trig
 if {$shift} {
     set reset_bound [expr {0.4 * 10000 + 10000}]
 } else {
-    set reset_bound [expr {2 * 937.5}]
+    set reset_bound [expr {2 * $phy_period}]
 }
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports phy_rst_n] -through [get_pins u_chan*/phy_rst_n]
 

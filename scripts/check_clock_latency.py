@@ -10,17 +10,18 @@ import re
 import sys
 from pathlib import Path
 
-ROW = re.compile(r"^``phy_clk``\s+(SS|TT|FF)\s+(\d+(?:\.\d+)?) ps\s+(\d+(?:\.\d+)?) ps\s*$")
+# a speed grade's rows name the grade after the clock
+ROW = re.compile(r"^``phy_clk``\s+(?:(\d{4})\s+)?(SS|TT|FF)\s+(\d+(?:\.\d+)?) ps\s+(\d+(?:\.\d+)?) ps\s*$")
 MEAN = re.compile(r"^flat: clock phy_clk registers (\d+) mean (-?\d+(?:\.\d+)?) ")
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 
 
-def stated(notes):
+def stated(notes, grade):
     figures = {}
     for line in notes.read_text().splitlines():
         match = ROW.match(line.strip())
-        if match:
-            figures[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        if match and match.group(1) == grade:
+            figures[match.group(2)] = (float(match.group(3)), float(match.group(4)))
     return figures
 
 
@@ -38,13 +39,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--notes", type=Path, default=Path("doc/integration.rst"))
     parser.add_argument("--flat", type=Path, default=Path("build/flat"))
+    parser.add_argument("--grade", help="the speed grade's rows, such as 9600; default: the 8533 grade's")
     args = parser.parse_args()
 
-    figures = stated(args.notes)
+    figures = stated(args.notes, args.grade)
     failed = False
     for corner in CORNERS:
         if corner not in figures:
-            print(f"LATENCY FAIL {corner}: no phy_clk latency row in {args.notes}")
+            print(f"LATENCY FAIL {corner}: no phy_clk latency row{' of grade ' + args.grade if args.grade else ''} in {args.notes}")
             failed = True
             continue
         latency, tolerance = figures[corner]
