@@ -158,12 +158,16 @@ check-margins-top-fails: $(TOP_BUILD)/final/final.def
 
 # the top's bus master with one partition's acknowledge forced late, a bench of its own
 # because the sign-off bench may not reach inside the design
+# A grade runs the bench on its patched copy of the sources, at its own period.
 LATE_ACK_SEEDS := 1 2
+LATE_ACK_ROOT = $(if $(GRADE),$(ECO_SRC),.)
+LATE_ACK_PERIOD = $(if $(GRADE),+period_ns=$(GRADE_PERIOD_NS))
 .PHONY: check-late-ack
 check-late-ack:
 	@mkdir -p $(CHECKS_DIR)/late_ack
-	@for seed in $(LATE_ACK_SEEDS); do $(call judged,$(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files_ack.f \
-	    --top drumfish_top_ack_tb --seed $$seed +test=late_ack +seed=$$seed,$(CHECKS_DIR)/late_ack/seed$$seed.log,BENCH); done
+	@for seed in $(LATE_ACK_SEEDS); do $(call judged,(cd $(LATE_ACK_ROOT) && $(POPPY) sim --threads 2 --build-threads 2 \
+	    -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed $$seed +test=late_ack +seed=$$seed $(LATE_ACK_PERIOD)) \
+	    ,$(CHECKS_DIR)/late_ack/seed$$seed.log,BENCH); done
 
 # scan shift through every chain of the top, with the partitions' final netlist in each instance
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final/final.v

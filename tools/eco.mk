@@ -8,6 +8,7 @@ ECO_SRC     := $(if $(GRADE),$(BUILD)/src,$(ECO_DIR)/src)
 GRADE_PATCHES := $(if $(GRADE),$(sort $(wildcard grade/$(GRADE)/*.patch)))
 ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(GRADE_PATCHES)
 ECO_COPIED  := $(RTL_CHAN_SOURCES) $(sort $(wildcard rtl/top/*.sv)) $(wildcard tb/*/*) doc/interface.rst \
+    $(if $(GRADE),$(sort $(wildcard models/*.v))) \
     designs/drumfish_chan.json designs/drumfish_top.json
 ECO_ADDED   :=
 ECO_CHAN_SOURCES := $(addprefix $(ECO_SRC)/,$(sort $(RTL_CHAN_SOURCES) $(ECO_ADDED)))
@@ -167,5 +168,5 @@ $(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/image.tcl
 
 # a speed grade synthesizes and proves its patched sources
 ifneq ($(GRADE),)
-$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum: | $(ECO_SRC)/applied
+$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum check-late-ack: | $(ECO_SRC)/applied
 endif

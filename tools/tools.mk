@@ -45,7 +45,8 @@ $(TOP_SYNTH_NETLIST): $(STAMPS)/synth-top.sum
 
 # partition equivalence: the flow's last netlist against the RTL, in functional mode with the scan outputs removed
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder on in/.
-CHAN_LAST_NETLIST ?= $(CHAN_SYNTH_NETLIST)
+# A grade's routed netlist is proved directly: eqcheck settles it in seconds (run grade-equiv-1).
+CHAN_LAST_NETLIST ?= $(if $(GRADE),$(CHAN_BUILD)/final/final.v,$(CHAN_SYNTH_NETLIST))
 CHAN_EQ_DIR := $(BUILD)/chan/equiv
 STAGE_INPUTS_equiv-chan = $(CHAN_LAST_NETLIST) $(CHAN_SOURCES) $(wildcard $(CHAN_SYNTH_DIR)/hints/*) \
     tools/eqcheck_chan.yaml tools/eqcheck_chan_x.txt tools/remove_port.tcl $(TECH_FILES)
