@@ -17,6 +17,24 @@ drumfish_chan,setup_slack_ns,0.029113
 drumfish_chan,synth_cells,22002
 drumfish_chan,timed_endpoints,32916
 drumfish_chan,wire_length_um,223326
+drumfish_chan_9600,bench_cycles,2112
+drumfish_chan_9600,bench_rd_gbps,172.807
+drumfish_chan_9600,bench_workload_end_ns,1977
+drumfish_chan_9600,bench_workload_start_ns,217.1
+drumfish_chan_9600,bench_wr_gbps,172.807
+drumfish_chan_9600,cell_area_um2,4864.15
+drumfish_chan_9600,core_area_um2,13310.4
+drumfish_chan_9600,die_area_um2,13871.5
+drumfish_chan_9600,excepted_endpoints,484
+drumfish_chan_9600,exceptions,18
+drumfish_chan_9600,hold_slack_ns,0.00459
+drumfish_chan_9600,max_delays_ns,4.7083
+drumfish_chan_9600,period_ns,0.8333
+drumfish_chan_9600,power_mw,22.7359
+drumfish_chan_9600,setup_slack_ns,0.021718
+drumfish_chan_9600,synth_cells,23011
+drumfish_chan_9600,timed_endpoints,34366
+drumfish_chan_9600,wire_length_um,233692
 drumfish_chan_eco,bench_cycles,2112
 drumfish_chan_eco,bench_rd_gbps,153.6
 drumfish_chan_eco,bench_workload_end_ns,2224.2
