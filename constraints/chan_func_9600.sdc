@@ -100,9 +100,11 @@ set_input_delay {*}$phy -min 0 [get_ports {scan_en scan_mode}]
 
 # crossings
 # One phy_clk period less setup (25 ps), the rclk tree's lag behind phy_clk at the FIFO and 80 ps
-# that a lane at the minimum read offset of 2 keeps for drift. Flat timing measures the lag at
-# -23.7 ps (SS) and -10.3 ps (FF) and fails above the 20 ps allowed here.
-set crossing_bound [expr {$phy_period - 25 - 20 - 80}]
+# that a lane at the minimum read offset of 2 keeps for drift. The grade's own trees lag by up to
+# 31.3 ps at SS in flat timing (run flat-9600-1), so the lag takes 40 ps of the period here, and
+# the FIFO paths, with over 400 ps to spare, the rest.
+set lag_allowance 40
+set crossing_bound [expr {$phy_period - 25 - $lag_allowance - 80}]
 
 # lane 0 FIFO entries and restart marker into phy_clk: bounded, not timed as synchronous
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rclk0] -to [get_clocks phy_clk]

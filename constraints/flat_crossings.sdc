@@ -2,7 +2,8 @@
 # for flat timing across both levels; bounds and reasons as in the partition's constraints, at
 # the functional period of the grade that the top's constraints set
 set phy_period [get_property [get_clocks phy_clk] period]
-set crossing_bound [expr {$phy_period - 25 - 20 - 80}]
+set lag_allowance [expr {[info exists ::env(FLAT_LAG_ALLOWANCE)] ? $::env(FLAT_LAG_ALLOWANCE) : 20}]
+set crossing_bound [expr {$phy_period - 25 - $lag_allowance - 80}]
 set shift [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) eq "shift"}]
 set phy_data_pins [get_pins -of_objects [all_registers -clock phy_clk -edge_triggered] -filter "name == D"]
 

@@ -35,12 +35,15 @@ def read(path):
         raise InputError(f"cannot read {path}: {error.strerror}")
 
 
-def settings(path, prefix):
+def settings(paths, prefix):
+    # a grade's settings file is read after the release's, and its values stand
     values = {}
-    for line in read(path).splitlines():
-        match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in read(path).splitlines():
+            match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    path = " and ".join(paths)
     margins = {}
     for stage, suffix in STAGES:
         name = f"{prefix}_{suffix}"
@@ -116,7 +119,7 @@ def signed_off(path, figure, layout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(LEVELS), default="chan")
-    parser.add_argument("--config", help="default: flow/LEVEL/config.mk")
+    parser.add_argument("--config", nargs="+", help="settings files, a grade's after the release's; default: flow/LEVEL/config.mk")
     parser.add_argument("--placement", help="default: the level's placement slack report")
     parser.add_argument("--clock-tree", help="default: build/LEVEL/reports/4_cts_slack.rpt")
     parser.add_argument("--global-route", help="default: build/LEVEL/reports/5_grt_slack.rpt")
@@ -126,7 +129,7 @@ def main():
     arguments = parser.parse_args()
     level = arguments.level
     placement_report = {"chan": "build/chan/placed_slack.rpt", "top": "build/top/placed.rpt"}[level]
-    arguments.config = arguments.config or f"flow/{level}/config.mk"
+    arguments.config = arguments.config or [f"flow/{level}/config.mk"]
     arguments.placement = arguments.placement or placement_report
     arguments.clock_tree = arguments.clock_tree or f"build/{level}/reports/4_cts_slack.rpt"
     arguments.global_route = arguments.global_route or f"build/{level}/reports/5_grt_slack.rpt"
