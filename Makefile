@@ -83,9 +83,12 @@ FLAT_DIR := $(BUILD)/flat
 FLAT_CASES := slow:SS:func fast:FF:func slow:SS:shift fast:FF:shift typical:TT:func
 .PHONY: flat-timing flat-timing-fails
 
+# the rclk tree's lag behind phy_clk at the FIFO that the partition's crossing bound allows
+FLAT_LAG_ALLOWANCE := $(if $(GRADE),40,20)
+
 # $(1) corner, $(2) mode, $(3) the top's SPEF, $(4) the partition's SPEF
-flat_sta = TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-    FLAT_SDC="constraints/top_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc constraints/flat_crossings.sdc" \
+flat_sta = TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LAG_ALLOWANCE=$(FLAT_LAG_ALLOWANCE) \
+    FLAT_SDC="constraints/top_$(2)$$(test $(2) = func && echo $(GRADE_SUFFIX)).sdc constraints/flat_crossings.sdc" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_CHAN_NETLIST=$(FLAT_CHAN_RUN)/layout/final.v \
     FLAT_TOP_SPEF=$(3) FLAT_CHAN_SPEF=$(4) sta -no_init -exit scripts/flat_timing.tcl
 
@@ -240,27 +243,28 @@ fit-layer-rc-fails:
 # the same corner: the netlist and SPEF of the set, the partition by its own view at the top;
 # and the hand-off SDC of each mode and corner, timed in a session without the sign-off
 # command's helper, against the same netlist and SPEF under the level's own constraints
-HANDOFF_CHECK_DIR := $(BUILD)/handoff/check
+# Release 1.1's set, release 1.2's and the LPDDR5X-9600 grade's are each checked in turn.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_CHECK_DIR := $(HANDOFF)/check
 HANDOFF_TOLERANCE ?= 5
 HANDOFF_PORTS_drumfish_chan := dfi_rddata[0] dfi_rddata_valid cl_rdata[0] tx0_dq[0] dly_rd1[5] ca_ca[0] \
     dfi_wrdata[0] dfi_address[0] bc_addr[0] rx0_dq[0] rx1_valid
 HANDOFF_PORTS_drumfish_top := ch0_dfi_rddata[0] ch7_dfi_rddata_valid ch3_tx0_dq[0] ch4_ca_ca[0] apb_prdata[0] \
     ch0_dfi_wrdata[0] ch7_dfi_address[0] ch0_rx0_dq[0] ch5_rx1_valid apb_paddr[2]
-HANDOFF_SDC_drumfish_chan := constraints/chan_func.sdc
-HANDOFF_SDC_drumfish_top := constraints/top_func.sdc
 HANDOFF_CHECK_MODES := func shift
-.PHONY: check-handoff check-handoff-fails check-handoff-sdc-fails
+# the level's constraints of a mode; $(1) level, $(2) mode
+handoff_check_sdc = constraints/$(subst drumfish_,,$(1))_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
+.PHONY: check-handoff check-handoff-set check-handoff-fails check-handoff-sdc-fails
 
 # $(1) level, $(2) corner, $(3) step, $(4) the hand-off view, $(5) mode of an SDC step
 # The constraints step runs in openroad, where the sign-off command reads the constraints.
 handoff_compare = TECH_TCL=$(TECH_DIR)/tech.tcl COMPARE_STEP=$(3) COMPARE_LEVEL=$(1) COMPARE_CORNER=$(2) \
     COMPARE_MODE=$(5) COMPARE_PORTS='$(HANDOFF_PORTS_$(1))' \
     COMPARE_FIGURES=$(HANDOFF_CHECK_DIR)/$(1)_$(if $(5),$(5)_)$(2).figures COMPARE_TOLERANCE=$(HANDOFF_TOLERANCE) \
-    COMPARE_NETLIST=build/handoff/$(1)/$(1).v \
-    COMPARE_SDC=$(if $(5),constraints/$(subst drumfish_,,$(1))_$(5).sdc,$(HANDOFF_SDC_$(1))) \
-    COMPARE_SPEF=build/handoff/$(1)/$(1)_$(2).spef COMPARE_VIEW=$(4) \
-    COMPARE_LIBS='$(if $(filter drumfish_top,$(1)),build/handoff/drumfish_chan/drumfish_chan_$(2).lib)' \
-    COMPARE_LEFS='$(if $(filter drumfish_top,$(1)),build/handoff/drumfish_chan/drumfish_chan.lef)' \
+    COMPARE_NETLIST=$(HANDOFF)/$(1)/$(1).v COMPARE_SDC=$(call handoff_check_sdc,$(1),$(or $(5),func)) \
+    COMPARE_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef COMPARE_VIEW=$(4) \
+    COMPARE_LIBS='$(if $(filter drumfish_top,$(1)),$(HANDOFF)/drumfish_chan/drumfish_chan_$(2).lib)' \
+    COMPARE_LEFS='$(if $(filter drumfish_top,$(1)),$(HANDOFF)/drumfish_chan/drumfish_chan.lef)' \
     $(if $(filter constraints,$(3)),$(OPENROAD) -no_splash -threads 1,sta) -no_init -exit scripts/handoff_compare.tcl
 
 # $(1) level, $(2) corner, $(3) mode, $(4) the hand-off SDC: both SDC steps
@@ -269,33 +273,41 @@ handoff_sdc_compare = { $(call handoff_compare,$(1),$(2),constraints,,$(3)) && \
 
 # $(1) level, $(2) corner: the timing view's steps into one log, then each mode's SDC steps into one
 handoff_case = { $(call handoff_compare,$(1),$(2),own,) && \
-    $(call handoff_compare,$(1),$(2),view,build/handoff/$(1)/$(1)_$(2).lib); } > $(HANDOFF_CHECK_DIR)/$(1)-$(2).log 2>&1; \
-    $(foreach mode,$(HANDOFF_CHECK_MODES),$(call handoff_sdc_compare,$(1),$(2),$(mode),build/handoff/$(1)/$(1)_$(mode)_$(2).sdc) \
+    $(call handoff_compare,$(1),$(2),view,$(HANDOFF)/$(1)/$(1)_$(2).lib); } > $(HANDOFF_CHECK_DIR)/$(1)-$(2).log 2>&1; \
+    $(foreach mode,$(HANDOFF_CHECK_MODES),$(call handoff_sdc_compare,$(1),$(2),$(mode),$(HANDOFF)/$(1)/$(1)_$(mode)_$(2).sdc) \
     > $(HANDOFF_CHECK_DIR)/$(1)-$(mode)-$(2).log 2>&1;)
 
 HANDOFF_CHECK_LOGS := $(foreach level,drumfish_chan drumfish_top,$(foreach corner,slow typical fast,$(level)-$(corner) \
     $(foreach mode,$(HANDOFF_CHECK_MODES),$(level)-$(mode)-$(corner))))
 
-# Each level's corners run side by side, each session with one corner loaded.
 check-handoff:
+	@failed=""; \
+	    $(MAKE) --no-print-directory check-handoff-set || failed="$$failed release-1.1"; \
+	    $(MAKE) --no-print-directory check-handoff-set HANDOFF=build/handoff-eco || failed="$$failed release-1.2"; \
+	    $(MAKE) --no-print-directory check-handoff-set-9600 || failed="$$failed grade-9600"; \
+	    if test -n "$$failed"; then echo "HANDOFF FAIL sets:$$failed"; exit 1; fi; echo "HANDOFF PASS every set"
+
+# one set; each level's corners run side by side, each session with one corner loaded
+check-handoff-set:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@$(foreach level,drumfish_chan drumfish_top,$(foreach corner,slow typical fast,( $(call handoff_case,$(level),$(corner)) ) &) wait;)
 	@for case in $(HANDOFF_CHECK_LOGS); do log=$(HANDOFF_CHECK_DIR)/$$case.log; \
 	    grep -h "^HANDOFF \(PASS\|FAIL\)" $$log || tail -3 $$log; \
 	    grep -q "^HANDOFF PASS" $$log || failed="$$failed $$case"; done; \
-	    if test -n "$$failed"; then echo "HANDOFF FAIL:$$failed"; exit 1; fi; echo "HANDOFF PASS every level, corner and mode"
+	    if test -n "$$failed"; then echo "HANDOFF FAIL $(HANDOFF):$$failed"; exit 1; fi; \
+	    echo "HANDOFF PASS $(HANDOFF): every level, corner and mode"
 
 # the partition's fast view offered as its slow one
 check-handoff-fails:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@$(call must_fail,{ $(call handoff_compare,drumfish_chan,slow,own,) && \
-	    $(call handoff_compare,drumfish_chan,slow,view,build/handoff/drumfish_chan/drumfish_chan_fast.lib); } \
+	    $(call handoff_compare,drumfish_chan,slow,view,$(HANDOFF)/drumfish_chan/drumfish_chan_fast.lib); } \
 	    ,$(HANDOFF_CHECK_DIR)/wrong_corner.log,HANDOFF,"HANDOFF FAIL drumfish_chan slow")
 
 # the partition's functional SDC at SS with the output budget of dfi_rddata[0] 20 ps longer
 check-handoff-sdc-fails:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	awk '/^set_output_delay / && / -max / && /\[get_ports \{dfi_rddata\[0\]\}\]$$/ { $$2 = sprintf("%.6f", $$2 + 20) } { print }' \
-	    build/handoff/drumfish_chan/drumfish_chan_func_slow.sdc > $(HANDOFF_CHECK_DIR)/budget_changed.sdc
+	    $(HANDOFF)/drumfish_chan/drumfish_chan_func_slow.sdc > $(HANDOFF_CHECK_DIR)/budget_changed.sdc
 	@$(call must_fail,$(call handoff_sdc_compare,drumfish_chan,slow,func,$(HANDOFF_CHECK_DIR)/budget_changed.sdc) \
 	    ,$(HANDOFF_CHECK_DIR)/budget_changed.log,HANDOFF,"HANDOFF FAIL drumfish_chan slow func: .*dfi_rddata\[0\]")

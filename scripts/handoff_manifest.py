@@ -64,11 +64,11 @@ RESTS_ON = {
 SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
-def sources(level, name, signoff_run=None, final=None, views=None, gds=None):
+def sources(level, name, build, signoff_run=None, final=None, views=None, gds=None, sdc=None):
     """The file that a hand-off file is taken or written from, and how."""
     folder = LEVEL_FOLDERS[level]
-    final = final or f"build/{folder}/final"
-    views = views or "build/chan/views"
+    final = final or f"{build}/{folder}/final"
+    views = views or f"{build}/chan/views"
     stem = name[len(level):] if name.startswith(level) else name
     if name.startswith("slice_"):
         return f"views/{name}", "the project's estimated slice view, copied"
@@ -84,7 +84,7 @@ def sources(level, name, signoff_run=None, final=None, views=None, gds=None):
     if stem.endswith(".sdc"):
         mode = stem.split("_")[1]
         spef = f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef" if signoff_run else f"{final}/final.spef"
-        return (f"constraints/{folder}_{mode}.sdc",
+        return ((sdc or {}).get(mode, f"constraints/{folder}_{mode}.sdc"),
                 f"{MODES[mode]} at {CORNERS[corner]}, written on the netlist of the set with {spef}")
     if stem.endswith(".lib"):
         if level == "drumfish_chan":
@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--final", help="the level's final layout folder, if not the build's own")
     parser.add_argument("--views", help="the partition's views folder, if not the build's own")
     parser.add_argument("--gds", help="the level's GDS, if not its final layout's")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="the level's constraints of a mode, if not the release's")
     parser.add_argument("files", nargs="*", type=pathlib.Path)
     arguments = parser.parse_args()
 
@@ -157,6 +159,7 @@ def main():
     if not (arguments.level and arguments.folder and arguments.build and arguments.files):
         parser.error("--level, --folder, --build and the files are needed")
 
+    constraints = dict(item.split("=", 1) for item in arguments.sdc)
     rows = []
     summaries = []
     missing = []
@@ -164,11 +167,9 @@ def main():
         if not path.is_file() or path.stat().st_size == 0:
             missing.append(str(path))
             continue
-        source, how = sources(arguments.level, path.name, arguments.signoff_run, arguments.final, arguments.views,
-                              arguments.gds)
+        source, how = sources(arguments.level, path.name, arguments.build, arguments.signoff_run, arguments.final,
+                              arguments.views, arguments.gds, constraints)
         source_path = pathlib.Path(source)
-        if source.startswith("build/"):
-            source_path = arguments.build / source[len("build/"):]
         if not source_path.is_file():
             missing.append(source)
             continue
