@@ -134,7 +134,7 @@ check-rc-chan-fails: $(CHAN_BUILD)/final/final.def
 	@$(call must_fail,RC_DEF=$< RC_SPEF=$(CHAN_BUILD)/rc_scaled.spef RC_REPORT=$(CHAN_BUILD)/rc_scaled.rpt $(OPENROAD) -exit -no_init -no_splash scripts/rc_correlation.tcl,$(CHAN_BUILD)/rc_scaled.log,RC CORRELATION,"RC CORRELATION FAIL: largest difference +")
 
 # the build folder's stage reports and settings, the release's or a grade's
-CHAN_MARGIN_INPUTS = --config $(CHAN_CONFIG) --placement $(CHAN_BUILD)/placed_slack.rpt \
+CHAN_MARGIN_INPUTS = --config $(CHAN_CONFIG_FILES) --placement $(CHAN_BUILD)/placed_slack.rpt \
     --clock-tree $(CHAN_BUILD)/reports/4_cts_slack.rpt --global-route $(CHAN_BUILD)/reports/5_grt_slack.rpt
 
 check-margins-chan: $(CHAN_BUILD)/final/final.def
@@ -147,7 +147,7 @@ check-margins-fails: $(CHAN_BUILD)/final/final.def
 TOP_MARGINS_RUN ?= build/signoff/drumfish_top$(GRADE_SUFFIX)
 .PHONY: check-margins-top check-margins-top-fails
 
-TOP_MARGIN_INPUTS = --config $(TOP_CONFIG) --placement $(TOP_BUILD)/placed.rpt \
+TOP_MARGIN_INPUTS = --config $(TOP_CONFIG_FILES) --placement $(TOP_BUILD)/placed.rpt \
     --clock-tree $(TOP_BUILD)/reports/4_cts_slack.rpt --global-route $(TOP_BUILD)/reports/5_grt_slack.rpt
 
 check-margins-top: $(TOP_BUILD)/final/final.def

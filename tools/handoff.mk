@@ -2,7 +2,8 @@ LAYPNR ?= $(shell command -v laypnr)
 PYTHON ?= python3
 
 # hand-off views of both levels, from their final databases
-# Each level's set stands in build/handoff/LEVEL with a manifest beside it. The partition's
+# Each level's set stands in build/handoff/LEVEL with a manifest beside it, release 1.2's in
+# build/handoff-eco and the LPDDR5X-9600 grade's in build/9600/handoff. The partition's
 # abstract and timing views are copies of those that the top was built with. The SPEF of
 # every corner is the flow's own extraction, or with HANDOFF_CHAN_SIGNOFF or
 # HANDOFF_TOP_SIGNOFF naming a sign-off run folder of the same layout, that run's, and the
@@ -12,17 +13,23 @@ HANDOFF_CHAN_SIGNOFF ?=
 HANDOFF_TOP_SIGNOFF  ?=
 HANDOFF_SIGNOFF_chan  = $(HANDOFF_CHAN_SIGNOFF)
 HANDOFF_SIGNOFF_top   = $(HANDOFF_TOP_SIGNOFF)
-# the partition's final layout and views, release 1.1's unless a make for the ECO names its own
-HANDOFF_FINAL_chan ?= build/chan/final
-HANDOFF_FINAL_top  := build/top/final
+# the partition's final layout and views, the build folder's unless a make for the ECO names its own
+HANDOFF_FINAL_chan ?= $(CHAN_BUILD)/final
+HANDOFF_FINAL_top  := $(TOP_BUILD)/final
 HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
-HANDOFF_TOP_GDS    ?= build/top/final/final.gds
+HANDOFF_TOP_GDS    ?= $(HANDOFF_FINAL_top)/final.gds
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_CHAN := $(HANDOFF)/drumfish_chan
 HANDOFF_TOP  := $(HANDOFF)/drumfish_top
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
+
+# each level's constraints by mode; a speed grade has functional constraints of its own
+HANDOFF_SDC_chan_func  := constraints/chan_func$(GRADE_SUFFIX).sdc
+HANDOFF_SDC_chan_shift := constraints/chan_shift.sdc
+HANDOFF_SDC_top_func   := constraints/top_func$(GRADE_SUFFIX).sdc
+HANDOFF_SDC_top_shift  := constraints/top_shift.sdc
 
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))
 
@@ -45,10 +52,16 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff-eco HANDOFF_FINAL_chan=$(ECO_FINAL) \
 	    HANDOFF_CHAN_VIEWS=$(ECO_VIEWS) HANDOFF_TOP_GDS=$(ECO_TOP)/final.gds HANDOFF_CHAN_SIGNOFF=$(HANDOFF_ECO_CHAN_SIGNOFF) \
 	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_ECO_TOP_SIGNOFF)
+	$(MAKE) --no-print-directory final-chan GRADE=9600
+	$(MAKE) --no-print-directory views-chan final-top GRADE=9600
+	$(MAKE) --no-print-directory handoff-views GRADE=9600 HANDOFF_CHAN_SIGNOFF=$(HANDOFF_9600_CHAN_SIGNOFF) \
+	    HANDOFF_TOP_SIGNOFF=$(HANDOFF_9600_TOP_SIGNOFF)
 
-# the sign-off runs of the ECO whose parasitics its hand-off takes
-HANDOFF_ECO_CHAN_SIGNOFF ?=
-HANDOFF_ECO_TOP_SIGNOFF  ?=
+# the sign-off runs of the ECO and of the LPDDR5X-9600 grade whose parasitics their hand-off takes
+HANDOFF_ECO_CHAN_SIGNOFF  ?=
+HANDOFF_ECO_TOP_SIGNOFF   ?=
+HANDOFF_9600_CHAN_SIGNOFF ?=
+HANDOFF_9600_TOP_SIGNOFF  ?=
 
 handoff-views: $(HANDOFF_CHAN)/manifest.txt $(HANDOFF_TOP)/manifest.txt
 
@@ -67,8 +80,8 @@ $(eval $(call handoff_signoff_pass,chan))
 $(eval $(call handoff_signoff_pass,top))
 
 # the top's views from its final database; $(1) view, $(2) further libraries, $(3) SPEF
-handoff_top_view = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=$(1) HANDOFF_DB=build/top/final/final.odb \
-  HANDOFF_SPEF=$(3) HANDOFF_SDC=constraints/top_func.sdc HANDOFF_LIBS='$(2)' HANDOFF_FILE=$@ \
+handoff_top_view = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=$(1) HANDOFF_DB=$(HANDOFF_FINAL_top)/final.odb \
+  HANDOFF_SPEF=$(3) HANDOFF_SDC=$(HANDOFF_SDC_top_func) HANDOFF_LIBS='$(2)' HANDOFF_FILE=$@ \
   $(LAYPNR) -exit -no_init flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; \
   tail -1 $(HANDOFF_LOGS)/$(@F).log
 
@@ -77,7 +90,7 @@ handoff_top_view = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.t
 # libraries
 handoff_sdc = mkdir -p $(@D) $(HANDOFF_LOGS) && TECH_TCL=$(TECH_DIR)/tech.tcl HANDOFF_VIEW=sdc HANDOFF_MODE=$(2) \
   HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(HANDOFF)/drumfish_$(1)/drumfish_$(1).v \
-  HANDOFF_SPEF=$(HANDOFF)/drumfish_$(1)/drumfish_$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+  HANDOFF_SPEF=$(HANDOFF)/drumfish_$(1)/drumfish_$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(2)) \
   HANDOFF_LEFS='$(4)' HANDOFF_LIBS='$(5)' HANDOFF_FILE=$@ \
   $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/handoff.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 \
   || { tail -20 $(HANDOFF_LOGS)/$(@F).log; exit 1; }; tail -1 $(HANDOFF_LOGS)/$(@F).log
@@ -105,7 +118,7 @@ $(filter %.spef,$(HANDOFF_CHAN_FILES)): $(HANDOFF_CHAN)/drumfish_chan_%.spef: $(
 $(HANDOFF_TOP)/drumfish_top.gds: $(HANDOFF_TOP_GDS)
 	$(handoff_copy)
 
-$(filter %.spef,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.spef: build/top/final/final.spef \
+$(filter %.spef,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.spef: $(HANDOFF_FINAL_top)/final.spef \
     $(HANDOFF)/signoff_top.pass
 	mkdir -p $(@D) && cp $(call handoff_spef,top,$*) $@
 
@@ -116,42 +129,45 @@ $(filter $(HANDOFF_TOP)/slice_%,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/%: views/%
 $(HANDOFF_CHAN)/drumfish_chan.v: $(HANDOFF_FINAL_chan)/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(handoff_netlist)
 
-$(HANDOFF_TOP)/drumfish_top.v: build/top/final/final.odb flow/handoff.tcl flow/view_procs.tcl
+$(HANDOFF_TOP)/drumfish_top.v: $(HANDOFF_FINAL_top)/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(handoff_netlist)
 
-$(HANDOFF_TOP)/drumfish_top.lef: build/top/final/final.odb flow/handoff.tcl flow/view_procs.tcl
+$(HANDOFF_TOP)/drumfish_top.lef: $(HANDOFF_FINAL_top)/final.odb flow/handoff.tcl flow/view_procs.tcl
 	$(call handoff_top_view,lef)
 
-$(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.lib: build/top/final/final.odb \
+$(filter $(HANDOFF_TOP)/drumfish_top_%.lib,$(HANDOFF_TOP_FILES)): $(HANDOFF_TOP)/drumfish_top_%.lib: $(HANDOFF_FINAL_top)/final.odb \
     $(HANDOFF_TOP)/drumfish_top_%.spef $(HANDOFF_CHAN_VIEWS)/drumfish_chan_%.lib flow/handoff.tcl flow/view_procs.tcl \
-    constraints/top_func.sdc
+    $(HANDOFF_SDC_top_func)
 	$(call handoff_top_view,$*,$(HANDOFF_CHAN_VIEWS)/drumfish_chan_$*.lib,$(HANDOFF_TOP)/drumfish_top_$*.spef)
 
 # constraints by mode and corner
 HANDOFF_SDC_SOURCES := $(TECH_DIR)/tech.tcl flow/handoff.tcl flow/handoff_procs.tcl
 
 $(HANDOFF_CHAN)/drumfish_chan_func_%.sdc: $(HANDOFF_CHAN)/drumfish_chan.v $(HANDOFF_CHAN)/drumfish_chan_%.spef \
-    constraints/chan_func.sdc $(HANDOFF_SDC_SOURCES)
+    $(HANDOFF_SDC_chan_func) $(HANDOFF_SDC_SOURCES)
 	$(call handoff_sdc,chan,func,$*)
 
 $(HANDOFF_CHAN)/drumfish_chan_shift_%.sdc: $(HANDOFF_CHAN)/drumfish_chan.v $(HANDOFF_CHAN)/drumfish_chan_%.spef \
-    constraints/chan_shift.sdc $(HANDOFF_SDC_SOURCES)
+    $(HANDOFF_SDC_chan_shift) $(HANDOFF_SDC_SOURCES)
 	$(call handoff_sdc,chan,shift,$*)
 
 $(HANDOFF_TOP)/drumfish_top_func_%.sdc: $(HANDOFF_TOP)/drumfish_top.v $(HANDOFF_TOP)/drumfish_top_%.spef \
-    $(HANDOFF_CHAN)/drumfish_chan.lef $(HANDOFF_CHAN)/drumfish_chan_%.lib constraints/top_func.sdc $(HANDOFF_SDC_SOURCES)
+    $(HANDOFF_CHAN)/drumfish_chan.lef $(HANDOFF_CHAN)/drumfish_chan_%.lib $(HANDOFF_SDC_top_func) $(HANDOFF_SDC_SOURCES)
 	$(call handoff_sdc,top,func,$*,$(HANDOFF_CHAN)/drumfish_chan.lef,$(HANDOFF_CHAN)/drumfish_chan_$*.lib)
 
 $(HANDOFF_TOP)/drumfish_top_shift_%.sdc: $(HANDOFF_TOP)/drumfish_top.v $(HANDOFF_TOP)/drumfish_top_%.spef \
-    $(HANDOFF_CHAN)/drumfish_chan.lef $(HANDOFF_CHAN)/drumfish_chan_%.lib constraints/top_shift.sdc $(HANDOFF_SDC_SOURCES)
+    $(HANDOFF_CHAN)/drumfish_chan.lef $(HANDOFF_CHAN)/drumfish_chan_%.lib $(HANDOFF_SDC_top_shift) $(HANDOFF_SDC_SOURCES)
 	$(call handoff_sdc,top,shift,$*,$(HANDOFF_CHAN)/drumfish_chan.lef,$(HANDOFF_CHAN)/drumfish_chan_$*.lib)
 
 # manifests: the source of every file and what the set rests on
+handoff_manifest_sdc = $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_$(1)_$(mode)))
+
 $(HANDOFF_CHAN)/manifest.txt: $(HANDOFF_CHAN_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_chan.pass
 	$(PYTHON) scripts/handoff_manifest.py --level drumfish_chan --folder $(@D) --build $(BUILD) \
-	  --final $(HANDOFF_FINAL_chan) --views $(HANDOFF_CHAN_VIEWS) \
+	  --final $(HANDOFF_FINAL_chan) --views $(HANDOFF_CHAN_VIEWS) $(call handoff_manifest_sdc,chan) \
 	  $(if $(HANDOFF_CHAN_SIGNOFF),--signoff-run $(HANDOFF_CHAN_SIGNOFF)) $(HANDOFF_CHAN_FILES)
 
 $(HANDOFF_TOP)/manifest.txt: $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py $(HANDOFF)/signoff_top.pass
 	$(PYTHON) scripts/handoff_manifest.py --level drumfish_top --folder $(@D) --build $(BUILD) --gds $(HANDOFF_TOP_GDS) \
+	  --final $(HANDOFF_FINAL_top) $(call handoff_manifest_sdc,top) \
 	  $(if $(HANDOFF_TOP_SIGNOFF),--signoff-run $(HANDOFF_TOP_SIGNOFF)) $(HANDOFF_TOP_FILES)
