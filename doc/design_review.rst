@@ -245,3 +245,38 @@ Lesser observations
      - low
      - Hold buffers beside the SRAM pins were budgeted in the SRAM channel. The clock tree now clocks each SRAM ahead of the registers that drive its inputs instead.
      - run chan-run1: hold +5.6 ps at the fast corner with no hold buffer on an SRAM input
+
+Release 1.3 review
+------------------
+
+Release 1.3 adds the LPDDR5X-9600 grade. The work order's own review gave DR-30 to DR-33, each with its failing case. The grade's plan (plan, section "Speed grade 9600") was then read by a reviewer who had no part in it and had only the requirements and that section, which gave the findings from DR-34 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - A bench run that fails at 0.8333 ns and is listed in a second list of open items beside ``signoff/pending`` makes the sign-off command refuse every configuration, CI included.
+     - high
+     - ``signoff/pending`` stays the project's one list of open items. The locked files are copied in without the locked pending list, which only governs what the project's list may hold, and the released configurations' rows stay as they are.
+     - the ``lock`` check of every configuration after the locked files were copied in (runs chan-9600-2, top-9600-1, and CI)
+   * - DR-31
+     - Slice budgets scaled by the period assume faster slices. With the read budget scaled to 418 ps, the slice views' 450 ps clock-to-output and 20 ps of chip wire come to 885 ps against 833 ps, and write data, CA and codes to 879 ps.
+     - high
+     - The slice budgets stay at 470 ps in and 420 ps out at the grade, and only the DFI budget is scaled, so the block takes the whole shortening of the period on the slice paths.
+     - the grade top's sign-off ``sdc`` and ``slack`` checks (run top-9600-1), the grade's constraints, and its hand-off views timed by ``make check-handoff``
+   * - DR-32
+     - A register stage on ``bc_*`` or ``cl_*`` breaks the specification's acknowledge in n+3 and the locked late-acknowledge bench, and the partition's worst ECO path, the bus input ``bc_addr[5]`` at +10.7 ps, would miss by about 25 ps at the shorter period.
+     - high
+     - No stage is added. The bus's period is split between the levels from the arrivals measured on the grade's trial top (broadcast 550 ps at the farthest partition, budget 580 ps; collect 567 ps, budget 630 ps), and the partition's budgets come from the grade's top budgets plus measured wire, never by scaling.
+     - the trial's bus path groups at both levels (run grade-trial-1, ``scripts/path_groups.tcl``), ``make check-late-ack-9600`` (both seeds pass at 0.8333 ns), and the bus ports in the grade's sign-off runs (chan-9600-2, top-9600-1)
+   * - DR-33
+     - The fixed outline cannot start at 52%: release 1.2's function adds about 1,000 cells, 1.5 points of the frozen core, and synthesis at a shorter period adds more.
+     - medium
+     - The outline stays. The plan states the grade's start at 53.7% (measured at the trial) and the floorplan check holds the grade within 2 points of it and at most 56%.
+     - ``make check-floorplan-chan-9600`` on the trial's placement and on the grade's sign-off build (53.7% at the start, 55.1% after placement)

@@ -332,6 +332,42 @@ read data minimum clock-to-output            200 ps  0 ps minimum input delay
 
 The minimum clock-to-output has no view yet. It must stay above the insertion of the read clock from the block's ``ch<N>_rclkL`` port to its capture flops, since the block's budget takes read data as changing no earlier than that clock edge at its flops. That insertion is 168.4 ps to the latest FIFO entry (run flat-2).
 
+Speed grade 9600
+----------------
+
+The LPDDR5X-9600 grade of the block runs ``phy_clk`` and every ``ch<N>_rclkL`` at 1200 MHz (0.8333 ns). Its function, ports, pin order, outline, partition positions, scan chains, resets and bump grid are those above. This section gives what differs.
+
+=============================== ======================= =======================
+item                            8533 grade              9600 grade
+=============================== ======================= =======================
+``phy_clk``, ``ch<N>_rclkL``    1066.7 MHz              1200 MHz
+``ch*_dfi_*`` in and out        375 ps                  334 ps
+``ch*_rx*`` in, on rclkL        470 ps                  470 ps
+``ch*_tx*``, ``ca_*``, ``dly_*`` 420 ps out              420 ps out
+``apb_*``                       4.5 ns                  4.5 ns
+scan ports, functional mode     375 ps                  334 ps
+M9 straps under a bump column   two, at 1.6 um          four, at 1.6 and 4.6 um
+feed points                     164 VDD, 160 VSS        328 VDD, 320 VSS
+power on the workload           169.7 mW                189.0 mW
+static IR drop, top             1.48% (VSS)             1.44% (VSS), 1.27% (VDD)
+=============================== ======================= =======================
+
+The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
+
+Each bump lands on four M9 straps of 2.0 um at 1.6 um and 4.6 um either side of its column's centre line, all under the bump's 16 um pad, and feeds each at one point. The bumps themselves do not move. The current is about 3.2 mA at each VDD bump.
+
+The chip must see ``phy_clk`` at the grade's own latency, within 10 ps, which ``make check-clock-latency-9600`` compares with flat timing of the grade's layouts:
+
+============== ===== ====== ========== ==========
+clock          grade corner latency    tolerance
+============== ===== ====== ========== ==========
+``phy_clk``    9600  SS     531 ps      10 ps
+``phy_clk``    9600  TT     431 ps      10 ps
+``phy_clk``    9600  FF     376 ps      10 ps
+============== ===== ====== ========== ==========
+
+The latency is the mean arrival that flat timing measures over both levels of the grade (run flat-9600-2). The latest register sees ``phy_clk`` 552.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 35.6 ps (at most 100 ps). The grade's own trees reach the FIFO entries up to 13.3 ps ahead of the earliest ``phy_clk`` register at the slow corner, within the 40 ps that the grade's crossing bound allows for their lag.
+
 Views and limits
 ----------------
 

@@ -652,3 +652,139 @@ Risks of the ECO
 - The word select and operand placement lie between the training FSM and the command register, whose inputs had 70 ps of setup slack at the slow corner in release 1.1 (run chan-run5). That worst path comes from ``dfi_phymstr_ack`` through the decision to send, which selects between the words. The words themselves come from registers and need not pass the port's path, so the RTL keeps the selection by the send decision last.
 - The read-back of the new registers joins the bus read multiplexer, which is in the partition's worst setup group (the delay-code read registers).
 - The router may move neighbouring wires, so the nets rerouted are counted and bounded.
+
+Speed grade 9600
+----------------
+
+The LPDDR5X-9600 grade runs CK, ``phy_clk`` and each ``rclk`` at 1200 MHz (0.8333 ns) rather than 1066.7 MHz. It has release 1.2's function, the programmable training command words, and is synthesized and laid out in full from release 1.2's patched sources, not as an ECO. The outline, the south pin order, the north and west edges, the top's partition positions and channels, the bump grid, the modes, the scan chains and the IR split are those of the 8533 grade. The grade builds in ``build/9600`` from its own constraints (``constraints/chan_func_9600.sdc``, ``constraints/top_func_9600.sdc``), flow settings (``flow/chan/config_9600.mk``, ``flow/top/config_9600.mk``, each read after the release's) and sign-off configurations (``signoff/drumfish_chan_9600.toml``, ``signoff/drumfish_top_9600.toml``). Any target of the flow runs at the grade as ``TARGET-9600``. Releases 1.1 and 1.2 keep building from their own files beside it.
+
+Targets
+~~~~~~~
+
+======================================= ======================= =======================
+item                                    8533 grade              9600 grade
+======================================= ======================= =======================
+``phy_clk`` and ``rclk`` period         0.9375 ns               0.8333 ns
+uncertainty, setup and hold             28 ps, 8 ps             28 ps, 8 ps
+DFI in and out, at the top              375 ps                  334 ps
+slice read data in, on ``rclkL``        470 ps                  470 ps
+codes, write data and CA out            420 ps                  420 ps
+APB, scan shift                         4.5 ns, 100 MHz         4.5 ns, 100 MHz
+``phy_clk`` skew, insertion             100 ps, 595 ps          100 ps, 595 ps
+``rclk`` insertion                      595 ps                  595 ps
+static IR drop                          0.5% and 1.5%           0.5% and 1.5%
+SLVT                                    at most 35% of cells    at most 35% of cells
+throughput each way                     153.6 Gb/s              172.8 Gb/s
+read latency                            6 ``phy_clk`` cycles    6 ``phy_clk`` cycles
+die area                                13,900 and 134,000 um2  13,900 and 134,000 um2
+======================================= ======================= =======================
+
+The DFI budget is the 8533 grade's scaled by the period ratio and rounded up, because the memory controller closes at the same clock. The slice budgets stay in ps, because the slices are the same parts and their own delays do not shrink, so the block takes the whole 104 ps shortening of the period on those paths. Uncertainty, skew and insertion also stay in ps. The read latency is counted in cycles and the bus keeps its cycles (acknowledge in n+3), so no register stage is added anywhere.
+
+Budgets
+~~~~~~~
+
+A partition budget is the grade's top budget plus the top's own path from its port to the partition pin, as measured on the grade's own top, never the 8533 partition's budget scaled. On the trial's routed top (run grade-trial-1) the port buffer and its wire take 21 to 45 ps at the slow corner, as at the 8533 grade, and the path to a ``dfi_*`` input also carries two hold buffers (118 ps), 141 ps in all, within the 150 ps that the partition allows for it.
+
+============================== ================ ======================== ==================
+ports                          top budget       top's path to the pin    partition budget
+============================== ================ ======================== ==================
+``dfi_*`` in                   334 ps           150 ps                   484 ps
+``dfi_*`` out                  334 ps           45 ps                    379 ps
+``rx0_*``, ``rx1_*`` in        470 ps on rclkL  45 ps                    515 ps
+``tx*``, ``ca_*``, ``dly_*``   420 ps out       45 ps                    465 ps
+``scan_in*``, ``scan_out*``    334 ps           45 ps                    379 ps
+============================== ================ ======================== ==================
+
+The bus has no top budget, since both ends are the project's registers, so its 833 ps are split between the levels from the trial's measured arrivals. The top times each broadcast pin from the hub's register to the partition's mean clock arrival, and each collect pin to the hub's register with its setup and the partition's lag.
+
+================ ============================ ======================= ===================== =====================
+ports            top's worst, 8533 (top-run4) top's worst, trial      partition budget      partition's own window
+================ ============================ ======================= ===================== =====================
+``bc_*`` in      565 ps                       550 ps (``u_chan7``)    580 ps                253 ps
+``cl_*`` out     501 ps                       567 ps (``u_chan1``)    630 ps                203 ps
+================ ============================ ======================= ===================== =====================
+
+The broadcast budget is the trial's worst arrival plus 30 ps for the difference between the flow's extraction and sign-off's, which leaves the partition 253 ps for the logic behind its bus inputs, 40 ps more than the 8533 grade's 620 ps would have left. The collect budget stays at 630 ps, because the trial's partition left 63 ps on its outputs and the top 63 ps on the returns. The hub's repeaters and layers (M6 and M7, BUFx16f repeaters about 100 um apart) are the 8533 grade's, and the top's repair aims at the same budgets (``TOP_BUS_INPUT_BUDGET`` and ``TOP_BUS_OUTPUT_BUDGET``).
+
+Utilization
+~~~~~~~~~~~
+
+With the ECO's registers and the shorter clock the partition's synthesis gives 22,965 cells, 7,863 of them registers (run grade-trial-1), against 21,816 at the 8533 grade's start. In the fixed outline of 186.03 by 71.55 um this starts at 53.7% and reaches 55.1% after placement and 58.0% after routing. The grade's settings state the start at 53.7%, and the floorplan check holds it within 2 points of that and at most 56%.
+
+Trial
+~~~~~
+
+The trial (run grade-trial-1) synthesized the grade's sources and placed and routed both levels at 0.8333 ns with scan flops, clock gates, OCV and uncertainty in, with release 1.1's flow settings. The floorplan and placement checks pass. The worst path of each group at the slow corner, from ``scripts/path_groups.tcl``:
+
+=================== ==================== ======================= =================================================
+group               partition, placed    partition, routed       worst routed path
+=================== ==================== ======================= =================================================
+registers           +94.0 ps             +83.3 ps                request register to ``dfi_error``
+SRAM outputs        +218.9 ps            +249.4 ps               pattern SRAM to the bus read register
+SRAM inputs         +202.8 ps            +139.9 ps               step count to error SRAM write data
+``bc_*`` in         +4.4 ps              +5.9 ps                 ``bc_write`` to the request register
+``cl_*`` out        +62.9 ps             +62.9 ps                ``cl_status`` register to its port
+``dfi_*`` in        +36.8 ps             +29.1 ps                ``dfi_phymstr_ack`` to the command generator
+``dfi_*`` out       +242.1 ps            +238.4 ps               ``dfi_init_complete``
+slice in            +200.9 ps            +111.7 ps               ``rx0_dq`` to a FIFO entry
+slice out           +136.3 ps            +113.0 ps               delay-code register to ``dly_rd0``
+crossings           +449.9 ps            +443.0 ps               FIFO entry to read valid, within the bound
+=================== ==================== ======================= =================================================
+
+At the top the worst groups after routing are the ``dfi_*`` inputs into the partitions (+5.9 ps), the broadcast bus (+72.3 ps) and the collect returns (+73.4 ps). The partition's sign-off run on the trial's layout (run chan-9600-1) reads +6.2 ps of setup at ``bc_write`` and +5.0 ps of hold, with 32.5 ps of ``phy_clk`` skew and 213 ps of insertion.
+
+Closure plan
+~~~~~~~~~~~~
+
+No group misses at the trial, so the grade needs no RTL patch and no change of floorplan. Its fixes are the bus split above, its own stage margins and the power grid.
+
+- Registers, SRAMs and slice ports keep release 1.1's settings. Synthesis already maps 3.9% of the cells to SLVT, and repair may swap more on failing paths, against the cap of 35%, so SLVT stays the first lever if a later run misses. Each SLVT swap is followed by the flow's hold repair at the fast corner, which holds the partition's margin of 6 ps.
+- The ``bc_*`` inputs get the 580 ps budget, which moves 40 ps from the top, where the trial left 72 ps, to the partition, where it left 6 ps.
+- The top's ``dfi_*`` input path is bound by its hold buffers, which the partitions' late capture needs, and by the partition's setup arc. Its margin is the flow's repair, with the grade's own stage margins aimed at about 15 ps of predicted sign-off slack.
+- The stage margins are fitted on a grade build with every layout change, with the rule of release 1.1 (a stage's optimism against the signed-off WNS plus 15 ps), checked on a second build, and held on the clean run.
+- The top's VSS drop needs a stronger grid (see `Power and IR drop`_).
+
+The partition's margins were fitted in four builds, each judged by the sign-off command's slack check alone (runs grade-fit-1 to grade-fit-4):
+
+============= =========================== ============================= ================ ================
+run           margins (place, tree, GR)   stage WNS (place, tree, GR)   signed-off WNS   check
+============= =========================== ============================= ================ ================
+grade-fit-1   51, -5, 6 (release 1.1's)   34.0, 12.3, 0.3               +5.8 ps          fit
+grade-fit-2   43, 22, 10                  34.0, 3.9, 17.3               +20.1 ps         tree outside
+grade-fit-3   29, -1, 12                  34.0, 12.3, 1.1               +5.3 ps          slack lost
+grade-fit-4   29, 13, 12                  34.0, 6.5, 19.8               +21.7 ps         every stage in
+============= =========================== ============================= ================ ================
+
+The tree's margin is also the aim of the tree's repair. Fitted at -1 ps the tree repaired too little for the repair at global route to recover, and sign-off lost 16 ps, so the tree's margin stands at 13 ps, inside the window. At the top, release 1.1's placement and tree margins (33 and 16 ps) lie in the window at the grade. The top's global route does not repair and reads the grade's ``dfi_*`` input paths about 40 ps worse than sign-off, so only its margin is fitted again, to -28 ps, which moves no cell.
+
+Clock
+~~~~~
+
+The partition's tree is built from the grade's own placement with release 1.1's limits (skew bound of 15 ps in the builder, clock slew of 60 ps). The trial's partition has 32.5 ps of ``phy_clk`` skew against its 50 ps share of the 100 ps limit (release 1.1: 25.4 ps; release 1.2's ECO: 43.4 ps), and 213 ps of insertion. The top's trunk and the hub's delay are the 8533 grade's, and flat timing of both levels measures skew and insertion from the top's port.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock by 1200 / 1066.7 = 1.125. Leakage, 0.57 mW of the partition's 22.7 mW at the typical corner, does not. The SRAMs draw their Liberty's power at the grade's clock with nothing added (3.36 mW each on the workload, against 3.0 mW), so they rise by the same ratio. Static drop follows the current, so at an unchanged grid the drops scale by about 1.12:
+
+============================== =============== =============== ============================
+figure                         8533 grade      9600, predicted 9600, measured
+============================== =============== =============== ============================
+partition power, workload      20.4 mW         23.0 mW         22.7 mW (chan-9600-2)
+partition drop                 0.28%           0.32%           0.35% (chan-9600-2)
+top power, workload            169.7 mW        190.9 mW        189.1 mW (top-9600-ir-1)
+top drop, VDD, 8533 grid       1.31%           1.47%           1.46% (top-9600-ir-1)
+top drop, VSS, 8533 grid       1.48%           1.67%           1.65% (top-9600-ir-1)
+============================== =============== =============== ============================
+
+The partition keeps a wide margin on its 0.5%. On the 8533 grid the top's VSS drop exceeds its 1.5% share, so the grid must change. The worst node is a partition's supply strap centre midway between two VSS bump columns (``u_chan2``). Worked as the sign-off command puts the current (see `Power grid`_), with the grade's currents, the terms of that node are about 3.3 mV of M6 sideways, 1.2 mV in the V6 arrays, 0.7 mV on M7, 4.6 mV on M8 and 6.7 mV on M9 from the bumps, 16.5 mV in all, which the command reads about 30% lower because its current also spreads to farther straps. M9 is the largest term, and it is already at its widest strap. The grade therefore doubles the M9 straps under each bump column, from two to four at 1.6 and 4.6 um either side of the column's centre line, all under the bump's 16 um pad and 8.8 um clear of the other supply's straps. Each bump then feeds four straps. The calculation gives a drop of about 1.31% on VSS, halving the M9 term. The bump grid itself, the M7 and M8 straps and the partitions' own straps stay as they are, since doubling M7 over the partitions would take half its tracks there, and M8 is already within 6% of its widest at its pitch.
+
+The grid with four M9 straps reads 1.27% on VDD and 1.44% on VSS at 189.0 mW (run top-9600-ir-2). The gain is 13% rather than the 21% worked out, because the command also spreads the M9 current over the neighbouring columns, so M9 was a smaller share of its drop than of the hand figure. The margin to the share is 0.06 points, against 0.02 at the 8533 grade.
+
+Risks
+~~~~~
+
+- The top's ``dfi_*`` input paths into the partitions meet by the fewest ps at the top (+5.9 ps in the trial's flow), because they carry hold buffers that the partitions' late capture needs. The 8533 grade had 104 ps more on them.
+- The stage margins rest on the grade's own layouts. The tree's margin also sets how much the tree's repair does, so a refit that moves it must be checked on a build, as the fit here was.
+- The IR margin at the top is 0.06 points. A workload with more activity than the partition's ``test=workload`` raises both drops in proportion.
