@@ -337,20 +337,20 @@ Speed grade 9600
 
 The LPDDR5X-9600 grade of the block runs ``phy_clk`` and every ``ch<N>_rclkL`` at 1200 MHz (0.8333 ns). Its function, ports, pin order, outline, partition positions, scan chains, resets and bump grid are those above. This section gives what differs.
 
-=============================== ======================= =======================
-item                            8533 grade              9600 grade
-=============================== ======================= =======================
-``phy_clk``, ``ch<N>_rclkL``    1066.7 MHz              1200 MHz
-``ch*_dfi_*`` in and out        375 ps                  334 ps
-``ch*_rx*`` in, on rclkL        470 ps                  470 ps
-``ch*_tx*``, ``ca_*``, ``dly_*`` 420 ps out              420 ps out
-``apb_*``                       4.5 ns                  4.5 ns
-scan ports, functional mode     375 ps                  334 ps
-M9 straps under a bump column   two, at 1.6 um          four, at 1.6 and 4.6 um
-feed points                     164 VDD, 160 VSS        328 VDD, 320 VSS
-power on the workload           169.7 mW                189.0 mW
-static IR drop, top             1.48% (VSS)             1.44% (VSS), 1.27% (VDD)
-=============================== ======================= =======================
+================================ ================ ========================
+item                             8533 grade       9600 grade
+================================ ================ ========================
+``phy_clk``, ``ch<N>_rclkL``     1066.7 MHz       1200 MHz
+``ch*_dfi_*`` in and out         375 ps           334 ps
+``ch*_rx*`` in, on rclkL         470 ps           470 ps
+``ch*_tx*``, ``ca_*``, ``dly_*``  420 ps out       420 ps out
+``apb_*``                        4.5 ns           4.5 ns
+scan ports, functional mode      375 ps           334 ps
+M9 straps under a bump column    two, at 1.6 um   four, at 1.6 and 4.6 um
+feed points                      164 VDD, 160 VSS 328 VDD, 320 VSS
+power on the workload            169.7 mW         189.0 mW
+static IR drop, top              1.48% (VSS)      1.44% (VSS), 1.27% (VDD)
+================================ ================ ========================
 
 The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
 
