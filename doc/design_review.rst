@@ -280,3 +280,63 @@ Release 1.3 adds the LPDDR5X-9600 grade. The work order's own review gave DR-30 
      - medium
      - The outline stays. The plan states the grade's start at 53.7% (measured at the trial) and the floorplan check holds the grade within 2 points of it and at most 56%.
      - ``make check-floorplan-chan-9600`` on the trial's placement and on the grade's sign-off build (53.7% at the start, 55.1% after placement)
+   * - DR-34
+     - The placement margin left the placed WNS 0.3 ps from optimistic on one fit build (grade-fit-3), so a clean run that signs off a few ps lower fails the margin check, and margins may not change after the clean run.
+     - high
+     - The placement margin, which moves no cell because placement does not repair setup, stands at 35 ps, where the placed WNS lies inside the window over the whole spread of the fit builds (+5.3 to +21.7 ps signed off). The tree's margin (13 ps) is stated as chosen, not by the rule, because it also sets how much the tree's repair does.
+     - ``make check-margins-chan-9600`` on the clean run, and the check on a build with the final settings (placement +0.6, tree +1.7, global route +7.5 ps within -9.7 to +20.3 ps)
+   * - DR-35
+     - The top's static drop at the grade (1.44% on VSS) keeps 0.06 points below its share, less than the 0.13 points by which the worked calculation missed it, and it rests on the SRAMs' typical-only Liberty power. SRAM power 8% higher, or more SLVT, would take it over 1.5%.
+     - high
+     - Every power and IR figure that rests on the SRAM power is marked as an estimate. Six M9 straps a column were tried and stopped at the die's east edge, where the outer strap of the last column has no M8 to join, so the grid stays at four. The margin stays open and is listed with its figure.
+     - the grade top's ``ir`` check (runs top-9600-ir-2 and the clean run); open, README
+   * - DR-36
+     - The top's ``dfi_*`` inputs into the partitions meet by a few ps because they carry about 118 ps of hold buffers, which cost their full delay at the slow corner. The plan gave the loss against the 8533 grade as 104 ps, where the period loses 104 ps and the budget gives back 41 ps, so the window shrinks by 63 ps.
+     - high
+     - The plan gives the 63 ps. The grade top's sign-off and flat timing read these paths with the partitions' own arcs, and both pass: the top at +15.4 ps (top-9600-1) and flat timing at +23.5 ps at SS (flat-9600-2).
+     - the grade top's ``slack`` check and ``make flat-timing-9600`` in every case
+   * - DR-37
+     - The read latency of 6 ``phy_clk`` cycles at the minimum offset was argued from the unchanged stages, while the slice's 470 ps, the rclk insertion and the crossing stay in ps and grow in cycles.
+     - high
+     - The partition bench asserts at every read that the latency at offset 2 and alignment 0 is at most 6 ``phy_clk`` edges, and it runs at 0.8333 ns. A sweep of the rclk phase over the whole period is not made by the locked bench.
+     - the partition bench at 0.8333 ns (all 12 runs pass, chan-9600-2 and the clean run); the phase sweep is listed as not run
+   * - DR-38
+     - The margins might have been fitted before the broadcast budget moved to 580 ps, so the worst path on the clean run would differ from the one fitted.
+     - medium
+     - Every fit build already had the 580 ps budget, which the plan now says. The crossing bound changed after the fit, and the build with it was checked again against the same margins.
+     - the fit record (grade-9600-1) and ``make check-margins-chan-9600`` on the clean run
+   * - DR-39
+     - The top's global-route margin of -28 ps absorbs a 40 ps difference between global route and sign-off on the ``dfi_*`` inputs, so a path that global route reads well would be judged optimistic.
+     - medium
+     - Left as it is: the top's global route does not repair, its margin moves no cell, and the window check holds on the grade's builds. The cause (the trunk's and hold buffers' estimated wires) is listed as open.
+     - ``make check-margins-top-9600``; README open items
+   * - DR-40
+     - The ``dfi_*`` input budget (484 ps) rests on one measured path, while a bit with 45 ps of port wire would arrive at 497 ps.
+     - medium
+     - The partition's budget keeps the 150 ps allowance of the plan. Flat timing of both levels reads every ``dfi_*`` bit with its real wire, so a bit over the allowance fails there.
+     - ``make flat-timing-9600`` (worst setup +23.5 ps at SS)
+   * - DR-41
+     - The collect figures disagreed (63 ps left by the budget, 73.4 ps of path slack) and the collect wire grew 66 ps from the 8533 top without a stated cause.
+     - medium
+     - The bus report's 567 ps counts from the partition's mean clock to the hub's register with its setup and the partition's lag, while 73.4 ps is the path's slack in the top's own timing, so both stand. The growth was not traced to a cause. The bus budgets are held by the top's repair to them and by flat timing.
+     - the top's bus report and ``make flat-timing-9600``
+   * - DR-42
+     - The grade states its own starting utilization (53.7%) where the release held 52%, and the area that the figure counts on was not named.
+     - medium
+     - The work order fixes the outline and asks the plan to state the grade's start, at most 56%. The figure counts the cells of the scan netlist and the macros over the core of 13,310 um2, and the die of 13,871 um2 meets the 13,900 um2 goal.
+     - ``make check-floorplan-chan-9600`` (53.7% at the start)
+   * - DR-43
+     - SRAM paths and power rest on the SRAM's typical-only view, and hold was said to be repaired only at the fast corner.
+     - medium
+     - Paths through the SRAM and the SRAM power are marked as estimates. The sign-off command checks hold at every corner, slow included (+15.9 ps at SS on the partition).
+     - the grade's sign-off ``slack`` and ``corners`` checks
+   * - DR-44
+     - Insertion from the top's port, skew over both levels and the rclk insertion were not given for the grade.
+     - medium
+     - Flat timing gives them: 552.7 ps latest and 35.6 ps of skew for ``phy_clk`` at SS, and at most 186.8 ps for the rclk trees from the top's port (flat-9600-2).
+     - ``make flat-timing-9600`` and ``make check-clock-latency-9600``
+   * - DR-45
+     - RC correlation and function at the grade were not planned to be measured.
+     - medium
+     - ``make check-rc-chan-9600`` runs on the grade's sign-off run, and every bench runs at 0.8333 ns. The top bench's timers run fails on its own scenario checks, because APB stays at 100 MHz while the timers count ``phy_clk`` cycles, and it is listed.
+     - the clean run's checks, and ``signoff/pending`` (drumfish_top_9600:bench)

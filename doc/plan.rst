@@ -710,7 +710,7 @@ The broadcast budget is the trial's worst arrival plus 30 ps for the difference 
 Utilization
 ~~~~~~~~~~~
 
-With the ECO's registers and the shorter clock the partition's synthesis gives 22,965 cells, 7,863 of them registers (run grade-trial-1), against 21,816 at the 8533 grade's start. In the fixed outline of 186.03 by 71.55 um this starts at 53.7% and reaches 55.1% after placement and 58.0% after routing. The grade's settings state the start at 53.7%, and the floorplan check holds it within 2 points of that and at most 56%.
+With the ECO's registers and the shorter clock the partition's synthesis gives 22,965 cells, 7,863 of them registers (run grade-trial-1), against 21,816 at the 8533 grade's start. In the fixed core of 186.03 by 71.55 um (13,310 um2, in a die of 13,871 um2) the cells of the scan netlist and the macros start at 53.7% and reaches 55.1% after placement and 58.0% after routing. The grade's settings state the start at 53.7%, and the floorplan check holds it within 2 points of that and at most 56%.
 
 Trial
 ~~~~~
@@ -745,7 +745,7 @@ No group misses at the trial, so the grade needs no RTL patch and no change of f
 - The stage margins are fitted on a grade build with every layout change, with the rule of release 1.1 (a stage's optimism against the signed-off WNS plus 15 ps), checked on a second build, and held on the clean run.
 - The top's VSS drop needs a stronger grid (see `Power and IR drop`_).
 
-The partition's margins were fitted in four builds, each judged by the sign-off command's slack check alone (runs grade-fit-1 to grade-fit-4):
+The partition's margins were fitted in four builds, each with the 580 ps broadcast budget and judged by the sign-off command's slack check alone (runs grade-fit-1 to grade-fit-4):
 
 ============= =========================== ============================= ================ ================
 run           margins (place, tree, GR)   stage WNS (place, tree, GR)   signed-off WNS   check
@@ -756,12 +756,14 @@ grade-fit-3   29, -1, 12                  34.0, 12.3, 1.1               +5.3 ps 
 grade-fit-4   29, 13, 12                  34.0, 6.5, 19.8               +21.7 ps         every stage in
 ============= =========================== ============================= ================ ================
 
-The tree's margin is also the aim of the tree's repair. Fitted at -1 ps the tree repaired too little for the repair at global route to recover, and sign-off lost 16 ps, so the tree's margin stands at 13 ps, inside the window. At the top, release 1.1's placement and tree margins (33 and 16 ps) lie in the window at the grade. The top's global route does not repair and reads the grade's ``dfi_*`` input paths about 40 ps worse than sign-off, so only its margin is fitted again, to -28 ps, which moves no cell.
+The tree's margin is also the aim of the tree's repair. Fitted at -1 ps the tree repaired too little for the repair at global route to recover, and sign-off lost 16 ps, so the tree's margin stands at 13 ps, inside the window. The placement margin then moved to 35 ps, which moves no cell, so that the placed WNS lies inside the window over the whole spread of the fit builds (+5.3 to +21.7 ps signed off). The crossing bound changed after the fit (see `Clock`_), and the build with it signs off at +20.3 ps with every stage in its window (placement +0.6, tree +1.7 and global route +7.5 ps, within -9.7 to +20.3 ps). At the top, release 1.1's placement and tree margins (33 and 16 ps) lie in the window at the grade. The top's global route does not repair and reads the grade's ``dfi_*`` input paths about 40 ps worse than sign-off, so only its margin is fitted again, to -28 ps, which moves no cell.
 
 Clock
 ~~~~~
 
 The partition's tree is built from the grade's own placement with release 1.1's limits (skew bound of 15 ps in the builder, clock slew of 60 ps). The trial's partition has 32.5 ps of ``phy_clk`` skew against its 50 ps share of the 100 ps limit (release 1.1: 25.4 ps; release 1.2's ECO: 43.4 ps), and 213 ps of insertion. The top's trunk and the hub's delay are the 8533 grade's, and flat timing of both levels measures skew and insertion from the top's port.
+
+The FIFO crossing bound is one period less setup (25 ps), the rclk trees' lag behind ``phy_clk`` at the FIFO and 80 ps that a lane at the minimum read offset keeps for drift. The 8533 grade allowed 20 ps of lag. On the grade's first sign-off build the rclk trees reached the FIFO entries 31.3 ps after the earliest ``phy_clk`` register at SS (run flat-9600-1), so the grade's bound allows 40 ps of lag and gives the FIFO paths, which had over 400 ps to spare, 688 ps. The partition rebuilt with that bound has its rclk trees 13.3 ps ahead of ``phy_clk`` at SS (run flat-9600-2).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -778,13 +780,13 @@ top drop, VDD, 8533 grid       1.31%           1.47%           1.46% (top-9600-i
 top drop, VSS, 8533 grid       1.48%           1.67%           1.65% (top-9600-ir-1)
 ============================== =============== =============== ============================
 
-The partition keeps a wide margin on its 0.5%. On the 8533 grid the top's VSS drop exceeds its 1.5% share, so the grid must change. The worst node is a partition's supply strap centre midway between two VSS bump columns (``u_chan2``). Worked as the sign-off command puts the current (see `Power grid`_), with the grade's currents, the terms of that node are about 3.3 mV of M6 sideways, 1.2 mV in the V6 arrays, 0.7 mV on M7, 4.6 mV on M8 and 6.7 mV on M9 from the bumps, 16.5 mV in all, which the command reads about 30% lower because its current also spreads to farther straps. M9 is the largest term, and it is already at its widest strap. The grade therefore doubles the M9 straps under each bump column, from two to four at 1.6 and 4.6 um either side of the column's centre line, all under the bump's 16 um pad and 8.8 um clear of the other supply's straps. Each bump then feeds four straps. The calculation gives a drop of about 1.31% on VSS, halving the M9 term. The bump grid itself, the M7 and M8 straps and the partitions' own straps stay as they are, since doubling M7 over the partitions would take half its tracks there, and M8 is already within 6% of its widest at its pitch.
+The SRAM power rests on the SRAM's typical-only Liberty, so these power and drop figures are estimates. The partition keeps a wide margin on its 0.5%. On the 8533 grid the top's VSS drop exceeds its 1.5% share, so the grid must change. The worst node is a partition's supply strap centre midway between two VSS bump columns (``u_chan2``). Worked as the sign-off command puts the current (see `Power grid`_), with the grade's currents, the terms of that node are about 3.3 mV of M6 sideways, 1.2 mV in the V6 arrays, 0.7 mV on M7, 4.6 mV on M8 and 6.7 mV on M9 from the bumps, 16.5 mV in all, which the command reads about 30% lower because its current also spreads to farther straps. M9 is the largest term, and it is already at its widest strap. The grade therefore doubles the M9 straps under each bump column, from two to four at 1.6 and 4.6 um either side of the column's centre line, all under the bump's 16 um pad and 8.8 um clear of the other supply's straps. Each bump then feeds four straps. The calculation gives a drop of about 1.31% on VSS, halving the M9 term. The bump grid itself, the M7 and M8 straps and the partitions' own straps stay as they are, since doubling M7 over the partitions would take half its tracks there, and M8 is already within 6% of its widest at its pitch.
 
 The grid with four M9 straps reads 1.27% on VDD and 1.44% on VSS at 189.0 mW (run top-9600-ir-2). The gain is 13% rather than the 21% worked out, because the command also spreads the M9 current over the neighbouring columns, so M9 was a smaller share of its drop than of the hand figure. The margin to the share is 0.06 points, against 0.02 at the 8533 grade.
 
 Risks
 ~~~~~
 
-- The top's ``dfi_*`` input paths into the partitions meet by the fewest ps at the top (+5.9 ps in the trial's flow), because they carry hold buffers that the partitions' late capture needs. The 8533 grade had 104 ps more on them.
+- The top's ``dfi_*`` input paths into the partitions meet by the fewest ps at the top (+5.9 ps in the trial's flow), because they carry about 118 ps of hold buffers that the partitions' late capture needs, at their full delay at the slow corner. The period loses 104 ps and the budget gives back 41 ps, so their window is 63 ps shorter than at the 8533 grade. The top's sign-off reads them with the partitions' own arcs, and flat timing with their real wire.
 - The stage margins rest on the grade's own layouts. The tree's margin also sets how much the tree's repair does, so a refit that moves it must be checked on a build, as the fit here was.
 - The IR margin at the top is 0.06 points. A workload with more activity than the partition's ``test=workload`` raises both drops in proportion.
