@@ -68,6 +68,23 @@ chan-eco-1             a5e58cf+      partition   sign-off  +10.7 0     +4.9     
 chan-eco-2             c295f8d       partition   sign-off  +10.7 0     +4.9      0     0        4,842 (27,992)
 top-eco-1              45d3e47+      top         sign-off  --    --    --        --    n.r.     -- (stopped, LVS fail)
 top-eco-2              c295f8d       top         sign-off  +25.2 0     +3.3      --    2,666    2,753 (23,361)
+drc-retry-1            ac3af34       top         DRC only  --    --    --        --    2,666    -- (release 1.1 top)
+grade-trial-1          9f34a5e       partition   placement +4.2  --    --        --    --       -- (25,193)
+grade-trial-1          9f34a5e       partition   route     +3.5  0     +4.8      --    0        -- (flow timing)
+grade-trial-1          9f34a5e       top         route     +4.7  0     +2.9      4     --       2,776 (23,378)
+chan-9600-1            9f34a5e       partition   sign-off  +6.2  0     +5.0      --    0        4,862 (27,690)
+grade-fit-1            0e15b10+      partition   slack     +5.8  --    +4.9      --    --       -- (fit)
+grade-fit-2            0e15b10+      partition   slack     +20.1 --    +5.3      --    --       -- (fit)
+grade-fit-3            0e15b10+      partition   slack     +5.3  --    +4.9      --    --       -- (fit)
+grade-fit-4            0e15b10       partition   slack     +21.7 --    +4.6      --    --       -- (fit)
+chan-9600-2            7c1f133       partition   sign-off  +21.7 0     +4.6      --    0        4,864
+top-9600-ir-1          7c1f133       top         power, IR --    --    --        --    --       -- (VSS 1.654%)
+top-9600-ir-2          46d3288       top         power, IR --    --    --        --    --       -- (VSS 1.44%)
+top-9600-1             f0a1693       top         sign-off  +15.4 0     +2.9      --    2,666    2,820
+flat-9600-1            f0a1693       both        flat      +20.5 --    +1.8      --    --       -- (lag 31.3, fail)
+grade-fit-5            015d0b9       partition   slack     +20.3 --    +5.2      --    --       -- (fit check)
+grade-fit-5            015d0b9       top         slack     +8.8  --    +1.2      --    --       -- (fit check)
+flat-9600-2            015d0b9       both        flat      +23.5 --    +1.2      --    --       -- (every case)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
