@@ -1,4 +1,6 @@
-source [file join [file dirname [info script]] .. .. build tech tech.tcl]
+# the technology set-up of the build folder that make names, the release's by default
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
+source [file join [file dirname [info script]] .. .. $tech_dir tech.tcl]
 read_lef $tech(tech_lef)
 foreach lef [concat $tech(cell_lefs) $tech(sram_lef)] {
   read_lef $lef
