@@ -22,19 +22,19 @@ drumfish_chan_9600,bench_rd_gbps,172.807
 drumfish_chan_9600,bench_workload_end_ns,1977
 drumfish_chan_9600,bench_workload_start_ns,217.1
 drumfish_chan_9600,bench_wr_gbps,172.807
-drumfish_chan_9600,cell_area_um2,4864.15
+drumfish_chan_9600,cell_area_um2,4856.26
 drumfish_chan_9600,core_area_um2,13310.4
 drumfish_chan_9600,die_area_um2,13871.5
 drumfish_chan_9600,excepted_endpoints,484
 drumfish_chan_9600,exceptions,18
-drumfish_chan_9600,hold_slack_ns,0.00459
-drumfish_chan_9600,max_delays_ns,4.7083
+drumfish_chan_9600,hold_slack_ns,0.005158
+drumfish_chan_9600,max_delays_ns,4.6883
 drumfish_chan_9600,period_ns,0.8333
-drumfish_chan_9600,power_mw,22.7359
-drumfish_chan_9600,setup_slack_ns,0.021718
-drumfish_chan_9600,synth_cells,23011
+drumfish_chan_9600,power_mw,23.3893
+drumfish_chan_9600,setup_slack_ns,0.020254
+drumfish_chan_9600,synth_cells,23031
 drumfish_chan_9600,timed_endpoints,34366
-drumfish_chan_9600,wire_length_um,233692
+drumfish_chan_9600,wire_length_um,232527
 drumfish_chan_eco,bench_cycles,2112
 drumfish_chan_eco,bench_rd_gbps,153.6
 drumfish_chan_eco,bench_workload_end_ns,2224.2
@@ -69,6 +69,22 @@ drumfish_top,setup_slack_ns,0.032326
 drumfish_top,synth_cells,5074
 drumfish_top,timed_endpoints,26708
 drumfish_top,wire_length_um,354928
+drumfish_top_9600,bench_cycles,4984
+drumfish_top_9600,bench_rd_gbps,172.7
+drumfish_top_9600,bench_wr_gbps,172.7
+drumfish_top_9600,cell_area_um2,2781.7
+drumfish_top_9600,core_area_um2,131572
+drumfish_top_9600,die_area_um2,133420
+drumfish_top_9600,excepted_endpoints,340
+drumfish_top_9600,exceptions,18
+drumfish_top_9600,hold_slack_ns,0.00119
+drumfish_top_9600,max_delays_ns,16.4999
+drumfish_top_9600,period_ns,0.8333
+drumfish_top_9600,power_mw,194.209
+drumfish_top_9600,setup_slack_ns,0.008762
+drumfish_top_9600,synth_cells,5077
+drumfish_top_9600,timed_endpoints,26708
+drumfish_top_9600,wire_length_um,354789
 drumfish_top_eco,bench_cycles,4698
 drumfish_top_eco,bench_rd_gbps,153.5
 drumfish_top_eco,bench_wr_gbps,153.5
