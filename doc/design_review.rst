@@ -286,10 +286,10 @@ Release 1.3 adds the LPDDR5X-9600 grade. The work order's own review gave DR-30 
      - The placement margin, which moves no cell because placement does not repair setup, stands at 35 ps, where the placed WNS lies inside the window over the whole spread of the fit builds (+5.3 to +21.7 ps signed off). The tree's margin (13 ps) is stated as chosen, not by the rule, because it also sets how much the tree's repair does.
      - ``make check-margins-chan-9600`` on the clean run, and the check on a build with the final settings (placement +0.6, tree +1.7, global route +7.5 ps within -9.7 to +20.3 ps)
    * - DR-35
-     - The top's static drop at the grade (1.44% on VSS) keeps 0.06 points below its share, less than the 0.13 points by which the worked calculation missed it, and it rests on the SRAMs' typical-only Liberty power. SRAM power 8% higher, or more SLVT, would take it over 1.5%.
+     - The top's static drop at the grade (1.44% on VSS on the grid's own check, 1.48% on the clean run) keeps 0.02 to 0.06 points below its share, less than the 0.13 points by which the worked calculation missed it, and it rests on the SRAMs' typical-only Liberty power. SRAM power 8% higher, or more SLVT, would take it over 1.5%.
      - high
      - Every power and IR figure that rests on the SRAM power is marked as an estimate. Six M9 straps a column were tried and stopped at the die's east edge, where the outer strap of the last column has no M8 to join, so the grid stays at four. The margin stays open and is listed with its figure.
-     - the grade top's ``ir`` check (runs top-9600-ir-2 and the clean run); open, README
+     - the grade top's ``ir`` check (runs top-9600-ir-2 and top-9600-2); open, README
    * - DR-36
      - The top's ``dfi_*`` inputs into the partitions meet by a few ps because they carry about 118 ps of hold buffers, which cost their full delay at the slow corner. The plan gave the loss against the 8533 grade as 104 ps, where the period loses 104 ps and the budget gives back 41 ps, so the window shrinks by 63 ps.
      - high

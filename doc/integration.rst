@@ -348,13 +348,13 @@ item                             8533 grade       9600 grade
 scan ports, functional mode      375 ps           334 ps
 M9 straps under a bump column    two, at 1.6 um   four, at 1.6 and 4.6 um
 feed points                      164 VDD, 160 VSS 328 VDD, 320 VSS
-power on the workload            169.7 mW         189.0 mW
-static IR drop, top              1.48% (VSS)      1.44% (VSS), 1.27% (VDD)
+power on the workload            169.7 mW         194.2 mW
+static IR drop, top              1.48% (VSS)      1.48% (VSS), 1.31% (VDD)
 ================================ ================ ========================
 
 The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
 
-Each bump lands on four M9 straps of 2.0 um at 1.6 um and 4.6 um either side of its column's centre line, all under the bump's 16 um pad, and feeds each at one point. The bumps themselves do not move. The current is about 3.2 mA at each VDD bump.
+Each bump lands on four M9 straps of 2.0 um at 1.6 um and 4.6 um either side of its column's centre line, all under the bump's 16 um pad, and feeds each at one point. The bumps themselves do not move. The current is about 3.4 mA at each VDD bump, 194.2 mW at 0.7 V over 82 bumps (run top-9600-2).
 
 The chip must see ``phy_clk`` at the grade's own latency, within 10 ps, which ``make check-clock-latency-9600`` compares with flat timing of the grade's layouts:
 
@@ -366,7 +366,7 @@ clock          grade corner latency    tolerance
 ``phy_clk``    9600  FF     376 ps      10 ps
 ============== ===== ====== ========== ==========
 
-The latency is the mean arrival that flat timing measures over both levels of the grade (run flat-9600-2). The latest register sees ``phy_clk`` 552.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 35.6 ps (at most 100 ps). The grade's own trees reach the FIFO entries up to 13.3 ps ahead of the earliest ``phy_clk`` register at the slow corner, within the 40 ps that the grade's crossing bound allows for their lag.
+The latency is the mean arrival that flat timing measures over both levels of the grade (runs flat-9600-2 and flat-9600-3, the clean run). The latest register sees ``phy_clk`` 552.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 35.6 ps (at most 100 ps). The grade's own trees reach the FIFO entries up to 13.3 ps ahead of the earliest ``phy_clk`` register at the slow corner, within the 40 ps that the grade's crossing bound allows for their lag.
 
 Views and limits
 ----------------
@@ -428,4 +428,4 @@ top DRC             ``tool:`` row. 2,666 markers of M4.W.3 on the windows that t
 RC correlation      +28.6 ps on the worst 200 partition endpoints against 20 ps, 20 of them over (chan-run5), after three fits of the estimation RC and a fourth attempt on the global route's short nets and the clock nets. The largest error lies on delay-code read paths whose nets have more neighbours than the layer average, which the estimate reads fast.
 =================== ===================================================================================
 
-The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics. Release 1.2's set (``build/handoff-eco``, run handoff-eco-1) comes from the ECO partition of chan-eco-2 and the top of top-eco-2, with their sign-off parasitics; the top's layout is release 1.1's, and its timing views are written again on the ECO partition's views.
+The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics. Release 1.2's set (``build/handoff-eco``, run handoff-eco-1) comes from the ECO partition of chan-eco-2 and the top of top-eco-2, with their sign-off parasitics; the top's layout is release 1.1's, and its timing views are written again on the ECO partition's views. The 9600 grade's set (``build/9600/handoff``, run handoff-5) comes from the layouts of chan-9600-3 and top-9600-2 with the parasitics of their release runs, and its functional SDC files are written from the grade's constraints. Its partition's slow view misses the hand-off check by 0.1 ps on one arc (``signoff/pending``, ``handoff_9600``).

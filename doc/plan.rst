@@ -761,7 +761,7 @@ The tree's margin is also the aim of the tree's repair. Fitted at -1 ps the tree
 Clock
 ~~~~~
 
-The partition's tree is built from the grade's own placement with release 1.1's limits (skew bound of 15 ps in the builder, clock slew of 60 ps). The trial's partition has 32.5 ps of ``phy_clk`` skew against its 50 ps share of the 100 ps limit (release 1.1: 25.4 ps; release 1.2's ECO: 43.4 ps), and 213 ps of insertion. The top's trunk and the hub's delay are the 8533 grade's, and flat timing of both levels measures skew and insertion from the top's port.
+The partition's tree is built from the grade's own placement with release 1.1's limits (skew bound of 15 ps in the builder, clock slew of 60 ps). The trial's partition had 32.5 ps of ``phy_clk`` skew, and the grade's signed-off partition has 29.9 ps against its 50 ps share of the 100 ps limit (release 1.1: 25.4 ps; release 1.2's ECO: 43.4 ps), with 210.8 ps of mean insertion (run chan-9600-3). Over both levels flat timing reads 35.6 ps of skew and 552.7 ps of latest insertion from the top's port at SS, and the rclk trees reach their latest FIFO entry 186.8 ps after the top's port (run flat-9600-3). The top's trunk and the hub's delay are the 8533 grade's, and flat timing of both levels measures skew and insertion from the top's port.
 
 The FIFO crossing bound is one period less setup (25 ps), the rclk trees' lag behind ``phy_clk`` at the FIFO and 80 ps that a lane at the minimum read offset keeps for drift. The 8533 grade allowed 20 ps of lag. On the grade's first sign-off build the rclk trees reached the FIFO entries 31.3 ps after the earliest ``phy_clk`` register at SS (run flat-9600-1), so the grade's bound allows 40 ps of lag and gives the FIFO paths, which had over 400 ps to spare, 688 ps. The partition rebuilt with that bound has its rclk trees 13.3 ps ahead of ``phy_clk`` at SS (run flat-9600-2).
 
@@ -773,8 +773,8 @@ Dynamic power rises with the clock by 1200 / 1066.7 = 1.125. Leakage, 0.57 mW of
 ============================== =============== =============== ============================
 figure                         8533 grade      9600, predicted 9600, measured
 ============================== =============== =============== ============================
-partition power, workload      20.4 mW         23.0 mW         22.7 mW (chan-9600-2)
-partition drop                 0.28%           0.32%           0.35% (chan-9600-2)
+partition power, workload      20.4 mW         23.0 mW         23.4 mW (chan-9600-3)
+partition drop                 0.28%           0.32%           0.35% (chan-9600-3)
 top power, workload            169.7 mW        190.9 mW        189.1 mW (top-9600-ir-1)
 top drop, VDD, 8533 grid       1.31%           1.47%           1.46% (top-9600-ir-1)
 top drop, VSS, 8533 grid       1.48%           1.67%           1.65% (top-9600-ir-1)
@@ -782,7 +782,7 @@ top drop, VSS, 8533 grid       1.48%           1.67%           1.65% (top-9600-i
 
 The SRAM power rests on the SRAM's typical-only Liberty, so these power and drop figures are estimates. The partition keeps a wide margin on its 0.5%. On the 8533 grid the top's VSS drop exceeds its 1.5% share, so the grid must change. The worst node is a partition's supply strap centre midway between two VSS bump columns (``u_chan2``). Worked as the sign-off command puts the current (see `Power grid`_), with the grade's currents, the terms of that node are about 3.3 mV of M6 sideways, 1.2 mV in the V6 arrays, 0.7 mV on M7, 4.6 mV on M8 and 6.7 mV on M9 from the bumps, 16.5 mV in all, which the command reads about 30% lower because its current also spreads to farther straps. M9 is the largest term, and it is already at its widest strap. The grade therefore doubles the M9 straps under each bump column, from two to four at 1.6 and 4.6 um either side of the column's centre line, all under the bump's 16 um pad and 8.8 um clear of the other supply's straps. Each bump then feeds four straps. The calculation gives a drop of about 1.31% on VSS, halving the M9 term. The bump grid itself, the M7 and M8 straps and the partitions' own straps stay as they are, since doubling M7 over the partitions would take half its tracks there, and M8 is already within 6% of its widest at its pitch.
 
-The grid with four M9 straps reads 1.27% on VDD and 1.44% on VSS at 189.0 mW (run top-9600-ir-2). The gain is 13% rather than the 21% worked out, because the command also spreads the M9 current over the neighbouring columns, so M9 was a smaller share of its drop than of the hand figure. The margin to the share is 0.06 points, against 0.02 at the 8533 grade.
+The grid with four M9 straps reads 1.27% on VDD and 1.44% on VSS at 189.0 mW (run top-9600-ir-2). The gain is 13% rather than the 21% worked out, because the command also spreads the M9 current over the neighbouring columns, so M9 was a smaller share of its drop than of the hand figure. The partition built with the grade's crossing bound (see `Clock`_) draws 23.4 mW, and on the clean run the top reads 1.31% on VDD and 1.48% on VSS at 194.2 mW (run top-9600-2), 0.02 points below the share, as at the 8533 grade. Six straps a column would take the outer strap of the last VDD column past the east end of the M8 straps, which stopped the placement's supply check on a trial build. The thin margin rests on the SRAMs' estimated power and stays open (design review DR-35).
 
 Risks
 ~~~~~
