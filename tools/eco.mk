@@ -52,7 +52,9 @@ $(ECO_CHAN)/routed.v: $(CHAN_BUILD)/route.odb
 	$(call chan_views,$<,$(ECO_CHAN)/routed.def,VERILOG_FILE=$@) > $(ECO_CHAN)/routed.log 2>&1 \
 	    || { tail -20 $(ECO_CHAN)/routed.log; exit 1; }
 
-$(ECO_CHAN)/edits.tcl: $(ECO_CHAN)/routed.v $(ECO_SYNTH_DIR)/synth.v scripts/eco_patch.py
+STAGE_INPUTS_eco-edits = scripts/eco_patch.py
+
+$(ECO_CHAN)/edits.tcl: $(ECO_CHAN)/routed.v $(ECO_SYNTH_DIR)/synth.v $(STAMPS)/eco-edits.sum
 	$(PYTHON) scripts/eco_patch.py --routed $(ECO_CHAN)/routed.v --new $(ECO_SYNTH_DIR)/synth.v \
 	    --liberty $(call tech_list,SLOW_LIBS) $(call tech_list,SRAM_LIB) --edits $@.new --report $(ECO_CHAN)/patch.rpt
 	mv $@.new $@
@@ -71,11 +73,15 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_LAYOUT) -f $(FLOW_HOME)/Makefil
   CHAN_HOLD_REPAIR_ARGS='$(CHAN_HOLD_REPAIR_ARGS)' POST_DETAIL_ROUTE_TCL=$(CHAN_ROUTED_REPAIR_TCL) \
   ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' NUM_CORES=$(CHAN_ROUTE_CORES)
 ECO_FINAL := $(ECO_CHAN)/final
+# the chains follow the placement's content, as the clock tree does
+STAGE_INPUTS_eco-grt = $(CHAN_BUILD)/scan_chains.txt flow/chan/eco.tcl flow/chan/reports.tcl flow/chan/port_budgets.tcl \
+    flow/supplies.tcl
+STAGE_SETTINGS_eco-grt = $(CHAN_LAYPNR_VERSION) $(ECO_REPAIR_ARGS) $(CHAN_ROUTE_CORES)
+$(STAMPS)/eco-grt.sum: | $(CHAN_BUILD)/placed.odb
 
 eco-chan: $(ECO_FINAL)/final.def
 
-$(ECO_CHAN)/eco_grt.odb: $(ECO_CHAN)/edits.tcl $(CHAN_BUILD)/route.odb $(CHAN_BUILD)/scan_chains.txt flow/chan/eco.tcl \
-    flow/chan/reports.tcl flow/chan/port_budgets.tcl flow/supplies.tcl
+$(ECO_CHAN)/eco_grt.odb: $(ECO_CHAN)/edits.tcl $(CHAN_BUILD)/route.odb $(STAMPS)/eco-grt.sum
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_RESULTS)
 	cp $(CHAN_BUILD)/route.odb $(ECO_RESULTS)/5_route.odb
@@ -115,7 +121,10 @@ ECO_VIEWS := $(ECO_CHAN)/views
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/drumfish_chan,.lef _slow.lib _fast.lib _typical.lib)
 views-eco: $(ECO_VIEW_FILES)
 
-$(ECO_VIEW_FILES): $(ECO_FINAL)/final.def flow/views.tcl flow/view_procs.tcl constraints/chan_func.sdc build/tech/tech.tcl
+STAGE_INPUTS_eco-views = flow/views.tcl flow/view_procs.tcl constraints/chan_func.sdc
+STAGE_SETTINGS_eco-views = $(CHAN_LAYPNR_VERSION)
+
+$(ECO_VIEW_FILES): $(ECO_FINAL)/final.def build/tech/tech.tcl $(STAMPS)/eco-views.sum
 	mkdir -p $(@D)
 	view=$$(basename $@ | sed 's/drumfish_chan_\{0,1\}//; s/\.lib$$//; s/^\.lef$$/lef/'); \
 	    TECH_TCL=build/tech/tech.tcl VIEW=$$view VIEW_DB=$(ECO_FINAL)/final.odb VIEW_SPEF=$(ECO_FINAL)/final.spef \

@@ -14,8 +14,11 @@ CHAN_ORFS = $(MAKE) --no-print-directory -C $(CHAN_WORK) -f $(FLOW_HOME)/Makefil
   DESIGN_CONFIG=$(abspath $(CHAN_CONFIG)) WORK_HOME=$(CHAN_WORK) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(CHAN_NETLIST)) SDC_FILE=$(abspath $(CHAN_SDC))
 
-CHAN_FLOORPLAN_SOURCES := $(TECH_DIR)/tech.mk $(CHAN_CONFIG_FILES) $(addprefix flow/, chan/floorplan.tcl \
-  chan/pins.tcl chan/pdn.tcl scan_swap.tcl)
+STAGE_INPUTS_chan-floorplan = $(CHAN_SDC) $(CHAN_CONFIG_FILES) $(addprefix flow/, chan/floorplan.tcl chan/pins.tcl \
+  chan/pdn.tcl scan_swap.tcl)
+STAGE_SETTINGS_chan-floorplan = $(CHAN_LAYPNR_VERSION)
+STAGE_INPUTS_chan-place = flow/scan_stitch.tcl flow/supplies.tcl flow/place_slack.tcl
+STAGE_SETTINGS_chan-place = $(CHAN_LAYPNR_VERSION)
 
 chan_views = ODB_FILE=$(1) DEF_FILE=$(2) $(3) $(LAYPNR) -exit -no_init tools/hooks/write_views.tcl
 
@@ -25,7 +28,7 @@ chan_views = ODB_FILE=$(1) DEF_FILE=$(2) $(3) $(LAYPNR) -exit -no_init tools/hoo
 floorplan-chan: $(CHAN_BUILD)/floorplan.def
 place-chan: $(CHAN_BUILD)/placed.def $(CHAN_BUILD)/placed.v $(CHAN_BUILD)/place_check.pass
 
-$(CHAN_BUILD)/floorplan.odb: $(CHAN_NETLIST) $(CHAN_SDC) $(CHAN_FLOORPLAN_SOURCES)
+$(CHAN_BUILD)/floorplan.odb: $(CHAN_NETLIST) $(TECH_DIR)/tech.mk $(STAMPS)/chan-floorplan.sum
 	rm -rf $(CHAN_WORK)
 	mkdir -p $(CHAN_RESULTS)
 	cp $(CHAN_NETLIST) $(CHAN_RESULTS)/1_2_yosys.v
@@ -33,7 +36,7 @@ $(CHAN_BUILD)/floorplan.odb: $(CHAN_NETLIST) $(CHAN_SDC) $(CHAN_FLOORPLAN_SOURCE
 	$(CHAN_ORFS) do-1_synth do-floorplan
 	cp $(CHAN_RESULTS)/2_floorplan.odb $@
 
-$(CHAN_BUILD)/placed.odb: $(CHAN_BUILD)/floorplan.odb flow/scan_stitch.tcl flow/supplies.tcl flow/place_slack.tcl
+$(CHAN_BUILD)/placed.odb: $(CHAN_BUILD)/floorplan.odb $(STAMPS)/chan-place.sum
 	$(CHAN_ORFS) do-place
 	cp $(CHAN_RESULTS)/3_place.odb $@
 	cp $(CHAN_RESULTS)/scan_chains.txt $(CHAN_BUILD)/scan_chains.txt
@@ -49,7 +52,9 @@ $(CHAN_BUILD)/placed.def $(CHAN_BUILD)/placed.v &: $(CHAN_BUILD)/placed.odb
 # placement check and supplies, in a fresh session on the placed DEF
 chan_place_check = CHECK_DEF=$(1) CHECK_SDC=$(2) $(OPENROAD) -exit -no_init -no_splash scripts/check_place.tcl
 
-$(CHAN_BUILD)/place_check.pass: $(CHAN_BUILD)/placed.def $(CHAN_SDC) scripts/check_place.tcl
+STAGE_INPUTS_chan-place-check = $(CHAN_SDC) scripts/check_place.tcl
+
+$(CHAN_BUILD)/place_check.pass: $(CHAN_BUILD)/placed.def $(STAMPS)/chan-place-check.sum
 	rm -f $@
 	$(call chan_place_check,$<,$(CHAN_SDC)) > $(CHAN_BUILD)/place_check.log 2>&1; status=$$?; \
 	  grep "^FAIL " $(CHAN_BUILD)/place_check.log | head -20; grep "^PLACE CHECK " $(CHAN_BUILD)/place_check.log; \

@@ -24,7 +24,10 @@ chan_view = mkdir -p $(@D) && TECH_TCL=$(TECH_DIR)/tech.tcl VIEW=$(1) VIEW_DB=$(
 
 views-chan: $(CHAN_VIEW_FILES)
 
-$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) flow/views.tcl flow/view_procs.tcl $(CHAN_SDC) $(TECH_DIR)/tech.tcl
+STAGE_INPUTS_chan-views = flow/views.tcl flow/view_procs.tcl $(CHAN_SDC)
+STAGE_SETTINGS_chan-views = $(CHAN_LAYPNR_VERSION)
+
+$(CHAN_VIEW_FILES): $(CHAN_VIEW_DB) $(CHAN_VIEW_SPEF) $(TECH_DIR)/tech.tcl $(STAMPS)/chan-views.sum
 
 $(CHAN_LEF):
 	$(call chan_view,lef)
@@ -59,16 +62,20 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC))
 
-TOP_FLOORPLAN_SOURCES := $(TECH_DIR)/tech.mk $(TOP_CONFIG_FILES) $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) \
-  $(addprefix flow/, top/floorplan.tcl top/pins.tcl top/pdn.tcl \
+STAGE_INPUTS_top-floorplan = $(TOP_SDC) $(TOP_CONFIG_FILES) $(addprefix flow/, top/floorplan.tcl top/pins.tcl top/pdn.tcl \
   top/pdn_release.tcl top/scan_swap.tcl scan_swap.tcl)
+STAGE_SETTINGS_top-floorplan = $(TOP_LAYPNR_VERSION)
+STAGE_INPUTS_top-place = flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/place_report.tcl flow/top/bus.tcl \
+  flow/top/parasitics.tcl $(NET_LAYERS_TCL)
+STAGE_SETTINGS_top-place = $(TOP_LAYPNR_VERSION)
 
 top_def = ODB_FILE=$(1) DEF_FILE=$(2) $(3) $(LAYPNR) -exit -no_init tools/hooks/write_views.tcl
 
 floorplan-top: $(TOP_BUILD)/floorplan.def
 place-top: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SOURCES)
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TECH_DIR)/tech.mk $(CHAN_LEF) $(CHAN_SLOW_VIEW) $(CHAN_FAST_VIEW) \
+  $(STAMPS)/top-floorplan.sum
 	rm -rf $(TOP_WORK)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -77,8 +84,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN_SOURCES)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 	grep -h "^top: \|^pdn: \|^scan: " $(TOP_LOGS)/2_*.log > $(TOP_BUILD)/floorplan.rpt
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb flow/top/scan_stitch.tcl flow/top/place_repair.tcl \
-  flow/top/place_report.tcl flow/top/bus.tcl flow/top/parasitics.tcl $(NET_LAYERS_TCL)
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(STAMPS)/top-place.sum
 	$(TOP_ORFS) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
