@@ -65,7 +65,8 @@ export POST_PDN_TCL        = $(TOP_FLOW)/top/pdn_release.tcl
 export TOP_BUMP_PITCH   = 40
 export TOP_VDD_BUMP_X   = 20
 export TOP_VSS_BUMP_X   = 40
-export TOP_M9_SPLIT     = 1.6
+# centre lines of the M9 straps under each bump column, from the column's
+export TOP_M9_OFFSETS   = -1.6 1.6
 
 # placement
 # Port buffers are the BUFx4 in LVT that the partition's port budgets count on.

@@ -91,14 +91,12 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
 # M8 at half the M7 pitch, because it carries each column's current sideways to the M9
 # straps, which stand only over the bump columns
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
-# Each bump column gets M9 straps of the layer's widest width under the bump, by default
-# one on each side of the column's centre line (TOP_M9_SPLIT), or at the centre-line
-# offsets of TOP_M9_OFFSETS, because M9 carries the column's current north and south from
-# the two bump rows. The grid builder takes one strap set a layer, so it draws the west
-# strap, and the step after it copies the strap and its V8 arrays east.
+# Each bump column gets M9 straps of the layer's widest width under the bump, at the
+# centre-line offsets of TOP_M9_OFFSETS, because M9 carries the column's current north and
+# south from the two bump rows. The grid builder takes one strap set a layer, so it draws
+# the west strap, and the step after it copies the strap and its V8 arrays east.
 set m9_width 2.0
-set m9_offsets [expr {[info exists ::env(TOP_M9_OFFSETS)] ? $::env(TOP_M9_OFFSETS) : \
-  [list -$::env(TOP_M9_SPLIT) $::env(TOP_M9_SPLIT)]}]
+set m9_offsets $::env(TOP_M9_OFFSETS)
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$vss_bump - $vdd_bump - $m9_width}] \
   -pitch $bump_pitch -offset [expr {$vdd_bump + [lindex $m9_offsets 0] - $core_left}] -starts_with POWER
 

@@ -12,10 +12,9 @@ puts "pdn: $removed temporary M6 blockages removed"
 
 # east M9 straps
 # Each bump column's west M9 strap, its pin and its V8 arrays are copied to the column's
-# other strap offsets: 2 x TOP_M9_SPLIT east, or those of TOP_M9_OFFSETS.
+# other strap offsets of TOP_M9_OFFSETS.
 set dbu [$block getDbUnitsPerMicron]
-set m9_offsets [expr {[info exists ::env(TOP_M9_OFFSETS)] ? $::env(TOP_M9_OFFSETS) : \
-  [list -$::env(TOP_M9_SPLIT) $::env(TOP_M9_SPLIT)]}]
+set m9_offsets $::env(TOP_M9_OFFSETS)
 set shifts [lmap offset [lrange $m9_offsets 1 end] {expr {round(($offset - [lindex $m9_offsets 0]) * $dbu)}}]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {

@@ -184,8 +184,7 @@ foreach inst $partitions {
 
 # supplies
 # Every M9 strap stands under a bump of its own supply, at one of the column's offsets.
-set m9_offsets [expr {[info exists ::env(TOP_M9_OFFSETS)] ? $::env(TOP_M9_OFFSETS) : \
-  [list -$::env(TOP_M9_SPLIT) $::env(TOP_M9_SPLIT)]}]
+set m9_offsets $::env(TOP_M9_OFFSETS)
 foreach net {VDD VSS} bump [list $::env(TOP_VDD_BUMP_X) $::env(TOP_VSS_BUMP_X)] {
   set off_bump 0
   set count 0
