@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 # speed grade: empty for the LPDDR5X-8533 grade of releases 1.1 and 1.2; GRADE=9600 builds the
 # LPDDR5X-9600 grade in a folder of its own, from its own constraints, flow settings and sign-off
-# configurations (tools/grade.mk runs any target so as TARGET-9600)
+# configurations (the pattern rule %-9600 below runs any target so as TARGET-9600)
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_PERIOD_NS := $(if $(filter 9600,$(GRADE)),0.8333)
@@ -252,8 +252,6 @@ HANDOFF_PORTS_drumfish_chan := dfi_rddata[0] dfi_rddata_valid cl_rdata[0] tx0_dq
 HANDOFF_PORTS_drumfish_top := ch0_dfi_rddata[0] ch7_dfi_rddata_valid ch3_tx0_dq[0] ch4_ca_ca[0] apb_prdata[0] \
     ch0_dfi_wrdata[0] ch7_dfi_address[0] ch0_rx0_dq[0] ch5_rx1_valid apb_paddr[2]
 HANDOFF_CHECK_MODES := func shift
-# the level's constraints of a mode; $(1) level, $(2) mode
-handoff_check_sdc = constraints/$(subst drumfish_,,$(1))_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
 .PHONY: check-handoff check-handoff-set check-handoff-fails check-handoff-sdc-fails
 
 # $(1) level, $(2) corner, $(3) step, $(4) the hand-off view, $(5) mode of an SDC step
@@ -261,7 +259,7 @@ handoff_check_sdc = constraints/$(subst drumfish_,,$(1))_$(2)$(if $(filter func,
 handoff_compare = TECH_TCL=$(TECH_DIR)/tech.tcl COMPARE_STEP=$(3) COMPARE_LEVEL=$(1) COMPARE_CORNER=$(2) \
     COMPARE_MODE=$(5) COMPARE_PORTS='$(HANDOFF_PORTS_$(1))' \
     COMPARE_FIGURES=$(HANDOFF_CHECK_DIR)/$(1)_$(if $(5),$(5)_)$(2).figures COMPARE_TOLERANCE=$(HANDOFF_TOLERANCE) \
-    COMPARE_NETLIST=$(HANDOFF)/$(1)/$(1).v COMPARE_SDC=$(call handoff_check_sdc,$(1),$(or $(5),func)) \
+    COMPARE_NETLIST=$(HANDOFF)/$(1)/$(1).v COMPARE_SDC=$(HANDOFF_SDC_$(subst drumfish_,,$(1))_$(or $(5),func)) \
     COMPARE_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef COMPARE_VIEW=$(4) \
     COMPARE_LIBS='$(if $(filter drumfish_top,$(1)),$(HANDOFF)/drumfish_chan/drumfish_chan_$(2).lib)' \
     COMPARE_LEFS='$(if $(filter drumfish_top,$(1)),$(HANDOFF)/drumfish_chan/drumfish_chan.lef)' \
