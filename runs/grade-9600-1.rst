@@ -12,7 +12,7 @@ the ``dfi_*`` inputs into the partitions the worst of the top (``scripts/path_gr
     dfi in            29.1   20.5  dfi_phymstr_ack -> u_train.u_cmd.wr_count[1]$_SDFFE_PP0P_/D
     dfi in (top)       5.9   68.0  ch4_dfi_rddata_en -> u_chan4/dfi_rddata_en
 
-The partition's first sign-off run on that layout (chan-9600-1) read +6.2 ps of setup at ``bc_write`` and
+The equivalence checker proved that layout's routed partition netlist equal to the grade's patched RTL in 10 s (run grade-equiv-1), so the grade's own proof takes the routed netlist. The partition's first sign-off run on that layout (chan-9600-1) read +6.2 ps of setup at ``bc_write`` and
 failed ``power`` and ``ir`` only because its configuration named the workload run without the grade's
 period. The top's bus report at the trial gave broadcast arrivals of at most 550 ps and collect returns of
 at most 567 ps, so the broadcast budget moved from 620 to 580 ps (plan, Budgets).
