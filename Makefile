@@ -178,6 +178,24 @@ signoff:
 %-9600:
 	@$(MAKE) --no-print-directory $* GRADE=9600
 
+# The ECO patch applies with no fuzz, since patch's default fuzz lands a hunk whose outer context
+# lines changed without a word. Two trees that it must refuse: one with a run listed after the
+# partition's last one, and one with a context line of that hunk edited.
+ECO_PATCH_CASES := $(BUILD)/checks/eco-patch
+.PHONY: check-eco-patch-fails
+
+check-eco-patch-fails:
+	@rm -rf $(ECO_PATCH_CASES)
+	@for case in appended edited; do mkdir -p $(ECO_PATCH_CASES)/$$case && \
+	    cp --parents -r $(ECO_COPIED) $(ECO_PATCH_CASES)/$$case/ || exit 1; done
+	sed -i 's/^\( *\)"+test=offset"$$/&,\n\1"+test=extra"/' $(ECO_PATCH_CASES)/appended/designs/drumfish_chan.json
+	sed -i 's/"+test=reset_lane",/"+test=reset_lane +seed=3",/' $(ECO_PATCH_CASES)/edited/designs/drumfish_chan.json
+	@patch -p1 --dry-run -s -d $(ECO_PATCH_CASES)/edited -i $(CURDIR)/eco/training_words.patch > /dev/null \
+	    || { echo "the edited tree should take the patch at the default fuzz"; exit 1; }
+	@for case in appended edited; do \
+	    $(call must_fail,patch -p1 -F0 --dry-run -d $(ECO_PATCH_CASES)/$$case -i $(CURDIR)/eco/training_words.patch \
+	    ,$(ECO_PATCH_CASES)/$$case.log,Hunk,"Hunk #1 FAILED at 70"); done
+
 # the top's SPEF with the wire to one partition's phy_clk pin made 100 times heavier
 flat-timing-fails: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(FLAT_DIR)
