@@ -169,6 +169,21 @@ check-late-ack:
 	    -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed $$seed +test=late_ack +seed=$$seed $(LATE_ACK_PERIOD)) \
 	    ,$(CHECKS_DIR)/late_ack/seed$$seed.log,BENCH); done
 
+# the top bench's timers run with each timed write of its scenario 60 phy_clk cycles later than its
+# plan counts, so that every scenario check must fail, on the grade's sources at its period too
+# The simulator exits 0 on BENCH FAIL, so the run counts as failed unless it prints BENCH PASS.
+TIMERS_BAD_DELAY := 60
+TIMERS_BAD_LINES := "bench: the drift intervals do not end once" "bench: the retrain enables were not cleared" \
+    "bench: the timers were switched off too late"
+.PHONY: check-timers-fails
+check-timers-fails:
+	@mkdir -p $(CHECKS_DIR)/timers
+	@$(call must_fail,(cd $(LATE_ACK_ROOT) && $(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files.f \
+	    --top drumfish_top_tb --seed 1 +test=timers +seed=1 +write_delay=$(TIMERS_BAD_DELAY) $(LATE_ACK_PERIOD)) 2>&1 \
+	    | awk '{ print } /^BENCH PASS/ { passed = 1 } END { exit !passed }' \
+	    ,$(CHECKS_DIR)/timers/late_writes.log,BENCH,$(TIMERS_BAD_LINES))
+	@grep -h "^scenario margin" $(CHECKS_DIR)/timers/late_writes.log
+
 # scan shift through every chain of the top, with the partitions' final netlist in each instance
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final/final.v
 SCAN_TOP_CHAN_NETLIST ?= $(BUILD)/chan/final/final.v

@@ -26,7 +26,7 @@ $(ECO_SRC)/applied: $(STAMPS)/eco-src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -F0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_designs.py $(ECO_SRC) $(ECO_SRC)/designs/*.json
 	$(if $(GRADE),$(PYTHON) scripts/grade_designs.py $(GRADE) $(ECO_SRC)/designs/*.json)
 	touch $@
@@ -177,5 +177,5 @@ $(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/image.tcl
 
 # a speed grade synthesizes and proves its patched sources
 ifneq ($(GRADE),)
-$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum check-late-ack: | $(ECO_SRC)/applied
+$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum check-late-ack check-timers-fails: | $(ECO_SRC)/applied
 endif
