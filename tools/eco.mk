@@ -76,7 +76,7 @@ ECO_FINAL := $(ECO_CHAN)/final
 # the chains follow the placement's content, as the clock tree does
 STAGE_INPUTS_eco-grt = $(CHAN_BUILD)/scan_chains.txt flow/chan/eco.tcl flow/chan/reports.tcl flow/chan/port_budgets.tcl \
     flow/supplies.tcl
-STAGE_SETTINGS_eco-grt = $(CHAN_LAYPNR_VERSION) $(ECO_REPAIR_ARGS) $(CHAN_ROUTE_CORES)
+STAGE_SETTINGS_eco-grt = $(CHAN_LAYPNR_VERSION) $(ECO_REPAIR_ARGS)
 $(STAMPS)/eco-grt.sum: | $(CHAN_BUILD)/placed.odb
 
 eco-chan: $(ECO_FINAL)/final.def
@@ -171,8 +171,13 @@ $(ECO_EQ_DIR)/pass: $(ECO_SYNTH_DIR)/synth.v tools/eqcheck_chan.yaml tools/eqche
 .PHONY: image-eco
 image-eco: $(ECO_CHAN)/eco_cells.png
 
-$(ECO_CHAN)/eco_cells.png: $(ECO_FINAL)/final.def flow/chan/image.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_HIGHLIGHT='eco_* u_regs.g_cmd_word* u_regs.u_mrw_* u_regs.u_mrr_*' \
+ECO_IMAGE_HIGHLIGHT := eco_* u_regs.g_cmd_word* u_regs.u_mrw_* u_regs.u_mrr_*
+STAGE_INPUTS_image-eco = $(ECO_FINAL)/final.def flow/chan/image.tcl
+STAGE_SETTINGS_image-eco = $(OPENROAD_VERSION) $(ECO_IMAGE_HIGHLIGHT)
+$(STAMPS)/image-eco.sum: | $(ECO_FINAL)/final.def
+
+$(ECO_CHAN)/eco_cells.png: $(STAMPS)/image-eco.sum
+	DEF_FILE=$(ECO_FINAL)/final.def IMAGE_FILE=$@ IMAGE_HIGHLIGHT='$(ECO_IMAGE_HIGHLIGHT)' \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit flow/chan/image.tcl
 
 # a speed grade synthesizes and proves its patched sources

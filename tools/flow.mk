@@ -92,8 +92,12 @@ check-floorplan-chan-fails: $(CHAN_BUILD)/placed.def
 
 image-chan: $(CHAN_BUILD)/placed.png
 
-$(CHAN_BUILD)/placed.png: $(CHAN_BUILD)/placed.def flow/chan/image.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash \
+STAGE_INPUTS_image-chan = $(CHAN_BUILD)/placed.def flow/chan/image.tcl
+STAGE_SETTINGS_image-chan = $(OPENROAD_VERSION)
+$(STAMPS)/image-chan.sum: | $(CHAN_BUILD)/placed.def
+
+$(CHAN_BUILD)/placed.png: $(STAMPS)/image-chan.sum
+	DEF_FILE=$(CHAN_BUILD)/placed.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash \
 	  -exit flow/chan/image.tcl
 
 # clock tree, routing and final layout
@@ -101,7 +105,8 @@ $(CHAN_BUILD)/placed.png: $(CHAN_BUILD)/placed.def flow/chan/image.tcl
 # stage before. A stage whose scripts or settings change runs again from there on, and the
 # placement's folder can be rebuilt meanwhile. The tree follows the placed DEF's content,
 # so that a placement made again alike, as after any edit of the flow settings, leaves the
-# later stages standing. Routing takes CHAN_ROUTE_CORES threads.
+# later stages standing. Routing takes CHAN_ROUTE_CORES threads. The stamps leave the thread
+# count out, because the router gave the same layout at every count tried (run handoff-6).
 CHAN_LAYOUT         := $(abspath $(CHAN_BUILD))/layout
 CHAN_LAYOUT_RESULTS := $(CHAN_LAYOUT)/results/asap7/drumfish_chan/base
 CHAN_LAYOUT_REPORTS := $(CHAN_LAYOUT)/reports/asap7/drumfish_chan/base
@@ -126,6 +131,7 @@ CHAN_LAYOUT_ORFS = $(MAKE) --no-print-directory -C $(CHAN_LAYOUT) -f $(FLOW_HOME
 # the router's version and the settings of one stage, as they stand in the flow settings,
 # continued lines joined
 CHAN_LAYPNR_VERSION = $(shell $(LAYPNR) --version)
+OPENROAD_VERSION = $(shell $(OPENROAD) -version)
 chan_stage_settings = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(CHAN_CONFIG_FILES) | grep -E '^export +($(1)) ')
 
 STAGE_INPUTS_chan-cts = $(CHAN_BUILD)/placed.def flow/chan/cts_prepare.tcl flow/chan/cts.tcl flow/chan/port_budgets.tcl \
@@ -133,9 +139,9 @@ STAGE_INPUTS_chan-cts = $(CHAN_BUILD)/placed.def flow/chan/cts_prepare.tcl flow/
 STAGE_SETTINGS_chan-cts = $(CHAN_LAYPNR_VERSION) $(CHAN_TREE_LIMITS) $(CHAN_HOLD_REPAIR_ARGS) $(call chan_stage_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|CHAN_SRAM_CLOCK_LEVELS|SKIP_CTS_REPAIR_TIMING|CHAN_TREE_SETUP_MARGIN|HOLD_SLACK_MARGIN)
 STAGE_INPUTS_chan-grt = flow/chan/route.tcl flow/chan/route_repair.tcl flow/chan/port_budgets.tcl flow/chan/reports.tcl \
   flow/supplies.tcl $(CHAN_SDC)
-STAGE_SETTINGS_chan-grt = $(CHAN_LAYPNR_VERSION) $(CHAN_HOLD_REPAIR_ARGS) $(CHAN_ROUTE_CORES) $(call chan_stage_settings,PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|CHAN_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|CHAN_GLOBAL_ROUTE_SETUP_MARGIN|HOLD_SLACK_MARGIN|MAX_REPAIR_ANTENNAS_ITER_GRT)
+STAGE_SETTINGS_chan-grt = $(CHAN_LAYPNR_VERSION) $(CHAN_HOLD_REPAIR_ARGS) $(call chan_stage_settings,PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|CHAN_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|CHAN_GLOBAL_ROUTE_SETUP_MARGIN|HOLD_SLACK_MARGIN|MAX_REPAIR_ANTENNAS_ITER_GRT)
 STAGE_INPUTS_chan-route = $(CHAN_ROUTED_REPAIR_TCL) flow/chan/port_budgets.tcl flow/supplies.tcl $(CHAN_SDC)
-STAGE_SETTINGS_chan-route = $(CHAN_LAYPNR_VERSION) $(CHAN_ROUTE_CORES) $(call chan_stage_settings,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|CHAN_ROUTED_HOLD_MARGIN|HOLD_SLACK_MARGIN|DETAILED_ROUTE_[A-Z_]+|POST_FILLCELL_TCL|FILL_CELLS|MAX_REPAIR_ANTENNAS_ITER_DRT)
+STAGE_SETTINGS_chan-route = $(CHAN_LAYPNR_VERSION) $(call chan_stage_settings,PRE_DETAIL_ROUTE_TCL|POST_DETAIL_ROUTE_TCL|CHAN_ROUTED_HOLD_MARGIN|HOLD_SLACK_MARGIN|DETAILED_ROUTE_[A-Z_]+|POST_FILLCELL_TCL|FILL_CELLS|MAX_REPAIR_ANTENNAS_ITER_DRT)
 STAGE_INPUTS_chan-final = flow/chan/port_budgets.tcl flow/chan/final.tcl flow/chan/reports.tcl $(CHAN_SDC)
 STAGE_SETTINGS_chan-final = $(CHAN_LAYPNR_VERSION) $(call chan_stage_settings,PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY)
 

@@ -100,8 +100,12 @@ $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v &: $(TOP_BUILD)/placed.odb
 
 image-top: $(TOP_BUILD)/placed.png
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/image.tcl $(CHAN_LEF)
-	DEF_FILE=$< CHAN_LEF=$(CHAN_LEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
+STAGE_INPUTS_image-top = $(TOP_BUILD)/placed.def flow/top/image.tcl $(CHAN_LEF)
+STAGE_SETTINGS_image-top = $(OPENROAD_VERSION)
+$(STAMPS)/image-top.sum: | $(TOP_BUILD)/placed.def $(CHAN_LEF)
+
+$(TOP_BUILD)/placed.png: $(STAMPS)/image-top.sum
+	DEF_FILE=$(TOP_BUILD)/placed.def CHAN_LEF=$(CHAN_LEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init \
 	  -no_splash -exit flow/top/image.tcl
 
 # clock tree, routing and final layout
@@ -140,12 +144,12 @@ $(STAMPS)/top-cts.sum $(STAMPS)/top-grt.sum $(STAMPS)/top-route.sum $(STAMPS)/to
 
 STAGE_INPUTS_top-cts = flow/top/cts_prepare.tcl flow/top/cts.tcl flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl flow/top/parasitics.tcl \
   $(TOP_SDC) $(TOP_VIEWS)
-STAGE_SETTINGS_top-cts = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|TOP_TRUNK_[A-Z_]+|TOP_CLOCK_[A-Z_]+|TOP_RCLK_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_HOLD_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|TOP_TREE_SETUP_MARGIN|HOLD_SLACK_MARGIN|NUM_CORES)
+STAGE_SETTINGS_top-cts = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_CTS_TCL|POST_CTS_TCL|CTS_[A-Z_]+|TOP_TRUNK_[A-Z_]+|TOP_CLOCK_[A-Z_]+|TOP_RCLK_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_HOLD_[A-Z_]+|SKIP_CTS_REPAIR_TIMING|TOP_TREE_SETUP_MARGIN|HOLD_SLACK_MARGIN)
 STAGE_INPUTS_top-grt = flow/top/route.tcl flow/top/route_report.tcl flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl flow/top/parasitics.tcl \
   $(TOP_SDC) $(TOP_VIEWS)
-STAGE_SETTINGS_top-grt = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|TOP_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|HOLD_SLACK_MARGIN|NUM_CORES)
+STAGE_SETTINGS_top-grt = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_GLOBAL_ROUTE_TCL|POST_GLOBAL_ROUTE_TCL|GLOBAL_ROUTE_ARGS|TOP_GRT_[A-Z_]+|SKIP_INCREMENTAL_REPAIR|HOLD_SLACK_MARGIN)
 STAGE_INPUTS_top-route = $(TOP_ROUTED_REPAIR_TCL) flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
-STAGE_SETTINGS_top-route = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|TOP_ROUTED_[A-Z_]+|TOP_HOLD_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_TRUNK_LATE_DERATE|TOP_EXTRACTION_RULES|HOLD_SLACK_MARGIN|FILL_CELLS|NUM_CORES)
+STAGE_SETTINGS_top-route = $(TOP_LAYPNR_VERSION) $(call top_settings,PRE_DETAIL_ROUTE_TCL|DETAILED_ROUTE_[A-Z_]+|TOP_ROUTED_[A-Z_]+|TOP_HOLD_[A-Z_]+|TOP_BUS_[A-Z_]+|TOP_TRUNK_LATE_DERATE|TOP_EXTRACTION_RULES|HOLD_SLACK_MARGIN|FILL_CELLS)
 STAGE_INPUTS_top-final = flow/top/final_report.tcl flow/top/bus.tcl $(NET_LAYERS_TCL) flow/top/reports.tcl $(TOP_SDC) $(TOP_VIEWS)
 STAGE_SETTINGS_top-final = $(TOP_LAYPNR_VERSION) $(call top_settings,TOP_TRUNK_LATE_DERATE|PRE_FINAL_REPORT_TCL|POST_FINAL_REPORT_TCL|GDS_ALLOW_EMPTY|ADDITIONAL_GDS)
 
