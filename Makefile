@@ -311,7 +311,44 @@ check-handoff-set:
 	    grep -h "^HANDOFF \(PASS\|FAIL\)" $$log || tail -3 $$log; \
 	    grep -q "^HANDOFF PASS" $$log || failed="$$failed $$case"; done; \
 	    if test -n "$$failed"; then echo "HANDOFF FAIL $(HANDOFF):$$failed"; exit 1; fi; \
-	    echo "HANDOFF PASS $(HANDOFF): every level, corner and mode"
+	    largest=$$(cd $(HANDOFF_CHECK_DIR) && grep -o "largest difference [0-9.]* ps" $(addsuffix .log,$(HANDOFF_CHECK_LOGS)) \
+	    | sort -t' ' -k3 -g | tail -1 | sed 's/\.log:largest difference / /'); \
+	    echo "HANDOFF PASS $(HANDOFF): every level, corner and mode; largest difference $${largest#* } ($${largest%% *})"
+
+# each top timed on the files of its set alone: the top's netlist, SPEF and SDC of a mode with
+# the partition's shipped timing view, at SS and FF in both modes; setup and hold must be met
+HANDOFF_TIMING_CASES := slow:func fast:func slow:shift fast:shift
+.PHONY: check-handoff-timing check-handoff-timing-set check-handoff-timing-fails
+
+# $(1) corner, $(2) mode, $(3) an SDC in place of the set's
+handoff_timing = TECH_TCL=$(TECH_DIR)/tech.tcl TIMING_HANDOFF=$(HANDOFF) TIMING_CORNER=$(1) TIMING_MODE=$(2) \
+    TIMING_SDC=$(3) sta -no_init -exit scripts/handoff_timing.tcl
+
+check-handoff-timing:
+	@failed=""; \
+	    $(MAKE) --no-print-directory check-handoff-timing-set || failed="$$failed release-1.1"; \
+	    $(MAKE) --no-print-directory check-handoff-timing-set HANDOFF=build/handoff-eco || failed="$$failed release-1.2"; \
+	    $(MAKE) --no-print-directory check-handoff-timing-set-9600 || failed="$$failed grade-9600"; \
+	    if test -n "$$failed"; then echo "HANDOFF TIMING FAIL sets:$$failed"; exit 1; fi; echo "HANDOFF TIMING PASS every set"
+
+check-handoff-timing-set: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@for case in $(HANDOFF_TIMING_CASES); do IFS=: read corner mode <<< "$$case"; \
+	    $(call handoff_timing,$$corner,$$mode) > $(HANDOFF_CHECK_DIR)/timing-$$mode-$$corner.log 2>&1 & done; wait
+	@for case in $(HANDOFF_TIMING_CASES); do IFS=: read corner mode <<< "$$case"; \
+	    log=$(HANDOFF_CHECK_DIR)/timing-$$mode-$$corner.log; \
+	    grep -h "^HANDOFF TIMING \(PASS\|FAIL\)" $$log || tail -3 $$log; \
+	    grep -q "^HANDOFF TIMING PASS" $$log || failed="$$failed $$mode-$$corner"; done; \
+	    if test -n "$$failed"; then echo "HANDOFF TIMING FAIL $(HANDOFF):$$failed"; exit 1; fi; \
+	    echo "HANDOFF TIMING PASS $(HANDOFF): setup and hold met at SS and FF in both modes"
+
+# the top's functional SDC at SS with every clock period cut by a fifth
+check-handoff-timing-fails: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	awk '/^create_clock / { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) = sprintf("%.6f", $$(i + 1) * 0.8) } { print }' \
+	    $(HANDOFF)/drumfish_top/drumfish_top_func_slow.sdc > $(HANDOFF_CHECK_DIR)/periods_cut.sdc
+	@$(call must_fail,$(call handoff_timing,slow,func,$(HANDOFF_CHECK_DIR)/periods_cut.sdc) \
+	    ,$(HANDOFF_CHECK_DIR)/timing_periods_cut.log,HANDOFF TIMING,"HANDOFF TIMING FAIL .* setup WNS -")
 
 # the partition's fast view offered as its slow one
 check-handoff-fails:

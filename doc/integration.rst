@@ -376,7 +376,7 @@ Hand-off views
 
 ``make handoff`` builds both levels from the checkout and writes each level's views from its final database into ``build/handoff/LEVEL``, where ``LEVEL`` is ``drumfish_top`` or ``drumfish_chan``. A ``manifest.txt`` beside each set names every file, the database or source it came from, the commit of the checkout and what the set rests on. ``make check-handoff`` reads every timing view back in the timer and compares it with the level's own timing at the same corner. It also times the set's netlist and SPEF with each SDC file in a timer session that loads nothing of the sign-off command, and compares the worst setup and hold slack of every port and every endpoint with the same netlist and SPEF under the level's own constraints.
 
-The views for the chip are made after ``make signoff``, with ``make handoff HANDOFF_CHAN_SIGNOFF=build/signoff/drumfish_chan HANDOFF_TOP_SIGNOFF=build/signoff/drumfish_top``. The sets then carry the sign-off runs' parasitics, and the top's timing views are written on them. The target stops when a run read another layout. On the flow's own extraction, which the target takes otherwise, the top's arcs read up to 32 ps off on the channels west of the hub and up to 138 ps off on APB against the sign-off command's extraction. With the sign-off runs' parasitics the views of both levels give the level's own timing within 3.1 ps (run handoff-2).
+The views for the chip are made after ``make signoff``, with ``make handoff HANDOFF_CHAN_SIGNOFF=build/signoff/drumfish_chan HANDOFF_TOP_SIGNOFF=build/signoff/drumfish_top``, and ``HANDOFF_ECO_CHAN_SIGNOFF``, ``HANDOFF_ECO_TOP_SIGNOFF``, ``HANDOFF_9600_CHAN_SIGNOFF`` and ``HANDOFF_9600_TOP_SIGNOFF`` naming the runs of release 1.2 and of the 9600 grade. The sets then carry the sign-off runs' parasitics, and the timing views of both levels and the SDC files are written on them. The target stops when a run read another layout. On the flow's own extraction, which the target takes otherwise, the top's arcs read up to 32 ps off on the channels west of the hub and up to 138 ps off on APB against the sign-off command's extraction. With the sign-off runs' parasitics the views of both levels give the level's own timing within 3.1 ps (run handoff-2).
 
 =================== ============================================= ======================================================
 view                files                                         serves
@@ -385,8 +385,7 @@ GDS                 ``LEVEL.gds``                                 the chip's lay
 LEF                 ``LEVEL.lef``                                 floorplan, placement and routing. Pins, obstructions of every layer in use, and M9 (top) or M6 (partition) supply pins.
 Liberty             ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,    timing at SS, TT and FF, each written with one corner loaded
                     ``LEVEL_fast.lib``
-clock arrivals      ``drumfish_chan_slow.clocks``,                the partition's register clock arrivals, to balance a tree that feeds partitions
-                    ``drumfish_chan_fast.clocks``
+clock arrivals      ``drumfish_chan_CORNER.clocks``               the partition's register clock arrivals, to balance a tree that feeds partitions
 netlist             ``LEVEL.v``                                   gate-level simulation and flat timing. Without tap, fill and decoupling cells or supply pins.
 SPEF                ``LEVEL_slow.spef``, ``LEVEL_typical.spef``,  flat timing with the netlists
                     ``LEVEL_fast.spef``
@@ -405,6 +404,37 @@ The three SPEF files of a set hold the same wires, because the kit has one set o
 The SDC files are plain SDC that any timer reads. Each is written from the level's constraints on the routed netlist of the set with the SPEF of its corner and the clock tree propagated, read as the sign-off command reads them at that corner, and then written out by the timer. Every port budget therefore counts from the clock arrival at a named register (``-reference_pin``), the one whose arrival lies nearest the mean arrival at the level's own registers at that corner (at the top, those outside the partitions, as the sign-off command counts them). The register differs from corner to corner, so each mode has a file for each corner. The mode's case analysis on ``scan_en`` and ``scan_mode`` is set outright. With ``HANDOFF_CHAN_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF`` the files are written on the sign-off runs' parasitics, as the SPEF files are.
 
 The SDC files keep the driving cells of the inputs (``BUFx4_ASAP7_75t_L``), while the timing views are written without them. A timing view's arcs would carry the driver, and the chip's own driver would then be counted twice. The SDC serves to time the level alone on its netlist and SPEF, where the driving cell stands for the driver outside it that the budgets assume (for a partition, the top's port buffer), and the sign-off command times the level with the same lines. A chip-level run that times the level inside the chip uses the chip's own drivers and constraints instead of these lines.
+
+Build and shipped views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each top is built and signed off on the partition's views that the layout flow writes from the routed partition on its own extraction (``make views-chan``). These stay as they are, because views on other parasitics would rebuild the top on new arcs. The partition's timing views and clock arrivals that ship are written again from the same routed partition on the sign-off run's extraction of each corner, one corner a session and from the functional constraints without their driving cells, as the build views are. The abstract ships as built.
+
+=========== ======================================= =========================== ================================================
+set         top's layout built with                 top's sign-off run read     partition's timing views shipped
+=========== ======================================= =========================== ================================================
+release 1.1 ``build/chan/views``                    ``build/chan/views``        written on ``build/signoff/drumfish_chan``
+release 1.2 ``build/chan/views`` (release 1.1's     ``build/eco/chan/views``    written on ``build/signoff/drumfish_chan_eco``
+            layout, unchanged)
+9600 grade  ``build/9600/chan/views``               ``build/9600/chan/views``   written on ``build/signoff/drumfish_chan_9600``
+=========== ======================================= =========================== ================================================
+
+The two extractions differ by a few ps at the partition's ports. Against the partition's own timing on the sign-off parasitics, the build views give its outputs up to 4.0 ps late at SS in release 1.1, 4.9 ps in release 1.2 and 5.1 ps at the 9600 grade (``dfi_rddata[0]``), and the shipped views are within 1.8 ps at every corner (run handoff-6). The shipped ``.clocks`` files give the mean ``phy_clk`` arrival at SS 1.7 ps earlier than the build views that the top's tree was balanced to (202.4 against 204.1 ps in release 1.1).
+
+``make check-handoff-timing`` times each top once on its shipped set alone: the top's netlist, SPEF and SDC of one mode and corner with the partition's shipped timing view of that corner, in a timer session that loads nothing else. Every setup and hold check must be met at SS and FF in the functional and the shift mode.
+
+=========== ====== ============= ============ ============= ============
+set         mode   SS setup WNS  SS hold WNS  FF setup WNS  FF hold WNS
+=========== ====== ============= ============ ============= ============
+release 1.1 func   +33.9 ps      +21.0 ps     +258.6 ps     +3.3 ps
+release 1.1 shift  +4,866.0 ps   +25.6 ps     +5,360.2 ps   +5.0 ps
+release 1.2 func   +26.4 ps      +21.0 ps     +254.8 ps     +3.3 ps
+release 1.2 shift  +4,866.0 ps   +25.6 ps     +5,360.2 ps   +5.0 ps
+9600 grade  func   +9.9 ps       +16.0 ps     +213.1 ps     +1.3 ps
+9600 grade  shift  +4,853.2 ps   +20.3 ps     +5,336.9 ps   +1.3 ps
+=========== ====== ============= ============ ============= ============
+
+The figures are run handoff-6's. No endpoint fails in any case. The sign-off command's own runs of the tops, on the build views, gave +32.3 ps setup and +3.3 ps hold (top-run5), +25.2 and +3.3 ps (top-eco-3) and +8.8 and +1.2 ps (top-9600-2).
 
 Estimates
 ~~~~~~~~~
@@ -428,4 +458,4 @@ top DRC             ``tool:`` row. 2,666 markers of M4.W.3 on the windows that t
 RC correlation      +28.6 ps on the worst 200 partition endpoints against 20 ps, 20 of them over (chan-run5), after three fits of the estimation RC and a fourth attempt on the global route's short nets and the clock nets. The largest error lies on delay-code read paths whose nets have more neighbours than the layer average, which the estimate reads fast.
 =================== ===================================================================================
 
-The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics. Release 1.2's set (``build/handoff-eco``, run handoff-eco-1) comes from the ECO partition of chan-eco-2 and the top of top-eco-2, with their sign-off parasitics; the top's layout is release 1.1's, and its timing views are written again on the ECO partition's views. The 9600 grade's set (``build/9600/handoff``, run handoff-5) comes from the layouts of chan-9600-3 and top-9600-2 with the parasitics of their release runs, and its functional SDC files are written from the grade's constraints. Its partition's slow view misses the hand-off check by 0.1 ps on one arc (``signoff/pending``, ``handoff_9600``).
+The hand-off views of run handoff-4 come from the layouts of chan-run5 and top-run4, with their sign-off parasitics. Release 1.2's set (``build/handoff-eco``, run handoff-eco-1) comes from the ECO partition of chan-eco-2 and the top of top-eco-2, with their sign-off parasitics; the top's layout is release 1.1's, and its timing views are written again on the ECO partition's views. The 9600 grade's set (``build/9600/handoff``, run handoff-5) comes from the layouts of chan-9600-3 and top-9600-2 with the parasitics of their release runs, and its functional SDC files are written from the grade's constraints. Run handoff-6 wrote all three sets again with the partition's timing views on the sign-off command's extraction, on a rebuild of the same layouts (release 1.1's and 1.2's DEF, netlist and SPEF equal by checksum to those of r12-ref). ``make check-handoff`` passes on each, with a largest difference of 1.0 ps in release 1.1's and 1.2's sets and 1.8 ps in the grade's, where the partition's slow view had missed by 0.1 ps in run handoff-5.

@@ -1,6 +1,6 @@
 # hand-off views from a level's final database or netlist, one view a session
-# The partition's abstract and timing views are those that the top was built with
-# (flow/views.tcl), so only its netlist is written here.
+# The partition's abstract is the one that the top was built with, and its timing views are
+# written by flow/views.tcl on the SPEF of the set, so only its netlist is written here.
 source $::env(TECH_TCL)
 source [file join [file dirname [info script]] view_procs.tcl]
 source [file join [file dirname [info script]] handoff_procs.tcl]

@@ -327,6 +327,7 @@ set view [measure $clock_of]
 
 # table and verdict
 set failed {}
+set largest 0.0
 puts [format "%-26s %-8s %-10s %-24s %10s %10s %8s" port kind clock figure level view diff]
 dict for {port values} $own {
   lassign $values direction clock first second
@@ -342,6 +343,7 @@ dict for {port values} $own {
       continue
     }
     set difference [expr {$view_value - $own_value}]
+    set largest [expr {max($largest, abs($difference))}]
     puts [format "%-26s %-8s %-10s %-24s %10.1f %10.1f %8.1f" $port $direction $clock $kind $own_value $view_value \
       $difference]
     if {abs($difference) > $tolerance} {
@@ -352,4 +354,5 @@ dict for {port values} $own {
 if {[llength $failed] > 0} {
   fail "[llength $failed] arcs beyond $tolerance ps, [lindex $failed 0] first"
 }
-puts "HANDOFF PASS $level $corner: [dict size $own] ports within $tolerance ps"
+puts [format "HANDOFF PASS %s %s: %d ports within %s ps (largest difference %.3f ps)" $level $corner [dict size $own] \
+  $tolerance $largest]

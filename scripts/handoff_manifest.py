@@ -25,7 +25,7 @@ RESTS_ON = {
         "The SRAM (fakeram_256x64) has a typical view only. Its timing carries a 10% derate at every corner, so "
         "every arc through it is an estimate.",
         "The SRAM cells are empty in the GDS, because the kit's SRAM abstract comes without a layout.",
-        "The timing views are written from the routed database on the flow's extracted wires with the clock tree "
+        "The timing views are written from the routed database on the SPEF of the set with the clock tree "
         "propagated, each with the libraries of its corner alone, from the functional constraints without their "
         "driving cells. Exceptions with -through or -to are not carried into the views, so the views can be "
         "tighter than the layout.",
@@ -34,17 +34,18 @@ RESTS_ON = {
         "do for the partitions, and then reads the level's own timing within a few ps (run handoff-1).",
         "Outputs that a tie cell holds carry their constant as the pin's function and have no arc.",
         "The .clocks files give the partition's phy_clk, rclk0 and rclk1 arrivals at its registers (count, mean, "
-        "earliest and latest, ps), which the top's tree is balanced to.",
+        "earliest and latest, ps), written with the timing view of the same corner. A tree that feeds partitions "
+        "is balanced to them.",
         SDC_NOTE,
     ],
     "drumfish_top": [
         "Each of the eight partitions is read through the partition's abstract and its timing view of the same "
-        "corner, as in the partition's own set. The top's timing views therefore cover paths inside a partition "
-        "only through the partition's arcs.",
+        "corner from the partition's set beside this one. The top's timing views therefore cover paths inside a "
+        "partition only through the partition's arcs.",
         "The GDS merges the partition's routed GDS. The SRAM cells inside it are empty, because the kit's SRAM "
         "abstract comes without a layout.",
         "The SRAM (fakeram_256x64) has a typical view only, and every arc through it is an estimate.",
-        "The timing views are written from the routed database on the flow's extracted wires with the clock tree "
+        "The timing views are written from the routed database on the SPEF of the set with the clock tree "
         "propagated, each with the libraries of its corner alone, from the functional constraints without their "
         "driving cells. The flow's own correction of the clock trunk to the partitions (a late derate on the "
         "trunk's cells and wires) is not applied, as at sign-off. Exceptions with -through or -to are not carried "
@@ -87,12 +88,10 @@ def sources(level, name, build, signoff_run=None, final=None, views=None, gds=No
         return ((sdc or {}).get(mode, f"constraints/{folder}_{mode}.sdc"),
                 f"{MODES[mode]} at {CORNERS[corner]}, written on the netlist of the set with {spef}")
     if stem.endswith(".lib"):
-        if level == "drumfish_chan":
-            return f"{views}/{name}", f"{CORNERS[corner]}, copied from the views that the top was built with"
         spef = f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef" if signoff_run else f"{final}/final.spef"
         return f"{final}/final.odb", f"{CORNERS[corner]}, written from the final database with {spef}"
     if stem.endswith(".clocks"):
-        return f"{views}/{name}", f"{CORNERS[corner]}, register clock arrivals beside the timing view"
+        return f"{final}/final.odb", f"{CORNERS[corner]}, register clock arrivals, written with the timing view"
     if stem.endswith(".spef"):
         if signoff_run:
             return (f"{signoff_run}/parasitics/{SIGNOFF_CORNERS[corner]}.spef",
@@ -141,8 +140,10 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVEL_FOLDERS))
     parser.add_argument("--folder", type=pathlib.Path)
     parser.add_argument("--build", type=pathlib.Path)
+    parser.add_argument("--logs", type=pathlib.Path, help="the set's own log folder")
     parser.add_argument("--final", help="the level's final layout folder, if not the build's own")
     parser.add_argument("--views", help="the partition's views folder, if not the build's own")
+    parser.add_argument("--top-views", help="the partition's views that the top's layout was built with, if not --views")
     parser.add_argument("--gds", help="the level's GDS, if not its final layout's")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="the level's constraints of a mode, if not the release's")
@@ -175,11 +176,11 @@ def main():
             continue
         stamp = datetime.datetime.fromtimestamp(source_path.stat().st_mtime, datetime.timezone.utc)
         rows.append((path.name, digest(path)[:16], source, stamp.strftime("%Y-%m-%d %H:%M UTC"), how))
-        logs = [source_path.parent / f"{path.name}.log", arguments.build / "handoff" / "logs" / f"{path.name}.log"]
-        for log in logs if path.name.startswith(arguments.level) else []:
-            if log.is_file() and log.stat().st_mtime >= source_path.stat().st_mtime - 1:
-                summaries.append(f"{path.name}: {log.read_text().rstrip().splitlines()[-1]}")
-                break
+        # Only the set's own log of the file counts, because the release's and the ECO's sets
+        # write files of the same names from different databases.
+        log = (arguments.logs or arguments.folder.parent / "logs") / f"{path.name}.log"
+        if path.name.startswith(arguments.level) and log.is_file() and log.stat().st_mtime >= path.stat().st_mtime - 1:
+            summaries.append(f"{path.name}: {log.read_text().rstrip().splitlines()[-1]}")
     if missing:
         print(f"MANIFEST FAIL {arguments.level}: missing or empty: {', '.join(missing)}")
         return 1
@@ -213,8 +214,7 @@ def main():
         parasitics = (f"The SPEF of every corner is sign-off run {arguments.signoff_run}'s extraction of {wires}, and "
                       "that run read this layout. The kit has one set of extraction rules, so the three files hold "
                       "the same wires.")
-        if arguments.level == "drumfish_top":
-            parasitics += " The top's timing views are written on it."
+        parasitics += " The timing views and the SDC files are written on it."
     else:
         parasitics = (f"The SPEF of every corner is the flow's own extraction of {wires}. The kit has one set of "
                       "extraction rules, so the three files hold the same wires. The sign-off command extracts "
@@ -222,8 +222,20 @@ def main():
                       "up to 140 ps in run handoff-1. With HANDOFF_CHAN_SIGNOFF and HANDOFF_TOP_SIGNOFF naming the "
                       "sign-off runs of these layouts, make handoff takes their extraction instead.")
 
+    built = []
+    if arguments.level == "drumfish_chan" and arguments.views:
+        top_views = arguments.top_views or arguments.views
+        built = [f"The top's layout was built with the partition's views in {top_views}, written on the flow's own "
+                 "extraction, and its tree was balanced to their clock arrivals."]
+        if top_views != arguments.views:
+            built[0] += (f" The abstract here is a copy of the one in {arguments.views}, whose timing views, written "
+                         "on the flow's own extraction of this layout, the top's sign-off run read.")
+        else:
+            built[0] += " The abstract here is a copy of that one."
+        built[0] += " The timing views and clock arrivals here are written afresh on the SPEF of the set."
+
     lines += ["", "The set rests on the following."]
-    for item in RESTS_ON[arguments.level] + [parasitics]:
+    for item in RESTS_ON[arguments.level] + [parasitics] + built:
         lines.append(f"- {item}")
 
     arguments.folder.mkdir(parents=True, exist_ok=True)
