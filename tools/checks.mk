@@ -184,6 +184,22 @@ check-timers-fails:
 	    ,$(CHECKS_DIR)/timers/late_writes.log,BENCH,$(TIMERS_BAD_LINES))
 	@grep -h "^scenario margin" $(CHECKS_DIR)/timers/late_writes.log
 
+# the rclk phase sweep on a copy of the sources whose read pointer restarts one entry behind, so that
+# every lane reads one edge late at any phase, which the reference allows only inside the synchronizer's
+# window; a grade runs its patched copy at its own period
+SWEEP_FAILS_DIR := $(CHECKS_DIR)/sweep_fails
+SWEEP_ROOT = $(if $(GRADE),$(ECO_SRC),.)
+SWEEP_PERIOD = $(or $(GRADE_PERIOD_NS),0.9375)
+.PHONY: check-sweep-fails
+check-sweep-fails:
+	$(if $(GRADE),@$(MAKE) --no-print-directory eco-src)
+	@rm -rf $(SWEEP_FAILS_DIR)
+	@mkdir -p $(SWEEP_FAILS_DIR)
+	@cp -r $(SWEEP_ROOT)/rtl $(SWEEP_ROOT)/tb models $(SWEEP_FAILS_DIR)/
+	patch -s -p1 -F0 -d $(SWEEP_FAILS_DIR) < tests/cases/restart_one_late.patch
+	@$(call must_fail,(cd $(SWEEP_FAILS_DIR) && $(CHECK_POPPY) --timescale 1ns/1ps -f tb/chan/files.f -DSYNC_WINDOW_MODEL --top drumfish_chan_tb \
+	    +test=train +sweep=phase +period_ns=$(SWEEP_PERIOD)),$(SWEEP_FAILS_DIR)/run.log,BENCH,"BENCH FAIL" "the reference allows")
+
 # scan shift through every chain of the top, with the partitions' final netlist in each instance
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final/final.v
 SCAN_TOP_CHAN_NETLIST ?= $(BUILD)/chan/final/final.v
