@@ -59,9 +59,12 @@
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
+    "defines": [
+      "SYNC_WINDOW_MODEL"
+    ],
     "plusargs": [
       "+test=workload",
-      "+test=train",
+      "+test=train +sweep=phase",
       "+test=drift",
       "+test=dbi",
       "+test=align",
