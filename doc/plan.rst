@@ -602,6 +602,36 @@ The partition's chains are those of the routed layout (run chan-run1), and the t
 
 The lock-up latch (DLLx1) is clocked by the ``rclkL`` of the last capture flop. It is transparent while ``rclkL`` is low and holds its bit while ``rclkL`` is high, so a bit launched at a rising ``rclkL`` edge reaches the first ``phy_clk`` flop half a shift cycle later, and either clock may arrive up to half a cycle ahead of the other. The top's scan ports carry the partitions' chains as ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``. The longest chain (1,867 flops) shifts in about 19 us at 100 MHz.
 
+Synchronizer window model
+-------------------------
+
+In a zero-delay simulation the restart marker is always sampled at the first ``phy_clk`` edge after its write, so the case that the read path allows, where the synchronizer takes one more edge and k is ``RD_OFFSET``\+1, never occurs. The synchronizer wrapper ``sync_2ff`` therefore carries a simulation model of its first stage's window. A change of ``d`` inside the window before a ``clk`` edge is taken at that edge or at the next one, and the choice is made for each bit by a 32-bit xorshift generator that the run seeds. A change outside the window is taken at the first edge after it, and a change at the edge itself at the next edge, as in any zero-delay simulation. The model only makes the two legal outcomes reachable. It does not time the crossing.
+
+The window is the aperture of the flop that synthesis maps the first stage to (``DFFHQNx1_ASAP7_75t_L``), from the kit's LVT Liberty at SS, 0.63 V, 100 C, at the slews that the marker synchronizers see on the signed-off layouts with their SS parasitics (chan-run6 for the 8533 grade, chan-9600-3 for the grade). Setup and hold are the worse of the rising and falling tables.
+
+============================== ============ ============ ========== ==========
+first stage                    D slew (ps)  CLK slew     setup (ps) hold (ps)
+============================== ============ ============ ========== ==========
+lane 0, 8533 grade             29.2 / 33.9  27.8         11.8       18.1
+lane 1, 8533 grade             42.8 / 41.2  28.2         13.3       18.1
+lane 0, 9600 grade             34.2 / 38.2  29.1         12.2       18.2
+lane 1, 9600 grade             38.1 / 44.0  35.0         11.9       19.2
+============================== ============ ============ ========== ==========
+
+The widest aperture is 13.3 ps of setup and 19.2 ps of hold, 32.5 ps in all, and the model's window is 35 ps. The window is placed wholly before the edge. A zero-delay testbench changes ``d`` at the launching clock edge itself, and the launching flop's clock-to-output delay at SS (more than 56 ps for ``DFFHQNx1_ASAP7_75t_L``) is longer than the hold time, so the aperture seen from the launching edge ends before the capturing edge. Its exact place within the period does not matter to the sweep below, which covers the whole period.
+
+The model stands in the wrapper behind the project's macro ``SYNC_WINDOW_MODEL``, which only the partition testbench's defines set. Synthesis, equivalence, the sign-off command's design, rtl and mutant checks and every other flow step read the wrapper without it, and the synthesizable ``always_ff`` block is the same text as before. Every netlist, layout and GDS therefore stays byte for byte the same, which the synthesized netlists of release 1.1, the ECO and the grade show before and after the change (run window-sweep-1). The model has no system task. It is off until the testbench sets it in the package ``sync_window_pkg`` (enable, window and seed), and the testbench does that only in a run that asks for the sweep. A flattened netlist has no model, so gate simulation and the mutant draw, which reads the RTL without the macro, give the zero-delay outcome, which the sweep also accepts. The window's delay needs a time precision of 1 ps, which the testbench's timescale gives to the files that set none.
+
+Phase sweep. The run ``+test=train +sweep=phase`` carries the sweep as a second part after its training test, with the window model on and seeded from the run's seed. Each step resets both capture domains, sets each lane's ``rclk`` phase and read delay in the slice model, and releases the resets. In the first 16 steps lane 0's phase moves over the whole period in sixteenths, at the middle of each sixteenth, and lane 1's phase runs seven sixteenths ahead of it. Lane delays of 0 to 2 cycles are unequal in those steps, so the trained offsets of the two lanes differ. The middle of the last sixteenth lies inside the window at both periods (29 ps and 26 ps before the edge). Then come at least four steps with lane 0, lane 1 or both inside the window (5 to 30 ps before an edge), repeated up to 16 times until the synchronizer has taken the first edge there and the extra edge at offset 2.
+
+At each step the testbench trains the read offset and compares ``RD_OFFSET`` with the reference model. It then runs 24 back-to-back writes and 24 back-to-back reads with data checks, measures each lane's latency from its FIFO write to ``dfi_rddata``, and prints one line with the phases, delays, trained offsets and extra edges. The reference model applies the specification's rule to the slice model's own phase and delays, never to the design's registers. With ``RD_OFFSET`` at 2 a burst written at ``rclkL`` edge w is loaded at ``phy_clk`` edge 2 + x after w, where x is 1 only when the synchronizer takes one more edge. x is 0 outside the window and may be 0 or 1 inside it. The offset step's count for lane L is then A_L = n + d_L + 2 + x_L, with n the read latency in cycles and d_L the lane's delay, and the trained offset is 2 + max(A_0, A_1) - A_L. Where a lane is inside the window the reference gives the set of offsets over both values of x. The design's offsets and each lane's measured latency (offset + x + 3) must match one element of that set. A lane at the minimum offset must reach ``dfi_rddata`` within 6 cycles, the extra-edge case included, and with the model in the design the sweep fails unless the extra edge has been taken at the minimum offset at least once.
+
+The sweep is seen to fail at both periods on a copy of the RTL whose read pointer restarts one entry behind, so that k is ``RD_OFFSET``\+1 at every phase (``make check-sweep-fails``, also at the grade). Every other run of the partition testbench passes on that copy, because each accepts one extra edge at any phase. It also fails on a copy whose offset step trains lane 0 one too high (run window-sweep-1).
+
+Run count. The sign-off command allows twelve runs. The partition testbench has 11 and the ECO adds a twelfth, so the sweep is no run of its own. It is carried by the training run, whose description line the ECO patch leaves unchanged, and it runs in release 1.1, in the ECO and at the 9600 grade. No run or check is taken away.
+
+The model checks the function of the crossing only. Its timing stays with the crossing bound (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``) and with flat timing's check of the ``rclk`` trees' lag at the FIFO, at both grades.
+
 ECO: programmable training command words
 ----------------------------------------
 
@@ -782,11 +812,63 @@ top drop, VSS, 8533 grid       1.48%           1.67%           1.65% (top-9600-i
 
 The SRAM power rests on the SRAM's typical-only Liberty, so these power and drop figures are estimates. The partition keeps a wide margin on its 0.5%. On the 8533 grid the top's VSS drop exceeds its 1.5% share, so the grid must change. The worst node is a partition's supply strap centre midway between two VSS bump columns (``u_chan2``). Worked as the sign-off command puts the current (see `Power grid`_), with the grade's currents, the terms of that node are about 3.3 mV of M6 sideways, 1.2 mV in the V6 arrays, 0.7 mV on M7, 4.6 mV on M8 and 6.7 mV on M9 from the bumps, 16.5 mV in all, which the command reads about 30% lower because its current also spreads to farther straps. M9 is the largest term, and it is already at its widest strap. The grade therefore doubles the M9 straps under each bump column, from two to four at 1.6 and 4.6 um either side of the column's centre line, all under the bump's 16 um pad and 8.8 um clear of the other supply's straps. Each bump then feeds four straps. The calculation gives a drop of about 1.31% on VSS, halving the M9 term. The bump grid itself, the M7 and M8 straps and the partitions' own straps stay as they are, since doubling M7 over the partitions would take half its tracks there, and M8 is already within 6% of its widest at its pitch.
 
-The grid with four M9 straps reads 1.27% on VDD and 1.44% on VSS at 189.0 mW (run top-9600-ir-2). The gain is 13% rather than the 21% worked out, because the command also spreads the M9 current over the neighbouring columns, so M9 was a smaller share of its drop than of the hand figure. The partition built with the grade's crossing bound (see `Clock`_) draws 23.4 mW, and on the clean run the top reads 1.31% on VDD and 1.48% on VSS at 194.2 mW (run top-9600-2), 0.02 points below the share, as at the 8533 grade. Six straps a column would take the outer strap of the last VDD column past the east end of the M8 straps, which stopped the placement's supply check on a trial build. The thin margin rests on the SRAMs' estimated power and stays open (design review DR-35).
+The grid with four M9 straps reads 1.27% on VDD and 1.44% on VSS at 189.0 mW (run top-9600-ir-2). The gain is 13% rather than the 21% worked out, because the command also spreads the M9 current over the neighbouring columns, so M9 was a smaller share of its drop than of the hand figure. The partition built with the grade's crossing bound (see `Clock`_) draws 23.4 mW, and on the clean run the top reads 1.31% on VDD and 1.48% on VSS at 194.2 mW (run top-9600-2), 0.02 points below the share, as at the 8533 grade. Six straps a column would take the outer strap of the last VDD column past the east end of the M8 straps, which stopped the placement's supply check on a trial build. The thin margin rests on the SRAMs' estimated power, so the grid was widened again in release 1.4 (`Top grid at the grade`_).
+
+Top grid at the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's static drop at the grade must be at most 1.40% on each rail by the sign-off command. The SRAMs' power rests on their typical-only Liberty, 3.36 mW a macro on the workload, so the 32 SRAMs draw 107.5 mW of the top's 194.2 mW (run top-9600-2). With 10% more SRAM power the top draws 205.0 mW, and a drop of 1.40% rises to 1.40% x 205.0 / 194.2 = 1.48%, within the top's 1.5% share. The highest figure that keeps this margin is 1.42%.
+
+The grid change is the top's own and applies at the grade only. M8 and M9 carry nothing but power at the top, so their strap count, width and pitch are free within the bump grid. The bump grid and the command's feed points stay as they are, with each bump feeding the M9 straps at 1.6 and 4.6 um either side of its column's centre line. A strap added beyond these reaches the bumps through M8.
+
+Calibration
+^^^^^^^^^^^
+
+The hand method of `Power and IR drop`_ gives the terms at the worst VSS node, a strap centre of ``u_chan2`` midway between two VSS bump columns. With the partition at 22.7 mW and two M9 straps a column they are 3.3 mV of M6 sideways, 1.2 mV in the V6 arrays, 0.7 mV on M7, 4.6 mV on M8 and 6.7 mV on M9 from the bumps. The method takes the command's figure as 0.7 times their sum, which gave 1.65% for two straps and 1.31% for four, against 1.654% and 1.44% measured (runs top-9600-ir-1 and top-9600-ir-2). One factor for all terms cannot fit both grids, because the command spreads the M9 current over the neighbouring columns much more than the current of the other terms. The terms are instead weighted by two factors fitted on the two measured grids, one for M9 and one for the rest:
+
+====== ======================== ===================
+rail   M6, V6, M7 and M8        M9 from the bumps
+====== ======================== ===================
+VSS    0.876                    0.447
+VDD    0.771                    0.397
+====== ======================== ===================
+
+The VDD factors are fitted on the same terms to that rail's 1.46% and 1.27%. For a candidate grid the terms scale with the partition's power, the M9 term with the inverse of the straps under a column, the M8 term with the inverse of a rail's total M8 width over the die's height (24 um at 1.6 um a strap and 5.4 um a rail), and the M7 term with the M8 pitch. With the partition at 23.4 mW the fit gives 1.484% on VSS and 1.309% on VDD for the grid with four straps, which the command read as 1.48% and 1.31% (run top-9600-2). Scaled the same way, the single factor would give 1.24% for six straps where the fit gives 1.41%. Two factors fitted to two grids leave no residual, so the fit was first tested on grid A below, the first six-strap grid built, before a wider grid was chosen from it.
+
+Limits of the layers
+^^^^^^^^^^^^^^^^^^^^
+
+A long M8 or M9 strap is at most 2.0 um wide in the kit's rules and stands at least 1.0 um from the next. Six M9 straps of 2.0 um at 3.0 um centres under a column reach 8.6 um either side of its centre line and leave 2.8 um to the straps of the other supply's column 20 um away, so a seventh does not fit. The six-strap grid needs M8 to run out to the die's edges, because the outer strap of the last VDD column lies east of the last M7 strap, where M8 ended before.
+
+The strips above and below the partitions are fed only where an M8 strap of each supply crosses the strip's M7, which reaches down to their rails. M8 must therefore alternate from a VSS strap over the south strip to a VDD strap over the north strip, an even number of straps. Fourteen of each supply at 1.9 um on a 5.8 um pitch are the widest that fit in the core's 80.7 um. Thirteen VDD straps of 2.0 um on a 6.0 um pitch leave the north strip without VDD.
+
+Candidates
+^^^^^^^^^^
+
+Each candidate was built as a scratch build of the grade's top and judged by the sign-off command's ``power`` and ``ir`` checks, with the partition's own power of 23.39 mW on each copy. The hand and calibrated figures are at that power.
+
+=========== ================================================== ========= ============= ============= ========
+candidate   grid                                               hand,     calibrated,   measured,     power
+                                                               VSS       VSS / VDD     VSS / VDD
+=========== ================================================== ========= ============= ============= ========
+release 1.3 four M9 straps, M8 1.6 um at 5.4 um                1.36%     1.48 / 1.31%  1.48 / 1.31%  194.2 mW
+A           six M9 straps at 1.6, 4.6 and 7.6 um either side,  1.24%     1.41 / 1.24%  1.40 / 1.22%  194.3 mW
+            M8 as before, run out to the die's edges
+B           six M9 straps, M8 2.0 um at 6.0 um to the edges    1.18%     1.34 / 1.21%  1.30 / 8.98%  194.3 mW
+            (14 VSS, 13 VDD)
+C (chosen)  six M9 straps, M8 1.9 um at 5.8 um to the edges    1.20%     1.36 / 1.20%  1.31 / 1.16%  194.1 mW
+            (14 of each)
+=========== ================================================== ========= ============= ============= ========
+
+The measured figures are those of runs top-grid-9600-0 to top-grid-9600-3. Grid A meets the target by 0.005 points only. Grid B fails on VDD in the north strip, which no VDD M8 strap crosses, and shows what the widest M8 gives VSS. Grid C reads 1.3069% on VSS and 1.1609% on VDD, so 10% more SRAM power gives about 1.38% and 1.23%. The calibrated figures lie 0.02 to 0.05 points above the measured ones, the most where M8 changed, so the M8 term understates what a wider M8 gains and the method errs on the safe side.
+
+On grid C the top routes with no router violation, and the sign-off command reads +3.3 ps of setup and +4.1 ps of hold (run top-grid-9600-4). Its global route ends with 4 tracks of overflow, one more than on release 1.3's grid on the same build. The grid changes nothing on M1 to M7 but the V7 arrays on the existing M7 straps, so the extra track comes from the placement, which moves with any change of the floorplan's database.
+
+The bump grid and its feed points, the M7 straps of the mesh and of the partitions' grids, the partition's own grid, the spine band, the top's signal layers (M1 to M7) and the grid of the hub and the channels are unchanged. Releases 1.1 and 1.2 keep their grids and layouts, and they hold the same 0.02 points below the 1.5% share (1.48% on VSS) on the same SRAM estimate. Their margin does not cover 10% more SRAM power, which would take them to about 1.56%.
 
 Risks
 ~~~~~
 
 - The top's ``dfi_*`` input paths into the partitions meet by the fewest ps at the top (+5.9 ps in the trial's flow), because they carry about 118 ps of hold buffers that the partitions' late capture needs, at their full delay at the slow corner. The period loses 104 ps and the budget gives back 41 ps, so their window is 63 ps shorter than at the 8533 grade. The top's sign-off reads them with the partitions' own arcs, and flat timing with their real wire.
 - The stage margins rest on the grade's own layouts. The tree's margin also sets how much the tree's repair does, so a refit that moves it must be checked on a build, as the fit here was.
-- The IR margin at the top is 0.06 points. A workload with more activity than the partition's ``test=workload`` raises both drops in proportion.
+- The top's VSS drop keeps 0.19 points of its share on grid C, enough for 10% more SRAM power. A workload with more activity than the partition's ``test=workload`` raises both drops in proportion.
