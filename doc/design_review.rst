@@ -340,3 +340,108 @@ Release 1.3 adds the LPDDR5X-9600 grade. The work order's own review gave DR-30 
      - medium
      - ``make check-rc-chan-9600`` runs on the grade's sign-off run, and every bench runs at 0.8333 ns. The top bench's timers run fails on its own scenario checks, because APB stays at 100 MHz while the timers count ``phy_clk`` cycles, and it is listed.
      - the clean run's checks, and ``signoff/pending`` (drumfish_top_9600:bench)
+
+Release 1.4 review
+------------------
+
+Release 1.4 closes the grade's open items. The work order's own review gave DR-46 to DR-50. The plan's new sections (plan, "Synchronizer window model" and "Top grid at the grade") were then read by a reviewer who had no part in them and had only the requirements and those two sections, which gave DR-51 to DR-63. That review came after the first trial builds of both and before either went into the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-46
+     - A phase sweep in a zero-delay bench cannot fail. Each lane's ``rclk`` edge falls between two ``phy_clk`` edges, so every phase gives the same pointers, offset (0x22), latency and data, and the reference copied the trained offset from the design. The extra synchronizer edge that the specification allows was never reached.
+     - high
+     - A window model in ``sync_2ff``, off unless a run asks for it, takes a change inside 35 ps before an edge at that edge or the next by a seeded choice. The training run sweeps both lanes over the period with unequal delays and holds each offset to the reference's rule on the slice model's own phases and delays.
+     - ``test=train,sweep=phase`` in all three partition configurations, ``make check-sweep-fails`` at both periods (record window-sweep-1)
+   * - DR-47
+     - The partition's hand-off Liberty was copied from the build views on the flow's extraction, so release 1.1's set passed by 0.1 ps and the grade's failed by 0.1 ps.
+     - high
+     - The hand-off copies are written on each set's sign-off SPEF, one corner a session, while the tops still build with the flow's views. Each top is timed on its shipped views at SS and FF in both modes.
+     - ``make check-handoff`` (largest difference 1.75 ps) and ``make check-handoff-timing`` on all three sets (record handoff-6)
+   * - DR-48
+     - A run listed after ``"+test=offset"``, or a case label after ``"offset"``, breaks the ECO patch's hunks, and the default fuzz can land a hunk displaced without a message.
+     - medium
+     - The patch applies at fuzz 0 in ``make eco-src``, and new runs and labels stand away from its hunks. The sweep rides on the training run, so no run was added.
+     - CI's ``eco-patch`` step and ``make check-eco-patch-fails`` (a run appended after the last, and an edited context line that the default fuzz accepts)
+   * - DR-49
+     - CI never ran the grade's benches, so the timers run failed at 0.8333 ns while CI passed.
+     - medium
+     - CI runs ``lock,design,bench`` on both grade configurations after the grade's sources are patched, and the timers and sweep failing runs at both grades.
+     - CI steps ``bench-chan-9600``, ``bench-top-9600``, ``timers-fails-9600`` and ``sweep-fails-9600``
+   * - DR-50
+     - The hand method missed the four-strap grid by 0.13 points, more than the 0.08 points needed, and would have passed a six-strap grid that misses.
+     - medium
+     - The hand terms were weighted by two factors fitted on the two measured grids, each candidate was judged by the command's IR check on a scratch build, and six M9 straps were planned with a wider M8 that runs to the die's edges.
+     - candidates A to C in record top-grid-9600, and the grade's clean run
+   * - DR-51
+     - The sweep fails on every netlist if it demands the extra edge, because gate simulation reads a netlist without the model.
+     - high
+     - The model counts its instances in its package. The sweep demands both outcomes inside the window only where the model is present, and checks the zero-delay outcome elsewhere.
+     - the sign-off command's ``gatesim`` on all three partition configurations
+   * - DR-52
+     - A seeded choice can miss the extra edge at the minimum offset for some seed, and a mutant elsewhere can shift the draws.
+     - medium
+     - After the 16 steps, steps inside the window repeat (up to 16) until the synchronizer has taken both the first edge and the extra edge at offset 2, and the run fails if it never does.
+     - the sweep's summary line in each run's log (record window-sweep-1)
+   * - DR-53
+     - A failing copy whose offset is wrong at every phase shows nothing about the model.
+     - medium
+     - The failing copy is one that every other run passes, because each accepts one extra edge at any phase (read pointer restarted one entry behind). A copy that clamps the offset at 4, which only the model's extra edge reaches, was not built.
+     - ``make check-sweep-fails``; the clamped copy is listed as not run
+   * - DR-54
+     - Latency measured from the FIFO write misses a register before the FIFO.
+     - medium
+     - None needed. The specification counts from the ``rclkL`` edge at which the burst on ``rxL_*`` is written into the FIFO, which is the port's capture edge.
+     - interface specification, "Read path"
+   * - DR-55
+     - The package and its macro could reach synthesis or the sign-off command's design check.
+     - medium
+     - The package stands inside the macro in the wrapper's own file, the synthesizable block is the same text outside it, and only the partition bench's defines set the macro.
+     - the sign-off command's ``design`` check (no system task, no tool switch), and synthesized netlists equal before and after (record window-sweep-1)
+   * - DR-56
+     - The run ``test=train`` is renamed by its new argument.
+     - low
+     - The rename to ``test=train,sweep=phase`` is listed in the record, and no pending row or survivor names the old run.
+     - record window-sweep-1
+   * - DR-57
+     - The sweep's run time against the bench's 40 s for all runs was not estimated.
+     - low
+     - Measured: the training run with the sweep takes 1.4 to 1.7 s, and all partition runs together 5.1 to 7.9 s.
+     - record window-sweep-1
+   * - DR-58
+     - Byte-equal layouts are claimed from netlists alone.
+     - low
+     - The clean run compares every released layout's DEF, netlist, SPEF and GDS digest with release 1.3's.
+     - the clean run's record
+   * - DR-59
+     - A lane phase beyond one period would fall outside the reference's rule.
+     - low
+     - Every phase of the sweep is taken within one period.
+     - the sweep's step lines
+   * - DR-60
+     - A fit of two factors to two grids has no residual, and straps beyond the bumps' feed points count less than fed ones.
+     - high
+     - Grid A, six straps with the old M8, was built first as the fit's test (1.41% predicted, 1.40% measured), and the chosen grid keeps 0.09 points below the target. Grid B showed a strip fault that no hand method sees, so every candidate is judged by the command.
+     - record top-grid-9600
+   * - DR-61
+     - The M8 and M7 terms scale with coverage at the worst node, not with whole-die counts.
+     - medium
+     - The calibrated figures lie 0.02 to 0.05 points above the measured ones, most where M8 changed, so the method errs on the safe side. The measured figure decides.
+     - record top-grid-9600
+   * - DR-62
+     - M8 wider than 1.805 um needs more cuts in each via, and straps 1.0 um apart leave no room for snapping.
+     - medium
+     - M8 is 1.9 um at 5.8 um, 3.9 um apart. The command's DRC was run on the chosen grid's top.
+     - the grade top's ``drc`` and ``make check-nested-pins-9600`` on the clean run
+   * - DR-63
+     - Nothing fails a build at 1.41%, and releases 1.1 and 1.2 would reach about 1.56% with 10% more SRAM power.
+     - medium
+     - The target and its margin are stated in the plan and the README with the clean run's figures. Releases 1.1 and 1.2 keep their grids and layouts, and their exposure is listed as open.
+     - README, "Release 1.4"
