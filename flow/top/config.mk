@@ -68,6 +68,12 @@ export TOP_VSS_BUMP_X   = 40
 # centre lines of the M9 straps under each bump column, from the column's
 export TOP_M9_OFFSETS   = -1.6 1.6
 
+# M8 straps of each supply (um), and whether they run out to the die's edges
+export TOP_M8_WIDTH     = 1.6
+export TOP_M8_PITCH     = 5.4
+export TOP_M8_OFFSET    = 1.0
+export TOP_M8_TO_EDGES  = 0
+
 # placement
 # Port buffers are the BUFx4 in LVT that the partition's port budgets count on.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx4_ASAP7_75t_L

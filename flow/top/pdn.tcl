@@ -88,9 +88,13 @@ set m7_spacing 0.256
 set m7_pitch 10.8
 set m7_offset 2.0
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-# M8 at half the M7 pitch, because it carries each column's current sideways to the M9
-# straps, which stand only over the bump columns
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
+# M8 at half the M7 pitch or closer, because it carries each column's current sideways to
+# the M9 straps, which stand only over the bump columns. Where the outer M9 straps of the
+# last columns lie beyond the last M7 strap, M8 must run out to the die's edges, or those
+# straps land on nothing.
+set m8_extent [expr {$::env(TOP_M8_TO_EDGES) ? "-extend_to_boundary" : ""}]
+add_pdn_stripe -grid top -layer M8 -width $::env(TOP_M8_WIDTH) -spacing 1.0 -pitch $::env(TOP_M8_PITCH) \
+  -offset $::env(TOP_M8_OFFSET) {*}$m8_extent
 # Each bump column gets M9 straps of the layer's widest width under the bump, at the
 # centre-line offsets of TOP_M9_OFFSETS, because M9 carries the column's current north and
 # south from the two bump rows. The grid builder takes one strap set a layer, so it draws
