@@ -346,27 +346,28 @@ item                             8533 grade       9600 grade
 ``ch*_tx*``, ``ca_*``, ``dly_*``  420 ps out       420 ps out
 ``apb_*``                        4.5 ns           4.5 ns
 scan ports, functional mode      375 ps           334 ps
-M9 straps under a bump column    two, at 1.6 um   four, at 1.6 and 4.6 um
+M9 straps under a bump column    two, at 1.6 um   six, at 1.6, 4.6, 7.6 um
+M8 straps of each supply         1.6 um at 5.4 um 14, 1.9 um at 5.8 um
 feed points                      164 VDD, 160 VSS 328 VDD, 320 VSS
-power on the workload            169.7 mW         194.2 mW
-static IR drop, top              1.48% (VSS)      1.48% (VSS), 1.31% (VDD)
+power on the workload            169.7 mW         194.1 mW
+static IR drop, top              1.48% (VSS)      1.31% (VSS), 1.16% (VDD)
 ================================ ================ ========================
 
 The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
 
-Each bump lands on four M9 straps of 2.0 um at 1.6 um and 4.6 um either side of its column's centre line, all under the bump's 16 um pad, and feeds each at one point. The bumps themselves do not move. The current is about 3.4 mA at each VDD bump, 194.2 mW at 0.7 V over 82 bumps (run top-9600-2).
+Each bump lands on six M9 straps at 1.6, 4.6 and 7.6 um either side of its column's centre line. The four inner straps lie under the bump's 16 um pad and are fed at one point each, and the two outer ones reach the bump through M8, which runs out to the die's edges (plan, "Top grid at the grade"). The bumps themselves do not move. The current is about 3.4 mA at each VDD bump, 194.1 mW at 0.7 V over 82 bumps (run top-9600-3).
 
 The chip must see ``phy_clk`` at the grade's own latency, within 10 ps, which ``make check-clock-latency-9600`` compares with flat timing of the grade's layouts:
 
 ============== ===== ====== ========== ==========
 clock          grade corner latency    tolerance
 ============== ===== ====== ========== ==========
-``phy_clk``    9600  SS     531 ps      10 ps
-``phy_clk``    9600  TT     431 ps      10 ps
-``phy_clk``    9600  FF     376 ps      10 ps
+``phy_clk``    9600  SS     517 ps      10 ps
+``phy_clk``    9600  TT     417 ps      10 ps
+``phy_clk``    9600  FF     363 ps      10 ps
 ============== ===== ====== ========== ==========
 
-The latency is the mean arrival that flat timing measures over both levels of the grade (runs flat-9600-2 and flat-9600-3, the clean run). The latest register sees ``phy_clk`` 552.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 35.6 ps (at most 100 ps). The grade's own trees reach the FIFO entries up to 13.3 ps ahead of the earliest ``phy_clk`` register at the slow corner, within the 40 ps that the grade's crossing bound allows for their lag.
+The latency is the mean arrival that flat timing measures over both levels of the grade on the top laid out on the grid of release 1.4 (run flat-9600-4, the clean run), 14 ps earlier than on release 1.3's top (531, 431 and 376 ps), because the top's tree was built again on the new placement. The latest register sees ``phy_clk`` 543.4 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 39.5 ps (at most 100 ps). The grade's own trees reach the FIFO entries up to 14.1 ps ahead of the earliest ``phy_clk`` register at the slow corner, within the 40 ps that the grade's crossing bound allows for their lag.
 
 Views and limits
 ----------------
