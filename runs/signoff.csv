@@ -72,19 +72,19 @@ drumfish_top,wire_length_um,354928
 drumfish_top_9600,bench_cycles,4984
 drumfish_top_9600,bench_rd_gbps,172.7
 drumfish_top_9600,bench_wr_gbps,172.7
-drumfish_top_9600,cell_area_um2,2781.7
+drumfish_top_9600,cell_area_um2,2788.59
 drumfish_top_9600,core_area_um2,131572
 drumfish_top_9600,die_area_um2,133420
 drumfish_top_9600,excepted_endpoints,340
 drumfish_top_9600,exceptions,18
-drumfish_top_9600,hold_slack_ns,0.00119
+drumfish_top_9600,hold_slack_ns,0.004107
 drumfish_top_9600,max_delays_ns,16.4999
 drumfish_top_9600,period_ns,0.8333
-drumfish_top_9600,power_mw,194.209
-drumfish_top_9600,setup_slack_ns,0.008762
+drumfish_top_9600,power_mw,194.148
+drumfish_top_9600,setup_slack_ns,0.003306
 drumfish_top_9600,synth_cells,5077
 drumfish_top_9600,timed_endpoints,26708
-drumfish_top_9600,wire_length_um,354789
+drumfish_top_9600,wire_length_um,353245
 drumfish_top_eco,bench_cycles,4698
 drumfish_top_eco,bench_rd_gbps,153.5
 drumfish_top_eco,bench_wr_gbps,153.5

@@ -1,4 +1,4 @@
-The top's grid at the 9600 grade (top-grid-9600-0 to top-grid-9600-4)
+The top's grid at the 9600 grade (top-grid-9600-0 to top-grid-9600-5)
 =====================================================================
 
 The grade's top read 1.48% on VSS and 1.31% on VDD on the clean run (top-9600-2), against a target of
