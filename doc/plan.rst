@@ -862,7 +862,7 @@ C (chosen)  six M9 straps, M8 1.9 um at 5.8 um to the edges    1.20%     1.36 / 
 
 The measured figures are those of runs top-grid-9600-0 to top-grid-9600-3. Grid A meets the target by 0.005 points only. Grid B fails on VDD in the north strip, which no VDD M8 strap crosses, and shows what the widest M8 gives VSS. Grid C reads 1.3069% on VSS and 1.1609% on VDD, so 10% more SRAM power gives about 1.38% and 1.23%. The calibrated figures lie 0.02 to 0.05 points above the measured ones, the most where M8 changed, so the M8 term understates what a wider M8 gains and the method errs on the safe side.
 
-On grid C the top routes with no router violation, and the sign-off command reads +3.3 ps of setup and +4.1 ps of hold (run top-grid-9600-4). Its global route ends with 4 tracks of overflow, one more than on release 1.3's grid on the same build. The grid changes nothing on M1 to M7 but the V7 arrays on the existing M7 straps, so the extra track comes from the placement, which moves with any change of the floorplan's database.
+On grid C the top routes with no router violation, and the sign-off command reads +3.3 ps of setup and +4.1 ps of hold (run top-grid-9600-4). The clean run gave the same layout and figures, 1.31% on VSS and 1.16% on VDD at 194.1 mW (run top-9600-3). Its global route ends with 4 tracks of overflow, one more than on release 1.3's grid on the same build. The grid changes nothing on M1 to M7 but the V7 arrays on the existing M7 straps, so the extra track comes from the placement, which moves with any change of the floorplan's database.
 
 The bump grid and its feed points, the M7 straps of the mesh and of the partitions' grids, the partition's own grid, the spine band, the top's signal layers (M1 to M7) and the grid of the hub and the channels are unchanged. Releases 1.1 and 1.2 keep their grids and layouts, and they hold the same 0.02 points below the 1.5% share (1.48% on VSS) on the same SRAM estimate. Their margin does not cover 10% more SRAM power, which would take them to about 1.56%.
 
@@ -870,5 +870,6 @@ Risks
 ~~~~~
 
 - The top's ``dfi_*`` input paths into the partitions meet by the fewest ps at the top (+5.9 ps in the trial's flow), because they carry about 118 ps of hold buffers that the partitions' late capture needs, at their full delay at the slow corner. The period loses 104 ps and the budget gives back 41 ps, so their window is 63 ps shorter than at the 8533 grade. The top's sign-off reads them with the partitions' own arcs, and flat timing with their real wire.
+- On the grid of release 1.4 the top's worst setup path is ``ch7_dfi_rddata_en`` at +3.3 ps (run top-9600-3), where the trial's placement gave +8.8 ps. A change of the top's floorplan database moves its placement and can take this margin.
 - The stage margins rest on the grade's own layouts. The tree's margin also sets how much the tree's repair does, so a refit that moves it must be checked on a build, as the fit here was.
 - The top's VSS drop keeps 0.19 points of its share on grid C, enough for 10% more SRAM power. A workload with more activity than the partition's ``test=workload`` raises both drops in proportion.
