@@ -160,13 +160,13 @@ check-margins-top-fails: $(TOP_BUILD)/final/final.def
 # because the sign-off bench may not reach inside the design
 # A grade runs the bench on its patched copy of the sources, at its own period.
 LATE_ACK_SEEDS := 1 2
-LATE_ACK_ROOT = $(if $(GRADE),$(ECO_SRC),.)
-LATE_ACK_PERIOD = $(if $(GRADE),+period_ns=$(GRADE_PERIOD_NS))
+BENCH_ROOT = $(if $(GRADE),$(ECO_SRC),.)
+BENCH_PERIOD = $(if $(GRADE),+period_ns=$(GRADE_PERIOD_NS))
 .PHONY: check-late-ack
 check-late-ack:
 	@mkdir -p $(CHECKS_DIR)/late_ack
-	@for seed in $(LATE_ACK_SEEDS); do $(call judged,(cd $(LATE_ACK_ROOT) && $(POPPY) sim --threads 2 --build-threads 2 \
-	    -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed $$seed +test=late_ack +seed=$$seed $(LATE_ACK_PERIOD)) \
+	@for seed in $(LATE_ACK_SEEDS); do $(call judged,(cd $(BENCH_ROOT) && $(POPPY) sim --threads 2 --build-threads 2 \
+	    -f tb/top/files_ack.f --top drumfish_top_ack_tb --seed $$seed +test=late_ack +seed=$$seed $(BENCH_PERIOD)) \
 	    ,$(CHECKS_DIR)/late_ack/seed$$seed.log,BENCH); done
 
 # the top bench's timers run with each timed write of its scenario 60 phy_clk cycles later than its
@@ -178,8 +178,8 @@ TIMERS_BAD_LINES := "bench: the drift intervals do not end once" "bench: the ret
 .PHONY: check-timers-fails
 check-timers-fails:
 	@mkdir -p $(CHECKS_DIR)/timers
-	@$(call must_fail,(cd $(LATE_ACK_ROOT) && $(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files.f \
-	    --top drumfish_top_tb --seed 1 +test=timers +seed=1 +write_delay=$(TIMERS_BAD_DELAY) $(LATE_ACK_PERIOD)) 2>&1 \
+	@$(call must_fail,(cd $(BENCH_ROOT) && $(POPPY) sim --threads 2 --build-threads 2 -f tb/top/files.f \
+	    --top drumfish_top_tb --seed 1 +test=timers +seed=1 +write_delay=$(TIMERS_BAD_DELAY) $(BENCH_PERIOD)) 2>&1 \
 	    | awk '{ print } /^BENCH PASS/ { passed = 1 } END { exit !passed }' \
 	    ,$(CHECKS_DIR)/timers/late_writes.log,BENCH,$(TIMERS_BAD_LINES))
 	@grep -h "^scenario margin" $(CHECKS_DIR)/timers/late_writes.log
@@ -188,17 +188,14 @@ check-timers-fails:
 # every lane reads one edge late at any phase, which the reference allows only inside the synchronizer's
 # window; a grade runs its patched copy at its own period
 SWEEP_FAILS_DIR := $(CHECKS_DIR)/sweep_fails
-SWEEP_ROOT = $(if $(GRADE),$(ECO_SRC),.)
-SWEEP_PERIOD = $(or $(GRADE_PERIOD_NS),0.9375)
 .PHONY: check-sweep-fails
 check-sweep-fails:
-	$(if $(GRADE),@$(MAKE) --no-print-directory eco-src)
 	@rm -rf $(SWEEP_FAILS_DIR)
 	@mkdir -p $(SWEEP_FAILS_DIR)
-	@cp -r $(SWEEP_ROOT)/rtl $(SWEEP_ROOT)/tb models $(SWEEP_FAILS_DIR)/
+	@cp -r $(BENCH_ROOT)/rtl $(BENCH_ROOT)/tb models $(SWEEP_FAILS_DIR)/
 	patch -s -p1 -F0 -d $(SWEEP_FAILS_DIR) < tests/cases/restart_one_late.patch
 	@$(call must_fail,(cd $(SWEEP_FAILS_DIR) && $(CHECK_POPPY) --timescale 1ns/1ps -f tb/chan/files.f -DSYNC_WINDOW_MODEL --top drumfish_chan_tb \
-	    +test=train +sweep=phase +period_ns=$(SWEEP_PERIOD)),$(SWEEP_FAILS_DIR)/run.log,BENCH,"BENCH FAIL" "the reference allows")
+	    +test=train +sweep=phase $(BENCH_PERIOD)),$(SWEEP_FAILS_DIR)/run.log,BENCH,"BENCH FAIL" "the reference allows")
 
 # scan shift through every chain of the top, with the partitions' final netlist in each instance
 SCAN_TOP_NETLIST ?= $(BUILD)/top/final/final.v

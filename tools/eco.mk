@@ -182,5 +182,6 @@ $(ECO_CHAN)/eco_cells.png: $(STAMPS)/image-eco.sum
 
 # a speed grade synthesizes and proves its patched sources
 ifneq ($(GRADE),)
-$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum check-late-ack check-timers-fails: | $(ECO_SRC)/applied
+$(STAMPS)/synth-chan.sum $(STAMPS)/synth-top.sum $(STAMPS)/equiv-chan.sum check-late-ack check-timers-fails \
+    check-sweep-fails: | $(ECO_SRC)/applied
 endif
