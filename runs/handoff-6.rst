@@ -107,6 +107,6 @@ image-chan`` wrote the partition's picture, and a second ``make -n image-chan`` 
 Not run: ``make handoff`` as one target (its steps ran one by one with the same variables), the sign-off
 command's checks other than parasitics, DRC among them, and the top's and the ECO's pictures. The grade's
 layouts were not compared with those of its clean run. Eight routing threads were not run here, because of
-the session's limit of three cores. A new date on the partition's final database or build abstract still
+the three-core limit that these runs were held to. A new date on the partition's final database or build abstract still
 rebuilds the partition's build views and the top from its floorplan under ``make -n``, because those stages
 keep them as date prerequisites.
