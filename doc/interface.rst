@@ -130,7 +130,7 @@ Restart. When a lane leaves capture reset (or ``phy_rst_n``), its write pointer 
 
 When ``RD_OFFSET`` of a lane changes, its read pointer moves by the difference two cycles after the new value takes effect, and bursts in the FIFO at that moment can be lost or repeated. A value outside 2 to ``RD_FIFO_DEPTH``\-1, from the bus or from an offset step, is stored as the nearest limit and reads back as stored.
 
-Read data that reaches the DBI stage while ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and no read of the lane is outstanding belongs to training. Its valid bit is cleared there, so it raises neither ``dfi_rddata_valid`` nor ``ERR.lane_mismatch``. Reads that the controller sent before the window was granted therefore return normally inside it.
+Read data that reaches the DBI stage while no read of the lane is outstanding belongs to training, also after the window that sent its command has ended. Its valid bit is cleared there, so it raises neither ``dfi_rddata_valid`` nor ``ERR.lane_mismatch``. Reads that the controller sent before the window was granted therefore return normally inside it.
 
 CA path
 -------
@@ -140,9 +140,9 @@ CA path
 DFI control
 -----------
 
-``dfi_phymstr_req`` is 1 while a training step runs, while a capture reset request is armed, while either lane is in capture reset, has no restart yet, or is untrained, and for 8 cycles after the codes of a training load appear (see Delay codes). The controller must then stop commands and answer with ``dfi_phymstr_ack``. The request drops in the cycle after the step ends, provided both lanes are trained and no request or hold remains.
+``dfi_phymstr_req`` is 1 while a training step runs, while a capture reset request is armed, while either lane is in capture reset, has no restart yet, or is untrained, for 8 cycles after the codes of a training load appear (see Delay codes), and up to the 16th cycle after a time-out sets ``ERR.timeout``, by when a burst that the read gate let in has left the read path. The controller must then stop commands and answer with ``dfi_phymstr_ack``. The request drops in the cycle after the step ends, provided both lanes are trained and no request or hold remains.
 
-The channel is drained in cycle m when ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m and no read is outstanding in cycle m. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. The first sweep code of a write eye waits for the same condition.
+The channel is drained in cycle m when no DFI command is sent to the CA slice and ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m, and no read is outstanding in cycle m. The enables of a command sent before the window is granted are therefore taken if they follow it by at most 16 cycles. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. The first sweep code of a write eye waits for the same condition.
 
 A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register. A read counts as returned in the cycle of that valid bit, so it is no longer outstanding in the cycle in which ``dfi_rddata_valid`` returns it. No read of the channel is outstanding when neither lane has one, which also holds after a read whose two valid bits came in different cycles and so gave ``ERR.lane_mismatch`` and no ``dfi_rddata_valid``. If a lane has reads outstanding and in 128 cycles in a row accepts no ``dfi_rddata_en`` and returns no read, it gives them up in the last of those cycles: its count clears and ``ERR.rd_dropL`` sets. This happens only when a read is lost, for example one whose command was sent inside the PHY master window and dropped, and it keeps such a read from stalling the drain.
 
@@ -209,7 +209,7 @@ Error accumulation. Each code step adds its count of wrong beats for each pin, u
 
 Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``ERR.unreachable`` sets in the cycle a step sets any ``UNREACH`` bit. ``UNREACH`` is written at the end of every step with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
 
-Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and then loaded into the active registers, in the window as at the end of a sweep. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
+Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127; a move of 0 codes moves none), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and then loaded into the active registers, in the window as at the end of a sweep. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
 
 Registers of the partition
 --------------------------
@@ -286,7 +286,7 @@ Resets of the partition
 
 ``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. When ``phy_rst_n`` is asserted, ``txL_oe`` is 0 from the first ``phy_clk`` edge; ``txL_dq`` and ``txL_dmi`` can still carry the data of a write in flight in that first cycle, and are 0 from the second edge. If ``phy_rst_n`` rises in cycle r, DFI inputs up to cycle r+1 are ignored, as bus requests are, and write data with ``dfi_wrdata_en`` in cycle r+2 is taken. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
 
-``CTRL.cap_rstL`` requests a reset of lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). Nothing else is reset. A ``CTRL`` write in cycle n that changes the bit from 0 to 1 arms a request in cycle n+2, and ``dfi_phymstr_req`` is 1 from cycle n+3 while the request is armed. The request is applied in the first cycle m from n+2 on in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_rddata_en`` is 0 and no read of the channel is outstanding. Reads accepted before cycle m return normally with ``dfi_rddata_valid``.
+``CTRL.cap_rstL`` requests a reset of lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). Nothing else is reset. A ``CTRL`` write in cycle n that changes the bit from 0 to 1 arms a request in cycle n+2, and ``dfi_phymstr_req`` is 1 from cycle n+3 while the request is armed. The request is applied in the first cycle m from n+2 on in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_rddata_en`` is 0, no DFI command has been sent to the CA slice in cycles m-15 to m and no read of the channel is outstanding. Reads accepted before cycle m return normally with ``dfi_rddata_valid``.
 
 The capture reset is in force from cycle m+1, with ``STATUS.cap_rst_activeL`` at 1 and the lane's valid bit at 0, up to and including the first cycle from m+4 on in which the bit is 0. It therefore lasts at least 4 cycles, and a write in cycle p that clears the bit ends it after cycle p+2 at the earliest. A request that is armed when the bit is cleared again is still applied, for 4 cycles, because DFI does not let the PHY drop ``dfi_phymstr_req`` before it is acknowledged. Setting the bit again while the reset is in force arms a new request, which is applied as above. When the reset ends the lane restarts and is untrained, so ``dfi_phymstr_req`` stays 1, and the window is held, until an offset step has trained the lane.
 

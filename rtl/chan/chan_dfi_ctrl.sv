@@ -7,6 +7,7 @@ module chan_dfi_ctrl (
   output logic [1:0] cap_active,
   input  logic [1:0] restarted,
   input  logic       trained_set,
+  input  logic       trained_clear,
   output logic [1:0] trained,
 
   // training
@@ -16,6 +17,7 @@ module chan_dfi_ctrl (
   input  logic       wck_on,
   input  logic       wck_run,
   input  logic       rden_run,
+  input  logic       read_timeout,
 
   // phy master window
   output logic       dfi_phymstr_req,
@@ -41,7 +43,8 @@ module chan_dfi_ctrl (
   input  logic       dfi_init_start,
   output logic       dfi_init_complete,
 
-  // read and write enables
+  // commands, read and write enables
+  input  logic       dfi_command,
   input  logic       dfi_rddata_en,
   input  logic       dfi_wrdata_en,
   output logic       wck_next,
@@ -61,12 +64,20 @@ module chan_dfi_ctrl (
   logic [1:0] cap_request;
   logic       data_en;
   logic [3:0] wck_hold;
+  logic       command_sent;
+  logic [3:0] command_hold;
+  logic       command_quiet;
   logic       drained;
   logic       reset_window;
 
-  assign data_en      = dfi_rddata_en | dfi_wrdata_en;
-  assign drained      = wck_hold == 4'd0 && !data_en && pending == 2'b00;
-  assign reset_window = dfi_phymstr_req & dfi_phymstr_ack & !dfi_rddata_en & (pending == 2'b00);
+  // a command sent before the grant has its enable still to come, up to 16 cycles later,
+  // so the drain also waits 16 cycles from the last command that reached the ca slice
+  assign data_en       = dfi_rddata_en | dfi_wrdata_en;
+  assign command_sent  = dfi_command & !window_granted;
+  assign command_quiet = command_hold == 4'd0 && !command_sent;
+  assign drained       = wck_hold == 4'd0 && !data_en && command_quiet && pending == 2'b00;
+  assign reset_window  = dfi_phymstr_req & dfi_phymstr_ack & !dfi_rddata_en & command_quiet
+                       & (pending == 2'b00);
 
   // reads that have neither returned nor been followed by another read for
   // this long are taken as lost, so that a dropped command cannot stall the drain
@@ -88,7 +99,7 @@ module chan_dfi_ctrl (
     assign accept     = dfi_rddata_en & ready[l];
 
     always_ff @(posedge clk) begin
-      if (!lane_rst_n) begin
+      if (!lane_rst_n || trained_clear) begin
         trained[l] <= 1'b0;
       end else if (trained_set) begin
         trained[l] <= 1'b1;
@@ -158,8 +169,11 @@ module chan_dfi_ctrl (
     end
   end
 
-  // phy master window, held for 8 cycles after the codes of a load appear
+  // phy master window, held for 8 cycles after the codes of a load appear, and for 16
+  // cycles after a read time-out, by when a burst that the read gate let in has left
+  // the fifo (offset at most 12) and the dbi stage
   logic [3:0] master_hold;
+  logic [4:0] flush_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,18 +187,28 @@ module chan_dfi_ctrl (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      flush_hold <= '0;
+    end else if (read_timeout) begin
+      flush_hold <= 5'd16;
+    end else if (flush_hold != 5'd0) begin
+      flush_hold <= flush_hold - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       dfi_phymstr_req <= 1'b1;
     end else begin
       dfi_phymstr_req <= busy | window_need | !ready[0] | !ready[1] | (cap_request != 2'b00)
-                       | load_active | (master_hold != 4'd0);
+                       | load_active | (master_hold != 4'd0) | (flush_hold != 5'd0);
     end
   end
 
   assign window_granted = dfi_phymstr_req & dfi_phymstr_ack;
 
-  // read data inside the window is training data, unless dfi reads of the lane are still due
-  assign rd_window[0] = window_granted & !pending[0];
-  assign rd_window[1] = window_granted & !pending[1];
+  // read data with no dfi read of the lane outstanding is training data, also after the window
+  // that sent its command has ended, since dfi returns read data only for a dfi_rddata_en
+  assign rd_window = ~pending;
 
   // granted and drained in the previous cycle
   always_ff @(posedge clk) begin
@@ -306,14 +330,20 @@ module chan_dfi_ctrl (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wck_hold    <= '0;
-      rddata_en_q <= 1'b0;
+      wck_hold     <= '0;
+      command_hold <= '0;
+      rddata_en_q  <= 1'b0;
     end else begin
       rddata_en_q <= dfi_rddata_en;
       if (data_en) begin
         wck_hold <= 4'd15;
       end else if (wck_hold != 0) begin
         wck_hold <= wck_hold - 4'd1;
+      end
+      if (command_sent) begin
+        command_hold <= 4'd15;
+      end else if (command_hold != 0) begin
+        command_hold <= command_hold - 4'd1;
       end
     end
   end

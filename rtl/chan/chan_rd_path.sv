@@ -17,8 +17,8 @@ module chan_rd_path (
 );
 
   // dbi decode
-  // read data that returns inside the phy master window belongs to training
-  // and is not passed on as a dfi read
+  // read data that returns with no dfi read of the lane outstanding belongs to
+  // training and is not passed on as a dfi read
   logic        dbi_valid;
   logic [71:0] dbi_data;
   logic [63:0] dbi_invert;

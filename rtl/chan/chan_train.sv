@@ -26,6 +26,7 @@ module chan_train #(parameter int RD_FIFO_DEPTH = 8) (
   output logic [3:0]  offset0,
   output logic [3:0]  offset1,
   output logic        trained_set,
+  output logic        trained_clear,
   output logic [1:0]  drift_ref_wr,
   output logic [15:0] drift_count0,
   output logic [15:0] drift_count1,
@@ -122,7 +123,7 @@ module chan_train #(parameter int RD_FIFO_DEPTH = 8) (
   logic        update_move;
   logic        update_done;
   logic [17:0] update_unreach;
-  logic        update_written;
+  logic [1:0]  update_written;
   logic [3:0]  centre_pin;
   logic [11:0] centre0;
   logic [11:0] centre1;
@@ -163,6 +164,7 @@ module chan_train #(parameter int RD_FIFO_DEPTH = 8) (
     .offset0         (offset0),
     .offset1         (offset1),
     .trained_set     (trained_set),
+    .trained_clear   (trained_clear),
     .drift_ref_wr    (drift_ref_wr),
     .unreach_wr      (unreach_wr),
     .unreach_value   (unreach_value),

@@ -25,6 +25,7 @@ module chan_train_fsm #(
   output logic [3:0]  offset0,
   output logic [3:0]  offset1,
   output logic        trained_set,
+  output logic        trained_clear,
   output logic [1:0]  drift_ref_wr,
   output logic        unreach_wr,
   output logic [31:0] unreach_value,
@@ -79,7 +80,7 @@ module chan_train_fsm #(
   output logic        update_move,
   input  logic        update_done,
   input  logic [17:0] update_unreach,
-  input  logic        update_written
+  input  logic [1:0]  update_written
 );
 
   localparam logic [2:0] STEP_OFFSET = 3'd1;
@@ -279,6 +280,7 @@ module chan_train_fsm #(
       offset0 <= 4'd2;
       offset1 <= 4'd2;
       trained_set <= 1'b0;
+      trained_clear <= 1'b0;
       drift_ref_wr <= '0;
       unreach_wr <= 1'b0;
       unreach_value <= '0;
@@ -297,6 +299,7 @@ module chan_train_fsm #(
     end else begin
       offset_wr <= 1'b0;
       trained_set <= 1'b0;
+      trained_clear <= 1'b0;
       drift_ref_wr <= '0;
       unreach_wr <= 1'b0;
       err_timeout <= 1'b0;
@@ -405,7 +408,9 @@ module chan_train_fsm #(
             offset1 <= delta1[3:0] + 4'd2;
             trained_set <= 1'b1;
           end else begin
+            // the offsets stay at 2 and 2, which are not trained ones
             unreach_value[31] <= 1'b1;
+            trained_clear <= 1'b1;
           end
           state <= PHASE_END;
         end
@@ -583,7 +588,12 @@ module chan_train_fsm #(
           if (update_done) begin
             unreach_value[8:0] <= unreach_value[8:0] | update_unreach[8:0];
             unreach_value[24:16] <= unreach_value[24:16] | update_unreach[17:9];
-            state <= update_written || !update_move ? LOAD : PHASE_END;
+            // a drift alarm counts only the lanes whose positions moved
+            if (update_move) begin
+              drift_alarm <= |(drift_limited & update_written);
+              err_drift_limit <= |(drift_limited & update_written);
+            end
+            state <= update_written != 2'b00 || !update_move ? LOAD : PHASE_END;
           end
         end
 
@@ -637,8 +647,6 @@ module chan_train_fsm #(
           timer <= timer + 7'd1;
           if (timer == 7'd31) begin
             drift_ref_wr <= drift_exceed;
-            drift_alarm <= |(drift_exceed & drift_limited);
-            err_drift_limit <= |(drift_exceed & drift_limited);
             if (drift_exceed != 2'b00) begin
               update_start <= 1'b1;
               state <= UPDATE;
@@ -648,9 +656,11 @@ module chan_train_fsm #(
           end
         end
 
-        // a sweep that times out reloads the unchanged shadows
+        // a sweep that times out reloads the unchanged shadows, and an offset step
+        // that times out leaves both lanes untrained at offsets 2 and 2
         TIMEOUT: begin
           err_timeout <= 1'b1;
+          trained_clear <= phase == STEP_OFFSET;
           aborting <= 1'b1;
           state <= sweep_rd_en || sweep_wr_en ? LOAD : PHASE_END;
         end

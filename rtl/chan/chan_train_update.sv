@@ -7,7 +7,7 @@ module chan_train_update (
   input  logic        write_lines,
   output logic        done,
   output logic [17:0] unreach,
-  output logic        written,
+  output logic [1:0]  written,
 
   // centres from the lanes, four cycles after the pin
   output logic [3:0]  pin,
@@ -43,6 +43,7 @@ module chan_train_update (
   logic             result_ok;
   logic             result_bad;
   logic [8:0]       pin_mask;
+  logic             moving;
 
   assign shadow_rd_index = {1'b0, lane, 1'b0, write_lines, pin};
 
@@ -83,11 +84,14 @@ module chan_train_update (
     moved_q2 <= moved_q;
   end
 
+  // a lane moves when it exceeds its threshold with a move of at least one code
+  assign moving = exceed[lane_q[3]] && (lane_q[3] ? move1 : move0) != 8'd0;
+
   always_comb begin
     if (move) begin
       result = moved_q2[11:0];
-      result_ok = exceed[lane_q[3]] && moved_q2[13:12] == 2'b00;
-      result_bad = exceed[lane_q[3]] && moved_q2[13:12] != 2'b00;
+      result_ok = moving && moved_q2[13:12] == 2'b00;
+      result_bad = moving && moved_q2[13:12] != 2'b00;
     end else begin
       result = lane_q[3] ? centre1 : centre0;
       result_ok = lane_q[3] ? centre_ok1 : centre_ok0;
@@ -103,7 +107,7 @@ module chan_train_update (
       shadow_index <= '0;
       shadow_data <= '0;
       unreach <= '0;
-      written <= 1'b0;
+      written <= '0;
       done <= 1'b0;
     end else begin
       shadow_wr <= valid_q[3] && result_ok;
@@ -112,7 +116,7 @@ module chan_train_update (
       done <= valid_q[3] && !valid_q[2];
       if (start) begin
         unreach <= '0;
-        written <= 1'b0;
+        written <= '0;
       end else if (valid_q[3]) begin
         if (result_bad) begin
           if (lane_q[3]) begin
@@ -122,7 +126,7 @@ module chan_train_update (
           end
         end
         if (result_ok) begin
-          written <= 1'b1;
+          written[lane_q[3]] <= 1'b1;
         end
       end
     end

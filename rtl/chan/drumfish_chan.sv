@@ -171,6 +171,7 @@ module drumfish_chan #(
   logic [3:0]  offset0;
   logic [3:0]  offset1;
   logic        trained_set;
+  logic        trained_clear;
   logic [1:0]  drift_ref_wr;
   logic [15:0] drift_count0;
   logic [15:0] drift_count1;
@@ -374,6 +375,7 @@ module drumfish_chan #(
     .cap_active        (cap_active),
     .restarted         (restart_done),
     .trained_set       (trained_set),
+    .trained_clear     (trained_clear),
     .trained           (trained),
     .busy              (busy),
     .window_need       (window_need),
@@ -381,6 +383,7 @@ module drumfish_chan #(
     .wck_on            (wck_on),
     .wck_run           (wck_run),
     .rden_run          (rden_run),
+    .read_timeout      (err_timeout),
     .dfi_phymstr_req   (dfi_phymstr_req),
     .dfi_phymstr_ack   (dfi_phymstr_ack),
     .window_granted    (window_granted),
@@ -399,6 +402,7 @@ module drumfish_chan #(
     .dfi_lp_ack        (dfi_lp_ack),
     .dfi_init_start    (dfi_init_start),
     .dfi_init_complete (dfi_init_complete),
+    .dfi_command       (dfi_cs != 4'd0),
     .dfi_rddata_en     (dfi_rddata_en),
     .dfi_wrdata_en     (dfi_wrdata_en),
     .wck_next          (wck_next),
@@ -534,6 +538,7 @@ module drumfish_chan #(
     .offset0         (offset0),
     .offset1         (offset1),
     .trained_set     (trained_set),
+    .trained_clear   (trained_clear),
     .drift_ref_wr    (drift_ref_wr),
     .drift_count0    (drift_count0),
     .drift_count1    (drift_count1),
