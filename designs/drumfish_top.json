@@ -145,6 +145,9 @@
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
+    "defines": [
+      "SYNC_WINDOW_MODEL"
+    ],
     "plusargs": [
       "+test=workload +seed=1",
       "+test=regs +seed=1",

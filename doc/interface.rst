@@ -374,6 +374,6 @@ Resets of the top
 
 In detail, the ``pclk`` side sees ``phy_rst_n`` through a reset synchronizer clocked by ``pclk``. Its output is asserted at once, however short the ``phy_rst_n`` pulse, and released at the second ``pclk`` edge after ``phy_rst_n`` rises. An access of a ``phy_clk`` register ends with PSLVERR and ``apb_prdata`` = 0 when that output is asserted at the ``pclk`` edge that takes the access (the edge that ends its setup phase), or becomes asserted after that edge and before the edge at which ``apb_pready`` rises. ``apb_pready`` and ``apb_pslverr`` then rise at the first ``pclk`` edge after the edge that takes the access or after the assertion, whichever is later, so a reset never holds an access. An access taken at the third ``pclk`` edge after ``phy_rst_n`` rises, or later, waits until the ``phy_clk`` side is ready and completes normally. The ``phy_clk`` cycle in which that side becomes ready after ``phy_rst_n`` rises is not specified, and it shows at the ports only in the number of wait states of such an access. The crossing's request and answer toggles restart from a known state: the ``phy_clk`` reset clears the answer toggle, the ``pclk`` side holds its record of it at 0 while the synchronizer's output is asserted, and the ``phy_clk`` side's record of the request toggle follows that toggle until the side is ready. An answer from before the reset therefore never completes a later access, and no request from before it is served after it. The interrupt event toggles restart in the same way. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
 
-When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. ``apb_pready`` and ``apb_pslverr`` are gated with the ``pclk`` side's reset, which is asserted at once, so they are 0 from the moment ``presetn`` is asserted and not only from the next ``pclk`` edge. An access after the release is held with wait states until the fifth ``pclk`` edge after it.
+When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. The ``phy_clk`` side holds its view of ``presetn`` asserted until it has seen the ``pclk`` side's reset take effect, however short the pulse, so no request from before the reset is served after it. ``apb_pready`` and ``apb_pslverr`` are gated with the ``pclk`` side's reset, which is asserted at once, so they are 0 from the moment ``presetn`` is asserted and not only from the next ``pclk`` edge. An access after the release is held with wait states until the fifth ``pclk`` edge after it.
 
 Neither side accepts a transfer while its own logic is in reset: ``apb_pready`` is 0 while ``presetn`` is asserted, and the bus and DFI ports of the partitions follow the partition's reset rules.

@@ -41,6 +41,7 @@ module top_apb_bridge (
 );
 
   logic        apb_reset_view_n;
+  logic        apb_reset_wait;
   logic        pclk_ready_sync;
   logic        req_sync;
   logic        req_seen;
@@ -95,8 +96,19 @@ module top_apb_bridge (
     end
   end
 
+  // a presetn pulse can end before the pclk side's registers clear at its next edge, so
+  // the view stays down until pclk_ready has been seen low; pclk_ready rises again only
+  // two pclk cycles after that side's release, when the request toggle's change has crossed
+  always_ff @(posedge clk) begin
+    if (!apb_reset_view_n) begin
+      apb_reset_wait <= 1'b1;
+    end else if (!pclk_ready_sync) begin
+      apb_reset_wait <= 1'b0;
+    end
+  end
+
   assign phy_ready = settle[1];
-  assign apb_up = apb_reset_view_n & pclk_ready_sync;
+  assign apb_up = apb_reset_view_n & pclk_ready_sync & !apb_reset_wait;
   assign link_up = phy_ready & apb_up;
 
   assign capture = link_up & !access_valid & (req_sync != req_seen);
