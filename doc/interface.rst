@@ -115,7 +115,7 @@ With ``CTRL.wr_dbi_en`` = 1, each beat's byte of a lane is inverted when it hold
 
 Write data of writes sent before the PHY master window is granted is still taken in the window. ``dfi_wrdata_en`` is ignored from the cycle after the first cycle in which the window is granted and the channel drained (see DFI control) until the window ends. Training write data takes the write path in place of DFI data in any cycle in which it is sent, with DBI and the mask off and its own DMI bits on ``txL_dmi``. Outside training, ``txL_rden`` is ``8'hFF`` in cycle n+2 for a ``dfi_rddata_en`` in cycle n.
 
-WCK runs (``txL_wck`` = ``8'b0101_0101``) while ``CTRL.wck_on`` is 1, in the 16 cycles after any cycle with ``dfi_wrdata_en`` or ``dfi_rddata_en`` at 1, and while a training step sends commands.
+WCK runs (``txL_wck`` = ``8'b0101_0101``) while ``CTRL.wck_on`` is 1, in the 16 cycles after any cycle with ``dfi_wrdata_en`` or ``dfi_rddata_en`` at 1, and while a training step runs.
 
 Read path
 ---------
@@ -128,7 +128,7 @@ With ``CTRL.rd_dbi_en`` = 1, each beat's byte is inverted when its DMI bit is 1.
 
 Restart. When a lane leaves capture reset (or ``phy_rst_n``), its write pointer starts at entry 0, and the write of entry 0 toggles a marker that crosses to ``phy_clk`` through a two-flop synchronizer. The read pointer starts when the marker arrives, so that entry 0 is read ``RD_OFFSET``\-2 cycles after the arrival. Until the marker arrives the lane's output valid bit is 0. ``STATUS.restart_doneL`` shows that the marker has arrived. The marker is set by the first write of entry 0 after the capture domain leaves reset and then stays set, so the read pointer restarts once a restart. A capture reset does not clear the FIFO entries, because no entry is read as valid before it has been written again.
 
-When ``RD_OFFSET`` of a lane changes, its read pointer moves by the difference two cycles after the new value takes effect, and bursts in the FIFO at that moment can be lost or repeated. A value outside 2 to ``RD_FIFO_DEPTH``\-1, from the bus or from an offset step, is stored as the nearest limit and reads back as stored.
+When ``RD_OFFSET`` of a lane changes, its read pointer moves by the difference two cycles after the new value takes effect, and bursts in the FIFO at that moment can be lost or repeated. A value outside 2 to ``RD_FIFO_DEPTH``\-1 from the bus is stored as the nearest limit and reads back as stored.
 
 Read data that reaches the DBI stage while no read of the lane is outstanding belongs to training, also after the window that sent its command has ended. Its valid bit is cleared there, so it raises neither ``dfi_rddata_valid`` nor ``ERR.lane_mismatch``. Reads that the controller sent before the window was granted therefore return normally inside it.
 
@@ -142,11 +142,11 @@ DFI control
 
 ``dfi_phymstr_req`` is 1 while a training step runs, while a capture reset request is armed, while either lane is in capture reset, has no restart yet, or is untrained, for 8 cycles after the codes of a training load appear (see Delay codes), and up to the 16th cycle after a time-out sets ``ERR.timeout``, by when a burst that the read gate let in has left the read path. The controller must then stop commands and answer with ``dfi_phymstr_ack``. The request drops in the cycle after the step ends, provided both lanes are trained and no request or hold remains.
 
-The channel is drained in cycle m when no DFI command is sent to the CA slice and ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m, and no read is outstanding in cycle m. The enables of a command sent before the window is granted are therefore taken if they follow it by at most 16 cycles. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. The first sweep code of a write eye waits for the same condition.
+The channel is drained in cycle m when no DFI command is sent to the CA slice and ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m, and no read is outstanding in cycle m. The enables of a command sent before the window is granted are therefore taken if they follow it by at most 16 cycles. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. A training command sent in cycle s appears on ``ca_ca`` in cycle s+2. The first sweep code of a write eye waits for the same condition.
 
-A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register. A read counts as returned in the cycle of that valid bit, so it is no longer outstanding in the cycle in which ``dfi_rddata_valid`` returns it. No read of the channel is outstanding when neither lane has one, which also holds after a read whose two valid bits came in different cycles and so gave ``ERR.lane_mismatch`` and no ``dfi_rddata_valid``. If a lane has reads outstanding and in 128 cycles in a row accepts no ``dfi_rddata_en`` and returns no read, it gives them up in the last of those cycles: its count clears and ``ERR.rd_dropL`` sets. This happens only when a read is lost, for example one whose command was sent inside the PHY master window and dropped, and it keeps such a read from stalling the drain.
+A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register. A ``dfi_rddata_en`` that sets ``ERR.rd_dropL`` starts no outstanding read. A read counts as returned in the cycle of that valid bit, so it is no longer outstanding in the cycle in which ``dfi_rddata_valid`` returns it. No read of the channel is outstanding when neither lane has one, which also holds after a read whose two valid bits came in different cycles and so gave ``ERR.lane_mismatch`` and no ``dfi_rddata_valid``. If a lane has reads outstanding and in 128 cycles in a row accepts no ``dfi_rddata_en`` and returns no read, it gives them up in the last of those cycles: its count clears and ``ERR.rd_dropL`` sets. This happens only when a read is lost, for example one whose command was sent inside the PHY master window and dropped, and it keeps such a read from stalling the drain.
 
-``dfi_ctrlupd_ack`` follows ``dfi_ctrlupd_req`` one cycle later while no training step runs; during a step it stays 0. ``dfi_lp_ack`` likewise follows ``dfi_lp_ctrl_req`` or ``dfi_lp_data_req``, and stays 0 while a step runs. ``dfi_init_complete`` is 0 in reset and while ``dfi_init_start`` is 1: it falls in the cycle after ``dfi_init_start`` rises, and is 1 from the second cycle after ``dfi_init_start`` falls (or after reset release). While the ``phy_clk`` domain is in reset, ``dfi_phymstr_req`` is 1 and ``ca_reset_n``, ``ca_ck_en``, ``ca_ca``, ``ca_cs`` and the other control outputs are 0.
+``dfi_ctrlupd_ack`` follows ``dfi_ctrlupd_req`` one cycle later while no training step runs; during a step it stays 0. ``dfi_lp_ack`` likewise follows ``dfi_lp_ctrl_req`` or ``dfi_lp_data_req``, and stays 0 while a step runs. ``dfi_init_complete`` is 0 in reset and while ``dfi_init_start`` is 1: it falls in the cycle after ``dfi_init_start`` rises, and is 1 from the second cycle after ``dfi_init_start`` falls (or from cycle r+4 when ``phy_rst_n`` rises in cycle r). While the ``phy_clk`` domain is in reset, ``dfi_phymstr_req`` is 1 and ``ca_reset_n``, ``ca_ck_en``, ``ca_ca``, ``ca_cs`` and the other control outputs are 0.
 
 ``dfi_phyupd_req`` rises in cycle n+2 for a ``DLY_UPDATE`` request in cycle n while no update is in progress. A ``DLY_UPDATE`` of 0 requests nothing, and ``dfi_phyupd_ack`` is ignored while ``dfi_phyupd_req`` is 0. Let m be the first cycle in which ``dfi_phyupd_req`` and ``dfi_phyupd_ack`` are both 1, the channel is drained and no training step runs. An update that is pending when a step starts waits for the step's end, because the step's sweeps own the active codes. The named groups' active codes load from their shadows in cycle m+2, so the new codes and the groups' ``dly_upd`` bits appear in cycle m+3. ``dfi_phyupd_req`` stays 1 up to cycle m+11, for the 8 cycles after the codes appear, and is 0 in cycle m+12. Groups of ``DLY_UPDATE`` requests up to cycle m join the load. Later ones form the next request, and its ``dfi_phyupd_req`` rises in the cycle after the first cycle from m+12 on in which ``dfi_phyupd_ack`` is 0.
 
@@ -183,9 +183,9 @@ opcode name    operand ``ca_ca[13:7]``    DRAM response
 0x07   OSCE    0                          stops it; MRR of 35 and 36 then gives each lane's count (low, high byte)
 ====== ======= ========================== ==========================================================
 
-Mode registers used: 32 (read calibration pattern, one bit a beat), 15 (lane 0 invert mask: bits 0 to 7 for DQ0 to DQ7), 20 (lane 1 invert mask), 35 and 36 (oscillator count). Beat ``b`` of a read calibration burst on DQ ``i`` of lane ``L`` is ``MR32[b] ^ invert_L[i]``, and on DMI it is ``MR32[b]``. The write FIFO holds 8 bursts. Read data from RDC, RFF and MRR comes back on ``rxL_*`` with ``rxL_valid`` after the DRAM's read latency, which training measures.
+Mode registers used: 32 (read calibration pattern, one bit a beat), 15 (lane 0 invert mask: bits 0 to 7 for DQ0 to DQ7), 20 (lane 1 invert mask), 35 and 36 (oscillator count). Beat ``b`` of a read calibration burst on DQ ``i`` of lane ``L`` is ``MR32[b] ^ invert_L[i]``, and on DMI it is ``MR32[b]``. The write FIFO holds 8 bursts. Read data from RDC, RFF and MRR comes back on ``rxL_*`` with ``rxL_valid`` after the DRAM's read latency, which training measures. Training compares read data as received, without DBI decode.
 
-Training sends one read command at a time and waits for both lanes' bursts, or the time-out, before the next command. ``txL_rden`` is ``8'hFF`` from the second cycle after the read command on ``ca_ca`` until the third cycle after both lanes' bursts have reached the read register, or until the time-out. A read times out when a lane's burst has not reached its FIFO read register 64 cycles after the command cycle on ``ca_ca``. A time-out sets ``ERR.timeout`` and ends the step, with no code or offset written.
+Training sends one read command at a time and waits for both lanes' bursts, or the time-out, before the next command. ``txL_rden`` is ``8'hFF`` from the second cycle after the read command on ``ca_ca`` through the third cycle after the cycle that ends with the edge loading the later burst into its read register, or until the time-out. A read times out when a lane's burst has not reached its FIFO read register 66 cycles after the command cycle on ``ca_ca``. A time-out sets ``ERR.timeout`` and ends the step, with no code or offset written.
 
 Steps
 ~~~~~
@@ -193,7 +193,7 @@ Steps
 ========= ===== ==========================================================================================
 step      code  action
 ========= ===== ==========================================================================================
-offset    1     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sets ``RD_OFFSET`` to 2 and 2, waits at least 16 cycles and until both ``STATUS.restart_doneL`` are 1 (a time-out after 80 cycles); sends one RDC; measures for each lane the cycles ``A_L`` from the command to the first valid burst of lane L at the read register; sets ``RD_OFFSET`` of lane L to 2 + max(A_0, A_1) - A_L and marks both lanes trained. After a time-out, or when an offset would exceed ``RD_FIFO_DEPTH``\-1 (which sets ``UNREACH`` bit 31), ``RD_OFFSET`` keeps 2 and 2 and the lanes are not marked trained.
+offset    1     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sets ``RD_OFFSET`` to 2 and 2, waits at least 16 cycles and until both ``STATUS.restart_doneL`` are 1 (a time-out after 80 cycles); sends one RDC; measures for each lane the cycles ``A_L`` from the command to the first valid burst of lane L at the read register; sets ``RD_OFFSET`` of lane L to 2 + max(A_0, A_1) - A_L and marks both lanes trained. After a time-out, or when an offset would exceed ``RD_FIFO_DEPTH``\-1 (which sets ``UNREACH`` bit 31), ``RD_OFFSET`` keeps 2 and 2 and both lanes are untrained.
 read eye  2     writes MR32, MR15 and MR20 from ``RDC_PATTERN``; sweeps the read codes of all 18 read lines over 128 codes from ``RD_BASE`` (saturating), ``TRAIN_CFG.passes`` times; at each code sends 2^``TRAIN_CFG.bursts`` RDC commands and counts the wrong beats of each pin
 write eye 3     sweeps the write positions of all 18 write lines over 128 codes from ``WR_BASE`` (carrying into the cycle); at each code sends 2^``TRAIN_CFG.bursts`` WFF commands with data, then as many RFF, and counts the wrong beats of each pin against the data sent
 drift     4     runs the oscillator for ``OSC_TIME`` cycles, reads each lane's count and moves each lane's write positions, see below
@@ -201,15 +201,15 @@ osc ref   5     runs the oscillator as for drift and loads ``DRIFT_REFL`` with e
 full      6     offset, read eye, write eye and osc ref in that order, stopping at the first step that times out
 ========= ===== ==========================================================================================
 
-A code step waits 8 cycles after the sweep code changes before its first command. In the write eye, the RFF commands of a code step follow its last write burst by at least 8 cycles, and a sweep position above 4095 is held at 4095. ``TRAIN_WL`` values below 4 act as 4.
+A code step waits 8 cycles after the sweep code changes before its first command. In the write eye, the RFF commands of a code step follow its last write burst by at least 8 cycles, counted from the burst at pin cycle 1, and a sweep position above 4095 is held at 4095. ``TRAIN_WL`` values below 4 act as 4.
 
 Write data for the write eye comes from a PRBS15 generator (x^15 + x^14 + 1) of each lane when ``TRAIN_CFG.pattern`` is 0. The generator holds a 15-bit state s, loaded from ``PRBS_SEED`` at each code step (0 loads 1). Each output bit is s[14], after which s becomes {s[13:0], s[14] ^ s[13]}. Bit j of burst n is output bit 72n+j of the code step and goes to beat ``j / 9``, pin ``j % 9``. The data returned by RFF is compared with the same sequence. With ``TRAIN_CFG.pattern`` = 1, burst ``n`` of a code step is word ``n`` of the lane's pattern memory: bit ``8b+i`` is beat ``b`` of DQ ``i``, and the DMI beat ``b`` is the inverse of bit ``8b``.
 
 Error accumulation. Each code step adds its count of wrong beats for each pin, up to 127, to the pin's field of the error word of that code: word c for read code c, word 128+c for write code c. Field ``p`` of a word is bits ``7p+6:7p`` (p = 8 is DMI); bit 63 is 0. The first pass of a sweep writes each word without reading it; later passes read the word, add with saturation at 127, and write it back two cycles after the read. Code steps are at least 8 cycles apart.
 
-Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``ERR.unreachable`` sets in the cycle a step sets any ``UNREACH`` bit. ``UNREACH`` is written at the end of every step with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
+Edge find and centring. After the last pass each pin's 128 counts are scanned from code 0 upward. The longest run of codes with a count of at most ``TRAIN_CFG.threshold`` is the pin's window (the first such run on a tie). If its width is at least ``TRAIN_CFG.min_window`` the centre is the sweep start plus the window's first code plus half its width, rounded down. A read centre above 1023 (reached by saturation) is not reachable, nor is a write position above 4095, nor a window that is too narrow. A pin with no code at or below the threshold is unreachable, whatever ``TRAIN_CFG.min_window`` is. ``ERR.unreachable`` sets in the cycle a step sets any ``UNREACH`` bit. ``UNREACH`` is written, and ``ERR.unreachable`` sets, one cycle after ``STATUS.busy`` falls at the end of every step, with the bits gathered in that step (in the full step, in all its sub-steps), and a pin's read and write results set the same bit.
 
-Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write positions moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127; a move of 0 codes moves none), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and then loaded into the active registers, in the window as at the end of a sweep. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8.
+Drift tracking. With the lane's count ``N`` and its ``DRIFT_REFL`` value ``R``, when ``|N - R|`` exceeds ``DRIFT_CFG.threshold`` each of the lane's nine write shadows moves by ``((R - N) * DRIFT_CFG.gain) >>> 4`` codes (signed, gain unsigned, limited to +/-127; a move of 0 codes moves none), with carry into the cycle, and ``DRIFT_REFL`` takes ``N``. A position that would leave 0 to 4095 is not moved, and its ``UNREACH`` bit sets. The new positions are written to the shadows and then loaded into the active registers, in the window as at the end of a sweep. ``STATUS.drift_alarm`` sets when any move was limited. A lane whose difference does not exceed the threshold keeps its positions and its ``DRIFT_REFL``; a lane that exceeds it takes N even when a move is limited or a position is unreachable. A drift step that moves no position does not load the active codes, and ``STATUS.drift_alarm`` and ``ERR.drift_limit`` count only lanes that moved. The oscillator count of each lane is beat 0 of DQ0 to DQ7 of its MRR bursts (MR35 low byte, MR36 high byte). OSCE is sent ``OSC_TIME`` cycles after OSCS, or 8 cycles after it when ``OSC_TIME`` is below 8, or at the first later cycle in which a command may be sent.
 
 Registers of the partition
 --------------------------
@@ -248,7 +248,7 @@ addr   name          type reset        fields
 0x300+ ACTIVE        RO   see below    active code of line i at 0x300+i
 ====== ============= ==== ============ ==========================================================
 
-Memory access. A write of ``PAT_DATA_LO`` holds the low half; a write of ``PAT_DATA_HI`` writes the 64-bit word to the pattern memory at ``PAT_ADDR`` and then increments the word field. A read of ``PAT_DATA_LO`` reads the word at ``PAT_ADDR`` from the memory and returns its low half; a read of ``PAT_DATA_HI`` returns the high half of that same word and then increments the word field. ``ERR_ADDR``, ``ERR_DATA_LO`` and ``ERR_DATA_HI`` read the error memory in the same way. Memory accesses from the bus while a step runs are dropped, leave ``PAT_ADDR`` and ``ERR_ADDR`` unchanged and set ``ERR.bus_collision``; such reads return 0. The word field wraps from 255 to 0 and keeps the lane bit. ``PAT_DATA_HI`` and ``ERR_DATA_HI`` each return the high half of the last word read through their own ``_LO`` register (0 after reset), also when sent in the next cycle. The memories' contents are undefined after power-up and after any reset.
+Memory access. A write of ``PAT_DATA_LO`` holds the low half; a write of ``PAT_DATA_HI`` writes the 64-bit word to the pattern memory at ``PAT_ADDR`` and then increments the word field. A read of ``PAT_DATA_LO`` reads the word at ``PAT_ADDR`` from the memory and returns its low half; a read of ``PAT_DATA_HI`` returns the high half of that same word and then increments the word field. ``ERR_ADDR``, ``ERR_DATA_LO`` and ``ERR_DATA_HI`` read the error memory in the same way. Accesses of ``PAT_DATA_LO``, ``PAT_DATA_HI``, ``ERR_DATA_LO`` and ``ERR_DATA_HI`` from the bus while a step runs are dropped, leave ``PAT_ADDR`` and ``ERR_ADDR`` unchanged and set ``ERR.bus_collision``; such reads return 0. Writes of ``PAT_ADDR`` and ``ERR_ADDR`` are taken. The word field wraps from 255 to 0 and keeps the lane bit. ``PAT_DATA_HI`` and ``ERR_DATA_HI`` each return the high half of the last word read through their own ``_LO`` register (0 after reset), also when sent in the next cycle. The memories' contents are undefined after power-up and after any reset.
 
 Line index i of ``SHADOW`` and ``ACTIVE``:
 
@@ -342,7 +342,7 @@ addr   name             type reset       fields
 0x000  TOP_ID           RO   0x4446_5400 identification
 0x001  SEQ_MASK         RW   0xFF        [7:0] channels that the sequencer trains
 0x002  BCAST_MASK       RW   0xFF        [7:0] channels that a window 9 write reaches
-0x003  SEQ_CMD          WO   --          [2:0] step code, as ``TRAIN_CMD``; starts the sequencer
+0x003  SEQ_CMD          WO   --          [2:0] step code, as ``TRAIN_CMD``; starts the sequencer; reads 0
 0x004  SEQ_STATUS       RO   0           [0] busy [15:8] channels that ended without error [23:16] channels that ended with error
 0x005  TIMER_CTRL       RW   0           [7:0] drift timer enable [15:8] retrain timer enable
 0x006  IRQ_STATUS       W1C  0           [0] sequence done [1] sequence error [2] timer step error [3] stray access: set by every access that ends with PSLVERR, whatever the cause
@@ -360,7 +360,7 @@ Sequencer. A write of ``SEQ_CMD`` with a step code of 1 to 6 sets ``SEQ_STATUS.b
 
 Timers. Each channel has a drift timer and a retrain timer that count ``phy_clk`` cycles while enabled. At the end of an interval the timer asks for a drift step (code 4) or a full step (code 6) on its channel and starts again. A request waits while the sequencer is busy or the channel's ``cl_status.busy`` is 1, and a retrain waiting for a channel replaces a drift request for it. ``IRQ_STATUS.timer_error`` sets when such a step ends with the channel's ``cl_status.error`` set. A timer loads its interval while its enable bit is 0 and counts down while it is 1. It requests a step every interval cycles, the first one interval after the enable is set, and an interval of 0 acts as 1. A new interval takes effect at the next reload. Clearing an enable bit drops that timer's waiting request. A timer request also waits while a step that the top sent to the channel has not yet been seen to end, and a drift request that comes while a retrain waits is dropped.
 
-Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. Window 9 writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1. Each partition's ``cl_ack`` reaches the hub on its own wire, and only ``cl_rdata`` is ORed into one collect return on each side of the hub. The hub registers the acknowledges and keeps each one until the request ends, which is when every partition that the request selects has acknowledged. An acknowledge from a partition that the request in flight does not select is ignored. A request whose ``bc_sel`` lines are 1 in cycle n is acknowledged in cycle n+3 and ends in cycle n+4. With ``BCAST_MASK`` at 0 a window 9 write ends at once without a bus request. The top sends bus requests at least six cycles apart.
+Bus master. APB accesses, the sequencer and the timers share the bus. One request is in flight at a time. When several wait, the APB access goes first, then the sequencer, then the timers in channel order. Window 9 writes and sequencer commands are bus requests with several ``bc_sel`` lines at 1. Each partition's ``cl_ack`` reaches the hub on its own wire, and only ``cl_rdata`` is ORed into one collect return on each side of the hub. The hub registers the acknowledges and keeps each one until the request ends, which is when every partition that the request selects has acknowledged. An acknowledge from a partition that the request in flight does not select is ignored. A request whose ``bc_sel`` lines are 1 in cycle n is acknowledged in cycle n+3 and ends in cycle n+4. With ``BCAST_MASK`` at 0 a window 9 write ends at the hub without a bus request; the APB access still crosses to ``phy_clk``. The top sends bus requests at least six cycles apart.
 
 Bus time-out. A partition acknowledges every request exactly three cycles after it, because its bus endpoint is a fixed pipeline that takes a request in every cycle and never stalls. An access of the training memories, or of a register, that a running step owns is not held until the step ends. It is dropped with ``ERR.bus_collision`` and acknowledged on time. The worst-case acknowledge latency is therefore 3 cycles, and 4 cycles from the select to the hub's register. A request that some selected partition has not acknowledged by cycle n+15 ends in cycle n+16, after four times that bound. ``BUS_TIMEOUT`` then records the time-out and the channels that did not acknowledge, and an APB access that the request carried ends with PSLVERR and ``apb_prdata`` = 0. A sequencer or timer request that times out counts as sent. Only a partition that is in reset, or that leaves reset later than the top's ``phy_clk`` logic, can fail to answer. No input of the top makes one partition answer late, so the time-out, ``BUS_TIMEOUT`` and its clear are tested by the late-acknowledge bench, which forces one selected partition's acknowledge late by up to 12 cycles and past the time-out (``make check-late-ack``).
 
@@ -374,6 +374,6 @@ Resets of the top
 
 In detail, the ``pclk`` side sees ``phy_rst_n`` through a reset synchronizer clocked by ``pclk``. Its output is asserted at once, however short the ``phy_rst_n`` pulse, and released at the second ``pclk`` edge after ``phy_rst_n`` rises. An access of a ``phy_clk`` register ends with PSLVERR and ``apb_prdata`` = 0 when that output is asserted at the ``pclk`` edge that takes the access (the edge that ends its setup phase), or becomes asserted after that edge and before the edge at which ``apb_pready`` rises. ``apb_pready`` and ``apb_pslverr`` then rise at the first ``pclk`` edge after the edge that takes the access or after the assertion, whichever is later, so a reset never holds an access. An access taken at the third ``pclk`` edge after ``phy_rst_n`` rises, or later, waits until the ``phy_clk`` side is ready and completes normally. The ``phy_clk`` cycle in which that side becomes ready after ``phy_rst_n`` rises is not specified, and it shows at the ports only in the number of wait states of such an access. The crossing's request and answer toggles restart from a known state: the ``phy_clk`` reset clears the answer toggle, the ``pclk`` side holds its record of it at 0 while the synchronizer's output is asserted, and the ``phy_clk`` side's record of the request toggle follows that toggle until the side is ready. An answer from before the reset therefore never completes a later access, and no request from before it is served after it. The interrupt event toggles restart in the same way. An access that ends with PSLVERR because of ``phy_rst_n`` leaves no effect, since the reset clears any write it carried. This assumes a ``pclk`` period of at least four ``phy_clk`` periods.
 
-When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. The ``phy_clk`` side holds its view of ``presetn`` asserted until it has seen the ``pclk`` side's reset take effect, however short the pulse, so no request from before the reset is served after it. ``apb_pready`` and ``apb_pslverr`` are gated with the ``pclk`` side's reset, which is asserted at once, so they are 0 from the moment ``presetn`` is asserted and not only from the next ``pclk`` edge. An access after the release is held with wait states until the fifth ``pclk`` edge after it.
+When ``presetn`` is asserted, an access whose request has reached the ``phy_clk`` side completes there and its answer is dropped, and one whose request has not yet crossed is dropped, so software must treat a write pending at ``presetn`` as unknown. The ``phy_clk`` side holds its view of ``presetn`` asserted until it has seen the ``pclk`` side's reset take effect, however short the pulse, so no request from before the reset is served after it. ``apb_pready`` and ``apb_pslverr`` are gated with the ``pclk`` side's reset, which is asserted at once, so they are 0 from the moment ``presetn`` is asserted and not only from the next ``pclk`` edge. An access after the release is held with wait states until the fifth ``pclk`` edge after it; it is taken at the third ``pclk`` edge after the release, and the ``phy_rst_n`` rule above counts from that edge.
 
 Neither side accepts a transfer while its own logic is in reset: ``apb_pready`` is 0 while ``presetn`` is asserted, and the bus and DFI ports of the partitions follow the partition's reset rules.
