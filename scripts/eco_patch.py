@@ -539,6 +539,18 @@ def main():
         mapped[net] = ("old", odb_name(old.nets[old_net]))
         return mapped[net]
 
+    def port_net(port):
+        """the routed net that carries an input port: the output of its port buffer, where the
+        port drives one alone, so that a copied cone keeps the port behind its buffer"""
+        loads = old.loads.get(port, [])
+        if len(loads) == 1 and BUFFER.match(old.master(loads[0][0])):
+            name = loads[0][0]
+            for pin, (direction, _) in cells[old.master(name)].items():
+                output = old.pin_net(name, pin) if direction == "output" else None
+                if output is not None:
+                    return output
+        return port
+
     def need(net):
         """a database net that carries the new netlist's net"""
         if net in mapped:
@@ -546,7 +558,7 @@ def main():
         if net in new_flop_nets:
             return new_flop_nets[net]
         if net in new.ports["input"] and net in old.nets:
-            return routed(net, net)
+            return routed(net, port_net(net))
         driver = new.driver.get(net)
         if driver is not None and new.master(driver[0]).startswith("fakeram"):
             old_net = old.pin_net(driver[0], driver[1])

@@ -10,10 +10,11 @@ gds = "build/eco/chan/final/final.gds"
 
 # the ECO's own targets, on the figures against release 1.1: the plan's 1,400 cells with room
 # for the repair's, no cell of release 1.1 moved, since the ECO locks them, and the new and
-# rewired nets with their neighbours
+# rewired nets with their neighbours; on release 1.5's partition the new flops' clock buffers
+# stand at the centre of their flops, and the hold repair then adds about 100 cells more
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 2100
 
 [[goal]]
 figure = "cells_moved"
@@ -21,7 +22,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4000
+max = 4200
 
 
 # The ECO's mutants are drawn in the modules that it changes: the register file, the training

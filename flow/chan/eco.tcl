@@ -169,7 +169,8 @@ foreach name $eco_new_gates {
   puts "ECO: clock gate $name on [[[$tap findITerm CLK] getNet] getName], beside [$tap getName]"
 }
 # Like release 1.1's register gates, a gate drives its flops through one BUFx24, so that
-# they clock with the gated flops around them.
+# they clock with the gated flops around them. The buffer stands at the centre of its flops,
+# which the placement spreads over up to 30 um, so that no flop's clock wire runs the whole span.
 foreach name $eco_new_gates {
   set gate [$block findInst $name]
   set gated [[$gate findITerm GCLK] getNet]
@@ -182,8 +183,21 @@ foreach name $eco_new_gates {
       set buffer [$iterm getInst]
     }
   }
-  lassign [$gate getLocation] x y
-  $buffer setLocation $x $y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lassign [[$iterm getInst] getLocation] fx fy
+      incr sum_x $fx
+      incr sum_y $fy
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "ECO: clock buffer [$buffer getName] drives no flop"
+  }
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $buffer setPlacementStatus PLACED
 }
 detailed_placement
