@@ -8,7 +8,7 @@ Figures marked as estimates rest on the plan's cell counts, on the SRAM's typica
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit a0793f3. The sign-off runs of both levels (chan-run3, top-run1), the benches and the second review had called for their changes by then: the capture reset as a request, code loads in drained windows, one acknowledge wire per partition and the APB side's view of short ``phy_rst_n`` pulses. The partition's south pin order, set in ``flow/chan/pins.tcl`` in slice order, freezes with it. A later RTL change needs a reason from a report, a review or a failing test, and its record in ``runs/``.
+The RTL of both levels is frozen at commit a0793f3. The sign-off runs of both levels (chan-run3, top-run1), the benches and the second review had called for their changes by then: the capture reset as a request, code loads in drained windows, one acknowledge wire per partition and the APB side's view of short ``phy_rst_n`` pulses. The partition's south pin order, set in ``flow/chan/pins.tcl`` in slice order, freezes with it. A later RTL change needs a reason from a report, a review or a failing test, and its record in ``runs/``. Release 1.5 changes the RTL of both levels for five faults found at the ports (`Release 1.5: port faults`_).
 
 Levels
 ------
@@ -541,7 +541,7 @@ global route     17.4 ps            6 ps               20.3 ps            16 ps
 sign-off         29.1 ps                               32.3 ps
 ================ ================== ================== ================== ==================
 
-The WNS columns are those of the check build (chan-fit-2, top-fit-2). Every margined figure lies in its window (-0.9 to 29.1 ps for the partition, 2.3 to 32.3 ps for the top), so ``scripts/check_margins.py`` passes at both levels. The check is seen to fail on settings files with wrong margins (``tests/cases/margins_bad.mk``, ``tests/cases/margins_top_bad.mk``).
+The WNS columns are those of the check build (chan-fit-2, top-fit-2). Every margined figure lies in its window (-0.9 to 29.1 ps for the partition, 2.3 to 32.3 ps for the top), so ``scripts/check_margins.py`` passes at both levels. On release 1.5's clean run the top signs off at 46.9 ps and reads 27.7 ps at global route (run top-run7), so the top's global-route margin is fitted again, to -4 ps. The top's global route does not repair, so that moves no cell. The check is seen to fail on settings files with wrong margins (``tests/cases/margins_bad.mk``, ``tests/cases/margins_top_bad.mk``).
 
 Hold is repaired from the clock tree onwards to a margin of 6 ps in the partition and 0 ps at the top, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps, and at the top thousands of ports whose hold path is a partition output and a port buffer.
 
@@ -620,7 +620,7 @@ lane 1, 9600 grade             38.1 / 44.0  35.0         11.9       19.2
 
 The widest aperture is 13.3 ps of setup and 19.2 ps of hold, 32.5 ps in all, and the model's window is 35 ps. The window is placed wholly before the edge. A zero-delay testbench changes ``d`` at the launching clock edge itself, and the launching flop's clock-to-output delay at SS (more than 56 ps for ``DFFHQNx1_ASAP7_75t_L``) is longer than the hold time, so the aperture seen from the launching edge ends before the capturing edge. Its exact place within the period does not matter to the sweep below, which covers the whole period.
 
-The model stands in the wrapper behind the project's macro ``SYNC_WINDOW_MODEL``, which only the partition testbench's defines set. Synthesis, equivalence, the sign-off command's design, rtl and mutant checks and every other flow step read the wrapper without it, and the synthesizable ``always_ff`` block is the same text as before. Every netlist, layout and GDS therefore stays byte for byte the same, which the synthesized netlists of release 1.1, the ECO and the grade show before and after the change (run window-sweep-1). The model has no system task. It is off until the testbench sets it in the package ``sync_window_pkg`` (enable, window and seed), and the testbench does that only in a run that asks for the sweep. A flattened netlist has no model, so gate simulation and the mutant draw, which reads the RTL without the macro, give the zero-delay outcome, which the sweep also accepts. The window's delay needs a time precision of 1 ps, which the testbench's timescale gives to the files that set none.
+The model stands in the wrapper behind the project's macro ``SYNC_WINDOW_MODEL``, which only the testbenches' defines set. Synthesis, equivalence, the sign-off command's design, rtl and mutant checks and every other flow step read the wrapper without it, and the synthesizable ``always_ff`` block is the same text as before. Every netlist, layout and GDS therefore stays byte for byte the same, which the synthesized netlists of release 1.1, the ECO and the grade show before and after the change (run window-sweep-1). The model has no system task. It is off until the testbench sets it in the package ``sync_window_pkg`` (enable, window and seed), and a testbench does that only in the partition's sweep and in the short ``presetn`` pulses at the end of the top's ``rst_apb`` runs (`Release 1.5: port faults`_). A flattened netlist has no model, so gate simulation and the mutant draw, which reads the RTL without the macro, give the zero-delay outcome, which the sweep also accepts. The window's delay needs a time precision of 1 ps, which the testbench's timescale gives to the files that set none.
 
 Phase sweep. The run ``+test=train +sweep=phase`` carries the sweep as a second part after its training test, with the window model on and seeded from the run's seed. Each step resets both capture domains, sets each lane's ``rclk`` phase and read delay in the slice model, and releases the resets. In the first 16 steps lane 0's phase moves over the whole period in sixteenths, at the middle of each sixteenth, and lane 1's phase runs seven sixteenths ahead of it. Lane delays of 0 to 2 cycles are unequal in those steps, so the trained offsets of the two lanes differ. The middle of the last sixteenth lies inside the window at both periods (29 ps and 26 ps before the edge). Then come at least four steps with lane 0, lane 1 or both inside the window (5 to 30 ps before an edge), repeated up to 16 times until the synchronizer has taken the first edge there and the extra edge at offset 2.
 
@@ -674,7 +674,7 @@ The ECO writes a new chain list, which the scan shift checks of both levels shif
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,000: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,000). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
+Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,100: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,200). The goals were 2,000 and 4,000 up to release 1.4. On release 1.5's partition the new flops spread over up to 30 um, and one clock buffer at its gate gave them 77 ps of clock slew against the 60 ps limit, so each buffer now stands at the centre of its flops. The hold repair then added about 90 buffers more, which took the figures to 2,060 and 4,104 (record signoff-clean-5). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
 
 Risks of the ECO
 ~~~~~~~~~~~~~~~~
@@ -873,3 +873,29 @@ Risks
 - On the grid of release 1.4 the top's worst setup path is ``ch7_dfi_rddata_en`` at +3.3 ps (run top-9600-3), where the trial's placement gave +8.8 ps. A change of the top's floorplan database moves its placement and can take this margin.
 - The stage margins rest on the grade's own layouts. The tree's margin also sets how much the tree's repair does, so a refit that moves it must be checked on a build, as the fit here was.
 - The top's VSS drop keeps 0.19 points of its share on grid C, enough for 10% more SRAM power. A workload with more activity than the partition's ``test=workload`` raises both drops in proportion.
+
+Release 1.5: port faults
+------------------------
+
+Five cases at the top's ports went against the interface specification in releases 1.1 and 1.2 and at the 9600 grade. Each is mended at its cause in release 1.1's RTL. Release 1.2's patch touches none of the mended lines and applies unchanged, and the grade builds on the patched sources. Each fault has a test in the testbenches that failed on the earlier RTL (record port-faults-1).
+
+============================== ================================================================ ==========================================
+fault                          mend                                                             test
+============================== ================================================================ ==========================================
+training data after a time-out read data with no DFI read of the lane outstanding is training    partition ``offset``: ``test_timeout_flush``
+                               data, in or out of the window; the window is held 16 cycles
+                               after a time-out, past the read path of a burst the gate let in
+failed offset step             a time-out or an out-of-range result of the offset part clears   partition ``offset``: ``test_offset_fail``
+                               both trained flags, so the window stays requested
+drift move of 0 codes          a lane moves only with a move of one code or more; the alarm and partition ``drift``: ``test_drift_zero_move``,
+                               ``ERR.drift_limit`` count limited lanes that wrote a shadow      ``test_drift_all_unreachable``
+traffic sent before the grant  the drain and the capture reset also wait 16 cycles after the    partition ``reset_lane``:
+                               last DFI command sent to the CA slice                            ``test_traffic_before_grant``
+short ``presetn`` pulse        the ``phy_clk`` side keeps its view of ``presetn`` down until it top ``rst_apb``: 16 pulses with the
+                               has seen ``pclk_ready`` low                                      window model on
+============================== ================================================================ ==========================================
+
+The drain rests on a new bound on the controller: a command's data enables follow it by at most 16 cycles, which the integration notes state. The 16 cycles of the time-out hold cover the largest offset (``RD_FIFO_DEPTH``, 12 edges from the ``rclk`` edge to the read register) and the DBI stage, counted from the cycle in which the read timed out.
+
+The changes add 11 flops to each partition (a 4-bit command count, a 5-bit hold count, the pulse that clears the trained flags and a second lane's written flag) and one to the top. Each layout is built again in full from the mended RTL on the unchanged floorplans, grids, pins and settings: release 1.1's partition and top, release 1.2's ECO on the new partition, and both levels of the grade. No ECO or metal script was written for the mend, and release 1.2's ECO stage runs as before on the new partition.
+

@@ -108,10 +108,11 @@ export TOP_BUS_OUTPUT_BUDGET  = 630
 # Each stage's setup WNS less its margin must lie within 30 ps below the signed-off WNS. A
 # margin is the stage's measured optimism against the signed-off WNS plus 15 ps, fitted on
 # run top-fit-1, and the stage's setup repair aims at it. Global route does not repair
-# (see below).
+# (see below), so its margin is only read by the check, and is fitted again on run top-run7,
+# where the mended partition left global route 19.2 ps pessimistic.
 export TOP_PLACE_SETUP_MARGIN        = 33
 export TOP_TREE_SETUP_MARGIN         = 16
-export TOP_GLOBAL_ROUTE_SETUP_MARGIN = 16
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -4
 
 # hold repair target (ps)
 # A hold margin over 0 pads thousands of top ports whose hold path is a partition output,
