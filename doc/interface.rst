@@ -185,7 +185,7 @@ opcode name    operand ``ca_ca[13:7]``    DRAM response
 
 Mode registers used: 32 (read calibration pattern, one bit a beat), 15 (lane 0 invert mask: bits 0 to 7 for DQ0 to DQ7), 20 (lane 1 invert mask), 35 and 36 (oscillator count). Beat ``b`` of a read calibration burst on DQ ``i`` of lane ``L`` is ``MR32[b] ^ invert_L[i]``, and on DMI it is ``MR32[b]``. The write FIFO holds 8 bursts. Read data from RDC, RFF and MRR comes back on ``rxL_*`` with ``rxL_valid`` after the DRAM's read latency, which training measures. Training compares read data as received, without DBI decode.
 
-Training sends one read command at a time and waits for both lanes' bursts, or the time-out, before the next command. ``txL_rden`` is ``8'hFF`` from the second cycle after the read command on ``ca_ca`` through the third cycle after the cycle that ends with the edge loading the later burst into its read register, or until the time-out. A read times out when a lane's burst has not reached its FIFO read register 66 cycles after the command cycle on ``ca_ca``. A time-out sets ``ERR.timeout`` and ends the step, with no code or offset written.
+Training sends one read command at a time and waits for both lanes' bursts, or the time-out, before the next command. ``txL_rden`` is ``8'hFF`` from the second cycle after the read command on ``ca_ca`` through the third cycle after the cycle that ends with the edge loading the later burst into its read register, or until the time-out. A read times out when a lane's burst is not in its FIFO read register by cycle c+64, for the command on ``ca_ca`` in cycle c. A time-out sets ``ERR.timeout`` and ends the step, with no code or offset written.
 
 Steps
 ~~~~~
