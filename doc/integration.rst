@@ -138,7 +138,7 @@ Only ``phy_rst_n`` resets the partitions. It enters each partition unsynchronize
 DFI controller
 ~~~~~~~~~~~~~~
 
-The controller raises the ``dfi_wrdata_en`` and ``dfi_rddata_en`` of a command at most 16 cycles after the command (``tphy_wrlat`` and ``trddata_en`` of 16 at most). A partition counts its channel drained only 16 cycles after the last command and the last enable, so that the enables of a command sent in the cycle before a PHY master or update window is granted are still taken. An enable that comes later falls into a window that the partition already owns: write data is ignored there, and a read can meet a lane in capture reset (interface specification, section "DFI control").
+A partition counts its channel drained only 64 cycles after the last command that it sent to the CA slice and 16 cycles after the last enable, so that the ``dfi_wrdata_en`` and ``dfi_rddata_en`` of a command sent in the cycle before a PHY master or update window is granted are still taken at the memory's write and read latencies (``tphy_wrlat`` and ``trddata_en``), at both grades. The 64 cycles are the span in which training's own reads must return. An enable that comes later still falls into a window that the partition already owns: write data is ignored there, and a read can meet a lane in capture reset (interface specification, section "DFI control").
 
 Test
 ----

@@ -142,7 +142,7 @@ DFI control
 
 ``dfi_phymstr_req`` is 1 while a training step runs, while a capture reset request is armed, while either lane is in capture reset, has no restart yet, or is untrained, for 8 cycles after the codes of a training load appear (see Delay codes), and up to the 16th cycle after a time-out sets ``ERR.timeout``, by when a burst that the read gate let in has left the read path. The controller must then stop commands and answer with ``dfi_phymstr_ack``. The request drops in the cycle after the step ends, provided both lanes are trained and no request or hold remains.
 
-The channel is drained in cycle m when no DFI command is sent to the CA slice and ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m, and no read is outstanding in cycle m. The enables of a command sent before the window is granted are therefore taken if they follow it by at most 16 cycles. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. A training command sent in cycle s appears on ``ca_ca`` in cycle s+2. The first sweep code of a write eye waits for the same condition.
+The channel is drained in cycle m when no DFI command is sent to the CA slice in cycles m-63 to m, ``dfi_wrdata_en`` and ``dfi_rddata_en`` are 0 in cycles m-15 to m, and no read is outstanding in cycle m. The enables of a command sent before the window is granted are therefore taken if they follow it by at most 64 cycles, the span in which a training read must return (see Training command table), which is longer than any read or write latency that the controller can give the memory. A training step sends a command only in a cycle in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1 and were both 1 with the channel drained in the cycle before, so its first command waits until the controller's traffic has drained. A training command sent in cycle s appears on ``ca_ca`` in cycle s+2. The first sweep code of a write eye waits for the same condition.
 
 A ``dfi_rddata_en`` while a lane is in capture reset, not restarted or untrained sets ``ERR.rd_dropL`` for that lane. A read is outstanding for a lane from its ``dfi_rddata_en`` until that lane's valid bit at the DFI output register. A ``dfi_rddata_en`` that sets ``ERR.rd_dropL`` starts no outstanding read. A read counts as returned in the cycle of that valid bit, so it is no longer outstanding in the cycle in which ``dfi_rddata_valid`` returns it. No read of the channel is outstanding when neither lane has one, which also holds after a read whose two valid bits came in different cycles and so gave ``ERR.lane_mismatch`` and no ``dfi_rddata_valid``. If a lane has reads outstanding and in 128 cycles in a row accepts no ``dfi_rddata_en`` and returns no read, it gives them up in the last of those cycles: its count clears and ``ERR.rd_dropL`` sets. This happens only when a read is lost, for example one whose command was sent inside the PHY master window and dropped, and it keeps such a read from stalling the drain.
 

@@ -889,13 +889,14 @@ failed offset step             a time-out or an out-of-range result of the offse
                                both trained flags, so the window stays requested
 drift move of 0 codes          a lane moves only with a move of one code or more; the alarm and partition ``drift``: ``test_drift_zero_move``,
                                ``ERR.drift_limit`` count limited lanes that wrote a shadow      ``test_drift_all_unreachable``
-traffic sent before the grant  the drain and the capture reset also wait 16 cycles after the    partition ``reset_lane``:
-                               last DFI command sent to the CA slice                            ``test_traffic_before_grant``
+traffic sent before the grant  the drain and the capture reset also wait 64 cycles after the    partition ``reset_lane``:
+                               last DFI command sent to the CA slice, longer than the memory's  ``test_traffic_before_grant``
+                               read and write latencies
 short ``presetn`` pulse        the ``phy_clk`` side keeps its view of ``presetn`` down until it top ``rst_apb``: 16 pulses with the
                                has seen ``pclk_ready`` low                                      window model on
 ============================== ================================================================ ==========================================
 
-The drain rests on a new bound on the controller: a command's data enables follow it by at most 16 cycles, which the integration notes state. The 16 cycles of the time-out hold cover the largest offset (``RD_FIFO_DEPTH``, 12 edges from the ``rclk`` edge to the read register) and the DBI stage, counted from the cycle in which the read timed out.
+The drain's 64 cycles after the last command are the span in which training's own reads must return, so the enables of a read or write are taken at any latency at which the memory's reads can be trained. The 16 cycles of the time-out hold cover the largest offset (``RD_FIFO_DEPTH``, 12 edges from the ``rclk`` edge to the read register) and the DBI stage, counted from the cycle in which the read timed out.
 
-The changes add 11 flops to each partition (a 4-bit command count, a 5-bit hold count, the pulse that clears the trained flags and a second lane's written flag) and one to the top. Each layout is built again in full from the mended RTL on the unchanged floorplans, grids, pins and settings: release 1.1's partition and top, release 1.2's ECO on the new partition, and both levels of the grade. No ECO or metal script was written for the mend, and release 1.2's ECO stage runs as before on the new partition.
+The changes add 13 flops to each partition (a 6-bit command count, a 5-bit hold count, the pulse that clears the trained flags and a second lane's written flag) and one to the top. Each layout is built again in full from the mended RTL on the unchanged floorplans, grids, pins and settings: release 1.1's partition and top, release 1.2's ECO on the new partition, and both levels of the grade. No ECO or metal script was written for the mend, and release 1.2's ECO stage runs as before on the new partition.
 

@@ -65,16 +65,17 @@ module chan_dfi_ctrl (
   logic       data_en;
   logic [3:0] wck_hold;
   logic       command_sent;
-  logic [3:0] command_hold;
+  logic [5:0] command_hold;
   logic       command_quiet;
   logic       drained;
   logic       reset_window;
 
-  // a command sent before the grant has its enable still to come, up to 16 cycles later,
-  // so the drain also waits 16 cycles from the last command that reached the ca slice
+  // a command sent before the grant has its enable still to come, at the memory's read or
+  // write latency, so the drain also waits 64 cycles from the last command that reached the
+  // ca slice: the span in which training's own reads must return (READ_TIMEOUT)
   assign data_en       = dfi_rddata_en | dfi_wrdata_en;
   assign command_sent  = dfi_command & !window_granted;
-  assign command_quiet = command_hold == 4'd0 && !command_sent;
+  assign command_quiet = command_hold == 6'd0 && !command_sent;
   assign drained       = wck_hold == 4'd0 && !data_en && command_quiet && pending == 2'b00;
   assign reset_window  = dfi_phymstr_req & dfi_phymstr_ack & !dfi_rddata_en & command_quiet
                        & (pending == 2'b00);
@@ -326,6 +327,7 @@ module chan_dfi_ctrl (
   end
 
   // wck runs for 16 cycles after a read or write enable, and the same count tells the drain
+  // that no enable came in the last 16 cycles
   logic rddata_en_q;
 
   always_ff @(posedge clk) begin
@@ -341,9 +343,9 @@ module chan_dfi_ctrl (
         wck_hold <= wck_hold - 4'd1;
       end
       if (command_sent) begin
-        command_hold <= 4'd15;
+        command_hold <= 6'd63;
       end else if (command_hold != 0) begin
-        command_hold <= command_hold - 4'd1;
+        command_hold <= command_hold - 6'd1;
       end
     end
   end
