@@ -1,4 +1,4 @@
-include = ["signoff/drumfish_top.limits.toml", "signoff/drumfish_top.common.toml", "signoff/drumfish_top.grade_8533.toml", "signoff/drumfish_top.bumps_8533.toml"]
+include = ["signoff/drumfish_top.limits.toml", "signoff/drumfish_top.common.toml", "signoff/drumfish_top.grade_8533.toml", "signoff/drumfish_top.bumps.toml"]
 design = "designs/drumfish_top.json"
 
 # The partition's views come from its routed database. An early run before they exist

@@ -1,4 +1,4 @@
-include = ["signoff/drumfish_top_9600.limits.toml", "signoff/drumfish_top.common.toml", "signoff/drumfish_top.grade_9600.toml", "signoff/drumfish_top.bumps_9600.toml"]
+include = ["signoff/drumfish_top_9600.limits.toml", "signoff/drumfish_top.common.toml", "signoff/drumfish_top.grade_9600.toml", "signoff/drumfish_top.bumps.toml"]
 design = "build/9600/src/designs/drumfish_top.json"
 
 # the LPDDR5X-9600 grade: the top laid out at 1200 MHz around eight partitions of the grade.

@@ -1,4 +1,4 @@
-include = ["signoff/drumfish_top.limits.toml", "signoff/drumfish_top.common.toml", "signoff/drumfish_top.grade_8533.toml", "signoff/drumfish_top.bumps_8533.toml"]
+include = ["signoff/drumfish_top.limits.toml", "signoff/drumfish_top.common.toml", "signoff/drumfish_top.grade_8533.toml", "signoff/drumfish_top.bumps.toml"]
 design = "build/eco/src/designs/drumfish_top.json"
 
 # release 1.2: release 1.1's top layout, unchanged, with the partition of the ECO

@@ -65,14 +65,17 @@ export POST_PDN_TCL        = $(TOP_FLOW)/top/pdn_release.tcl
 export TOP_BUMP_PITCH   = 40
 export TOP_VDD_BUMP_X   = 20
 export TOP_VSS_BUMP_X   = 40
-# centre lines of the M9 straps under each bump column, from the column's
-export TOP_M9_OFFSETS   = -1.6 1.6
-
-# M8 straps of each supply (um), and whether they run out to the die's edges
-export TOP_M8_WIDTH     = 1.6
-export TOP_M8_PITCH     = 5.4
-export TOP_M8_OFFSET    = 1.0
-export TOP_M8_TO_EDGES  = 0
+# Six M9 straps under each bump column (plan, Top grid). The sign-off configuration feeds the
+# four inner straps at the bump, and the outer two reach it through M8, which runs out to the
+# die's edges so that the last VDD column's outer strap lands on it.
+export TOP_M9_OFFSETS   = -7.6 -4.6 -1.6 1.6 4.6 7.6
+export TOP_M8_TO_EDGES  = 1
+# 14 M8 straps of each supply, as wide as the core takes them 1.0 um apart. The strips' stacks
+# need a strap of each supply over them, so the count stays even, from VSS over the south strip
+# to VDD over the north strip.
+export TOP_M8_WIDTH     = 1.9
+export TOP_M8_PITCH     = 5.8
+export TOP_M8_OFFSET    = 1.21
 
 # placement
 # Port buffers are the BUFx4 in LVT that the partition's port budgets count on.
@@ -163,6 +166,8 @@ export TOP_PCLK_HEIGHT        = 1.2
 # detailed routing.
 export TOP_HOLD_CELLS          = $(TECH_HOLD_CELLS)
 export TOP_HOLD_BUFFER_PERCENT = 40
+# the buffer that drives each partition scan input after hold repair
+export TOP_SCAN_INPUT_BUFFER   = BUFx4_ASAP7_75t_L
 
 # global route
 # Neither setup nor hold is repaired here. The global routes read the trunk's skew about

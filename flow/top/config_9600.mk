@@ -12,16 +12,3 @@ export TOP_BUS_INPUT_BUDGET = 580
 # sign-off, so only its margin is fitted again.
 export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -28
 
-# power grid
-# Six M9 straps under each bump column, in place of two, for the grade's higher current
-# (plan, Top grid at the grade). The sign-off configuration feeds the four inner straps at
-# the bump, and the outer two reach it through M8, which runs out to the die's edges so that
-# the last VDD column's outer strap lands on it.
-export TOP_M9_OFFSETS  = -7.6 -4.6 -1.6 1.6 4.6 7.6
-export TOP_M8_TO_EDGES = 1
-# 14 M8 straps of each supply, as wide as the core takes them 1.0 um apart. The strips' stacks
-# need a strap of each supply over them, so the count stays even, from VSS over the south strip
-# to VDD over the north strip.
-export TOP_M8_WIDTH    = 1.9
-export TOP_M8_PITCH    = 5.8
-export TOP_M8_OFFSET   = 1.21

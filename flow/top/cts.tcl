@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] bus.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 read_partition_insertion
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -295,6 +296,31 @@ set hold_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 set_dont_use $hold_cells
+
+# partition scan inputs
+# Hold repair leaves a delay cell, whose drive is the weakest, driving some partitions' scan
+# inputs from tens of microns away, and the pin's load grows with the partition's own wiring
+# near it (release 1.2's ECO adds 3 fF of coupling there). Each scan input therefore gets a
+# buffer just north of its pin, after the repair, and later hold repairs may not resize it
+# into a delay cell, so that the pin's slew no longer rests on one.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set edge [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match {scan_in*} $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set short [string map {[ _ ] {}} [$inst getName]_$name]
+    set buffer [insert_buffer -buffer_cell $::env(TOP_SCAN_INPUT_BUFFER) -load_pins [list [$inst getName]/$name] \
+      -location [list [expr {$x / double($dbu)}] [expr {($edge / double($dbu)) + 0.5}]] \
+      -buffer_name scan_input_$short -net_name scan_input_$short]
+    set_dont_touch $buffer
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
