@@ -51,6 +51,10 @@ export PDN_TCL             = $(CHAN_FLOW)/chan/pdn.tcl
 
 # placement
 export PLACE_DENSITY          = 0.62
+# Release 1.2's ECO spreads its new cells at a lower density than the flow's, because the
+# register file around their loads is full and a dense cluster there leaves the detailed
+# router more nets than tracks.
+export ECO_PLACE_DENSITY      = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(CHAN_FLOW)/scan_stitch.tcl

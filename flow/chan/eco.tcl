@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 # The new cells are spread by global placement at the flow's density before they are
 # legalized, because the cells around the register file leave no room for them beside their
 # loads, and packed there they overflow the routing.
-global_placement -incremental -density $::env(PLACE_DENSITY)
+global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
 moved_cells placement
 
@@ -276,7 +276,10 @@ foreach name $eco_new_flops {
   [$flop findITerm SE] connect [[$near findITerm SE] getNet]
 }
 
-# scan: each new flop goes ahead of the nearest phy_clk flop of the shortest chain
+# scan: the new flops join each chain as one run, spliced ahead of an old phy_clk flop
+# A run takes the flops of one clock net after another, from the latest mean clock arrival to
+# the earliest, each net's flops in order of place, so that a flop shifts into one clocked no
+# later than itself and only the link where a run enters the old chain needs hold repair.
 # A flop is never put between a synchronizer's stages, so no new link leaves a first stage.
 set chains {}
 set chain_file [open $::env(ECO_CHAINS_IN)]
@@ -303,22 +306,62 @@ dict for {chain names} $chains {
   }
   dict set splice_points $chain $points
 }
-foreach name [lsort $eco_new_flops] {
+estimate_parasitics -placement
+set groups {}
+foreach name $eco_new_flops {
   set flop [$block findInst $name]
-  set shortest ""
-  dict for {chain names} $chains {
-    if {$shortest eq "" || [llength $names] < [llength [dict get $chains $shortest]]} {
-      set shortest $chain
-    }
+  dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+}
+set ranked {}
+dict for {net flops} $groups {
+  lappend ranked [list $net [mean_arrival $flops]]
+}
+set run {}
+foreach entry [lsort -real -decreasing -index 1 [lsort -index 0 $ranked]] {
+  set left [dict get $groups [lindex $entry 0]]
+  set flop [lindex [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by))}
+  }}} $left] 0]
+  while {$flop ne ""} {
+    lappend run $flop
+    set left [lsearch -all -inline -not -exact $left $flop]
+    set flop [expr {[llength $left] > 0 ? [nearest $flop $left] : ""}]
   }
-  set next [nearest $flop [dict get $splice_points $shortest]]
+}
+
+set total [llength $run]
+dict for {chain names} $chains {
+  incr total [llength $names]
+}
+set share [expr {($total + [dict size $chains] - 1) / [dict size $chains]}]
+set taken 0
+foreach chain [lsort -integer [dict keys $chains]] {
+  set names [dict get $chains $chain]
+  set count [expr {max(0, min($share - [llength $names], [llength $run] - $taken))}]
+  if {$count == 0} {
+    continue
+  }
+  set part [lrange $run $taken [expr {$taken + $count - 1}]]
+  incr taken $count
+  set next [nearest [lindex $part end] [dict get $splice_points $chain]]
   set link [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
-  [$flop findITerm SI] connect $link
-  [$next findITerm SI] connect [[$flop findITerm QN] getNet]
-  set names [dict get $chains $shortest]
+  foreach flop $part {
+    [$flop findITerm SI] connect $link
+    set link [[$flop findITerm QN] getNet]
+  }
+  [$next findITerm SI] connect $link
   set index [lsearch -exact $names [$next getName]]
-  dict set chains $shortest [linsert $names $index $name]
+  set part_names {}
+  foreach flop $part {
+    lappend part_names [$flop getName]
+  }
+  dict set chains $chain [linsert $names $index {*}$part_names]
+}
+if {$taken != [llength $run]} {
+  utl::error FLW 933 "[expr {[llength $run] - $taken}] new flops were left off the chains"
 }
 set chain_file [open $::env(ECO_CHAINS_OUT) w]
 dict for {chain names} $chains {
