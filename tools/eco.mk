@@ -76,7 +76,7 @@ ECO_FINAL := $(ECO_CHAN)/final
 # the chains follow the placement's content, as the clock tree does
 STAGE_INPUTS_eco-grt = $(CHAN_BUILD)/scan_chains.txt flow/chan/eco.tcl flow/chan/reports.tcl flow/chan/port_budgets.tcl \
     flow/supplies.tcl
-STAGE_SETTINGS_eco-grt = $(CHAN_LAYPNR_VERSION) $(ECO_REPAIR_ARGS)
+STAGE_SETTINGS_eco-grt = $(CHAN_LAYPNR_VERSION) $(ECO_REPAIR_ARGS) $(call chan_stage_settings,ECO_[A-Z_]+)
 $(STAMPS)/eco-grt.sum: | $(CHAN_BUILD)/placed.odb
 
 eco-chan: $(ECO_FINAL)/final.def
