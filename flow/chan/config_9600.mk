@@ -10,10 +10,10 @@ export CHAN_START_UTILIZATION_MAX = 56
 
 # stage margins (ps)
 # Fitted at the grade with release 1.1's rule (a stage's optimism against the signed-off WNS
-# plus 15 ps) and checked on a second build. The tree's margin is its repair's aim as well:
-# fitted at -1 the tree repaired too little for global route's repair to recover, so it
-# stands at 13, inside the window. Placement does not repair setup, so its margin stands at
-# 35, where the placed WNS keeps within the window over the whole spread of the fit builds.
-export CHAN_PLACE_SETUP_MARGIN        = 35
+# plus 15 ps). The tree's margin is its repair's aim as well: fitted at -1 the tree repaired
+# too little for global route's repair to recover, so it stands at 13, inside the window.
+# Placement does not repair setup, so its margin is only read by the check; it is fitted on
+# run grade-fit-6, where the placed WNS read 41.5 ps over the signed-off WNS.
+export CHAN_PLACE_SETUP_MARGIN        = 56
 export CHAN_TREE_SETUP_MARGIN         = 13
 export CHAN_GLOBAL_ROUTE_SETUP_MARGIN = 12

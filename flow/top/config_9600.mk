@@ -8,7 +8,6 @@ export TOP_BUS_INPUT_BUDGET = 580
 
 # stage margins (ps)
 # Release 1.1's placement and tree margins lie in the check's window at the grade. Global
-# route does not repair, and reads the grade's dfi input paths about 40 ps worse than
-# sign-off, so only its margin is fitted again.
-export TOP_GLOBAL_ROUTE_SETUP_MARGIN = -28
-
+# route does not repair, and on the six-strap grid reads the grade's worst paths about 12 ps
+# worse than sign-off, so its margin, which only the check reads, is fitted on run grade-fit-6.
+export TOP_GLOBAL_ROUTE_SETUP_MARGIN = 3
