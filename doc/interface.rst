@@ -286,7 +286,7 @@ Resets of the partition
 
 ``phy_rst_n`` resets every register of the partition and both capture domains. The memories keep undefined contents. When ``phy_rst_n`` is asserted, ``txL_oe`` is 0 from the first ``phy_clk`` edge; ``txL_dq`` and ``txL_dmi`` can still carry the data of a write in flight in that first cycle, and are 0 from the second edge. If ``phy_rst_n`` rises in cycle r, DFI inputs up to cycle r+1 are ignored, as bus requests are, and write data with ``dfi_wrdata_en`` in cycle r+2 is taken. After release the lanes restart as above and are untrained, so ``dfi_phymstr_req`` is 1 until an offset step has run.
 
-``CTRL.cap_rstL`` requests a reset of lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). Nothing else is reset. A ``CTRL`` write in cycle n that changes the bit from 0 to 1 arms a request in cycle n+2, and ``dfi_phymstr_req`` is 1 from cycle n+3 while the request is armed. The request is applied in the first cycle m from n+2 on in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_rddata_en`` is 0, no DFI command has been sent to the CA slice in cycles m-15 to m and no read of the channel is outstanding. Reads accepted before cycle m return normally with ``dfi_rddata_valid``.
+``CTRL.cap_rstL`` requests a reset of lane L's capture domain alone: its write pointer and restart marker (``rclkL``), and its read pointer, restart flag and trained flag (``phy_clk``). Nothing else is reset. A ``CTRL`` write in cycle n that changes the bit from 0 to 1 arms a request in cycle n+2, and ``dfi_phymstr_req`` is 1 from cycle n+3 while the request is armed. The request is applied in the first cycle m from n+2 on in which ``dfi_phymstr_req`` and ``dfi_phymstr_ack`` are both 1, ``dfi_rddata_en`` is 0, no DFI command has been sent to the CA slice in cycles m-63 to m and no read of the channel is outstanding. Reads accepted before cycle m return normally with ``dfi_rddata_valid``.
 
 The capture reset is in force from cycle m+1, with ``STATUS.cap_rst_activeL`` at 1 and the lane's valid bit at 0, up to and including the first cycle from m+4 on in which the bit is 0. It therefore lasts at least 4 cycles, and a write in cycle p that clears the bit ends it after cycle p+2 at the earliest. A request that is armed when the bit is cleared again is still applied, for 4 cycles, because DFI does not let the PHY drop ``dfi_phymstr_req`` before it is acknowledged. Setting the bit again while the reset is in force arms a new request, which is applied as above. When the reset ends the lane restarts and is untrained, so ``dfi_phymstr_req`` stays 1, and the window is held, until an offset step has trained the lane.
 
