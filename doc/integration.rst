@@ -93,19 +93,19 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others, with a period of at least four ``phy_clk`` periods
 =================== ========== ===================================================================================
 
-The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below is the mean arrival that flat timing measures over both levels (run flat-eco-1, on the layouts of release 1.2; release 1.1's flat-3 measured 522.3, 422.8 and 368.3 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below lies midway between the mean arrivals that flat timing measures over both levels on release 1.1's layouts (run flat-7: 495.3, 400.7 and 349.2 ps) and on release 1.2's (run flat-eco-5: 506.2, 409.0 and 356.3 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
 ============== ====== ========== ==========
 clock          corner latency    tolerance
 ============== ====== ========== ==========
-``phy_clk``    SS     526 ps     10 ps
-``phy_clk``    TT     426 ps     10 ps
-``phy_clk``    FF     371 ps     10 ps
+``phy_clk``    SS     501 ps     10 ps
+``phy_clk``    TT     405 ps     10 ps
+``phy_clk``    FF     353 ps     10 ps
 ============== ====== ========== ==========
 
-The latest register sees ``phy_clk`` 555.7 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 46.9 ps (at most 100 ps), both from run flat-eco-1 (534.7 and 28.9 ps in release 1.1). The latest registers are release 1.2's new command words, whose clock gates hang on the partition's tree beside release 1.1's. Inside one partition the mean arrival is 207.8 ps at SS and 130.5 ps at FF from its own ``phy_clk`` pin (the ECO partition's views). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
+The latest register sees ``phy_clk`` 544.4 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 61.8 ps (at most 100 ps), both from run flat-eco-5 (518.2 and 43.5 ps in release 1.1, flat-7). The latest registers are release 1.2's new command words, whose clock gates hang on the partition's tree beside release 1.1's. Inside one partition the mean arrival is 190.0 ps at SS and 117.1 ps at FF from its own ``phy_clk`` pin (the ECO partition's views of run chan-eco-6). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
 
-Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 169.1 ps after the top's port (run flat-3).
+Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 189.1 ps after the top's port (run flat-7).
 
 ``pclk`` runs the APB slave and the interrupt. Its crossing to ``phy_clk`` passes toggles through two-flop synchronizers, and the reset behaviour in the interface specification assumes a ``pclk`` period of at least four ``phy_clk`` periods (3.75 ns).
 
@@ -171,9 +171,9 @@ The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow corn
 =========== ======= ========= =============================================== ==========================================
 level       share   at 0.7 V  measured                                        power on the workload
 =========== ======= ========= =============================================== ==========================================
-partition   0.5%    3.5 mV    0.28%, 1.9 mV (chan-run5)                       20.3 mW (chan-run5)
-top         1.5%    10.5 mV   1.48%, 10.3 mV on VSS and 1.31% on VDD          169.0 mW in all, 162.4 mW of it in the
-                              (top-run4)                                      eight partitions (top-run4)
+partition   0.5%    3.5 mV    0.25%, 1.75 mV (chan-run9)                      20.0 mW (chan-run9)
+top         1.5%    10.5 mV   1.12%, 7.84 mV on VSS and 0.99% on VDD          166.7 mW in all, 160.3 mW of it in the
+                              (top-run8)                                      eight partitions (top-run8)
 =========== ======= ========= =============================================== ==========================================
 
 The sign-off command's analysis of the top puts each partition's current at the centres of its M6 straps, which reads high, and still passes. The plan (Power grid) works out the drop by hand. Each SRAM counts at the 3 mW that the specification assumes, which is what its Liberty gives on the workload, so the SRAM power and every figure that rests on it are estimates.
@@ -190,19 +190,20 @@ bump pitch, each supply          40 um in both directions
 bump rows                        at 20 um and 60 um from the block's south edge
 VDD bumps                        x = 20 + 40i um
 VSS bumps                        x = 40 + 40i um
-M9 straps                        two of 2.0 um under every bump column of their supply, their centre
-                                 lines 1.6 um either side of the column's, north-south
-feed points                      one at each bump on each of its two straps (164 VDD and 160 VSS
-                                 points for 82 and 80 bumps), as the sign-off configuration lists them
-current                          about 2.9 mA at each VDD bump, 169.0 mW at 0.7 V over 82 bumps (run top-run4)
+M9 straps                        six of 2.0 um under every bump column of their supply, their centre
+                                 lines 1.6, 4.6 and 7.6 um either side of the column's, north-south
+feed points                      one at each bump on each of the four inner straps, under its 16 um pad
+                                 (328 VDD and 320 VSS points for 82 and 80 bumps), as the sign-off
+                                 configuration lists them; the two outer straps reach the bump through M8
+current                          about 2.9 mA at each VDD bump, 166.7 mW at 0.7 V over 82 bumps (run top-run8)
 ================================ ==================================================================
 
-The block has 163 M9 straps, 82 for VDD and 81 for VSS, and each is a supply pin.
+The block has 486 M9 straps, 246 for VDD and 240 for VSS (six under each of 41 VDD and 40 VSS bump columns), and each is a supply pin.
 
 Grids
 ~~~~~
 
-The grids are built by ``flow/chan/pdn.tcl`` and ``flow/top/pdn.tcl``, with ``flow/top/pdn_release.tcl`` adding the east strap of each M9 pair. The partition's M6 straps stop below the spine band, so cells in the north third draw through M5 alone, which is why the M5 straps are wide and close. The partition's M6 straps are its supply pins, and the top joins them from its M7 straps through V6 arrays of 14 cuts.
+The grids are built by ``flow/chan/pdn.tcl`` and ``flow/top/pdn.tcl``, with ``flow/top/pdn_release.tcl`` adding the M9 straps beyond the first of each column. The partition's M6 straps stop below the spine band, so cells in the north third draw through M5 alone, which is why the M5 straps are wide and close. The partition's M6 straps are its supply pins, and the top joins them from its M7 straps through V6 arrays of 14 cuts.
 
 ========= ===== ============================================= ===============================================
 level     layer straps                                        role
@@ -222,8 +223,9 @@ top       M6    at the partitions' strap heights, in the hub  continue the parti
                 and the channels
 top       M7    0.544 um, pitch 10.8 um a supply, north-      join the partitions' M6 pins and the strips'
                 south, and 5.4 um over the partitions         rails
-top       M8    1.6 um, pitch 5.4 um a supply, east-west      mesh
-top       M9    two 2.0 um straps under each bump column      supply pins of the block
+top       M8    1.9 um, pitch 5.8 um a supply, east-west, 14  mesh
+                of each, out to the block's edges
+top       M9    six 2.0 um straps under each bump column      supply pins of the block
 ========= ===== ============================================= ===============================================
 
 A chip that places partitions without the top gives each partition's M6 straps V6 arrays at least every 5.4 um of each supply along their length. The partition's IR figure assumes a feed along every strap.
@@ -351,16 +353,13 @@ item                             8533 grade       9600 grade
 ``ch*_tx*``, ``ca_*``, ``dly_*``  420 ps out       420 ps out
 ``apb_*``                        4.5 ns           4.5 ns
 scan ports, functional mode      375 ps           334 ps
-M9 straps under a bump column    two, at 1.6 um   six, at 1.6, 4.6, 7.6 um
-M8 straps of each supply         1.6 um at 5.4 um 14, 1.9 um at 5.8 um
-feed points                      164 VDD, 160 VSS 328 VDD, 320 VSS
 power on the workload            169.7 mW         194.1 mW
 static IR drop, top              1.48% (VSS)      1.31% (VSS), 1.16% (VDD)
 ================================ ================ ========================
 
 The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
 
-Each bump lands on six M9 straps at 1.6, 4.6 and 7.6 um either side of its column's centre line. The four inner straps lie under the bump's 16 um pad and are fed at one point each, and the two outer ones reach the bump through M8, which runs out to the die's edges (plan, "Top grid at the grade"). The bumps themselves do not move. The current is about 3.4 mA at each VDD bump, 194.1 mW at 0.7 V over 82 bumps (run top-9600-3).
+Both grades share the bump grid and the top's power grid. The grade's current is about «I9600» mA at each VDD bump, «P9600» mW at 0.7 V over 82 bumps (run top-9600-5).
 
 The chip must see ``phy_clk`` at the grade's own latency, within 10 ps, which ``make check-clock-latency-9600`` compares with flat timing of the grade's layouts:
 

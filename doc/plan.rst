@@ -366,7 +366,7 @@ total           6.2 (0.89%)     2.4 (0.34%)     39.9 (5.70%)    14.8 (2.11%)
 
 Drawn as the cells draw it, the grid before the redesign already dropped less than 1.5%, and the M9 span from the bumps was its largest term. Drawn as the command draws it, the partition's current crowds onto one M6 strap segment, one V6 array, two M7 straps and the M8 straps at one point. The redesign widens the partition's straps to the layer's widest table width, halves the M7 pitch over the partitions and the M8 pitch, and doubles the M9 under each bump. Each change lowers the drop in both ways. The north third of the partition keeps no M6, and the strips above and below the partitions keep the mesh's M7 pitch, so their stacks between M2 and M7 do not double. The cost is 72 of the partition's M6 tracks in its south two thirds (about 11%).
 
-The sign-off command's own figures follow the hand figures, about 30% below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the redesigned grid reads 1.31% on VDD and 1.48% on VSS, within the top's 1.5%, on the layouts of release 1.0 (run top-pwr-1) and of release 1.1 (run top-run4) alike. Release 1.0 counted each SRAM twice (6 mW), at which the grid read 2.08% and 2.35% (run top-run3), and the grid before the redesign 7.13% and 6.56% (record power-count-1 and the record of runs top-grid).
+The sign-off command's own figures follow the hand figures, about 30% below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the redesigned grid reads 1.31% on VDD and 1.48% on VSS, within the top's 1.5%, on the layouts of release 1.0 (run top-pwr-1) and of release 1.1 (run top-run4) alike. Release 1.0 counted each SRAM twice (6 mW), at which the grid read 2.08% and 2.35% (run top-run3), and the grid before the redesign 7.13% and 6.56% (record power-count-1 and the record of runs top-grid). Both grades now use the six-strap grid C of `Top grid at the grade`_, on which release 1.1's top reads 1.12% on VSS and 0.99% on VDD (run top-run8).
 
 Clock trees
 -----------
@@ -468,9 +468,9 @@ Static IR drop is at most 2% of the supply. The drops of the levels add, so the 
 ========== ======= ========================= ================================== ===========================================================
 level      share   at 0.7 V (typical)        measured                           fed from
 ========== ======= ========================= ================================== ===========================================================
-partition  0.5%    3.5 mV                    0.28%, 1.9 mV (chan-run5)          all its M6 straps, which are its supply pins
-top        1.5%    10.5 mV                   1.48%, 10.3 mV (top-run4)          the bump grid below, through M9, M8 and M7 to the partitions' straps
-total      2%      14 mV                     1.76%
+partition  0.5%    3.5 mV                    0.25%, 1.75 mV (chan-run9)         all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   1.12%, 7.84 mV (top-run8)          the bump grid below, through M9, M8 and M7 to the partitions' straps
+total      2%      14 mV                     1.37%
 ========== ======= ========================= ================================== ===========================================================
 
 A partition fed over all its M6 straps needs only short paths to its cells, so 0.5% is enough. An M8 and M9 mesh fed from bumps 50 um apart drops 1.3 to 2.7% at about 1.6 W/mm2 in ASAP7, which is why the top gets the larger share and a closer bump grid. The figures are the worse rail's, from the sign-off command, which puts each partition's current at the centres of its straps (see `Power grid`_).
@@ -479,7 +479,7 @@ The top's IR analysis assumes this bump grid, which chip integration must confir
 
 - each supply has bumps 40 um apart in both directions, in two rows at 20 um and 60 um from the die's south edge;
 - VDD bumps stand at x = 20 + 40i um and VSS bumps at x = 40 + 40i um, so the two supplies alternate every 20 um along a row;
-- two M9 straps of 2.0 um run north-south under every bump column of their supply, 1.6 um either side of its centre line, and each bump is one feed point on each of them.
+- six M9 straps of 2.0 um run north-south under every bump column of their supply, 1.6, 4.6 and 7.6 um either side of its centre line, and each bump is one feed point on each of the four inner ones, which lie under its pad (grid C of `Top grid at the grade`_, which both grades use).
 
 On the placed die of 1,630.1 by 81.8 um (run top-place-first) this is 82 VDD and 80 VSS bumps, which the sign-off command's configuration lists as 164 and 160 feed points. The first estimate was about 210 mW in all (1.6 W/mm2, of which 96 mW is the 32 SRAMs), or about 3.7 mA at each VDD bump. The routed partition draws 20.3 mW on the workload, 12 mW of it in its four SRAMs at the assumed 3 mW (run chan-pwr-1). Eight partitions therefore draw about 162 mW before the top's own logic is counted, about 1.2 W/mm2 over 0.133 mm2 and about 2.9 mA at each VDD bump. The SRAM power and the top's share are estimates, which the top's power and IR runs with these feed points replace.
 
@@ -663,8 +663,8 @@ The patch (RTL, interface specification, reference model and tests) stands in ``
 
 #. Synthesis of the patched RTL with release 1.1's synthesis script.
 #. The registers whose next state differs from the routed netlist's, and the new registers, are found by simulating both netlists from the same register and port values. Their fan-in cones are copied into the database, down to nets that the routed netlist already carries (found by the same simulation). Release 1.1's registers keep their names, and the new ones take their RTL names. The gates that no longer drive anything are removed.
-#. The filler and decoupling cells are removed, and the new cells are placed at the mean place of the cells they connect to and legalized. Release 1.1's cells are locked while the legalizer runs, so only new cells move.
-#. Each new flop is a scan flop (SDFHx1, scan enable on ``scan_en``). The new flops are ``phy_clk`` flops. Each is spliced ahead of the nearest ``phy_clk`` flop of the chain that is shortest at that moment, so the four chains come out within one flop of each other, under 2,000 flops each (20 us of shift at 100 MHz). A new flop is never spliced ahead of a synchronizer's second stage, a lock-up latch or a scan output.
+#. The filler and decoupling cells are removed, and the new cells are placed at the mean place of the cells they connect to, spread by global placement at a density of 0.50 and legalized. Release 1.1's cells are locked meanwhile, so only new cells move. The register file around the new cells' loads is full, and at the flow's density of 0.62 the new cells packed there left the detailed router more nets than tracks.
+#. Each new flop is a scan flop (SDFHx1, scan enable on ``scan_en``). The new flops are ``phy_clk`` flops. They join the chains as one run a chain, so the four chains come out within one flop of each other, under 2,000 flops each (20 us of shift at 100 MHz). A run takes the flops of one clock net after another, from the latest mean clock arrival to the earliest, and each net's flops in order of place, so that a flop shifts into one clocked no later than itself. Each run is spliced ahead of the ``phy_clk`` flop of its chain nearest its last flop, never ahead of a synchronizer's second stage, a lock-up latch or a scan output. Spliced one by one, each new flop met its neighbour across up to 33 ps of clock skew, and hold repair padded nearly every link.
 #. Each new clock gate joins the clock net that drives the nearest of release 1.1's ``phy_clk`` clock gates, so it stands at the same depth of the tree, and drives its own flops. Its test enable joins the ``scan_en`` net of that gate. The skew at the new flops must stay within the partition's share of 50 ps at the slow corner, as measured across all ``phy_clk`` flops by the sign-off command's clock figures.
 #. Timing is repaired in the functional constraints with ``scan_en`` free, as in release 1.1's flow, so the new scan links get hold repair too. Repair cells are placed as new cells.
 #. The wires of every net whose pins changed are removed, and those nets are routed again, globally and then in detail, with release 1.1's layers, its M6 obstruction over the north third (which the database holds) and its antenna repair. Release 1.1's routed repair then mends the hold ends that extraction takes below the margin. The layout is filled, extracted and written as GDS, DEF, netlist and views by release 1.1's final stage.
@@ -674,7 +674,7 @@ The ECO writes a new chain list, which the scan shift checks of both levels shif
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,100: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,200). The goals were 2,000 and 4,000 up to release 1.4. On release 1.5's partition the new flops spread over up to 30 um, and one clock buffer at its gate gave them 77 ps of clock slew against the 60 ps limit, so each buffer now stands at the centre of its flops. The hold repair then added about 90 buffers more, which took the figures to 2,060 and 4,104 (record signoff-clean-5). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
+Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,100: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,200). Each new gate's clock buffer stands at the centre of its flops, which the placement spreads over up to 30 um, so that their clock slew stays under the 60 ps limit. The ECO adds 2,006 cells and reroutes 3,883 nets (run chan-eco-6). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
 
 Risks of the ECO
 ~~~~~~~~~~~~~~~~
@@ -819,7 +819,7 @@ Top grid at the grade
 
 The top's static drop at the grade must be at most 1.40% on each rail by the sign-off command. The SRAMs' power rests on their typical-only Liberty, 3.36 mW a macro on the workload, so the 32 SRAMs draw 107.5 mW of the top's 194.2 mW (run top-9600-2). With 10% more SRAM power the top draws 205.0 mW, and a drop of 1.40% rises to 1.40% x 205.0 / 194.2 = 1.48%, within the top's 1.5% share. The highest figure that keeps this margin is 1.42%.
 
-The grid change is the top's own and applies at the grade only. M8 and M9 carry nothing but power at the top, so their strap count, width and pitch are free within the bump grid. The bump grid and the command's feed points stay as they are, with each bump feeding the M9 straps at 1.6 and 4.6 um either side of its column's centre line. A strap added beyond these reaches the bumps through M8.
+The grid change is the top's own. Both grades use grid C below, because release 1.2's ECO partition drew enough on the two-strap grid to take release 1.1's top to 1.5001% on VSS (record signoff-clean-5). M8 and M9 carry nothing but power at the top, so their strap count, width and pitch are free within the bump grid. The bump grid and the command's feed points stay as they are, with each bump feeding the M9 straps at 1.6 and 4.6 um either side of its column's centre line. A strap added beyond these reaches the bumps through M8.
 
 Calibration
 ^^^^^^^^^^^
