@@ -19,6 +19,9 @@ gds = "build/chan/final/final.gds"
 # 27   lost reset of the drift step count. A calculation that a reset cuts short runs on to
 #      step 21, and the training FSM, reset with it, takes no result before it has started
 #      a new calculation, which restarts the count.
+# 94   (control draw) bit 0 of the post-time-out hold's reset value inverted. The hold then
+#      counts one cycle down after reset, while dfi_phymstr_req is 1 anyway, because both
+#      lanes are untrained until offset training has run.
 # The SRAM's Liberty gives 3.0 mW a macro on the workload (2.998 mW in power/instances.tsv),
 # which is the specification's assumption, so no macro power is added to it.
 [power]

@@ -8,8 +8,9 @@ synth = "build/9600/chan/synth/synth.v"
 def = "build/9600/chan/final/final.def"
 gds = "build/9600/chan/final/final.gds"
 
-# Survivors of the draw are release 1.1's four (4, 14, 15 and 27), in the same RTL, each
-# equivalent at the ports by the reading that release 1.1's configuration gives.
+# Survivors of the draw are release 1.1's four (4, 14, 15 and 27) and its control survivor
+# 94, in the same RTL, each equivalent at the ports by the reading that release 1.1's
+# configuration gives.
 
 # the SRAMs draw their Liberty's power at the grade's clock, with nothing added
 [power]

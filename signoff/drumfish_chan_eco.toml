@@ -93,7 +93,7 @@ reason = "unchanged by the ECO; release 1.1's configuration draws its mutants"
 # 23   scan_en stuck at 0 at the test enable of command word 0's clock gate. It shows only in
 #      scan shift, where scan_en is 1, and the bench runs the functional mode; the scan shift
 #      check of the layout shifts these flops.
-# 28   rst_n stuck at 1 in the reset of u_train.u_cmd.wr_valid alone. wr_count still resets,
+# 29   rst_n stuck at 1 in the reset of u_train.u_cmd.wr_valid alone. wr_count still resets,
 #      so wr_valid can be 1 only in the first reset cycle, where it steers the write path's
 #      data register, whose valid bits reset in the same cycles, so no tx pin shows it.
 
