@@ -353,25 +353,25 @@ item                             8533 grade       9600 grade
 ``ch*_tx*``, ``ca_*``, ``dly_*``  420 ps out       420 ps out
 ``apb_*``                        4.5 ns           4.5 ns
 scan ports, functional mode      375 ps           334 ps
-power on the workload            169.7 mW         194.1 mW
-static IR drop, top              1.48% (VSS)      1.31% (VSS), 1.16% (VDD)
+power on the workload            166.7 mW         190.1 mW
+static IR drop, top              1.12% (VSS)      1.28% (VSS), 1.14% (VDD)
 ================================ ================ ========================
 
 The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
 
-Both grades share the bump grid and the top's power grid. The grade's current is about «I9600» mA at each VDD bump, «P9600» mW at 0.7 V over 82 bumps (run top-9600-5).
+Both grades share the bump grid and the top's power grid. The grade's current is about 3.3 mA at each VDD bump, 190.1 mW at 0.7 V over 82 bumps (run top-9600-5).
 
 The chip must see ``phy_clk`` at the grade's own latency, within 10 ps, which ``make check-clock-latency-9600`` compares with flat timing of the grade's layouts:
 
 ============== ===== ====== ========== ==========
 clock          grade corner latency    tolerance
 ============== ===== ====== ========== ==========
-``phy_clk``    9600  SS     517 ps      10 ps
-``phy_clk``    9600  TT     417 ps      10 ps
-``phy_clk``    9600  FF     363 ps      10 ps
+``phy_clk``    9600  SS     524 ps      10 ps
+``phy_clk``    9600  TT     427 ps      10 ps
+``phy_clk``    9600  FF     374 ps      10 ps
 ============== ===== ====== ========== ==========
 
-The latency is the mean arrival that flat timing measures over both levels of the grade on the top laid out on the grid of release 1.4 (run flat-9600-4, the clean run), 14 ps earlier than on release 1.3's top (531, 431 and 376 ps), because the top's tree was built again on the new placement. The latest register sees ``phy_clk`` 543.4 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 39.5 ps (at most 100 ps). The grade's own trees reach the FIFO entries up to 14.1 ps ahead of the earliest ``phy_clk`` register at the slow corner, within the 40 ps that the grade's crossing bound allows for their lag.
+The latency is the mean arrival that flat timing measures over both levels of the grade (run flat-9600-6). The latest register sees ``phy_clk`` 546.6 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 39.4 ps (at most 100 ps). The grade's read clocks reach their latest FIFO entry 5.8 ps before the earliest ``phy_clk`` register at the slow corner, well within the 40 ps of lag that the grade's crossing bound allows.
 
 Views and limits
 ----------------
