@@ -134,6 +134,26 @@ chan-9600-5            b94310b       partition   sign-off  +26.8 0     +4.8     
 top-9600-4             b94310b       top         sign-off  +21.2 0     +4.0      4     2,818    2,755 (5,096 synth)
 flat-9600-5            b94310b       both        flat      +21.2 --    +2.6      --    --       -- (every case)
 handoff-8              b94310b       both        hand-off  --    --    --        --    --       -- (every set passes)
+chan-dev-9             199f7ab+      partition   timing    +37.4 0     +5.3      0     --       -- (mended RTL, margins pass)
+grade-fit-6            199f7ab+      both        timing    +2.9  0     +5.4      --    --       -- (top +8.0, +5.7 ps)
+top-dev-8              199f7ab+      top         IR, slew  +53.8 0     +4.4      --    --       -- (VSS 0.974%, HB1 at scan_in[1])
+top-dev-9              199f7ab+      top         timing    +53.8 0     +4.4      --    --       -- (BUFx4 at every scan input)
+eco-dev-5              199f7ab+      partition   route     --    --    --        --    722      -- (density 0.62)
+eco-dev-6              199f7ab+      partition   timing    +27.7 0     +1.0      --    0        -- (2,118 cells added)
+eco-dev-7              199f7ab+      partition   timing    +30.2 0     +5.3      --    0        -- (2,006 cells added)
+top-eco-dev-6          199f7ab+      top         timing    +21.5 0     +3.6      --    --       -- (electrical passes)
+chan-run9              90028a4       partition   sign-off  +37.4 0     +5.3      0     0        4,556 (21,928 synth)
+top-run8               90028a4       top         sign-off  +53.8 0     +3.5      3     2,950    2,731 (5,099 synth)
+flat-7                 90028a4       both        flat      +58.0 --    -0.1      --    --       -- (hold at FF fails)
+chan-eco-6             90028a4       partition   sign-off  +30.2 0     +5.3      0     0        4,827 (23,044 synth)
+top-eco-6              90028a4       top         sign-off  +21.5 0     +3.6      3     2,950    2,731 (5,099 synth)
+flat-eco-5             90028a4       both        flat      +12.2 --    -0.1      --    --       -- (hold at FF fails)
+chan-9600-6            90028a4       partition   sign-off  +2.9  0     +5.4      0     0        4,859 (23,095 synth)
+top-9600-5             90028a4       top         sign-off  +8.0  0     +5.7      1     2,666    2,809 (5,095 synth)
+flat-9600-6            90028a4       both        flat      +14.5 --    +5.4      --    --       -- (every case)
+handoff-9              90028a4       both        hand-off  --    --    --        --    --       -- (every set passes)
+top-dev-10             90028a4+      top         timing    +53.5 0     +4.6      --    --       -- (scan hold margin 5 ps)
+flat-dev-1             90028a4+      both        flat      +57.3 --    +2.3      --    --       -- (fast and slow func)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
@@ -152,6 +172,6 @@ alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of bot
 ``flat-timing-1.rst``), and handoff-1 and handoff-2 (the hand-off views of both levels read back against each
 level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``), flat-eco-1 (flat timing of release 1.2, see ``eco-1.rst``), and handoff-eco-1 (release 1.2's hand-off set, with the sign-off parasitics of chan-eco-2 and top-eco-2).
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3), ``power-count-1.rst`` (chan-pwr-1, top-pwr-1), ``top-overflow-1.rst`` (top-grt-0 to top-grt-10), ``rc-correlation-2.rst`` (chan-rc6), ``stage-margins-2.rst`` (chan-fit-1, top-fit-1, chan-fit-2, top-fit-2), ``signoff-clean-2.rst`` (chan-run5, top-run4, flat-3, chan-rel2, top-rel2), ``eco-1.rst`` (eco-dev-1 to eco-dev-4, chan-eco-1, chan-eco-2, top-eco-1, top-eco-2, flat-eco-1), ``grade-9600-1.rst`` (drc-retry-1, grade-trial-1, chan-9600-1, grade-fit-1 to grade-fit-5, chan-9600-2, top-9600-ir-1, top-9600-ir-2, top-9600-1, flat-9600-1, flat-9600-2), ``signoff-clean-3.rst`` (chan-run6, top-run5, flat-4, chan-eco-3, top-eco-3, flat-eco-2, chan-9600-3, top-9600-2, flat-9600-3, chan-9600-rel1, top-9600-rel1, handoff-5), ``stamps-content-1.rst`` (stamps-1), ``handoff-6.rst`` (handoff-6, with the thread-count routes), ``timers-1.rst`` (timers-1), ``window-sweep-1.rst`` (window-sweep-1), ``top-grid-9600.rst`` (top-grid-9600-0 to top-grid-9600-5), ``port-faults-1.rst`` (port-trial-1), ``signoff-clean-5.rst`` (chan-run8, top-run7, flat-6, chan-eco-5, top-eco-5, flat-eco-4, chan-9600-5, top-9600-4, flat-9600-5, handoff-8), ``signoff-clean-4.rst`` (chan-run7, top-run6, flat-5, chan-eco-4, top-eco-4, flat-eco-3, chan-9600-4, top-9600-3, flat-9600-4, and the grade's release runs and hand-off sets on that build). r12-ref built release 1.1's and 1.2's layouts at ac3af34 to compare the clean run's with (``signoff-clean-3.rst``); its top also served drc-retry-1. grid-six-1 tried six M9 straps a column on a scratch build and stopped at the placement's supply check (``grade-9600-1.rst``). verify-1 built release 1.1's and the grade's tops again on a copy of the clean run's build after the M9 strap offsets became one setting, to the same DEF, netlist, SPEF and GDS digest. Rows of the 9600 grade time it at 0.8333 ns. The grade-fit rows ran the sign-off command's slack check alone on scratch builds whose settings the commit named then took, flat-9600-1 read chan-9600-2 with top-9600-1, and the clean run's own checks are in its record.
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3), ``power-count-1.rst`` (chan-pwr-1, top-pwr-1), ``top-overflow-1.rst`` (top-grt-0 to top-grt-10), ``rc-correlation-2.rst`` (chan-rc6), ``stage-margins-2.rst`` (chan-fit-1, top-fit-1, chan-fit-2, top-fit-2), ``signoff-clean-2.rst`` (chan-run5, top-run4, flat-3, chan-rel2, top-rel2), ``eco-1.rst`` (eco-dev-1 to eco-dev-4, chan-eco-1, chan-eco-2, top-eco-1, top-eco-2, flat-eco-1), ``grade-9600-1.rst`` (drc-retry-1, grade-trial-1, chan-9600-1, grade-fit-1 to grade-fit-5, chan-9600-2, top-9600-ir-1, top-9600-ir-2, top-9600-1, flat-9600-1, flat-9600-2), ``signoff-clean-3.rst`` (chan-run6, top-run5, flat-4, chan-eco-3, top-eco-3, flat-eco-2, chan-9600-3, top-9600-2, flat-9600-3, chan-9600-rel1, top-9600-rel1, handoff-5), ``stamps-content-1.rst`` (stamps-1), ``handoff-6.rst`` (handoff-6, with the thread-count routes), ``timers-1.rst`` (timers-1), ``window-sweep-1.rst`` (window-sweep-1), ``top-grid-9600.rst`` (top-grid-9600-0 to top-grid-9600-5), ``port-faults-1.rst`` (port-trial-1), ``signoff-clean-5.rst`` (chan-run8, top-run7, flat-6, chan-eco-5, top-eco-5, flat-eco-4, chan-9600-5, top-9600-4, flat-9600-5, handoff-8), ``drain-rebuild-1.rst`` (chan-dev-9 to top-eco-dev-6, grade-fit-6, top-dev-10, flat-dev-1), ``signoff-clean-6.rst`` (chan-run9 to handoff-9), ``signoff-clean-4.rst`` (chan-run7, top-run6, flat-5, chan-eco-4, top-eco-4, flat-eco-3, chan-9600-4, top-9600-3, flat-9600-4, and the grade's release runs and hand-off sets on that build). r12-ref built release 1.1's and 1.2's layouts at ac3af34 to compare the clean run's with (``signoff-clean-3.rst``); its top also served drc-retry-1. grid-six-1 tried six M9 straps a column on a scratch build and stopped at the placement's supply check (``grade-9600-1.rst``). verify-1 built release 1.1's and the grade's tops again on a copy of the clean run's build after the M9 strap offsets became one setting, to the same DEF, netlist, SPEF and GDS digest. Rows of the 9600 grade time it at 0.8333 ns. The grade-fit rows ran the sign-off command's slack check alone on scratch builds whose settings the commit named then took, flat-9600-1 read chan-9600-2 with top-9600-1, and the clean run's own checks are in its record.
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.
