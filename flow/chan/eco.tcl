@@ -103,9 +103,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The new cells are spread by global placement at the flow's density before they are
-# legalized, because the cells around the register file leave no room for them beside their
-# loads, and packed there they overflow the routing.
+# The new cells are spread by global placement at ECO_PLACE_DENSITY, below the flow's, before
+# they are legalized, because the cells around the register file leave no room for them beside
+# their loads, and packed there they overflow the routing.
 global_placement -incremental -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
 moved_cells placement
