@@ -65,9 +65,9 @@ export POST_PDN_TCL        = $(TOP_FLOW)/top/pdn_release.tcl
 export TOP_BUMP_PITCH   = 40
 export TOP_VDD_BUMP_X   = 20
 export TOP_VSS_BUMP_X   = 40
-# Six M9 straps under each bump column (plan, Top grid). The sign-off configuration feeds the
-# four inner straps at the bump, and the outer two reach it through M8, which runs out to the
-# die's edges so that the last VDD column's outer strap lands on it.
+# Six M9 straps under each bump column (plan, Top grid at the grade). The sign-off
+# configuration feeds the four inner straps at the bump, and the outer two reach it through M8,
+# which runs out to the die's edges so that the last VDD column's outer strap lands on it.
 export TOP_M9_OFFSETS   = -7.6 -4.6 -1.6 1.6 4.6 7.6
 export TOP_M8_TO_EDGES  = 1
 # 14 M8 straps of each supply, as wide as the core takes them 1.0 um apart. The strips' stacks
