@@ -393,6 +393,40 @@ proc bus_budgets {} {
   set_max_delay $::env(TOP_BUS_OUTPUT_BUDGET) -ignore_clock_latency -from [get_pins u_chan*/cl_*]
 }
 
+# hold margin across the partitions' pins
+# Flat timing of both netlists read hold up to 4.6 ps worse than the partition's view on
+# the lane inputs (read data and scan), and up to 2 ps worse from a partition output into
+# the hub's registers, while the DFI inputs read better flat (run record view-flat-1). Hold
+# repair therefore aims the lane clock pins' checks and those registers' checks
+# TOP_HOLD_PARTITION_MARGIN above the constraints. A clock uncertainty set on a pin
+# replaces the clock's own for the checks that it clocks, so the margin is added to the
+# hold uncertainty that the constraints give all clocks, and setup keeps theirs.
+proc partition_hold_margin {} {
+  set file [open $::env(TOP_SDC_FILE)]
+  set found [regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s+\[all_clocks\]} [read $file] -> hold]
+  close $file
+  if {!$found} {
+    utl::error FLW 948 "no hold uncertainty of all clocks in $::env(TOP_SDC_FILE)"
+  }
+
+  set lane_pins {}
+  set outputs {}
+  foreach inst [bus_partitions] {
+    set name [$inst getName]
+    lappend lane_pins {*}[get_pins [list $name/rclk0 $name/rclk1]]
+    lappend outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  }
+  set register_pins {}
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    if {![get_property $end is_port]} {
+      lappend register_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock"]
+    }
+  }
+  set register_pins [lsort -unique $register_pins]
+  set_clock_uncertainty -hold [expr {$hold + $::env(TOP_HOLD_PARTITION_MARGIN)}] [concat $lane_pins $register_pins]
+  puts "hold margin: [llength $lane_pins] lane clock pins, [llength $register_pins] registers after a partition"
+}
+
 # trunk correlation
 # Sign-off's extraction reads the trunk's wires to the partitions up to a fifth heavier
 # than the router's, while it reads the hub's copy of them alike, so the partitions' clock

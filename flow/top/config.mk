@@ -163,7 +163,10 @@ export TOP_PCLK_HEIGHT        = 1.2
 
 # hold repair
 # The set-up's delay cells are freed for hold repair alone, after the tree and after
-# detailed routing.
+# detailed routing. The checks that the partition's view reads more hopefully than flat
+# timing, at the lane clock pins and at the hub's registers after a partition, are
+# repaired to TOP_HOLD_PARTITION_MARGIN (see bus.tcl).
+export TOP_HOLD_PARTITION_MARGIN = 5
 export TOP_HOLD_CELLS          = $(TECH_HOLD_CELLS)
 export TOP_HOLD_BUFFER_PERCENT = 40
 # the buffer that drives each partition scan input after hold repair

@@ -282,6 +282,7 @@ read_sdc $::env(TOP_SDC_FILE)
 trunk_derate
 estimate_parasitics -placement
 bus_budgets
+partition_hold_margin
 report_clock $::env(REPORTS_DIR)/4_cts_clock.rpt
 report_stage_slack $::env(REPORTS_DIR)/4_cts_slack_before.rpt
 report_hold_ends $::env(REPORTS_DIR)/4_cts_hold_before.rpt
