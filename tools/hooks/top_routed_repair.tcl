@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 trunk_derate
 bus_budgets
+partition_hold_margin
 set hold_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
 unset_dont_use $hold_cells
 repair_routed_timing -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) \
