@@ -543,7 +543,9 @@ sign-off         29.1 ps                               32.3 ps
 
 The WNS columns are those of the check build (chan-fit-2, top-fit-2). Every margined figure lies in its window (-0.9 to 29.1 ps for the partition, 2.3 to 32.3 ps for the top), so ``scripts/check_margins.py`` passes at both levels. On release 1.5's clean run the top signs off at 46.9 ps and reads 27.7 ps at global route (run top-run7), so the top's global-route margin is fitted again, to -4 ps. The top's global route does not repair, so that moves no cell. The check is seen to fail on settings files with wrong margins (``tests/cases/margins_bad.mk``, ``tests/cases/margins_top_bad.mk``).
 
-Hold is repaired from the clock tree onwards to a margin of 6 ps in the partition and 0 ps at the top, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps, and at the top thousands of ports whose hold path is a partition output and a port buffer.
+Hold is repaired from the clock tree onwards to a margin of 6 ps in the partition, not the 15 ps first planned. The margin covers the 4 to 6 ps by which hold inside a partition reads worse in flat timing than alone. A wider one pads nearly every scan input, whose hold slack lies mostly between 5 and 20 ps.
+
+The top repairs hold to 0 ps, except on the checks that the partition's view reads more hopefully than flat timing. Those are the checks at the partitions' lane clock pins (read data and scan inputs), which flat timing reads up to 4.6 ps worse than the view, and the hub registers that a partition output reaches, which it reads up to 2 ps worse (run record view-flat-1). They are repaired to 5 ps. The ``dfi_*`` inputs, which flat timing reads 0.7 to 13.7 ps better than the view, keep no margin, because their path also carries the partition's setup arc and a margin there costs the grade's top its setup. A margin on every check pads thousands of ports whose hold path is a partition output and a port buffer.
 
 RC correlation
 ~~~~~~~~~~~~~~
