@@ -154,6 +154,21 @@ flat-9600-6            90028a4       both        flat      +14.5 --    +5.4     
 handoff-9              90028a4       both        hand-off  --    --    --        --    --       -- (every set passes)
 top-dev-10             90028a4+      top         timing    +53.5 0     +4.6      --    --       -- (scan hold margin 5 ps)
 flat-dev-1             90028a4+      both        flat      +57.3 --    +2.3      --    --       -- (fast and slow func)
+top-dev-13             88b908b       top         timing    +55.8 0     +5.5      --    --       -- (hold margin 5 ps, lane pins, hub)
+top-9600-dev-13        88b908b       top         timing    +9.6  0     +5.6      --    --       -- (hold margin 5 ps, lane pins, hub)
+flat-dev-3             88b908b       both        flat      +59.5 --    +2.3      --    --       -- (every case)
+flat-eco-dev-3         88b908b       both        flat      +12.5 --    +2.3      --    --       -- (every case)
+flat-9600-dev-3        88b908b       both        flat      +12.6 --    +5.4      --    --       -- (every case)
+chan-run10             d34cad0       partition   sign-off  +37.4 0     +5.3      0     0        4,556 (21,928 synth)
+top-run9               d34cad0       top         sign-off  +55.8 0     +5.5      2     2,950    2,751 (5,099 synth)
+flat-8                 d34cad0       both        flat      +59.5 --    +2.3      --    --       -- (every case)
+chan-eco-7             d34cad0       partition   sign-off  +30.2 0     +5.3      0     0        4,827 (23,044 synth)
+top-eco-7              d34cad0       top         sign-off  +23.5 0     +5.5      2     2,950    2,751 (5,099 synth)
+flat-eco-6             d34cad0       both        flat      +12.5 --    +2.3      --    --       -- (every case)
+chan-9600-7            d34cad0       partition   sign-off  +2.9  0     +5.4      0     0        4,859 (23,095 synth)
+top-9600-6             d34cad0       top         sign-off  +9.6  0     +5.6      3     2,666    2,826 (5,095 synth)
+flat-9600-7            d34cad0       both        flat      +12.6 --    +5.4      --    --       -- (every case)
+handoff-10             d34cad0       both        hand-off  --    --    --        --    --       -- (every set passes)
 ====================== ============= =========== ========= ===== ===== ========= ===== ======== =========================
 
 Synthesis slack is the synthesis tool's estimate of the layout, not a timed layout.
@@ -164,6 +179,9 @@ again at commit 15aba03, whose flow, constraints and RTL equal those of commit 2
 "Timing" runs are the sign-off command's parasitics and slack checks alone on the built layout, and
 "route" rows of the top-grid runs give the flow's final report. A commit with a "+" is that commit with
 the trial change that the run's record describes, which was not committed as such.
+The names top-dev-11, top-dev-12, top-9600-dev-11, top-9600-dev-12 and flat-dev-2 went to builds of
+the earlier forms of the hold margin that ``view-flat-1.rst`` compares; their logs stood on a machine
+since replaced, so only that record's figures remain and they have no rows.
 
 The clean ``make signoff`` run at commit c3f8e6f built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run5, top-run4) and every own check, flat timing among them (flat-3), and chan-rel2 and top-rel2 are the release runs on that build, from commit 2ba4e16, whose ``runs/signoff.csv`` holds that run's record. handoff-4 is ``make handoff`` and ``make check-handoff`` on that build. chan-rel2-first failed only ``record``, because commit c3f8e6f still held release 1.0's record (``signoff-clean-2.rst``). top-fit-0a and top-fit-0b are the top's slack check on the first two builds of the margin fit, before the flow's constraints left ``scan_en`` out and the trunk moved up, with the margins 30, 20 and -14 ps and then 47, 10 and 31 ps (``stage-margins-2.rst`` takes the fit from top-fit-1). "Power" runs are the sign-off command's power and IR checks alone, and "gl. route" rows give the top's flow report at global route, where the top does not repair. The clean ``make signoff`` run at commit f547ebf built both levels from an empty ``build/`` and ran the sign-off command on each (chan-run4, top-run3) and every own check, flat timing among them (flat-2). chan-rel1 and top-rel1 are the sign-off command's release runs on that build. Partial and own runs without a row: chan-trial (the sign-off command's layout and timing checks on the
 partition's first build of the second review's RTL, which failed only in crossings, see
@@ -172,6 +190,6 @@ alone, while fixing them, see ``top-signoff-1.rst``), flat-1 (flat timing of bot
 ``flat-timing-1.rst``), and handoff-1 and handoff-2 (the hand-off views of both levels read back against each
 level's own timing, on the flow's and on the sign-off command's extraction, see ``handoff-views-1.rst``), flat-eco-1 (flat timing of release 1.2, see ``eco-1.rst``), and handoff-eco-1 (release 1.2's hand-off set, with the sign-off parasitics of chan-eco-2 and top-eco-2).
 
-Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3), ``power-count-1.rst`` (chan-pwr-1, top-pwr-1), ``top-overflow-1.rst`` (top-grt-0 to top-grt-10), ``rc-correlation-2.rst`` (chan-rc6), ``stage-margins-2.rst`` (chan-fit-1, top-fit-1, chan-fit-2, top-fit-2), ``signoff-clean-2.rst`` (chan-run5, top-run4, flat-3, chan-rel2, top-rel2), ``eco-1.rst`` (eco-dev-1 to eco-dev-4, chan-eco-1, chan-eco-2, top-eco-1, top-eco-2, flat-eco-1), ``grade-9600-1.rst`` (drc-retry-1, grade-trial-1, chan-9600-1, grade-fit-1 to grade-fit-5, chan-9600-2, top-9600-ir-1, top-9600-ir-2, top-9600-1, flat-9600-1, flat-9600-2), ``signoff-clean-3.rst`` (chan-run6, top-run5, flat-4, chan-eco-3, top-eco-3, flat-eco-2, chan-9600-3, top-9600-2, flat-9600-3, chan-9600-rel1, top-9600-rel1, handoff-5), ``stamps-content-1.rst`` (stamps-1), ``handoff-6.rst`` (handoff-6, with the thread-count routes), ``timers-1.rst`` (timers-1), ``window-sweep-1.rst`` (window-sweep-1), ``top-grid-9600.rst`` (top-grid-9600-0 to top-grid-9600-5), ``port-faults-1.rst`` (port-trial-1), ``signoff-clean-5.rst`` (chan-run8, top-run7, flat-6, chan-eco-5, top-eco-5, flat-eco-4, chan-9600-5, top-9600-4, flat-9600-5, handoff-8), ``drain-rebuild-1.rst`` (chan-dev-9 to top-eco-dev-6, grade-fit-6, top-dev-10, flat-dev-1), ``signoff-clean-6.rst`` (chan-run9 to handoff-9), ``signoff-clean-4.rst`` (chan-run7, top-run6, flat-5, chan-eco-4, top-eco-4, flat-eco-3, chan-9600-4, top-9600-3, flat-9600-4, and the grade's release runs and hand-off sets on that build). r12-ref built release 1.1's and 1.2's layouts at ac3af34 to compare the clean run's with (``signoff-clean-3.rst``); its top also served drc-retry-1. grid-six-1 tried six M9 straps a column on a scratch build and stopped at the placement's supply check (``grade-9600-1.rst``). verify-1 built release 1.1's and the grade's tops again on a copy of the clean run's build after the M9 strap offsets became one setting, to the same DEF, netlist, SPEF and GDS digest. Rows of the 9600 grade time it at 0.8333 ns. The grade-fit rows ran the sign-off command's slack check alone on scratch builds whose settings the commit named then took, flat-9600-1 read chan-9600-2 with top-9600-1, and the clean run's own checks are in its record.
+Records: ``chan-synth-fifo-depth.rst``, ``chan-place-first.rst``, ``top-place-first.rst``, ``chan-signoff-1.rst``, ``chan-signoff-2.rst``, ``top-route-first.rst``, ``top-route-second.rst``, ``chan-signoff-3.rst``, ``top-route-third.rst``, ``top-signoff-1.rst`` (top-run1 and top-run2), ``flat-timing-1.rst`` (flat-1 on top-run1 and chan-run3), ``handoff-views-1.rst`` (handoff-1, handoff-2 and handoff-3), ``rc-fit-1.rst`` (chan-rc1 to chan-rc5), ``top-grid.rst`` (top-grid-0 to top-grid-2, and the grid of top-grid-3), ``signoff-clean-1.rst`` (chan-run4, top-run3, flat-2, chan-rel1, top-rel1), ``rc-correlation-1.rst`` and ``stage-margins-1.rst`` (the flow figures of chan-run4 and top-run3), ``power-count-1.rst`` (chan-pwr-1, top-pwr-1), ``top-overflow-1.rst`` (top-grt-0 to top-grt-10), ``rc-correlation-2.rst`` (chan-rc6), ``stage-margins-2.rst`` (chan-fit-1, top-fit-1, chan-fit-2, top-fit-2), ``signoff-clean-2.rst`` (chan-run5, top-run4, flat-3, chan-rel2, top-rel2), ``eco-1.rst`` (eco-dev-1 to eco-dev-4, chan-eco-1, chan-eco-2, top-eco-1, top-eco-2, flat-eco-1), ``grade-9600-1.rst`` (drc-retry-1, grade-trial-1, chan-9600-1, grade-fit-1 to grade-fit-5, chan-9600-2, top-9600-ir-1, top-9600-ir-2, top-9600-1, flat-9600-1, flat-9600-2), ``signoff-clean-3.rst`` (chan-run6, top-run5, flat-4, chan-eco-3, top-eco-3, flat-eco-2, chan-9600-3, top-9600-2, flat-9600-3, chan-9600-rel1, top-9600-rel1, handoff-5), ``stamps-content-1.rst`` (stamps-1), ``handoff-6.rst`` (handoff-6, with the thread-count routes), ``timers-1.rst`` (timers-1), ``window-sweep-1.rst`` (window-sweep-1), ``top-grid-9600.rst`` (top-grid-9600-0 to top-grid-9600-5), ``port-faults-1.rst`` (port-trial-1), ``signoff-clean-5.rst`` (chan-run8, top-run7, flat-6, chan-eco-5, top-eco-5, flat-eco-4, chan-9600-5, top-9600-4, flat-9600-5, handoff-8), ``drain-rebuild-1.rst`` (chan-dev-9 to top-eco-dev-6, grade-fit-6, top-dev-10, flat-dev-1), ``signoff-clean-6.rst`` (chan-run9 to handoff-9), ``view-flat-1.rst`` (top-dev-13, top-9600-dev-13, flat-dev-3, flat-eco-dev-3, flat-9600-dev-3), ``rc-correlation-3.rst`` (no run of its own: trials on chan-run9 and chan-9600-6), ``signoff-clean-7.rst`` (chan-run10 to handoff-10), ``signoff-clean-4.rst`` (chan-run7, top-run6, flat-5, chan-eco-4, top-eco-4, flat-eco-3, chan-9600-4, top-9600-3, flat-9600-4, and the grade's release runs and hand-off sets on that build). r12-ref built release 1.1's and 1.2's layouts at ac3af34 to compare the clean run's with (``signoff-clean-3.rst``); its top also served drc-retry-1. grid-six-1 tried six M9 straps a column on a scratch build and stopped at the placement's supply check (``grade-9600-1.rst``). verify-1 built release 1.1's and the grade's tops again on a copy of the clean run's build after the M9 strap offsets became one setting, to the same DEF, netlist, SPEF and GDS digest. Rows of the 9600 grade time it at 0.8333 ns. The grade-fit rows ran the sign-off command's slack check alone on scratch builds whose settings the commit named then took, flat-9600-1 read chan-9600-2 with top-9600-1, and the clean run's own checks are in its record.
 
 Placement slack is with ideal clocks. The hold column is the worst of both modes. The top's area is its own cells, without the partitions.

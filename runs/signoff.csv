@@ -56,48 +56,48 @@ drumfish_chan_eco,wire_length_um,243273
 drumfish_top,bench_cycles,4954
 drumfish_top,bench_rd_gbps,153.5
 drumfish_top,bench_wr_gbps,153.5
-drumfish_top,cell_area_um2,2730.69
+drumfish_top,cell_area_um2,2750.72
 drumfish_top,core_area_um2,131572
 drumfish_top,die_area_um2,133420
 drumfish_top,excepted_endpoints,340
 drumfish_top,exceptions,18
-drumfish_top,hold_slack_ns,0.00348
+drumfish_top,hold_slack_ns,0.005534
 drumfish_top,max_delays_ns,16.8125
 drumfish_top,period_ns,0.9375
-drumfish_top,power_mw,166.666
-drumfish_top,setup_slack_ns,0.053774
+drumfish_top,power_mw,166.716
+drumfish_top,setup_slack_ns,0.05577
 drumfish_top,synth_cells,5099
 drumfish_top,timed_endpoints,26712
-drumfish_top,wire_length_um,354496
+drumfish_top,wire_length_um,357043
 drumfish_top_9600,bench_cycles,4984
 drumfish_top_9600,bench_rd_gbps,172.7
 drumfish_top_9600,bench_wr_gbps,172.7
-drumfish_top_9600,cell_area_um2,2809.22
+drumfish_top_9600,cell_area_um2,2825.62
 drumfish_top_9600,core_area_um2,131572
 drumfish_top_9600,die_area_um2,133420
 drumfish_top_9600,excepted_endpoints,340
 drumfish_top_9600,exceptions,18
-drumfish_top_9600,hold_slack_ns,0.005701
+drumfish_top_9600,hold_slack_ns,0.00557
 drumfish_top_9600,max_delays_ns,16.4999
 drumfish_top_9600,period_ns,0.8333
-drumfish_top_9600,power_mw,190.132
-drumfish_top_9600,setup_slack_ns,0.008037
+drumfish_top_9600,power_mw,190.183
+drumfish_top_9600,setup_slack_ns,0.009638
 drumfish_top_9600,synth_cells,5095
 drumfish_top_9600,timed_endpoints,26712
-drumfish_top_9600,wire_length_um,358181
+drumfish_top_9600,wire_length_um,354664
 drumfish_top_eco,bench_cycles,4954
 drumfish_top_eco,bench_rd_gbps,153.5
 drumfish_top_eco,bench_wr_gbps,153.5
-drumfish_top_eco,cell_area_um2,2730.69
+drumfish_top_eco,cell_area_um2,2750.72
 drumfish_top_eco,core_area_um2,131572
 drumfish_top_eco,die_area_um2,133420
 drumfish_top_eco,excepted_endpoints,340
 drumfish_top_eco,exceptions,18
-drumfish_top_eco,hold_slack_ns,0.003608
+drumfish_top_eco,hold_slack_ns,0.005534
 drumfish_top_eco,max_delays_ns,16.8125
 drumfish_top_eco,period_ns,0.9375
-drumfish_top_eco,power_mw,167.292
-drumfish_top_eco,setup_slack_ns,0.021469
+drumfish_top_eco,power_mw,167.341
+drumfish_top_eco,setup_slack_ns,0.023465
 drumfish_top_eco,synth_cells,5099
 drumfish_top_eco,timed_endpoints,26712
-drumfish_top_eco,wire_length_um,354496
+drumfish_top_eco,wire_length_um,357043
