@@ -93,7 +93,7 @@ clock               frequency  how to drive it
 ``pclk``            100 MHz    any source, asynchronous to the others, with a period of at least four ``phy_clk`` periods
 =================== ========== ===================================================================================
 
-The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below lies midway between the mean arrivals that flat timing measures over both levels on release 1.1's layouts (run flat-7: 495.3, 400.7 and 349.2 ps) and on release 1.2's (run flat-eco-5: 506.2, 409.0 and 356.3 ps). The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
+The block's ``phy_clk`` budgets count from the mean arrival of ``phy_clk`` at its registers, over the top's own registers and those of all eight partitions. The DFI controller and the slices must therefore see ``phy_clk`` at that latency after the block's ``phy_clk`` port, at each corner, within 10 ps, because any difference comes straight off the port budgets in `Port budgets`_. The latency below lies between the mean arrivals that flat timing measures over both levels on release 1.1's layouts (run flat-8: 496.6, 402.0 and 350.4 ps) and on release 1.2's (run flat-eco-6: 507.6, 410.3 and 357.5 ps), within 7 ps of each. The project's latency check (``make check-clock-latency``) compares these rows with flat timing of the built block and fails when the block has moved by more than the tolerance, so the figures stay true of the hand-off.
 
 ============== ====== ========== ==========
 clock          corner latency    tolerance
@@ -103,9 +103,9 @@ clock          corner latency    tolerance
 ``phy_clk``    FF     353 ps     10 ps
 ============== ====== ========== ==========
 
-The latest register sees ``phy_clk`` 544.4 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 61.8 ps (at most 100 ps), both from run flat-eco-5 (518.2 and 43.5 ps in release 1.1, flat-7). The latest registers are release 1.2's new command words, whose clock gates hang on the partition's tree beside release 1.1's. Inside one partition the mean arrival is 190.0 ps at SS and 117.1 ps at FF from its own ``phy_clk`` pin (the ECO partition's views of run chan-eco-6). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
+The latest register sees ``phy_clk`` 545.9 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 62.9 ps (at most 100 ps), both from run flat-eco-6 (519.7 and 44.6 ps in release 1.1, flat-8). The latest registers are release 1.2's new command words, whose clock gates hang on the partition's tree beside release 1.1's. Inside one partition the mean arrival is 190.0 ps at SS and 117.1 ps at FF from its own ``phy_clk`` pin (the ECO partition's views of run chan-eco-7). These figures stand in the ``.clocks`` files of the partition's views, and the top's tree is balanced to them.
 
-Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 189.1 ps after the top's port (run flat-7).
+Each lane's read clock is one net of the chip. The strobe slice's ``rclk_out`` drives the top's ``ch<N>_rclkL`` port and the ``rclk`` pins of the lane's nine DQ and DMI slices and of the strobe slice itself. Balance it so that every ``rclk`` pin and the top's port see the edge within 20 ps, because the read data budgets count from the edge at the top's port. For a chip-level timing run, create the clock on the strobe slice's ``rclk_out`` pin, with the period of ``phy_clk``, and keep it asynchronous to ``phy_clk`` as the block's own constraints do. The read clocks reach their latest FIFO entry 189.1 ps after the top's port (run flat-8).
 
 ``pclk`` runs the APB slave and the interrupt. Its crossing to ``phy_clk`` passes toggles through two-flop synchronizers, and the reset behaviour in the interface specification assumes a ``pclk`` period of at least four ``phy_clk`` periods (3.75 ns).
 
@@ -171,9 +171,9 @@ The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow corn
 =========== ======= ========= =============================================== ==========================================
 level       share   at 0.7 V  measured                                        power on the workload
 =========== ======= ========= =============================================== ==========================================
-partition   0.5%    3.5 mV    0.25%, 1.75 mV (chan-run9)                      20.0 mW (chan-run9)
+partition   0.5%    3.5 mV    0.25%, 1.75 mV (chan-run10)                     20.0 mW (chan-run10)
 top         1.5%    10.5 mV   1.12%, 7.84 mV on VSS and 0.99% on VDD          166.7 mW in all, 160.3 mW of it in the
-                              (top-run8)                                      eight partitions (top-run8)
+                              (top-run9)                                      eight partitions (top-run9)
 =========== ======= ========= =============================================== ==========================================
 
 The sign-off command's analysis of the top puts each partition's current at the centres of its M6 straps, which reads high, and still passes. The plan (Power grid) works out the drop by hand. Each SRAM counts at the 3 mW that the specification assumes, which is what its Liberty gives on the workload, so the SRAM power and every figure that rests on it are estimates.
@@ -195,7 +195,7 @@ M9 straps                        six of 2.0 um under every bump column of their 
 feed points                      one at each bump on each of the four inner straps, under its 16 um pad
                                  (328 VDD and 320 VSS points for 82 and 80 bumps), as the sign-off
                                  configuration lists them; the two outer straps reach the bump through M8
-current                          about 2.9 mA at each VDD bump, 166.7 mW at 0.7 V over 82 bumps (run top-run8)
+current                          about 2.9 mA at each VDD bump, 166.7 mW at 0.7 V over 82 bumps (run top-run9)
 ================================ ==================================================================
 
 The block has 486 M9 straps, 246 for VDD and 240 for VSS (six under each of 41 VDD and 40 VSS bump columns), and each is a supply pin.
@@ -359,7 +359,7 @@ static IR drop, top              1.12% (VSS)      1.28% (VSS), 1.14% (VDD)
 
 The slices are the same parts, so their budgets stay in ps and the block takes the whole shortening of the period on those paths. The DFI budgets are scaled by the period, because the controller closes at the same clock. The partition's own budgets and the split of the broadcast and collect bus between the levels are derived in the plan (section "Speed grade 9600").
 
-Both grades share the bump grid and the top's power grid. The grade's current is about 3.3 mA at each VDD bump, 190.1 mW at 0.7 V over 82 bumps (run top-9600-5).
+Both grades share the bump grid and the top's power grid. The grade's current is about 3.3 mA at each VDD bump, 190.2 mW at 0.7 V over 82 bumps (run top-9600-6).
 
 The chip must see ``phy_clk`` at the grade's own latency, within 10 ps, which ``make check-clock-latency-9600`` compares with flat timing of the grade's layouts:
 
@@ -371,7 +371,7 @@ clock          grade corner latency    tolerance
 ``phy_clk``    9600  FF     374 ps      10 ps
 ============== ===== ====== ========== ==========
 
-The latency is the mean arrival that flat timing measures over both levels of the grade (run flat-9600-6). The latest register sees ``phy_clk`` 546.6 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 39.4 ps (at most 100 ps). The grade's read clocks reach their latest FIFO entry 5.8 ps before the earliest ``phy_clk`` register at the slow corner, well within the 40 ps of lag that the grade's crossing bound allows.
+The latency lies within 1.1 ps of the mean arrival that flat timing measures over both levels of the grade (run flat-9600-7: 525.1, 427.8 and 374.4 ps). The latest register sees ``phy_clk`` 547.0 ps after the port at the slow corner (at most 595 ps), and the skew over all registers of both levels is 38.7 ps (at most 100 ps). The grade's read clocks reach their latest FIFO entry 5.9 ps before the earliest ``phy_clk`` register at the slow corner, well within the 40 ps of lag that the grade's crossing bound allows.
 
 Views and limits
 ----------------

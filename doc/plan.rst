@@ -366,7 +366,7 @@ total           6.2 (0.89%)     2.4 (0.34%)     39.9 (5.70%)    14.8 (2.11%)
 
 Drawn as the cells draw it, the grid before the redesign already dropped less than 1.5%, and the M9 span from the bumps was its largest term. Drawn as the command draws it, the partition's current crowds onto one M6 strap segment, one V6 array, two M7 straps and the M8 straps at one point. The redesign widens the partition's straps to the layer's widest table width, halves the M7 pitch over the partitions and the M8 pitch, and doubles the M9 under each bump. Each change lowers the drop in both ways. The north third of the partition keeps no M6, and the strips above and below the partitions keep the mesh's M7 pitch, so their stacks between M2 and M7 do not double. The cost is 72 of the partition's M6 tracks in its south two thirds (about 11%).
 
-The sign-off command's own figures follow the hand figures, about 30% below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the redesigned grid reads 1.31% on VDD and 1.48% on VSS, within the top's 1.5%, on the layouts of release 1.0 (run top-pwr-1) and of release 1.1 (run top-run4) alike. Release 1.0 counted each SRAM twice (6 mW), at which the grid read 2.08% and 2.35% (run top-run3), and the grid before the redesign 7.13% and 6.56% (record power-count-1 and the record of runs top-grid). Both grades now use the six-strap grid C of `Top grid at the grade`_, on which release 1.1's top reads 1.12% on VSS and 0.99% on VDD (run top-run8).
+The sign-off command's own figures follow the hand figures, about 30% below them, because its current also spreads to straps beyond the nearest ones. Fed at the bumps, the redesigned grid reads 1.31% on VDD and 1.48% on VSS, within the top's 1.5%, on the layouts of release 1.0 (run top-pwr-1) and of release 1.1 (run top-run4) alike. Release 1.0 counted each SRAM twice (6 mW), at which the grid read 2.08% and 2.35% (run top-run3), and the grid before the redesign 7.13% and 6.56% (record power-count-1 and the record of runs top-grid). Both grades now use the six-strap grid C of `Top grid at the grade`_, on which release 1.1's top reads 1.12% on VSS and 0.99% on VDD (run top-run9).
 
 Clock trees
 -----------
@@ -468,8 +468,8 @@ Static IR drop is at most 2% of the supply. The drops of the levels add, so the 
 ========== ======= ========================= ================================== ===========================================================
 level      share   at 0.7 V (typical)        measured                           fed from
 ========== ======= ========================= ================================== ===========================================================
-partition  0.5%    3.5 mV                    0.25%, 1.75 mV (chan-run9)         all its M6 straps, which are its supply pins
-top        1.5%    10.5 mV                   1.12%, 7.84 mV (top-run8)          the bump grid below, through M9, M8 and M7 to the partitions' straps
+partition  0.5%    3.5 mV                    0.25%, 1.75 mV (chan-run10)        all its M6 straps, which are its supply pins
+top        1.5%    10.5 mV                   1.12%, 7.84 mV (top-run9)          the bump grid below, through M9, M8 and M7 to the partitions' straps
 total      2%      14 mV                     1.37%
 ========== ======= ========================= ================================== ===========================================================
 
@@ -676,7 +676,7 @@ The ECO writes a new chain list, which the scan shift checks of both levels shif
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,100: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,200). Each new gate's clock buffer stands at the centre of its flops, which the placement spreads over up to 30 um, so that their clock slew stays under the 60 ps limit. The ECO adds 2,006 cells and reroutes 3,883 nets (run chan-eco-6). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
+Each level has its own ECO configuration with the same limits. The partition's has a ``[frozen]`` table that starts from release 1.1's database and keeps ports, pins, pin order and outline whole, and the clock tree and placement with the ECO's cells listed as exceptions: the new flops and gates, the removed gates and the cells that the repair moved or resized. Its goals bound the cells added (at most 2,100: the plan's 1,400 with room for the repair's), the cells moved (none, since the ECO locks release 1.1's cells) and the nets rerouted (at most 4,200). Each new gate's clock buffer stands at the centre of its flops, which the placement spreads over up to 30 um, so that their clock slew stays under the 60 ps limit. The ECO adds 2,006 cells and reroutes 3,883 nets (run chan-eco-7). The top's configuration names release 1.1's own top netlist and layout files, and the partition's patched RTL and its ECO GDS, views and sign-off report, so that the top's bench, equivalence, LVS and levels check read the ECO partition. Flat timing is run again on the ECO partition's netlist and parasitics. The ECO's netlist is proved equal to the patched RTL by the sign-off command and by the project's equivalence check, and release 1.1's netlist stays proved equal to the frozen RTL.
 
 Risks of the ECO
 ~~~~~~~~~~~~~~~~
