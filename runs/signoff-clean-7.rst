@@ -25,10 +25,11 @@ Verdicts
 
 ``signoff-eco-checks`` passed. The runs are chan-run10, top-run9, chan-eco-7, top-eco-7, chan-9600-7 and
 top-9600-6. The three partitions' final DEFs equal release 1.6's (chan-run9, chan-eco-6, chan-9600-6),
-since this release changes only the top's repair (their SHA-256 digests begin 35d3e522, 85dcaeb7 and b6f2e235, as in release 1.6's clean run). Every top is open on the DRC ``tool:`` row alone:
-2,950 markers of M4.W.3 on release 1.1's and 1.2's tops and 2,666 on the grade's, each on an SRAM power
-pin inside a partition, as ``make check-nested-pins`` finds for every marker; the command 1.6d read them
-so again.
+since this release changes only the top's repair (their SHA-256 digests begin 35d3e522, 85dcaeb7 and
+b6f2e235, as in release 1.6's clean run). Every top is open on the DRC ``tool:`` row alone: 2,950
+markers of M4.W.3 on release 1.1's and 1.2's tops and 2,666 on the grade's, each on an SRAM power pin
+inside a partition, as ``make check-nested-pins`` finds for every marker; the command 1.6d read them so
+again.
 
 ================================ ================= ================= =================
 figure                           release 1.1       release 1.2 (ECO) 9600 grade
@@ -44,8 +45,8 @@ top power                        166.7 mW          167.3 mW          190.2 mW
 top IR drop, VSS and VDD         1.12%, 0.99%      1.12%, 1.00%      1.28%, 1.14%
 worst top slew at SS             0.194 ns of 0.305 0.194 ns of 0.305 0.260 ns of 0.32
 top cell area                    2,750.7 um2       2,750.7 um2       2,825.6 um2
-top global-route overflow        2 tracks, 2 edges (release 1.1's)   3 tracks, 3 edges
-spine band, most M6 nets         114 of 344        (release 1.1's)   106 of 344
+top global-route overflow        2 tracks, 2 edges release 1.1's     3 tracks, 3 edges
+spine band, most M6 nets         114 of 344        release 1.1's     106 of 344
 ECO cells added, nets rerouted   --                2,006, 3,883      --
 ================================ ================= ================= =================
 
